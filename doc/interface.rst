@@ -125,12 +125,14 @@ line is accepted, or later if a shard is still clearing the new position's
 bloom column or has fallen 12 retirements behind in its scan (neither happens
 at the rated load). So at most seven positions are indexed.
 
-Early retirement: when a shard cannot place an entry because its stash is full,
-and a position other than the open one is indexed, the oldest indexed position
-that is not the open one retires at once, and ``EARLY_RETIRE`` counts it. Its
-lines then miss, although they may still drain. When only the open position is
-indexed, the entry that cannot be placed is dropped instead and ``DROPPED`` and
-``DROP_SHARD`` record it.
+Early retirement: when a shard cannot place an entry because its stash is
+full, it looks at the entries that block it (those in the entry's four
+candidate rows and in the stash). If one of them belongs to the oldest indexed
+position that is not the open one, that position retires at once and
+``EARLY_RETIRE`` counts it. Its lines then miss, although they may still drain.
+Otherwise the entry that cannot be placed is dropped, and ``DROPPED`` and
+``DROP_SHARD`` record it. This is the case where addresses chosen to collide
+fill their rows within the open segment.
 
 ====================== ===== =================================================
 Port                   Dir   Meaning

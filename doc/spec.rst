@@ -97,8 +97,11 @@ stash and when it leaves the stash, and it is dropped if a newer insert of its
 address waits. The engine takes its write data from its window entry, so an
 in-place update in the same cycle is not lost. When the stash is full and a
 victim at the limit cannot be placed, the shard asks for an early retirement
-if a position other than the open one is indexed, and holds the victim until
-the retirement lands. Otherwise it drops the victim and reports it.
+if one of the blocking entries (in the victim's four rows or in the stash)
+belongs to the oldest indexed position other than the open one, and holds the
+victim until the retirement lands. Otherwise it drops the victim and reports
+it, so addresses that collide within the open segment cost one entry each and
+never hang the block.
 
 The **in-flight match window** holds every insert from its arrival in the shard
 until two cycles after its bank write, and the carried victim. Its depth is the
