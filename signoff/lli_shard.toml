@@ -1,0 +1,39 @@
+# Shard partition: implementation files and settings
+include = "signoff/lli_shard.limits.toml"
+design = "designs/lli_shard.json"
+
+[files]
+synth = "build/lli_shard/synth.v"
+def = "build/lli_shard/final.def"
+gds = "build/lli_shard/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lli_shard.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lli_shard.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# partition ports: 60% of the period outside the shard
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 30.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
