@@ -231,8 +231,60 @@ of the register block has no reset, so an access acknowledged across a core
 reset returns data from before it. A register reset alone clears only the
 front end.
 
+Shard details
+-------------
+
+These rules follow from the plan and were settled while the shard was built.
+
+- After reset position 0 is indexed and open, in the shard and at the top.
+- An insert that updates a window, victim or stash entry in place takes no
+  window entry, so its credit returns at once. Up to three credits can free in
+  one cycle, so ``st_credit`` is queued and may lag by a few cycles.
+- An arriving insert that updates the engine's current job in the cycle of its
+  bank write or stash move holds that action for one cycle and takes the new
+  slot. An insert already written but still in its two-cycle tail is written
+  again.
+- Victim and stash entries updated in place are held for two cycles after
+  their bank write, so they too leave no earlier than two cycles after their
+  bloom write.
+- The window, victim and stash hold at most one live entry per address, so the
+  lookup selects among them with an OR. This is how the youngest window entry
+  wins.
+- An insert's eviction gives the victim a kick count of 1. A victim with count
+  *k* takes a dead way first and evicts again only while *k* is below the
+  limit. It never evicts back into the way it came from.
+- A stash entry never evicts. It is written only to a matching or dead way, and
+  is retried once after each retirement, since only a retirement turns a live
+  way dead.
+- No engine decision is taken in a cycle with a retire command, and way flags
+  captured earlier are cleared for the retired position.
+- Bank priority is: lookup, a starved engine request, a starved scanner
+  request, the engine, the scanner. ``st_starved`` pulses every 32 cycles that
+  a request waits, and the starved request keeps priority until it is served.
+- The scanner runs passes only while a retirement is not yet covered. Each bank
+  moves through its rows on its own idle cycles, and a pass ends when all four
+  are done. Entries with bad parity are cleared too.
+- The reset clear of the bloom regfiles is an ordinary pass over all columns, so
+  ``st_clear_busy`` reads 0xFF during initialization.
+- ``st_parity_err`` pulses once per lookup that read a valid way with bad
+  parity, matching or not, and parity injection applies to every bank write.
+
 Sizes
 -----
 
 ``WINDOW_DEPTH`` is set from the first synthesis to come nearest 24,000 cells
-per shard within 8 to 24.
+per shard within 8 to 24. The shard's trial synthesis (SS libraries, all three
+Vt flavours) gave these counts, so the depth is 24:
+
+============== ====== ========= ===========
+WINDOW_DEPTH   Cells  Registers Area (um2)
+============== ====== ========= ===========
+8              9,876  1,608     4,483
+16             12,980 2,112     4,851
+24             16,341 2,616     5,232
+============== ====== ========= ===========
+
+Areas include the six macros (3,371 um2). Each window entry costs about 420
+cells, so even the deepest window leaves the shard a third below the estimate.
+The estimate assumed more logic per entry than the design needs, and we add
+none to reach it.
