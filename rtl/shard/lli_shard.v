@@ -518,9 +518,11 @@ module lli_shard #(
   wire       credit_now = (credits_due != 5'd0);
   wire [4:0] credits_left = credits_due - {4'd0, credit_now};
 
+  // The window's insert entries are handed to the top as credits after
+  // reset, so the top never needs to know WINDOW_DEPTH.
   always @(posedge clk) begin
     if (!rst_n) begin
-      credits_owed <= 5'd0;
+      credits_owed <= ENTRIES;
     end else begin
       credits_owed <= credits_left;
     end
