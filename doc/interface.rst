@@ -21,6 +21,12 @@ Port           Dir   Meaning
 Each reset must be held for at least 40 ns, which is two ``reg_clk`` periods
 and 36 ``core_clk`` periods. The derivation is in the specification.
 
+The ready outputs are registers, so they fall at the first edge that samples
+``core_rst_n`` low. A beat or lookup taken at that same edge is lost to the
+reset and gets no slot, no response and no count. From the next edge on, no
+port of the core domain accepts a transfer until initialization has
+finished.
+
 Append port
 -----------
 
@@ -147,7 +153,9 @@ Port                   Dir   Meaning
 A sealed segment drains as 512 beats, line 0 beat 0, line 0 beat 1, line 1 beat
 0 and so on, each beat equal to the one appended. Segments drain in the order
 they were sealed. A beat stays on the port until ``drain_ready`` takes it.
-An open segment does not drain.
+``drain_valid`` does not wait for ``drain_ready``, and the output registers load
+in any cycle in which ``drain_ready`` is high or ``drain_valid`` is low. An open
+segment does not drain.
 
 Register port
 -------------
