@@ -1,0 +1,111 @@
+# Shard floorplan: square core, bank columns, bloom regfiles and south-edge pins
+
+source [file dirname [info script]]/../setup.tcl
+
+# Design
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $srams {
+  read_lef $platform/lef/$macro.lef
+}
+read_verilog $build/synth.v
+link_design $level
+read_flow_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Core size
+# Utilization counts cells and macros after scan insertion, so each flop is counted at the
+# size of the scan flop that will replace it.
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regsub {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$} [$master getName] {SDFH\1} scan_name]} {
+    set master [$db findMaster $scan_name]
+  }
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+foreach lib [$db getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set side [expr {sqrt($area / $utilization)}]
+set core_width [expr {ceil($side / $site_width) * $site_width}]
+set core_height [expr {ceil($side / $row_height) * $row_height}]
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+set die_width [expr {$core_right + $core_margin}]
+set die_height [expr {$core_top + $core_margin}]
+puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# Macros found by master, in name order
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+set banks [instances_of fakeram_256x64]
+set regfiles [instances_of fakeregfile_128x64]
+if {[llength $banks] != 4 || [llength $regfiles] != 2} {
+  error "floorplan: expected 4 banks and 2 regfiles, found [llength $banks] and [llength $regfiles]"
+}
+
+# Banks
+# Two columns of two against the north edge. The pins are on the left edge of the macro,
+# so the west column is mirrored to face them into the centre. The stack starts one row
+# down because place_macro moves a macro up to a track of its pins.
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set east_x [expr {$core_right - $bank_width}]
+foreach inst $banks index {0 1 2 3} {
+  set x [expr {$index < 2 ? $core_margin : $east_x}]
+  set y [expr {floor(($core_top - $row_height) / $row_height) * $row_height - ($index % 2 + 1) * $bank_height}]
+  set orientation [expr {$index < 2 ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# Bloom regfiles
+# Near the south edge and the input registers, either side of a centre channel with their
+# pins facing each other.
+set regfile_master [[lindex $regfiles 0] getMaster]
+set regfile_width [expr {double([$regfile_master getWidth]) / $dbu}]
+set centre [expr {$core_margin + $core_width / 2}]
+set regfile_y [expr {$core_margin + $regfile_lift}]
+set west_regfile_x [expr {floor(($centre - $regfile_gap / 2 - $regfile_width) / $site_width) * $site_width}]
+set east_regfile_x [expr {ceil(($centre + $regfile_gap / 2) / $site_width) * $site_width}]
+place_macro -macro_name [[lindex $regfiles 0] getName] -location [list $west_regfile_x $regfile_y] -orientation MY
+place_macro -macro_name [[lindex $regfiles 1] getName] -location [list $east_regfile_x $regfile_y] -orientation R0
+
+# Keep-outs
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+# All ports on the south edge, with the clock at its middle.
+set pin_width [expr {double([[[$db getTech] findLayer $pin_layer] getWidth]) / $dbu}]
+place_pin -pin_name core_clk -layer $pin_layer -location [list [expr {$die_width / 2}] [expr {2 * $pin_width}]] \
+  -pin_size [list $pin_width [expr {4 * $pin_width}]]
+set other_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ne "core_clk"} {
+    lappend other_ports [$bterm getName]
+  }
+}
+set_io_pin_constraint -region bottom:* -pin_names $other_ports
+place_pins -hor_layers M4 -ver_layers $pin_layer
+
+write_checkpoint_files floorplan

@@ -1,0 +1,221 @@
+# Top floorplan: shard cluster in the north-east, page-buffer row on the south edge,
+# host pins on the west edge
+
+source [file dirname [info script]]/../setup.tcl
+
+# Design
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $srams {
+  read_lef $platform/lef/$macro.lef
+}
+foreach block_name $blocks {
+  read_lef $::env(FLOW_BLOCK_VIEWS)/$block_name.lef
+}
+read_verilog $build/synth.v
+link_design $level
+read_flow_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+set shards [instances_of lli_shard]
+set rams [instances_of fakeram_256x128]
+if {[llength $shards] != 4 || [llength $rams] != 8} {
+  error "floorplan: expected 4 shards and 8 SRAMs, found [llength $shards] and [llength $rams]"
+}
+set shard_side [um [[[lindex $shards 0] getMaster] getWidth]]
+set ram_width [um [[[lindex $rams 0] getMaster] getWidth]]
+set ram_height [um [[[lindex $rams 0] getMaster] getHeight]]
+
+# Outline
+# The core is two shards and a channel wide, plus a column of logic on the west edge. The
+# die is a 3:2 rectangle with its long side on the west edge.
+foreach lib [$db getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} break
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set cluster [expr {2 * $shard_side + $shard_channel}]
+set core_width [expr {ceil(($cluster + $west_column) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set core_height [expr {floor(($aspect * $die_width - 2 * $core_margin) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+if {$core_height < $cluster + $ram_height + 4 * $macro_halo} {
+  error "floorplan: core of $core_height um is too short for the cluster and the page buffer"
+}
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# Shard cluster
+# 2x2 in the north-east corner with plain channels between them. The south row is mirrored
+# about x so that every port edge faces the spine between the rows.
+# Columns sit on a grid of both the site and the shard pins' M5 pitch (0.432 um), so that
+# place_macro has nothing to round, and the channel stays at most its width.
+set column_grid 0.432
+set east_x [expr {floor(($core_right - $shard_side) / $column_grid) * $column_grid}]
+set west_x [expr {ceil(($east_x - $shard_channel - $shard_side) / $column_grid) * $column_grid}]
+set north_y [expr {floor(($core_top - $shard_side) / $row_height) * $row_height}]
+set south_y [expr {floor(($core_top - 2 * $shard_side - $shard_channel) / $row_height) * $row_height}]
+foreach inst $shards x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] \
+    orientation {R0 R0 MX MX} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# Channels take no cells
+set boxes [lmap inst $shards { $inst getBBox }]
+set channel_west [[lindex $boxes 0] xMax]
+set channel_east [[lindex $boxes 1] xMin]
+set spine_south [[lindex $boxes 2] yMax]
+set spine_north [[lindex $boxes 0] yMin]
+set cluster_west [[lindex $boxes 0] xMin]
+set cluster_south [[lindex $boxes 2] yMin]
+set cluster_east [[lindex $boxes 1] xMax]
+set cluster_north [[lindex $boxes 0] yMax]
+# They run on to the core's edge past the sliver that the column grid leaves.
+set core_box [$block getCoreArea]
+odb::dbBlockage_create $block $channel_west $cluster_south $channel_east [$core_box yMax]
+odb::dbBlockage_create $block $cluster_west $spine_south [$core_box xMax] $spine_north
+set spine_y [expr {($spine_south + $spine_north) / 2}]
+puts [format "floorplan: channels %.3f um across and %.3f um high, spine at y %.3f um" \
+  [um [expr {$channel_east - $channel_west}]] [um [expr {$spine_north - $spine_south}]] [um $spine_y]]
+
+# Page buffer
+# One row on the south edge. Each SRAM sits at the east end of its own slot, which leaves a
+# channel west of it for its pins and their buffers.
+set slot [expr {$core_width / [llength $rams]}]
+set index 0
+foreach inst $rams {
+  set x [expr {floor(($core_margin + ($index + 1) * $slot - $ram_width) / $site_width) * $site_width}]
+  place_macro -macro_name [$inst getName] -location [list $x $core_margin] -orientation R0
+  incr index
+}
+
+# Keep-outs
+# Rows are cut around every macro, and out of the channels too, so that no tap lands there.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set channels [list \
+  [list $channel_west $cluster_south $channel_east [$core_box yMax]] \
+  [list $cluster_west $spine_south [$core_box xMax] $spine_north]]
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} continue
+    set row_site [$row getSite]
+    set step [$row getSpacing]
+    set pieces {}
+    if {[$box xMin] < $x0} { lappend pieces [$box xMin] [expr {($x0 - [$box xMin]) / $step}] }
+    if {[$box xMax] > $x1} {
+      set start [expr {[$box xMin] + int(ceil(double($x1 - [$box xMin]) / $step)) * $step}]
+      lappend pieces $start [expr {([$box xMax] - $start) / $step}]
+    }
+    set name [$row getName]
+    set y [lindex [$row getOrigin] 1]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach {x sites} $pieces {
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$part $row_site $x $y $orient $direction $sites $step
+      }
+      incr part
+    }
+  }
+}
+
+# Reserved M7 tracks
+# Every fourth M7 track is blocked over the whole die for the controller's own nets.
+set m7 [[$db getTech] findLayer M7]
+set track_pitch [expr {round(0.064 * $dbu)}]
+set track_offset [expr {round(0.016 * $dbu)}]
+set half_width [expr {[$m7 getWidth] / 2}]
+set reserved 0
+for {set x $track_offset} {$x < [expr {round($die_width * $dbu)}]} {incr x [expr {4 * $track_pitch}]} {
+  odb::dbObstruction_create $block $m7 [expr {$x - $half_width}] 0 [expr {$x + $half_width}] [expr {round($die_height * $dbu)}]
+  incr reserved
+}
+puts "floorplan: $reserved M7 tracks reserved"
+
+# Pins
+# West edge, by interface from north to south in the order of the port list. The spine
+# group holds the clock at the spine's height, with the lookup bus above it and the
+# response below, and the wide append and drain buses run on down to the page buffer.
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} { lappend ports [$bterm getName] }
+}
+set members {}
+foreach {group patterns} $west_pin_groups {
+  set names {}
+  foreach name $ports {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { lappend names $name; break }
+    }
+  }
+  set ports [lmap name $ports { if {$name in $names} continue; set name }]
+  dict set members $group $names
+}
+if {[llength $ports]} { error "floorplan: ports in no pin group: $ports" }
+
+set pitch [expr {round($pin_pitch * $dbu)}]
+set spine_count [llength [dict get $members spine]]
+set north_edge [expr {$spine_y + ($spine_count + 1) / 2 * $pitch}]
+set south_edge [expr {$spine_y - ($spine_count + 1) / 2 * $pitch}]
+set above 1
+foreach {group patterns} $west_pin_groups {
+  set names [dict get $members $group]
+  set length [expr {[llength $names] * $pitch}]
+  if {$group eq "spine"} {
+    set above 0
+    set low $south_edge
+    set high $north_edge
+  } elseif {$above} {
+    continue
+  } else {
+    set high $south_edge
+    set low [expr {$south_edge - $length}]
+    set south_edge $low
+  }
+  dict set regions $group [list $low $high]
+}
+foreach group [lreverse [dict keys $members]] {
+  if {$group eq "spine" || [dict exists $regions $group]} continue
+  set length [expr {[llength [dict get $members $group]] * $pitch}]
+  dict set regions $group [list $north_edge [expr {$north_edge + $length}]]
+  set north_edge [expr {$north_edge + $length}]
+}
+if {$south_edge < 0 || $north_edge > round($die_height * $dbu)} {
+  error "floorplan: west-edge pins need [um [expr {$north_edge - $south_edge}]] um"
+}
+
+set pin_width [um [[[$db getTech] findLayer M4] getWidth]]
+place_pin -pin_name core_clk -layer M4 -location [list [expr {2 * $pin_width}] [um $spine_y]] \
+  -pin_size [list [expr {4 * $pin_width}] $pin_width]
+foreach {group patterns} $west_pin_groups {
+  lassign [dict get $regions $group] low high
+  set names [lsearch -all -inline -not -exact [dict get $members $group] core_clk]
+  set_io_pin_constraint -region left:[um $low]-[um $high] -pin_names $names -group -order
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5}
+
+write_checkpoint_files floorplan

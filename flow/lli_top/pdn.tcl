@@ -1,0 +1,73 @@
+# Top power grid: M1 rails, M5 and M6 straps over the top's own cells, M7 straps that
+# reach the shards' M6 pins between the reserved tracks, and an M8 and M9 mesh
+
+source [file dirname [info script]]/../setup.tcl
+read_db $build/taps.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Offset from a grid's origin to the first strap of a die-wide pattern (start + k * pitch)
+proc aligned_offset {origin start pitch} {
+  expr {$start + ceil(($origin - $start) / $pitch) * $pitch - $origin}
+}
+
+# Strap patterns, in die coordinates
+# An M7 strap fits between two reserved tracks (0.256 um apart) only at 0.16 um wide with
+# its spacing kept, so VDD and VSS take neighbouring gaps. pdngen's offset places a
+# strap's centre, which lies midway between two reserved tracks.
+set m7_start [expr {0.016 + 0.128}]
+set mesh_start 9.32
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Standard cells and mesh
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 0.096 -pitch 2.56 \
+  -offset [aligned_offset $core_x $m7_start 0.256]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 \
+  -offset [aligned_offset $core_y $mesh_start 20.0]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 \
+  -offset [aligned_offset $core_x $mesh_start 20.0]
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Shards: their M6 supply pins meet the M7 straps
+define_pdn_grid -name shard -macro -cells $blocks -halo {0 0 0 0}
+add_pdn_connect -grid shard -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# Page-buffer SRAMs: supply pins along M4, reached by M5
+define_pdn_grid -name sram -macro -cells $srams -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# The reserved-track blockages stop pdngen from joining the shard pins, although the
+# straps keep clear of those tracks, so they are lifted for pdngen alone.
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set reserved {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $m7} continue
+  lappend reserved [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbObstruction_destroy $obstruction
+}
+pdngen
+foreach box $reserved {
+  odb::dbObstruction_create $block $m7 {*}$box
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_checkpoint_files pdn

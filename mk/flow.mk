@@ -1,0 +1,142 @@
+# Implementation through placement, one session a stage
+#
+#   make shard-place          shard to a placed database (build/lli_shard/placed.odb)
+#   make shard-abstract       its LEF and timing views for the top
+#   make top-place            top level to a placed database (build/lli_top/placed.odb)
+#   make shard-image top-image  pictures of the placed levels in doc/
+#   make ci-flow ci-equiv ci-floorplan   the landing checks of the flow
+#
+# Each stage reruns when the content of its inputs changes: a stage's .hash file holds a
+# digest of its scripts, settings and the previous stage's digest, and is only rewritten
+# when that digest changes.
+
+THREADS := 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+BUILD := build
+export PLATFORM_DIR THREADS
+
+# Sources
+lli_shard_RTL = rtl/common/lli_h3.v rtl/common/lli_clock_gate.v rtl/common/lli_bank_ram.v \
+  rtl/common/lli_bloom_regfile.v $(sort $(wildcard rtl/shard/*.v))
+lli_top_RTL = rtl/common/lli_h3.v rtl/common/lli_clock_gate.v rtl/common/lli_sync2.v \
+  rtl/common/lli_page_ram.v $(sort $(wildcard rtl/top/*.v))
+lli_shard_SRAMS := fakeram_256x64 fakeregfile_128x64
+lli_top_SRAMS := fakeram_256x128
+lli_shard_CLOCKS := 'core_clk'
+lli_top_CLOCKS := 'core_clk', 'reg_clk'
+RTL_INCLUDE := rtl
+SHARD_VIEWS := $(BUILD)/lli_shard/lli_shard.lef $(BUILD)/lli_shard/lli_shard_SS.lib
+lli_top_VIEWS := $(SHARD_VIEWS)
+SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
+
+FLOW_COMMON := flow/setup.tcl mk/flow.mk tools/tools.mk
+STAGES := floorplan taps pdn scan_swap place scan_stitch placed
+previous_floorplan := synth
+previous_taps := floorplan
+previous_pdn := taps
+previous_scan_swap := pdn
+previous_place := scan_swap
+previous_scan_stitch := place
+previous_placed := scan_stitch
+script_floorplan = flow/$(1)/floorplan.tcl
+script_taps = flow/taps.tcl
+script_pdn = flow/$(1)/pdn.tcl
+script_scan_swap = flow/scan_swap.tcl
+script_place = flow/place.tcl
+script_scan_stitch = flow/scan_stitch.tcl
+script_placed = flow/repair.tcl
+output_stage = $(if $(filter synth,$(1)),synth.v,$(1).odb)
+
+# Digest of files and words into $@, rewritten only on a change
+define hash_inputs
+@mkdir -p $(@D)
+@{ echo '$(2)'; for file in $(1); do echo "$$file"; cat "$$file"; done; } | sha1sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# One layout stage in its own session
+#   $(call run_stage,LEVEL,SCRIPT,STAGE[,ENVIRONMENT])
+define run_stage
+@mkdir -p $(BUILD)/$(1)/logs
+set -o pipefail; FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCK_VIEWS=$(BUILD)/lli_shard $(4) \
+  $(PNR_RUN) $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
+endef
+
+.PHONY: FORCE
+
+# Synthesis
+$(BUILD)/%/synth.hash: FORCE
+	$(call hash_inputs,$($*_RTL) $(wildcard $(RTL_INCLUDE)/*.vh) constraints/$*.func.sdc tools/synth.tcl \
+	  $(filter $(BUILD)/lli_shard/lli_shard_SS.lib,$($*_VIEWS)),$(THREADS))
+
+$(BUILD)/lli_top/synth.hash: $(SHARD_VIEWS)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
+	@mkdir -p $(@D)/logs
+	set -o pipefail; SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_INCLUDE=$(RTL_INCLUDE) \
+	  SYNTH_FILES="$($*_RTL)" SYNTH_SDC=constraints/$*.func.sdc SYNTH_BLACKBOX="" \
+	  SYNTH_MACRO_LIBS="$(foreach sram,$($*_SRAMS),$(NLDM)/$(sram).lib) $(filter %.lib,$($*_VIEWS))" \
+	  $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/synth.log
+
+# Layout stages
+define stage_rules
+$(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(previous_$(2)).hash $($(1)_VIEWS) FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/$(previous_$(2)).hash $(call script_$(2),$(1)) $(FLOW_COMMON) \
+	  flow/$(1)/settings.tcl constraints/$(1).func.sdc constraints/$(1).flow.sdc $($(1)_VIEWS),$(THREADS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash | $(BUILD)/$(1)/$(call output_stage,$(previous_$(2)))
+	$$(call run_stage,$(1),$(call script_$(2),$(1)),$(2))
+endef
+$(foreach level,lli_shard lli_top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# Shard views for the top, one corner a session
+$(BUILD)/lli_shard/abstract.sdc: constraints/lli_shard.func.sdc
+	grep -v set_driving_cell $< > $@
+
+$(BUILD)/lli_shard/abstract.hash: $(BUILD)/lli_shard/placed.hash FORCE
+	$(call hash_inputs,$< flow/abstract.tcl $(FLOW_COMMON) constraints/lli_shard.func.sdc,$(THREADS))
+
+$(BUILD)/lli_shard/lli_shard_%.lib: $(BUILD)/lli_shard/abstract.hash $(BUILD)/lli_shard/abstract.sdc \
+  | $(BUILD)/lli_shard/placed.odb
+	$(call run_stage,lli_shard,flow/abstract.tcl,abstract_$*,FLOW_CORNER=$*)
+
+$(BUILD)/lli_shard/lli_shard.lef: $(BUILD)/lli_shard/lli_shard_SS.lib
+
+# Pictures
+doc/%.png: $(BUILD)/%/placed.hash flow/image.tcl | $(BUILD)/%/placed.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$*/placed.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
+	  IMAGE_LEFS="$(foreach sram,$($*_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(filter %.lef,$($*_VIEWS))" \
+	  openroad -no_splash -exit flow/image.tcl
+
+# Level targets
+.PHONY: shard-synth top-synth shard-abstract shard-image top-image
+shard-synth: $(BUILD)/lli_shard/synth.v
+top-synth: $(BUILD)/lli_top/synth.v
+shard-abstract: $(foreach corner,SS TT FF,$(BUILD)/lli_shard/lli_shard_$(corner).lib) $(BUILD)/lli_shard/lli_shard.lef
+shard-image: doc/lli_shard.png
+top-image: doc/lli_top.png
+define level_targets
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(3)/$(2).odb
+endef
+$(foreach stage,$(STAGES),$(eval $(call level_targets,shard,$(stage),lli_shard)))
+$(foreach stage,$(STAGES),$(eval $(call level_targets,top,$(stage),lli_top)))
+
+# Landing checks
+# ci-flow places the shard, the main partition, and fails on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply. It leaves
+# build/lli_shard/early.def for the early sign-off run and the netlist for ci-equiv.
+.PHONY: ci-flow ci-equiv ci-floorplan
+ci-flow: $(BUILD)/lli_shard/scan_stitch.odb
+	$(call run_stage,lli_shard,flow/ci_checks.tcl,ci_checks)
+
+ci-equiv: ci-flow
+	$(call equivalence_check,lli_shard,$(realpath $(BUILD))/lli_shard/eqcheck,$(BUILD)/lli_shard/stitched.v,\
+	  $(BUILD)/lli_shard/stages,$(lli_shard_RTL),$(RTL_INCLUDE),$(lli_shard_CLOCKS),\
+	  $(SS_LIBS) $(foreach sram,$(lli_shard_SRAMS),$(NLDM)/$(sram).lib))
+
+# The floorplan check is our own script, run in the open tool on the DEF.
+ci-floorplan: $(BUILD)/lli_shard/placed.odb
+	CHECK_LEVEL=lli_shard CHECK_DEF=$(BUILD)/lli_shard/placed.def openroad -no_splash -exit scripts/check_floorplan.tcl
