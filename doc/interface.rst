@@ -225,12 +225,13 @@ Scan
 Port               Dir   Meaning
 ================== ===== =====================================================
 ``scan_en``        in    1 in scan shift. 0 in functional mode.
-``scan_in[7:0]``   in    Chain inputs.
-``scan_out[7:0]``  out   Chain outputs.
+``scan_in[8:0]``   in    Chain inputs.
+``scan_out[8:0]``  out   Chain outputs.
 ================== ===== =====================================================
 
-Eight chains, each passing first through one chain of a shard and then through
-top flops. SDFH scan flops give only QN, so a chain may invert. In functional
+Nine chains. Chains 0 to 7 pass first through one chain of a shard and then
+through top flops of ``core_clk``. Chain 8 holds the top's ``reg_clk`` flops,
+so every chain has one clock. SDFH scan flops give only QN, so a chain may invert. In functional
 mode ``scan_en`` must be 0 and ``scan_out`` carries no meaning.
 
 Rates

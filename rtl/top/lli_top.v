@@ -35,9 +35,12 @@ module lli_top (
   output [31:0]  cfg_rdata,
 
   input          scan_en,
-  input  [7:0]   scan_in,
-  output [7:0]   scan_out
+  input  [8:0]   scan_in,
+  output [8:0]   scan_out
 );
+
+  // Chain 8 holds the reg_clk flops alone and is stitched in layout.
+  assign scan_out[8] = 1'b0;
 
   reg          core_reset_n;
   reg  [3:0]   shard_reset_n;

@@ -21,8 +21,8 @@ module lli_top_registers (
   output reg        access_ready,
   output reg [31:0] access_read_data,
 
-  output     [3:0]  kick_limit,
-  output            parity_flip,
+  output reg [3:0]  kick_limit,
+  output reg        parity_flip,
 
   input             initialized,
   input      [2:0]  position,
@@ -160,9 +160,17 @@ module lli_top_registers (
       scratch <= access_write_data;
   end
 
-  // A kick limit of 0 is sent as 1.
-  assign kick_limit = (control[3:0] == 4'd0) ? 4'd1 : control[3:0];
-  assign parity_flip = control[4];
+  // Shard settings leave from registers, because they cross the whole spine
+  // to the far shards. A kick limit of 0 is sent as 1.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      kick_limit <= 4'd4;
+      parity_flip <= 1'b0;
+    end else begin
+      kick_limit <= (control[3:0] == 4'd0) ? 4'd1 : control[3:0];
+      parity_flip <= control[4];
+    end
+  end
 
   // events and shard reports, registered ahead of the counters
   always @(posedge clk) begin
