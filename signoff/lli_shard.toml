@@ -32,6 +32,15 @@ output_ns = [0.0, 0.667]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 30.0
 
+# scan shift: 60% of the 10 ns shift period outside the shard
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 30.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
