@@ -41,3 +41,7 @@ $(SYNTH_REF) --top $(1) $(foreach lib,$(8),--lib $(2)/in/$(notdir $(lib:.gz=))) 
   echo "budget_wall_s: 1200"; } > $(2)/job.yaml
 cd $(2) && eqcheck --config job.yaml
 endef
+
+# Simulation of a file list from its top module, gate models without their timing
+#   $(call simulate,FILE_LIST,TOP)
+simulate = $(SIM_RUN) -nospecify -f $(1) --top $(2)
