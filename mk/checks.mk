@@ -1,0 +1,186 @@
+# Project checks beside sign-off
+#
+#   make own-checks                 every check below on the final layouts
+#   make check-timing               flat timing of the top with the shard in every copy
+#   make check-reset                four-state reset of lli_top in simulation
+#   make check-scan                 scan shift through every chain of both levels
+#   make check-compliance           manufacturability rules of both levels
+#   make check-targets              Vt mix, starting utilization, outlines and channels
+#
+# CHECK_STAGE=placed runs them on the placed levels before the final files exist: netlists
+# and estimated parasitics are written from the placed DEFs, and clocks stay ideal.
+
+ifndef checks_loaded
+checks_loaded := 1
+
+CHECKS := $(BUILD)/checks
+CHECK_STAGE ?= final
+CHECK_OUT := $(CHECKS)/$(CHECK_STAGE)
+CHECK_LEVELS := lli_shard lli_top
+CHECK_SCRIPTS := scripts/checks
+
+# Inputs per level
+ifeq ($(CHECK_STAGE),placed)
+CHECK_CLOCK_MODE := ideal
+CHECK_NOTE := placed netlists without a clock tree, parasitics estimated from placement
+$(foreach level,$(CHECK_LEVELS),$(eval $(level)_CHECK_DEF ?= $(BUILD)/$(level)/placed.def))
+$(foreach level,$(CHECK_LEVELS),$(eval $(level)_CHECK_NETLIST ?= $(CHECKS)/placed/$(level).v))
+$(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,\
+  $(eval $(level)_CHECK_SPEF_$(corner) ?= $(CHECKS)/placed/$(level).spef)))
+else
+CHECK_CLOCK_MODE := propagated
+CHECK_NOTE :=
+$(foreach level,$(CHECK_LEVELS),$(eval $(level)_CHECK_DEF ?= $(BUILD)/$(level)/final.def))
+$(foreach level,$(CHECK_LEVELS),$(eval $(level)_CHECK_NETLIST ?= $(BUILD)/$(level)/final.v))
+$(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,\
+  $(eval $(level)_CHECK_SPEF_$(corner) ?= $(BUILD)/$(level)/$(level).spef)))
+endif
+lli_shard_CHECK_START_DEF ?= $(BUILD)/lli_shard/scan_swap.def
+
+lli_shard_CHECK_LEFS = $(foreach sram,$(lli_shard_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+lli_top_CHECK_LEFS = $(foreach sram,$(lli_shard_SRAMS) $(lli_top_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
+  $(BUILD)/lli_shard/lli_shard.lef
+lli_shard_CHECK_CLOCKS := core_clk
+lli_top_CHECK_CLOCKS := core_clk reg_clk
+
+# Cell libraries of a corner, with the SRAMs' typical views
+check_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))) \
+  $(foreach sram,$(lli_shard_SRAMS) $(lli_top_SRAMS),$(NLDM)/$(sram).lib)
+
+# Kit cell models for gate simulation; they exist for RVT alone
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODEL_FILES = $(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(wildcard $(CELL_MODELS)/asap7sc7p5t_$(group)_RVT_TT_*.v))) $(CELL_MODELS)/empty.v
+ICG_MODEL = $(firstword $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_*.v))
+
+# The simulator's file-list command comes from tools/tools.mk.
+define need_simulate
+$(if $(value simulate),,$(error 'simulate' is not defined in tools/tools.mk))
+endef
+
+.SECONDEXPANSION:
+LEVEL_CHECKS := $(foreach check,scan compliance targets,$(foreach level,$(CHECK_LEVELS),check-$(check)-$(level)))
+OWN_CHECKS := check-timing check-reset check-scan check-compliance check-targets
+.PHONY: own-checks $(OWN_CHECKS) $(LEVEL_CHECKS)
+own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) $(CHECKS)/placed/%.v: THREADS = 4
+
+# Each check runs even when another fails, and the run fails if any did.
+own-checks:
+	@status=0; for target in $(OWN_CHECKS); do \
+	  $(MAKE) -k --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f mk/checks.mk $$target || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "own-checks: PASS ($(CHECK_STAGE))"; else echo "own-checks: FAIL ($(CHECK_STAGE))"; fi; \
+	exit $$status
+
+# Placed levels as netlists with estimated parasitics
+$(CHECKS)/placed/%.v $(CHECKS)/placed/%.spef: $(BUILD)/%/placed.def $(CHECK_SCRIPTS)/export_placed.tcl
+	@mkdir -p $(@D)
+	@echo "export_placed: $*"
+	@CHECK_DEF=$< CHECK_NETLIST=$(CHECKS)/placed/$*.v CHECK_SPEF=$(CHECKS)/placed/$*.spef \
+	  CHECK_LEFS="$($*_CHECK_LEFS)" CHECK_LIBS="$(call check_libs,SS) $(filter %.lib,$($*_VIEWS))" \
+	  $(PNR_RUN) $(CHECK_SCRIPTS)/export_placed.tcl > $(CHECKS)/placed/$*.export.log 2>&1 \
+	  || { tail -20 $(CHECKS)/placed/$*.export.log; exit 1; }
+
+# Flat timing, one session for each mode and corner
+TIMING_INPUTS = $(lli_shard_CHECK_NETLIST) $(lli_top_CHECK_NETLIST) \
+  $(foreach corner,SS FF,$(lli_shard_CHECK_SPEF_$(corner)) $(lli_top_CHECK_SPEF_$(corner)))
+check-timing: $(TIMING_INPUTS) $(CHECK_SCRIPTS)/flat_timing.tcl constraints/lli_top.func.sdc constraints/lli_top.shift.sdc
+	@mkdir -p $(CHECK_OUT)/timing
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  libs="$(call check_libs,SS)"; shard_spef=$(lli_shard_CHECK_SPEF_SS); top_spef=$(lli_top_CHECK_SPEF_SS); \
+	  if [ $$corner = FF ]; then \
+	    libs="$(call check_libs,FF)"; shard_spef=$(lli_shard_CHECK_SPEF_FF); top_spef=$(lli_top_CHECK_SPEF_FF); \
+	  fi; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SDC=constraints/lli_top.$$mode.sdc \
+	    CHECK_SHARD_NETLIST=$(lli_shard_CHECK_NETLIST) CHECK_TOP_NETLIST=$(lli_top_CHECK_NETLIST) \
+	    CHECK_SHARD_SPEF=$$shard_spef CHECK_TOP_SPEF=$$top_spef CHECK_CLOCKS=$(CHECK_CLOCK_MODE) \
+	    CHECK_NOTE="$(CHECK_NOTE)" CHECK_SKEW_LIMIT_PS=100 CHECK_REPORT=$(CHECK_OUT)/timing/$${mode}_$$corner.rpt \
+	    $(PNR_RUN) $(CHECK_SCRIPTS)/flat_timing.tcl > $(CHECK_OUT)/timing/$${mode}_$$corner.log 2>&1; \
+	  result=$$?; grep -h '^flat_timing' $(CHECK_OUT)/timing/$${mode}_$$corner.log; \
+	  if [ $$result != 0 ]; then \
+	    status=1; grep -q 'flat_timing: FAIL (' $(CHECK_OUT)/timing/$${mode}_$$corner.log \
+	      || { echo "flat_timing: FAIL ($$mode $$corner): the session stopped"; tail -5 $(CHECK_OUT)/timing/$${mode}_$$corner.log; }; \
+	  fi; \
+	done; done; exit $$status
+
+# Reset from an unknown state
+RESET_DESIGN ?= designs/lli_top.json
+check-reset: $(CHECK_SCRIPTS)/reset_x_tb.sv $(CHECK_SCRIPTS)/rtl_files.tcl $(RESET_DESIGN)
+	$(need_simulate)
+	@mkdir -p $(CHECK_OUT)/reset
+	@tclsh $(CHECK_SCRIPTS)/rtl_files.tcl $(RESET_DESIGN) | sed 's/^-I/+incdir+/' > $(CHECK_OUT)/reset/files.f
+	@ls models/*.v $(ICG_MODEL) $(CHECK_SCRIPTS)/reset_x_tb.sv >> $(CHECK_OUT)/reset/files.f
+	@set -o pipefail; $(call simulate,$(CHECK_OUT)/reset/files.f,reset_x_tb) 2>&1 | tee $(CHECK_OUT)/reset/reset.log
+	@grep -q '^reset_x: PASS' $(CHECK_OUT)/reset/reset.log
+
+# Scan shift
+# The chains are traced in the netlist first, and the simulation then expects each chain's
+# length and inversion. A fault the trace finds still lets the simulation run.
+scan_netlists_lli_shard = $(lli_shard_CHECK_NETLIST)
+scan_netlists_lli_top = $(lli_shard_CHECK_NETLIST) $(lli_top_CHECK_NETLIST)
+scan_define_lli_top = +define+LEVEL_TOP
+
+check-scan: check-scan-lli_shard check-scan-lli_top
+
+$(filter check-scan-%,$(LEVEL_CHECKS)): check-scan-%: $(CHECK_SCRIPTS)/scan_trace.tcl $(CHECK_SCRIPTS)/sim_netlist.tcl $(CHECK_SCRIPTS)/scan_shift_tb.sv \
+  $$(scan_netlists_$$*)
+	$(need_simulate)
+	@mkdir -p $(CHECK_OUT)/scan/$*
+	@status=0; \
+	CHECK_LEVEL=$* CHECK_LEFS="$(filter-out %/lli_shard.lef,$(lli_top_CHECK_LEFS))" \
+	  CHECK_NETLISTS="$(scan_netlists_$*)" CHECK_CHAINS=$(CHECK_OUT)/scan/$*/chains.vh \
+	  $(PNR_RUN) $(CHECK_SCRIPTS)/scan_trace.tcl > $(CHECK_OUT)/scan/$*/trace.log 2>&1 || status=1; \
+	grep -h '^scan_trace' $(CHECK_OUT)/scan/$*/trace.log; \
+	[ -s $(CHECK_OUT)/scan/$*/chains.vh ] || { echo "scan_trace: FAIL ($*): no chain table"; exit 1; }; \
+	{ echo "+incdir+$(CHECK_OUT)/scan/$*"; echo "$(scan_define_$*)"; ls $(CELL_MODEL_FILES) models/*.v; } \
+	  > $(CHECK_OUT)/scan/$*/files.f; \
+	for netlist in $(scan_netlists_$*); do \
+	  copy=$(CHECK_OUT)/scan/$*/$$(basename $$netlist .v).sim.v; \
+	  tclsh $(CHECK_SCRIPTS)/sim_netlist.tcl $$netlist $$copy || exit 1; \
+	  echo $$copy >> $(CHECK_OUT)/scan/$*/files.f; \
+	done; \
+	echo $(CHECK_SCRIPTS)/scan_shift_tb.sv >> $(CHECK_OUT)/scan/$*/files.f; \
+	$(call simulate,$(CHECK_OUT)/scan/$*/files.f,scan_shift_tb) > $(CHECK_OUT)/scan/$*/shift.log 2>&1 || status=1; \
+	grep -h 'scan_shift\|ERROR\|rror:' $(CHECK_OUT)/scan/$*/shift.log; \
+	grep -q '^scan_shift: chain' $(CHECK_OUT)/scan/$*/shift.log || status=1; \
+	if [ $$status = 0 ]; then echo "scan_shift: PASS ($*)"; else echo "scan_shift: FAIL ($*)"; fi; exit $$status
+
+# Manufacturability rules
+compliance_trunk_lli_shard := M5 M6
+compliance_trunk_lli_top := M6 M7
+compliance_reserved_lli_top := M7
+
+check-compliance: check-compliance-lli_shard check-compliance-lli_top
+
+$(filter check-compliance-%,$(LEVEL_CHECKS)): check-compliance-%: $(CHECK_SCRIPTS)/compliance.tcl $$($$*_CHECK_DEF)
+	@mkdir -p $(CHECK_OUT)/compliance
+	@set -o pipefail; CHECK_LEVEL=$* CHECK_DEF=$($*_CHECK_DEF) CHECK_LEFS="$($*_CHECK_LEFS)" \
+	  CHECK_CLOCKS="$($*_CHECK_CLOCKS)" CHECK_TRUNK_LAYERS="$(compliance_trunk_$*)" \
+	  CHECK_RESERVED_LAYER="$(compliance_reserved_$*)" CHECK_REPORT=$(CHECK_OUT)/compliance/$*.rpt \
+	  $(PNR_RUN) $(CHECK_SCRIPTS)/compliance.tcl > $(CHECK_OUT)/compliance/$*.log 2>&1; \
+	result=$$?; grep -h '^compliance' $(CHECK_OUT)/compliance/$*.log; \
+	grep -q '^compliance: PASS' $(CHECK_OUT)/compliance/$*.log && [ $$result = 0 ]
+
+# Targets
+targets_lli_shard := vt square
+targets_lli_top := vt aspect channels
+
+check-targets: check-targets-lli_shard check-targets-lli_top
+
+# The shard's starting utilization is read from the scan swap stage, in a session of its own.
+$(filter check-targets-%,$(LEVEL_CHECKS)): check-targets-%: $(CHECK_SCRIPTS)/targets.tcl $$($$*_CHECK_DEF) $$($$*_CHECK_START_DEF)
+	@mkdir -p $(CHECK_OUT)/targets
+	@status=0; \
+	for part in main $(if $(filter lli_shard,$*),start); do \
+	  def=$($*_CHECK_DEF); targets="$(targets_$*)"; \
+	  if [ $$part = start ]; then def=$($*_CHECK_START_DEF); targets=utilization; fi; \
+	  CHECK_LEVEL=$* CHECK_DEF=$$def CHECK_LEFS="$($*_CHECK_LEFS)" CHECK_TARGETS="$$targets" \
+	    CHECK_SLVT_LIMIT=35 CHECK_UTILIZATION=52 CHECK_CHANNEL_LIMIT=12 CHECK_BLOCK=lli_shard \
+	    CHECK_REPORT=$(CHECK_OUT)/targets/$*_$$part.rpt \
+	    $(PNR_RUN) $(CHECK_SCRIPTS)/targets.tcl > $(CHECK_OUT)/targets/$*_$$part.log 2>&1; \
+	  result=$$?; grep -h '^targets' $(CHECK_OUT)/targets/$*_$$part.log; \
+	  grep -q '^targets: PASS' $(CHECK_OUT)/targets/$*_$$part.log && [ $$result = 0 ] || status=1; \
+	done; exit $$status
+
+endif

@@ -1,0 +1,230 @@
+# Flat timing of lli_top with the shard netlist in every copy, one mode and corner a session
+
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set report_file $::env(CHECK_REPORT)
+set skew_limit $::env(CHECK_SKEW_LIMIT_PS)
+set shards {u_shard0 u_shard1 u_shard2 u_shard3}
+set failures {}
+
+proc say {line} {
+  puts $line
+  puts $::report $line
+}
+set report [open $report_file w]
+say "flat_timing: lli_top, mode $mode, corner $corner"
+say "flat_timing: netlists $::env(CHECK_SHARD_NETLIST) $::env(CHECK_TOP_NETLIST)"
+say "flat_timing: parasitics $::env(CHECK_SHARD_SPEF) $::env(CHECK_TOP_SPEF)"
+if {$::env(CHECK_NOTE) ne ""} {
+  say "flat_timing: note: $::env(CHECK_NOTE)"
+}
+
+# Design
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(CHECK_SHARD_NETLIST)
+read_verilog $::env(CHECK_TOP_NETLIST)
+link_design lli_top
+
+# Cells without a timing view are linked as empty boxes. Only physical cells may be.
+set empty {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} continue
+  set master [get_property $cell ref_name]
+  if {[llength [get_lib_cells -quiet */$master]]} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  dict incr empty $master
+}
+dict for {master count} $empty {
+  lappend failures "$count instances of $master have no timing view"
+}
+foreach shard $shards {
+  if {![llength [get_cells -quiet $shard]] || ![get_property [get_cells $shard] is_hierarchical]} {
+    lappend failures "$shard is not linked to the shard netlist"
+  }
+}
+
+proc read_parasitics {} {
+  read_spef $::env(CHECK_TOP_SPEF)
+  foreach shard $::shards {
+    read_spef -path $shard $::env(CHECK_SHARD_SPEF)
+  }
+}
+
+# Before the clock tree the clocks stay ideal, and skew cannot be measured. Behind a tree
+# the SDC counts port delays from the mean clock arrival, which it can find only with the
+# clocks propagated and the parasitics read. So the SDC is read again then, and the
+# parasitics after it, because loads set after them are not timed until they are read again.
+set propagated [expr {$::env(CHECK_CLOCKS) eq "propagated"}]
+if {$propagated} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(CHECK_SDC)
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+  read_parasitics
+  read_sdc $::env(CHECK_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  say "flat_timing: note: ideal clocks"
+}
+read_parasitics
+
+# Drivers without parasitics count only where their net has a load and is not a constant.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+set open_drivers 0
+set annotation_lines [split $annotation \n]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+  lappend failures "parasitic annotation report not parsed"
+}
+foreach line $annotation_lines {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name] || [string match {\[*} $name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    if {[llength [get_ports -quiet $name]]} continue
+    lappend failures "annotation line not parsed: $name"
+    continue
+  }
+  if {[regexp {^TIE} [get_property [get_property $pin instance] ref_name]]} { incr open_drivers; continue }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads {}
+  if {[llength $net]} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+  }
+  if {![llength $loads]} { incr open_drivers; continue }
+  lappend unannotated $name
+}
+say "flat_timing: [llength $unannotated] loaded drivers without parasitics ($open_drivers ties and open outputs left out)"
+if {[llength $unannotated]} {
+  lappend failures "[llength $unannotated] loaded drivers without parasitics, such as [lindex $unannotated 0]"
+}
+
+# Slack
+proc slack_figure {command pattern} {
+  with_output_to_variable text { {*}$command -digits 1 }
+  if {![regexp $pattern $text -> value]} {
+    lappend ::failures "'$command' not parsed: [string trim $text]"
+    return ""
+  }
+  return $value
+}
+set setup_wns [slack_figure {report_worst_slack -max} {worst slack max ([-0-9.e+]+)}]
+set setup_tns [slack_figure {report_tns -max} {tns max ([-0-9.e+]+)}]
+set hold_wns [slack_figure {report_worst_slack -min} {worst slack min ([-0-9.e+]+)}]
+set hold_tns [slack_figure {report_tns -min} {tns min ([-0-9.e+]+)}]
+say [format "flat_timing: setup WNS %s ps, TNS %s ps" $setup_wns $setup_tns]
+say [format "flat_timing: hold  WNS %s ps, TNS %s ps" $hold_wns $hold_tns]
+foreach {name value} [list "setup WNS" $setup_wns "hold WNS" $hold_wns] {
+  if {$value ne "" && $value < 0} {
+    lappend failures "$name $value ps"
+  }
+}
+with_output_to_variable paths { report_checks -path_delay min_max -format full_clock_expanded -digits 1 }
+puts $report $paths
+
+# Skew of core_clk through the hierarchy
+# The spread is taken over the late rising arrival at every clock pin of a register or macro
+# on core_clk, in both levels.
+proc arrival_spread {pins} {
+  set low ""
+  set high ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    if {$low eq "" || $arrival < [lindex $low 0]} { set low [list $arrival [get_full_name $pin]] }
+    if {$high eq "" || $arrival > [lindex $high 0]} { set high [list $arrival [get_full_name $pin]] }
+  }
+  if {$low eq ""} { return "" }
+  list [expr {[lindex $high 0] - [lindex $low 0]}] $low $high
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  expr {[llength $pins] ? $sum / [llength $pins] : 0}
+}
+
+if {$mode eq "func" && !$propagated} {
+  lappend failures "core_clk skew not measured, because the netlists have no clock tree"
+} elseif {$mode eq "func"} {
+  set clock_pins [all_registers -clock core_clk -clock_pins]
+  set shard_pins {}
+  set top_pins {}
+  foreach pin $clock_pins {
+    if {[regexp {^u_shard[0-3]/} [get_full_name $pin]]} { lappend shard_pins $pin } else { lappend top_pins $pin }
+  }
+  set macro_pins [lsearch -all -inline -regexp [lmap pin $clock_pins { get_property [get_property $pin instance] ref_name }] {^fake}]
+  say [format "flat_timing: core_clk pins: %d in the shards, %d at the top, %d of them on SRAMs" \
+    [llength $shard_pins] [llength $top_pins] [llength $macro_pins]]
+  if {![llength $shard_pins] || ![llength $top_pins] || ![llength $macro_pins]} {
+    lappend failures "core_clk reaches no register in one level, or no SRAM"
+  }
+
+  set unclocked 0
+  foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { incr unclocked }
+  }
+  if {$unclocked} {
+    lappend failures "$unclocked core_clk pins with no clock arrival"
+  }
+
+  set spread [arrival_spread $clock_pins]
+  if {$spread eq ""} {
+    lappend failures "no core_clk arrival measured"
+  } else {
+    lassign $spread skew low high
+    say [format "flat_timing: core_clk skew %.1f ps (limit %s)" $skew $skew_limit]
+    say [format "flat_timing:   earliest %.1f ps at %s" {*}$low]
+    say [format "flat_timing:   latest   %.1f ps at %s" {*}$high]
+    if {$skew > $skew_limit} {
+      lappend failures [format "core_clk skew %.1f ps over %s ps" $skew $skew_limit]
+    }
+  }
+
+  # Shares of the skew, as the architecture divides it
+  foreach shard $shards {
+    set pins [lsearch -all -inline -glob [lmap pin $shard_pins { get_full_name $pin }] $shard/*]
+    set spread [arrival_spread [get_pins $pins]]
+    if {$spread ne ""} {
+      say [format "flat_timing:   inside %s %.1f ps, mean %.1f ps" $shard [lindex $spread 0] [mean_arrival [get_pins $pins]]]
+    }
+  }
+  set spread [arrival_spread $top_pins]
+  if {$spread ne ""} {
+    say [format "flat_timing:   top registers and SRAMs %.1f ps, mean %.1f ps" [lindex $spread 0] [mean_arrival $top_pins]]
+  }
+
+  # Registers at the top's ports
+  set port_pins [concat \
+    [get_fanout -from [all_inputs -no_clocks] -endpoints_only] \
+    [get_fanin -to [all_outputs] -startpoints_only]]
+  set port_names [lsort -unique [lmap pin $port_pins { get_full_name [get_property $pin instance] }]]
+  set port_clock_pins {}
+  foreach pin $top_pins {
+    if {[get_full_name [get_property $pin instance]] in $port_names} { lappend port_clock_pins $pin }
+  }
+  set spread [arrival_spread $port_clock_pins]
+  if {$spread ne ""} {
+    say [format "flat_timing:   %d port registers %.1f ps, mean %.1f ps" \
+      [llength $port_clock_pins] [lindex $spread 0] [mean_arrival $port_clock_pins]]
+  } else {
+    lappend failures "no port register found on core_clk"
+  }
+}
+
+# Result
+foreach failure $failures {
+  say "flat_timing: FAIL $failure"
+}
+if {[llength $failures]} {
+  say "flat_timing: FAIL ($mode $corner)"
+  close $report
+  exit 1
+}
+say "flat_timing: PASS ($mode $corner)"
+close $report
