@@ -23,7 +23,9 @@ and 36 ``core_clk`` periods. The derivation is in the specification.
 
 The ready outputs are registers, so they fall at the first edge that samples
 ``core_rst_n`` low. A beat or lookup taken at that same edge is lost to the
-reset and gets no slot, no response and no count. From the next edge on, no
+reset and gets no slot, no response and no count. ``rsp_valid`` and
+``drain_valid`` fall at that same edge, together with the other response and
+drain outputs, and a drain beat taken at it is the last one offered. From the next edge on, no
 port of the core domain accepts a transfer until initialization has
 finished.
 

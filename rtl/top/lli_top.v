@@ -201,6 +201,7 @@ module lli_top (
   lli_top_drain u_drain (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .reset_pin_n       (core_rst_n),
     .scan_en           (scan_en),
     .seal              (seal),
     .drain_ready       (drain_ready),
@@ -223,6 +224,7 @@ module lli_top (
   lli_top_response u_response (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .reset_pin_n  (core_rst_n),
     .lookup_valid (lookup_valid),
     .lookup_tag   (lookup_tag),
     .lookup_shard (lookup_shard),

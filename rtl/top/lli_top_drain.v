@@ -9,6 +9,7 @@
 module lli_top_drain (
   input              clk,
   input              rst_n,
+  input              reset_pin_n,
   input              scan_en,
 
   input              seal,
@@ -163,8 +164,10 @@ module lli_top_drain (
     drain_data <= beat_data;
   end
 
+  // The drain outputs clear on the reset pin, like the readies, so no beat is
+  // offered from the edge that first samples the reset on.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n | !reset_pin_n) begin
       drain_valid <= 1'b0;
       drain_last <= 1'b0;
       drain_seg <= 3'd0;

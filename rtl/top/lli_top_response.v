@@ -7,6 +7,7 @@
 module lli_top_response (
   input             clk,
   input             rst_n,
+  input             reset_pin_n,
 
   input             lookup_valid,
   input      [7:0]  lookup_tag,
@@ -87,9 +88,10 @@ module lli_top_response (
     end
   end
 
-  // response pin registers
+  // Response pin registers clear on the reset pin, like the readies, so no
+  // response is offered from the edge that first samples the reset on.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n | !reset_pin_n) begin
       rsp_valid <= 1'b0;
       rsp_hit <= 1'b0;
       rsp_slot <= 11'd0;

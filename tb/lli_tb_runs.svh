@@ -1,0 +1,933 @@
+// Runs of the testbench, one task each
+
+    // same_rows.hex holds one set for each shard
+    static function logic [41:0] same_rows_in(int shard, int index);
+      return same_rows_list[16 * shard + index][41:0];
+    endfunction
+
+    static function logic [41:0] same_rows(int index);
+      return same_rows_in(same_rows_set, index);
+    endfunction
+
+    static function int same_rows_shard();
+      return int'(same_rows_list[16 * same_rows_set][43:42]);
+    endfunction
+
+    static function int one_shard_shard();
+      return int'(one_shard_list[0][43:42]);
+    endfunction
+
+    static task set_traffic(input int write_percent, input int read_percent, input int drain_low);
+      wr_auto = 1'b1;
+      rd_auto = 1'b1;
+      wr_percent = write_percent;
+      rd_percent = read_percent;
+      drain_low_percent = drain_low;
+      drain_mode = drain_low > 0 ? 1 : 0;
+    endtask
+
+    static task wait_queues_empty(input int limit);
+      longint start;
+      start = cycle;
+      // a host in automatic mode always has a request of its own waiting
+      while ((!wr_auto && (wr_queue_addr.size() > 0 || wr_busy)) ||
+             (!rd_auto && (rd_queue_addr.size() > 0 || rd_busy))) begin
+        @(negedge core_clk);
+        if (cycle - start > limit) begin
+          error($sformatf("requests not accepted in %0d cycles: %0d beats and %0d lookups waiting, ready %b %b",
+                          limit, wr_queue_addr.size() + wr_busy, rd_queue_addr.size() + rd_busy,
+                          req_wr_ready, req_rd_ready));
+          finish_run();
+        end
+      end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // sustained uniform traffic at full rate over more than eight segments
+
+    static task run_workload();
+      localparam int WINDOW = 6000;
+      longint start_edge;
+      longint start_lines;
+      longint start_lookups;
+      longint stalls_before;
+      real lookup_rate;
+      real append_rate;
+      watchdog_limit = 60000;
+      power_on();
+      wr_reuse_percent = 5;
+      rd_follow_percent = 50;
+      rd_recent_percent = 50;
+      rd_old_percent = 10;
+      set_traffic(100, 100, 0);
+      wait_cycles(600);
+
+      // the window opens at an edge that accepted a line
+      while (last_line_edge != cycle)
+        @(negedge core_clk);
+      start_edge = cycle;
+      start_lines = total_lines;
+      start_lookups = total_lookups;
+      stalls_before = model_stalls;
+      while (cycle < start_edge + WINDOW)
+        @(negedge core_clk);
+      lookup_rate = real'(total_lookups - start_lookups) / real'(WINDOW);
+      append_rate = real'(total_lines - start_lines) / real'(WINDOW);
+      if (model_stalls != stalls_before)
+        error($sformatf("req_rd_ready low in %0d cycles of uniform traffic", model_stalls - stalls_before));
+      if (model_lines < 9 * LINES_PER_SEGMENT)
+        error($sformatf("only %0d lines, the ring did not wrap", model_lines));
+
+      check_registers("workload");
+      check_errors(4'b0000, "workload");
+      $display("FIGURE lookup_rate %0.4f", lookup_rate);
+      $display("FIGURE append_rate %0.4f", append_rate);
+      $display("FIGURE lookup_latency %0d", max_latency);
+      if (lookup_rate < 1.0)
+        error($sformatf("lookup rate %0.4f below 1.0", lookup_rate));
+      if (append_rate < 0.5)
+        error($sformatf("append rate %0.4f below 0.5", append_rate));
+      if (max_latency > LATENCY_LIMIT || responses == 0)
+        error($sformatf("lookup latency %0d over %0d", max_latency, LATENCY_LIMIT));
+    endtask
+
+    // -----------------------------------------------------------------------
+    // random valid patterns on both request ports and drain_ready low 10% of cycles
+
+    static task run_random_traffic();
+      watchdog_limit = 80000;
+      power_on();
+      wr_reuse_percent = 10;
+      rd_follow_percent = 50;
+      rd_recent_percent = 50;
+      rd_old_percent = 10;
+      set_traffic(60, 75, 10);
+      wait_lines(1300, 20000);
+      set_traffic(100, 100, 10);
+      wait_lines(3000, 20000);
+      check_registers("random traffic");
+      check_errors(4'b0000, "random traffic");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // drain_ready low for 1,000 cycles after a seal, at the full append rate
+
+    static task run_drain_stall();
+      longint start_lines;
+      longint stall_start;
+      logic [31:0] status;
+      watchdog_limit = 60000;
+      power_on();
+      rd_follow_percent = 50;
+      rd_recent_percent = 60;
+      set_traffic(100, 100, 0);
+      while (open_segment - segment_base < 2)
+        @(negedge core_clk);
+      drain_mode = 2;
+      stall_start = cycle;
+      start_lines = total_lines;
+      wait_cycles(300);
+      reg_read(REG_STATUS, status);
+      if (status[12] !== 1'b1)
+        error($sformatf("STATUS %h not drain busy with a sealed segment waiting", status));
+      while (cycle < stall_start + 1000)
+        @(negedge core_clk);
+
+      // The open segment may fill its own buffer, plus one line whose row the
+      // skid buffer has already read, and no more.
+      $display("drain_ready low for 1000 cycles: %0d lines accepted", total_lines - start_lines);
+      if (total_lines - start_lines > LINES_PER_SEGMENT + 1)
+        error($sformatf("%0d lines accepted while the drain was stopped", total_lines - start_lines));
+      if (req_wr_ready !== 1'b0)
+        error("req_wr_ready high with both buffers full");
+      drain_mode = 0;
+      wait_lines(800, 4000);
+      drain_mode = 1;
+      drain_low_percent = 50;
+      wait_lines(300, 4000);
+      check_registers("drain stall");
+      check_errors(4'b0000, "drain stall");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // lookups at every offset around an append of their address
+
+    static bit offset_seen [-4:12];
+
+    static task probe(input logic [41:0] address, input int offset, input longint start);
+      queue_beat(address, 1'b0, start);
+      queue_beat(random_address(), 1'b1, start + 1);
+      queue_lookup(address, start + 1 + offset);
+    endtask
+
+    static task note_offsets(input logic [41:0] probes [$]);
+      int offset;
+      foreach (probes[index]) begin
+        if (!newest.exists(probes[index]) || !last_lookup_edge.exists(probes[index]))
+          continue;
+        offset = int'(last_lookup_edge[probes[index]] - line_edge[newest[probes[index]]]);
+        if (offset >= -4 && offset <= 12)
+          offset_seen[offset] = 1'b1;
+      end
+    endtask
+
+    static task run_ordering();
+      logic [41:0] probes [$];
+      logic [41:0] address;
+      longint start;
+      watchdog_limit = 40000;
+      power_on();
+      record_lookups = 1'b1;
+      foreach (offset_seen[offset])
+        offset_seen[offset] = 1'b0;
+
+      // new addresses, one isolated lookup each
+      start = cycle + 10;
+      for (int offset = -4; offset <= 12; offset++) begin
+        address = random_address();
+        probes.push_back(address);
+        probe(address, offset, start);
+        start += 30;
+      end
+      wait_queues_empty(2000);
+      wait_cycles(20);
+      note_offsets(probes);
+
+      // addresses appended before, so the lookup can see the old slot
+      probes.delete();
+      for (int offset = -4; offset <= 12; offset++) begin
+        address = random_address();
+        probes.push_back(address);
+        queue_line(address, 0);
+      end
+      wait_queues_empty(2000);
+      wait_cycles(40);
+      start = cycle + 10;
+      for (int offset = -4; offset <= 12; offset++) begin
+        probe(probes[offset + 4], offset, start);
+        start += 30;
+      end
+      wait_queues_empty(2000);
+      wait_cycles(20);
+      note_offsets(probes);
+
+      // a lookup in every cycle around one append, new and repeated
+      for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+        address = random_address();
+        for (int round = 0; round < 3; round++) begin
+          start = cycle + 10;
+          queue_beat(address, 1'b0, start + 4);
+          queue_beat(random_address(), 1'b1, start + 5);
+          for (int step = 0; step < 24; step++)
+            queue_lookup(address, start + step);
+          wait_queues_empty(2000);
+          wait_cycles(10);
+        end
+      end
+
+      // two and more appends of one address, back to back and spaced
+      for (int spacing = 0; spacing <= 8; spacing++) begin
+        address = random_address();
+        start = cycle + 10;
+        queue_line(address, start);
+        for (int filler = 0; filler < spacing; filler++)
+          queue_line(random_address(), 0);
+        queue_line(address, 0);
+        for (int step = 0; step < 2 * spacing + 24; step++)
+          queue_lookup(address, start + step);
+        wait_queues_empty(2000);
+        wait_cycles(10);
+      end
+      address = random_address();
+      start = cycle + 10;
+      for (int count = 0; count < 6; count++)
+        queue_line(address, start);
+      for (int step = 0; step < 40; step++)
+        queue_lookup(address, start + step);
+      wait_queues_empty(2000);
+
+      // the same probes behind background appends and lookups
+      wr_reuse_percent = 20;
+      rd_recent_percent = 80;
+      rd_newest_percent = 40;
+      set_traffic(100, 100, 0);
+      for (int round = 0; round < 4; round++) begin
+        probes.delete();
+        wr_auto = 1'b0;
+        rd_auto = 1'b0;
+        wait_queues_empty(2000);
+        start = cycle + 12;
+        for (int offset = -4; offset <= 12; offset++) begin
+          address = random_address();
+          probes.push_back(address);
+          for (int filler = 0; filler < 2; filler++)
+            queue_line(random_address(), 0);
+          probe(address, offset, start);
+          start += 12;
+        end
+        wait_queues_empty(4000);
+        wait_cycles(20);
+        note_offsets(probes);
+        wr_auto = 1'b1;
+        rd_auto = 1'b1;
+        wait_lines(300, 2000);
+      end
+      for (int offset = -4; offset <= 12; offset++)
+        if (!offset_seen[offset])
+          error($sformatf("no lookup at offset %0d from an append of its address", offset));
+      record_lookups = 1'b0;
+      check_registers("ordering");
+      check_errors(4'b0000, "ordering");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // addresses that share every way row: stale victims, a full stash, drops
+    // and a forced early retirement
+
+    static task run_stash();
+      logic [31:0] value;
+      logic [31:0] dropped;
+      longint hits_before;
+      watchdog_limit = 60000;
+      power_on();
+      allow_drop = 1'b1;
+
+      // kick limit 1 and the stale-victim sequence, in each shard
+      reg_write(REG_CTRL, 32'h1);
+      expect_register(REG_CTRL, 32'h1, "CTRL");
+      rd_pool = POOL_SAME_ROWS;
+      rd_pool_percent = 70;
+      rd_recent_percent = 30;
+      for (int filler = 0; filler < 37; filler++)
+        queue_line(random_address(), 0);
+      dropped = 0;
+      for (int set = 0; set < 4; set++) begin
+        same_rows_set = set;
+        rd_auto = 1'b1;
+        for (int index = 0; index < 4; index++)
+          queue_line(same_rows(index), 0);
+        wait_queues_empty(2000);
+        wait_cycles(60);
+        for (int index = 0; index < 4; index++) begin
+          queue_line(same_rows(4 + index), 0);
+          queue_line(same_rows(index), 0);
+          wait_queues_empty(2000);
+          wait_cycles(60);
+        end
+
+        // new copies of addresses whose victims sit in the stash
+        for (int index = 4; index < 8; index++)
+          queue_line(same_rows(index), 0);
+        wait_queues_empty(2000);
+        wait_cycles(100);
+
+        // more addresses than ways and stash hold, with only the open position indexed
+        for (int index = 8; index < 12; index++)
+          queue_line(same_rows(index), 0);
+        wait_queues_empty(2000);
+        wait_cycles(300);
+        rd_auto = 1'b0;
+        wait_queues_empty(200);
+        wait_cycles(LATENCY_LIMIT + 2);
+        hits_before = model_hits;
+        for (int index = 0; index < 12; index++)
+          queue_lookup(same_rows(index), 0);
+        wait_queues_empty(200);
+        wait_cycles(LATENCY_LIMIT + 2);
+        reg_read(REG_DROPPED, value);
+        $display("stash of shard %0d: %0d of 12 addresses hit, %0d dropped", same_rows_shard(),
+                 model_hits - hits_before, value - dropped);
+        if (model_hits - hits_before != 12 - (value - dropped) || value - dropped < 4)
+          error($sformatf("%0d of 12 same-row addresses of shard %0d hit with %0d dropped: four ways and four stash entries hold 8",
+                          model_hits - hits_before, same_rows_shard(), value - dropped));
+        dropped = value;
+        expect_register(REG_DROP_SHARD, 32'(same_rows_shard()), "DROP_SHARD");
+      end
+      same_rows_set = 1;
+      check_registers("full stash");
+      check_errors(4'b0010, "full stash");
+
+      // the early retirement that a stuck insert forces
+      core_reset_pulse(RESET_CYCLES);
+      wait_ready();
+      allow_drop = 1'b0;
+      allow_early = 1'b1;
+      rd_pool_percent = 20;
+      rd_recent_percent = 70;
+      rd_auto = 1'b1;
+      for (int index = 0; index < 8; index++)
+        queue_line(same_rows(index), 0);
+      for (int filler = 8; filler < LINES_PER_SEGMENT + 10; filler++)
+        queue_line(random_address(), 0);
+      wait_queues_empty(4000);
+      wait_cycles(100);
+      queue_line(same_rows(8), 0);
+      wait_queues_empty(2000);
+      wait_cycles(200);
+      sync_status("early retirement", value);
+      rd_auto = 1'b0;
+      wait_queues_empty(200);
+      for (int index = 0; index < 9; index++)
+        for (int round = 0; round < 4; round++)
+          queue_lookup(same_rows(index), 0);
+      wait_queues_empty(200);
+      wait_cycles(20);
+      if (inferred_early == 0)
+        error("no early retirement seen after an insert found no room");
+      reg_read(REG_STATUS, value);
+      if (value[11:4] !== 8'b0000_0010)
+        error($sformatf("STATUS %h after the early retirement of position 0", value));
+      check_registers("early retirement");
+      check_errors(4'b1000, "early retirement");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // the ring over more than eight segments, with stash entries of a position
+    // at its retirement and lookups of a line as its position retires
+
+    static task run_retire();
+      logic [41:0] probe_address;
+      logic [41:0] filler;
+      longint probe_start;
+      longint probe_end;
+      watchdog_limit = 60000;
+      power_on();
+      same_rows_set = 2;
+      rd_pool = POOL_SAME_ROWS;
+      rd_follow_percent = 40;
+      rd_pool_percent = 20;
+      rd_old_percent = 30;
+      rd_recent_percent = 40;
+      rd_auto = 1'b1;
+
+      // lines ahead of the same-row ones, so that their slots differ in more bits
+      for (int filler = 0; filler < 45; filler++)
+        queue_line(random_address(), 0);
+
+      // eight same-row lines at position 0: four in the ways, four in the stash
+      for (int index = 0; index < 8; index++) begin
+        queue_line(same_rows(index), 0);
+        filler = random_address();
+        if (index == 0)
+          probe_address = filler;
+        queue_line(filler, 0);
+      end
+      set_traffic(100, 100, 0);
+
+      // a lookup in every cycle of one line of segment 0 as position 0 retires
+      while (!(open_segment - segment_base == 6 && open_line >= LINES_PER_SEGMENT - 20))
+        @(negedge core_clk);
+      rd_auto = 1'b0;
+      wait_queues_empty(200);
+      probe_start = cycle + 2;
+      for (int step = 0; step < 120; step++)
+        queue_lookup(probe_address, 0);
+      wait_queues_empty(1000);
+      probe_end = cycle;
+      rd_auto = 1'b1;
+      if (!(probe_start < retire_earliest(segment_base) - RETIRE_WINDOW && probe_end > retire_latest(segment_base)))
+        error($sformatf("lookups from %0d to %0d do not span the retirement of position 0 (%0d to %0d)",
+                        probe_start, probe_end, retire_earliest(segment_base), retire_latest(segment_base)));
+
+      // past the reopening of position 0, then new copies of the same-row lines
+      while (open_segment - segment_base < 9)
+        @(negedge core_clk);
+      for (int index = 0; index < 4; index++)
+        queue_line(same_rows(index), 0);
+      wait_lines(300, 2000);
+      check_registers("retire");
+      check_errors(4'b0000, "retire");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // address streams that all go to one shard
+
+    static task wait_pool(input int limit);
+      longint lines_before;
+      logic [31:0] status;
+      while (wr_pool_next < wr_pool_end || wr_queue_addr.size() > 0 || wr_busy) begin
+        lines_before = total_lines;
+        sync_status("one-shard stream", status);
+        wait_cycles(limit);
+        if (total_lines == lines_before) begin
+          error($sformatf("appends hung after line %0d of the one-shard stream", wr_pool_next));
+          finish_run();
+        end
+      end
+    endtask
+
+    static task run_one_shard();
+      logic [31:0] early;
+      logic [31:0] dropped;
+      longint start_lookups;
+      longint lines_before;
+      longint lines_after;
+      watchdog_limit = 120000;
+      power_on();
+      allow_early = 1'b1;
+      allow_drop = 1'b1;
+
+      // 1,100 lines to one shard
+      wr_pool = POOL_ONE_SHARD;
+      wr_pool_next = 0;
+      wr_pool_end = 1100;
+      rd_pool = POOL_ONE_SHARD;
+      rd_pool_low = 0;
+      rd_pool_percent = 60;
+      rd_recent_percent = 30;
+      set_traffic(100, 100, 0);
+      wait_pool(2000);
+      wait_cycles(200);
+      rd_auto = 1'b0;
+      wait_queues_empty(200);
+      for (int index = 0; index < 1100; index += 5)
+        queue_lookup(pool_address(POOL_ONE_SHARD, index), 0);
+      wait_queues_empty(2000);
+      reg_read(REG_EARLY_RETIRE, early);
+      reg_read(REG_DROPPED, dropped);
+      if (early + dropped == 0)
+        error("1,100 lines fit in one shard of 1,024 entries with no early retirement or drop");
+      if (dropped != 0)
+        expect_register(REG_DROP_SHARD, 32'(one_shard_shard()), "DROP_SHARD");
+      check_registers("1,100 lines to one shard");
+
+      // lookups to one shard in every cycle while uniform lines append
+      core_reset_pulse(RESET_CYCLES);
+      wait_ready();
+      wr_pool_next = 1100;
+      wr_pool_end = 1400;
+      rd_pool_low = 1100;
+      rd_pool_percent = 0;
+      set_traffic(100, 100, 0);
+      wait_pool(2000);
+      wr_pool = POOL_NONE;
+      rd_pool_percent = 100;
+      start_lookups = total_lookups;
+      lines_before = total_lines;
+      while (total_lookups - start_lookups < 5000) begin
+        lines_after = total_lines;
+        wait_cycles(1000);
+        if (total_lines == lines_after)
+          error("no line accepted in 1,000 cycles of one-shard lookups");
+      end
+      $display("5,000 one-shard lookups: %0d lines accepted meanwhile, %0d stall cycles",
+               total_lines - lines_before, model_stalls);
+      rd_pool_percent = 0;
+      lines_after = total_lines;
+      wait_cycles(1000);
+      if (total_lines - lines_after < 100)
+        error($sformatf("only %0d lines in 1,000 cycles after the one-shard lookups", total_lines - lines_after));
+      check_registers("5,000 lookups to one shard");
+
+      // a burst into each other shard, with repeated addresses, fills its window
+      wr_reuse_percent = 20;
+      rd_newest_percent = 50;
+      rd_recent_percent = 30;
+      rd_pool_percent = 60;
+      for (int burst = 0; burst < 3; burst++) begin
+        wr_pool = POOL_ONE_SHARD;
+        wr_pool_next = 1400 + 200 * burst;
+        wr_pool_end = wr_pool_next + 200;
+        rd_pool_low = wr_pool_next;
+        set_traffic(100, 100, 0);
+        wait_pool(2000);
+      end
+      wr_pool = POOL_NONE;
+      check_registers("bursts to each other shard");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // core reset: in mid-traffic, between two beats, and across register accesses
+
+    // Starts a core reset a given number of core cycles after the request
+    // rises, or before it for a negative offset.
+    static task access_across_core_reset(input bit write, input logic [7:0] index,
+                                            input logic [31:0] value, input int offset);
+      if (offset >= 0) begin
+        fork
+          reg_access(write, index, value);
+          begin
+            @(posedge cfg_req);
+            repeat (offset) @(negedge core_clk);
+            core_reset_pulse(RESET_CYCLES);
+          end
+        join
+      end else begin
+        fork
+          core_reset_pulse(RESET_CYCLES);
+          begin
+            repeat (-offset) @(negedge core_clk);
+            reg_access(write, index, value);
+          end
+        join
+      end
+    endtask
+
+    static task run_core_reset();
+      logic [31:0] value;
+      logic [31:0] written;
+      logic [41:0] address;
+      bit must_hold;
+      int earlier;
+      int later;
+      watchdog_limit = 400000;
+      power_on();
+
+      // alone in mid-traffic; the hosts keep their requests valid throughout
+      wr_reuse_percent = 10;
+      rd_recent_percent = 60;
+      for (int round = 0; round < 3; round++) begin
+        set_traffic(90, 95, 10);
+        wait_cycles(600 + random_below(1200));
+        core_reset_pulse(RESET_CYCLES);
+        wait_ready();
+        wait_cycles(400);
+      end
+      check_registers("after resets in traffic");
+
+      // a reset between the beats of a line, the host holding beat 1 valid
+      address = random_address();
+      queue_beat(address, 1'b0, 0);
+      while (!frame_second)
+        @(negedge core_clk);
+      core_rst_n = 1'b0;
+      queue_beat(random_address(), 1'b1, 0);
+      repeat (RESET_CYCLES) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      wait_ready();
+      wait_queues_empty(400);
+      if (model_misframed != 1)
+        error("the held second beat was not taken as a misframed beat");
+      for (int line = 0; line < LINES_PER_SEGMENT + 40; line++)
+        queue_line(random_address(), 0);
+      queue_lookup(address, 0);
+      wait_queues_empty(2000);
+      check_registers("misframed beat across a reset");
+      check_errors(4'b0001, "misframed beat across a reset");
+
+      // reads of ID with a reset in every core cycle of the access
+      for (int offset = -40; offset <= 200; offset++) begin
+        access_across_core_reset(1'b0, REG_ID, '0, offset);
+        if (!reg_done || reg_data !== ID_VALUE)
+          error($sformatf("ID read across a core reset at %0d returned %h", offset, reg_data));
+      end
+
+      // reads of CTRL: the value from before the reset or the reset value
+      earlier = 0;
+      later = 0;
+      for (int offset = -40; offset <= 200; offset += 3) begin
+        reg_write(REG_CTRL, 32'h3);
+        access_across_core_reset(1'b0, REG_CTRL, '0, offset);
+        if (!reg_done || (reg_data !== 32'h3 && reg_data !== 32'h4))
+          error($sformatf("CTRL read across a core reset at %0d returned %h", offset, reg_data));
+        if (reg_data === 32'h3)
+          earlier++;
+        else
+          later++;
+      end
+      $display("CTRL reads across a core reset: %0d with data from before it, %0d after it", earlier, later);
+      earlier = 0;
+      later = 0;
+
+      // writes of SCRATCH: lost only if acknowledged before the reset could act
+      for (int offset = -40; offset <= 200; offset++) begin
+        written = 32'h5A00_0000 | 32'(offset + 1000);
+        access_across_core_reset(1'b1, REG_SCRATCH, written, offset);
+        must_hold = reg_ack_time > core_reset_time + 100.0;
+        reg_read(REG_SCRATCH, value);
+        if (!(value === written || (!must_hold && value === 32'h0)))
+          error($sformatf("SCRATCH %h after a write of %h across a core reset at %0d (acknowledged %0.1f ns after it began)",
+                          value, written, offset, reg_ack_time - core_reset_time));
+        if (value === written)
+          later++;
+        else
+          earlier++;
+      end
+      $display("SCRATCH writes across a core reset: %0d kept, %0d lost to it", later, earlier);
+      wait_ready();
+      set_traffic(100, 100, 0);
+      wait_lines(200, 1000);
+      check_registers("register accesses across core resets");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // register reset alone and with the core reset
+
+    static task both_resets();
+      @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      core_reset_time = $realtime;
+      fork
+        begin
+          repeat (REG_RESET_CYCLES) @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+        end
+        begin
+          repeat (RESET_CYCLES) @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+    endtask
+
+    static task run_reg_reset();
+      logic [31:0] value;
+      logic [31:0] old;
+      logic [31:0] written;
+      bit acknowledged;
+      watchdog_limit = 300000;
+      power_on();
+      wr_reuse_percent = 10;
+      rd_recent_percent = 60;
+      set_traffic(70, 80, 10);
+
+      // a register reset in each reg_clk cycle of a read and of a write
+      old = 32'h0000_1111;
+      reg_write(REG_SCRATCH, old);
+      for (int offset = 0; offset < 12; offset++) begin
+        fork
+          reg_access(1'b0, REG_ID, '0);
+          begin
+            @(posedge cfg_req);
+            repeat (offset) @(negedge reg_clk);
+            reg_reset_pulse(REG_RESET_CYCLES);
+          end
+        join
+        if (reg_done && reg_data !== ID_VALUE)
+          error($sformatf("ID read with a register reset at %0d returned %h", offset, reg_data));
+        // the first access starts in the first cycle after the reset
+        reg_start_now = 1'b1;
+        expect_register(REG_ID, ID_VALUE, "ID right after a register reset");
+
+        written = 32'hC0DE_0000 | 32'(offset);
+        fork
+          reg_access(1'b1, REG_SCRATCH, written);
+          begin
+            @(posedge cfg_req);
+            repeat (offset) @(negedge reg_clk);
+            reg_reset_pulse(REG_RESET_CYCLES);
+          end
+        join
+        acknowledged = reg_done;
+        reg_start_now = 1'b1;
+        reg_read(REG_SCRATCH, value);
+        if (value !== written && (acknowledged || value !== old))
+          error($sformatf("SCRATCH %h after a write of %h with a register reset at %0d (was %h)",
+                          value, written, offset, old));
+        old = value;
+        repeat (10) @(negedge reg_clk);
+        expect_register(REG_SCRATCH, old, "SCRATCH some time after a register reset");
+      end
+
+      // a request raised during a register reset waits for its end
+      fork
+        reg_reset_pulse(4);
+        begin
+          @(negedge reg_rst_n);
+          reg_abandon_on_reset = 1'b0;
+          reg_access(1'b0, REG_ID, '0);
+          reg_abandon_on_reset = 1'b1;
+          if (!reg_done || reg_data !== ID_VALUE)
+            error($sformatf("ID read raised in a register reset returned %h", reg_data));
+        end
+      join
+      check_registers("register resets in traffic");
+
+      // both resets at minimum length, together, in each cycle of a write
+      set_traffic(70, 80, 10);
+      for (int offset = 0; offset < 12; offset++) begin
+        reg_write(REG_CTRL, 32'h3);
+        written = 32'hB0B0_0000 | 32'(offset);
+        fork
+          reg_access(1'b1, REG_SCRATCH, written);
+          begin
+            @(posedge cfg_req);
+            repeat (offset) @(negedge reg_clk);
+            both_resets();
+          end
+        join
+        reg_start_now = 1'b1;
+        expect_register(REG_SCRATCH, 32'h0, "SCRATCH after both resets");
+        expect_register(REG_CTRL, 32'h4, "CTRL after both resets");
+        wait_ready();
+        wait_cycles(random_below(600));
+      end
+
+      // both resets from random starts, in traffic and during a write
+      for (int round = 0; round < 6; round++) begin
+        written = 32'hFACE_0000 | 32'(round);
+        fork
+          reg_access(1'b1, REG_SCRATCH, written);
+          begin
+            @(posedge cfg_req);
+            repeat (random_below(300)) @(negedge core_clk);
+            core_reset_pulse(RESET_CYCLES + random_below(20));
+          end
+          begin
+            @(posedge cfg_req);
+            repeat (random_below(16)) @(negedge reg_clk);
+            reg_reset_pulse(REG_RESET_CYCLES + random_below(3));
+          end
+        join
+        reg_read(REG_SCRATCH, value);
+        if (value !== written && value !== 32'h0)
+          error($sformatf("SCRATCH %h after a write of %h and both resets", value, written));
+        expect_register(REG_CTRL, 32'h4, "CTRL after both resets");
+        wait_ready();
+        wait_cycles(200 + random_below(600));
+      end
+      check_registers("both resets");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // every register, framing faults and parity injection
+
+    static task run_registers();
+      logic [31:0] value;
+      logic [31:0] patterns [6];
+      logic [41:0] injected [$];
+      logic [63:0] record;
+      string label;
+      int beats;
+      watchdog_limit = 150000;
+      power_on();
+
+      // reset values
+      expect_register(REG_ID, ID_VALUE, "ID");
+      expect_register(REG_CTRL, 32'h4, "CTRL");
+      expect_register(REG_STATUS, 32'h011, "STATUS");
+      for (logic [7:0] index = REG_SEGMENTS; index <= REG_RD_STALLS; index++) begin
+        label = $sformatf("register %h after reset", index);
+        expect_register(index, 32'h0, label);
+      end
+      expect_register(REG_SCRATCH, 32'h0, "SCRATCH");
+      expect_register(REG_ERRORS, 32'h0, "ERRORS");
+      for (int index = 8'h0F; index <= 8'hFF; index++) begin
+        label = $sformatf("unlisted register %h", index);
+        expect_register(8'(index), 32'h0, label);
+      end
+
+      // writes to read-only and unlisted indexes change nothing
+      for (logic [7:0] index = REG_ID; index <= REG_RD_STALLS; index++)
+        if (index != REG_CTRL)
+          reg_write(index, 32'hFFFF_FFFF);
+      reg_write(8'h0F, 32'hFFFF_FFFF);
+      reg_write(8'h10, 32'hFFFF_FFFF);
+      reg_write(8'h80, 32'hFFFF_FFFF);
+      reg_write(8'hFF, 32'hFFFF_FFFF);
+      expect_register(REG_ID, ID_VALUE, "ID after a write");
+      expect_register(REG_STATUS, 32'h011, "STATUS after a write");
+      for (logic [7:0] index = REG_SEGMENTS; index <= REG_RD_STALLS; index++) begin
+        label = $sformatf("read-only register %h after a write", index);
+        expect_register(index, 32'h0, label);
+      end
+      expect_register(8'h0F, 32'h0, "unlisted register 0F after a write");
+      expect_register(8'h10, 32'h0, "unlisted register 10 after a write");
+      expect_register(8'h80, 32'h0, "unlisted register 80 after a write");
+      expect_register(8'hFF, 32'h0, "unlisted register FF after a write");
+      expect_register(REG_SCRATCH, 32'h0, "SCRATCH after writes elsewhere");
+      expect_register(REG_CTRL, 32'h4, "CTRL after writes elsewhere");
+
+      // read-write registers
+      reg_write(REG_CTRL, 32'hFFFF_FFFF);
+      expect_register(REG_CTRL, 32'h1F, "CTRL after writing ones");
+      reg_write(REG_CTRL, 32'h0);
+      expect_register(REG_CTRL, 32'h0, "CTRL after writing zeros");
+      reg_write(REG_CTRL, 32'hA);
+      expect_register(REG_CTRL, 32'hA, "CTRL");
+      reg_write(REG_CTRL, 32'h4);
+      foreach (patterns[index])
+        patterns[index] = random32();
+      patterns[0] = 32'hFFFF_FFFF;
+      patterns[1] = 32'hA5A5_A5A5;
+      patterns[2] = 32'h5A5A_5A5A;
+      foreach (patterns[index]) begin
+        reg_write(REG_SCRATCH, patterns[index]);
+        expect_register(REG_SCRATCH, patterns[index], "SCRATCH");
+      end
+      reg_write(REG_SCRATCH, 32'h0);
+
+      // framing faults, replayed from the reference model's vectors
+      record_lookups = 1'b1;
+      beats = 0;
+      while (!framing_list[beats][63]) begin
+        record = framing_list[beats];
+        queue_beat(record[41:0], record[48], 0);
+        beats++;
+      end
+      wait_queues_empty(2000);
+      wait_cycles(40);
+      for (int index = 0; index < beats; index++)
+        queue_lookup(framing_list[index][41:0], 0);
+      wait_queues_empty(2000);
+      wait_cycles(20);
+      for (int index = 0; index < beats; index++) begin
+        record = framing_list[index];
+        if (!response_hit.exists(record[41:0]))
+          error($sformatf("no response for framing beat %0d", index));
+        else if (response_hit[record[41:0]] != record[62] ||
+                 (record[62] && response_slot[record[41:0]] != record[60:50]))
+          error($sformatf("framing beat %0d: hit %b slot %h, the reference model gives hit %b slot %h",
+                          index, response_hit[record[41:0]], response_slot[record[41:0]], record[62], record[60:50]));
+      end
+      if (model_misframed != int'(framing_list[beats][31:0]) || model_lines != int'(framing_list[beats][47:32]))
+        error("the testbench framing disagrees with the reference model");
+      expect_register(REG_MISFRAMED, framing_list[beats][31:0], "MISFRAMED after the framing vectors");
+      expect_register(REG_LINES, 32'(framing_list[beats][47:32]), "LINES after the framing vectors");
+
+      // sticky error bits, cleared by writing 1
+      check_errors(4'b0001, "framing");
+      reg_write(REG_ERRORS, 32'h0);
+      check_errors(4'b0001, "ERRORS after writing 0");
+      reg_write(REG_ERRORS, 32'hE);
+      check_errors(4'b0001, "ERRORS after writing 1 to other bits");
+      reg_write(REG_ERRORS, 32'h1);
+      check_errors(4'b0000, "ERRORS after clearing");
+      queue_beat(random_address(), 1'b0, 0);
+      queue_beat(random_address(), 1'b0, 0);
+      queue_beat(random_address(), 1'b1, 0);
+      wait_queues_empty(200);
+      wait_cycles(10);
+      check_errors(4'b0001, "ERRORS after one more misframed beat");
+      reg_write(REG_ERRORS, 32'hFFFF_FFFF);
+      check_errors(4'b0000, "ERRORS after writing ones");
+      expect_register(REG_MISFRAMED, 32'(model_misframed), "MISFRAMED after clearing ERRORS");
+
+      // parity injection: new entries are stored with inverted parity
+      reg_write(REG_CTRL, 32'h14);
+      expect_register(REG_CTRL, 32'h14, "CTRL with parity injection");
+      inject_active = 1'b1;
+      for (int index = 0; index < 16; index++) begin
+        injected.push_back(random_address());
+        queue_line(injected[index], 0);
+      end
+      foreach (injected[index])
+        queue_lookup(injected[index], 0);
+      wait_queues_empty(2000);
+      inject_active = 1'b0;
+      reg_write(REG_CTRL, 32'h4);
+      wait_cycles(SETTLE_CYCLES);
+      foreach (injected[index])
+        queue_lookup(injected[index], 0);
+      wait_queues_empty(2000);
+      wait_cycles(20);
+      if (injected_misses < 16)
+        error($sformatf("only %0d misses of 16 lines stored with injected parity", injected_misses));
+      check_errors(4'b0100, "parity injection");
+      foreach (injected[index])
+        queue_line(injected[index], 0);
+      wait_queues_empty(2000);
+      foreach (injected[index])
+        queue_lookup(injected[index], 0);
+      wait_queues_empty(2000);
+      record_lookups = 1'b0;
+
+      // counters and status over a segment and more of traffic
+      wr_reuse_percent = 10;
+      rd_recent_percent = 60;
+      set_traffic(100, 100, 0);
+      wait_lines(400, 2000);
+      check_registers("registers");
+      check_errors(4'b0100, "registers");
+    endtask
