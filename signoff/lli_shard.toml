@@ -23,6 +23,11 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# the shard is tested where it stands, in the top's testbench
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
 # partition ports: 60% of the period outside the shard
 [[timing.port]]
 name = "*"

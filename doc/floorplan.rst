@@ -1,0 +1,381 @@
+Line log index: floorplan
+=========================
+
+The line log index is laid out in two levels. The shard ``lli_shard`` is
+hardened once and placed four times in the top ``lli_top`` as ``u_shard0`` to
+``u_shard3``. The shard ports all face a horizontal channel between the two rows
+of shards, which we call the spine. The top's own logic sits in a column along
+the west edge, where all the host pins are, and the eight page-buffer SRAMs
+form a row along the south edge. The shard's size follows from its synthesis,
+and the top's size follows from the shard.
+
+The scripts are ``flow/lli_shard/floorplan.tcl``, ``flow/lli_top/floorplan.tcl``,
+the two ``pdn.tcl`` and ``flow/lli_top/clock_trunk.tcl``, with their numbers in
+each level's ``settings.tcl``. The pictures below are of the placed levels
+(``make shard-image top-image``).
+
+.. figure:: lli_shard.png
+   :width: 40%
+
+   Placed shard: banks on the west and east edges, bloom regfiles above the
+   south-edge ports.
+
+.. figure:: lli_top.png
+   :width: 50%
+
+   Placed top: shards in the north-east, logic column on the west edge,
+   page-buffer row on the south edge.
+
+Shard
+-----
+
+Size
+~~~~
+
+Starting utilization is standard cells and macros over the core area, after
+scan insertion and before taps, padding, the clock tree and repair. The
+floorplan stage reads the synthesized netlist, counts each flop at the size
+of the scan flop that will replace it, and makes the core the smallest square
+that holds that area at 52%.
+
+The shard's synthesis (synthesis log and report of ``lli_shard``) gave 15,972
+cells, 2,619 of them flops, with ``WINDOW_DEPTH`` at 24. The sum is:
+
+=============================================== ============
+Item                                            Area (um2)
+=============================================== ============
+Standard cells as synthesized                   2,211.3
+Scan flops in place of 2,619 flops (+0.0729)    190.9
+Four ``fakeram_256x64`` (16.72 x 42.0 um)       2,809.0
+Two ``fakeregfile_128x64`` (8.36 x 33.6 um)     561.8
+Total                                           5,773.0
+=============================================== ============
+
+An SDFH flop is one site (0.27 um) wider than the DFFHQN it replaces, which
+gives the 0.0729 um2 each. The macros are counted at their LEF outline.
+
+The side is sqrt(5,773.0 / 0.52) = 105.37 um. The width is rounded up to
+whole sites (0.054 um) and the height to whole rows (0.27 um), and a margin of
+2.16 um is added on each side:
+
+============== ===================== =====================
+Outline        Width (um)            Height (um)
+============== ===================== =====================
+Core           105.408 (1,952 sites) 105.570 (391 rows)
+Die            109.728               109.890
+============== ===================== =====================
+
+That is 5,773.0 over 11,127.9 um2, or 51.88%. These are the figures that the
+shard's floorplan log prints.
+
+Macros
+~~~~~~
+
+The four banks hold 2,809 of the 3,371 um2 of macros, so they decide the
+layout. They stand in two columns of two against the west and east core edges,
+stacked down from the north edge, 1.08 um apart because their M4 supply pins
+break the spacing rule when two banks abut. A bank has all its signal pins
+on its left edge, so the west column is mirrored (``MY``). Both columns then
+face their pins into a centre channel about 72 um wide, where the way hashes,
+the window and the four-way compare sit. Each bank's 64 read bits reach the
+cycle-7 compare within a few tens of microns, and no bank signal has to cross
+another bank.
+
+The two bloom regfiles take their read address in cycle 4, one cycle after
+the input registers, so they sit near the south edge where the ports are. They are lifted 14.04 um
+above the core edge to leave room for the input registers under them, and
+stand either side of a 16.2 um gap at the centre with their pins facing each
+other (the west one mirrored). Each macro has a 2 um halo with no rows.
+
+Pins
+~~~~
+
+All 141 signal ports are on the south edge, on M5, because that edge faces
+the spine once the shard sits in the top. They are placed again after the
+first global placement, so that each lands near its register. ``core_clk``
+is placed apart from them, on the M5 track nearest the middle of the south
+edge.
+
+Power
+~~~~~
+
+M1 rails follow the rows. M5 straps (0.12 um wide, 2.16 um pitch) carry the
+supply up to M6 straps (0.288 um wide, 4.32 um pitch), and the M6 straps are
+the shard's VDD and VSS pins. The SRAMs have their supply pins on M4 along
+the whole macro and are reached by the M5 straps. The shard uses nothing above
+M6, so the top can run M7 over it.
+
+Clock
+~~~~~
+
+The clock enters at the middle of the south edge and is built as an ordinary
+balanced tree. The clock nets that reach no register (the trunk) are routed
+on M5 and M6. The tree is asked for 30 ps of skew, inside the 35 ps share of
+a shard. The eight SRAM clock pins (``clk`` of each bank, ``wclk`` and
+``rclk`` of each regfile) load about 25 fF each, as much as a whole leaf, so
+they are taken off the tree while it is built. Each then gets its own buffer
+beside the pin, driven from the parent of the nearest register leaf, which
+puts it at the depth of the registers.
+
+At the clock tree stage (shard clock tree log, placement parasitics, SS) the
+tree reached 2,619 registers at 188.1 to 205.6 ps, a skew of 17.6 ps.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The core is two shards and a channel wide, plus a 30 um column for the
+top's logic on the west edge. The die is a 3:2 rectangle with the long side
+west, so the height follows from the width:
+
+=============================================== ============
+Step                                            Size (um)
+=============================================== ============
+Cluster width, 2 x 109.728 + 12                 231.456
+Plus the west column, rounded up to sites       261.468
+Die width, with 4.32 um margins                 270.108
+Die height, 1.5 x 270.108 = 405.162, core       405.000
+rounded down to 1,468 rows (396.360)
+=============================================== ============
+
+The top's floorplan log gives the die as 270.108 x 405.000 um (ratio 1.4994)
+and the core as 261.468 x 396.360 um.
+
+Shard cluster
+~~~~~~~~~~~~~
+
+The shards form a 2x2 cluster in the north-east corner. The north row
+(``u_shard0`` west, ``u_shard1`` east) is placed as is. The south row
+(``u_shard2``, ``u_shard3``) is mirrored about the x axis (``MX``), so that
+the port edges of all four face the spine between the rows. Columns are set
+on a 0.432 um grid, common to the sites and the shards' M5 pins, and rows on
+the row grid. That leaves channels slightly under the 12 um limit:
+
+=================== ============ =====================================
+Channel             Width (um)   Extent (um)
+=================== ============ =====================================
+Spine (horizontal)  11.880       y 278.910 to 290.790, centre 284.850
+Between columns     11.664       x 144.288 to 155.952
+=================== ============ =====================================
+
+The channels hold no cells. Their rows are cut and a placement blockage
+covers each one out to the core edge. The shards' lower-left corners are at
+(34.560, 290.790) and (155.952, 290.790) in the north row and at
+(34.560, 169.020) and (155.952, 169.020) in the south row.
+
+Spine
+~~~~~
+
+The top has only M7 over a shard, and M7 runs vertically, so every horizontal
+run to a shard pin happens in the spine. All of these nets enter it at its
+west mouth, next to the logic column. There are no registers in the spine,
+and the launch and result registers drive the wires directly. To keep the
+count down, the lookup and the insert are broadcast to all four shards on one
+bus each, with a valid per shard:
+
+=================================================== ========
+Group                                               Nets
+=================================================== ========
+Lookup bus, ``lk_addr``                             42
+Insert bus, ``ins_addr`` and ``ins_slot``           53
+Commands (kick limit, parity flip, ``ret_*``)       10
+Valids, ``lk_valid`` and ``ins_valid`` per shard    8
+Results, ``res_*`` (13 per shard)                   52
+Status, ``st_*`` (15 per shard)                     60
+Core reset, one register per shard                  4
+Scan, ``scan_en`` and two in, two out per shard     17
+Signals in all                                      246
+Clock (the H)                                       1
+=================================================== ========
+
+In the 11.88 um spine there are 247 M4 tracks (0.048 um pitch) and 186 M6
+tracks (0.064 um pitch). The top's M6 straps (two VDD and VSS pairs and one
+more strap cross the spine) close 30 of the M6 tracks, and the clock takes one,
+which leaves 402. The 246 signals fill 61% of them. Global routing keeps a
+quarter of each layer in hand, so against the capacity the router works with
+the spine is about 82% full at its west end. M2 also runs horizontally and is
+not counted here. The M5 straps stop at the spine's edges, so they do not
+crowd the vertical drops to the shards' M5 pins.
+
+The shards' outputs are constrained with a 30 fF load, for a spine wire of
+about 150 um (0.18 fF/um on M4 and M6) into one top register. From a port at
+the east end of ``u_shard1`` or ``u_shard3`` to the logic column the wire is
+nearer 235 um (about 42 fF), so the far shards' paths rest on flat timing of
+the top.
+
+Page buffer and logic column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The page buffer is one row of eight ``fakeram_256x128`` (16.72 x 84.0 um) on
+the south core edge. The row is cut into eight equal slots of 32.68 um, and
+each SRAM sits at the east end of its slot, so a channel of about 16 um west
+of it takes its pins and their buffers. The append and drain logic is placed
+in the 80.7 um between the SRAM row and the cluster.
+
+The distributor, response merge, segment controller and register block form
+the west column, at the spine's height. Nothing fences them there. The pins
+and the spine pull them into place, as the top picture shows.
+
+West-edge pins
+~~~~~~~~~~~~~~
+
+The host pins run from north to south in this order of groups: register port,
+lookup, spine (clock, core reset and scan), response, append control and
+address, append data, drain. The spine group is centred on the spine's
+height, with ``core_clk`` on M4 at y 284.850. The lookup bus and the response
+sit either side of it, next to the shards they serve. The two 256-bit buses
+run on down toward the page buffer, so the wide page-buffer paths stay in the
+south and the shard buses in the middle, and they do not cross. The positions
+of each group are tabulated in the integration notes (Line log index:
+integration, Pins).
+
+Layers and reserved tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7. M8 and M9 carry power only. The shard abstracts block
+M1 to M6 over the whole shard, so top nets cross a shard only on M7.
+
+One M7 track in four is kept empty over the whole die for the controller's own
+nets. The M7 tracks are at x = 0.016 + 0.064k um, and the floorplan puts an
+obstruction on every fourth one from the first (x = 0.016 + 0.256k um), 1,056
+tracks in all. The obstructions are lifted while the power grid is drawn and
+put back after it, because the grid generator would otherwise refuse to join
+the M7 straps to the shard pins, although the straps never touch those tracks.
+
+Power grid
+~~~~~~~~~~
+
+The top repeats the shard's M1 rails and M5 and M6 straps over its own cells.
+M7 straps then run over the whole core, shards included, and join the shards'
+M6 pins with vias. M8 straps (horizontal) and M9 straps (vertical), each
+1.6 um wide with 1.6 um between VDD and VSS, form a mesh with a pair every
+20 um. The M9 straps are the top's supply pins.
+
+The M7 straps are sized to the reserved tracks. Two reserved tracks are
+0.256 um apart, which leaves 0.224 um between them. A 0.16 um strap with
+0.032 um spacing on each side fills that gap, so VDD takes one gap and VSS
+the next, and a pair repeats every 2.56 um. In those 2.56 um there are 40 M7
+tracks, of which 10 are reserved and 6 lie under the two straps, so 24 (60%)
+are left for signals.
+
+The supply bumps are each rail's sources in the top's IR analysis:
+
+============== ============================= ======================== =======
+Rail           x (um)                        y of the pad centre (um) Bumps
+============== ============================= ======================== =======
+VDD            12.52 + 40i, i = 0 to 6       20 + 40j, j = 0 to 9     70
+VSS            29.32 + 40i, i = 0 to 5       40 + 40j, j = 0 to 8     54
+============== ============================= ======================== =======
+
+Each rail is on a 40 um pitch. The VSS bumps are 20 um further north and sit
+on the VSS strap 16.8 um east of the VDD column. A bump feeds the M9 strap
+under its 16 um pad, which the analysis takes as nine points 2 um apart along
+the strap.
+
+IR drop
+~~~~~~~
+
+Static drop is limited to 2.5% per rail, shared between the levels:
+
+======== ======== =================================================
+Level    Share    Path
+======== ======== =================================================
+Top      1.9%     bump, M9 and M8 mesh, M7 straps, shard M6 pins
+Shard    0.6%     shard M6 pins, M5 straps, M1 rails, cell
+Total    2.5%
+======== ======== =================================================
+
+The two paths are in series, and each level is analysed against its own
+share, the shard from its M6 pins and the top down to those pins. The worst
+cell inside a shard therefore sees at most the sum. The top gets the larger share because it carries the current
+of all four shards and the page buffer through a thin M9 mesh and through M7
+straps narrowed to 0.16 um by the reserved tracks. A block's own drop is
+nearer 0.2%. For the analysis each ``fakeram_256x64`` and
+``fakeregfile_128x64`` counts 3 mW and each ``fakeram_256x128`` 5 mW, which is
+18 mW of macros per shard and 40 mW in the page buffer.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters on the west edge at the spine's height. At the spine's
+west mouth the port drives two ``BUFx16f`` side by side. One drives the H to
+the shards and the other drives the top's own tree. The H runs along the spine
+on M6 to the centre of the cluster and splits there, with M7 for the vertical
+parts, to the four shard clock pins at the middle of each port edge. The
+channels hold no cells, so the H is plain wire, 189.1 um from the mouth to
+each shard pin (top clock tree log).
+
+The top's registers and SRAMs hang on a separate branch, which must be
+balanced to the shards' insertion delay, because a shard register is clocked
+through the H and then through the shard's own tree. That branch starts with a
+length of unbuffered trunk that matches the H. The reason is that wire delay
+does not scale with the corner while cell delay does. The H wire is as slow
+at FF as at SS, while a branch built of cells runs about 40% faster
+at FF. Balanced at SS alone, the shards' registers would arrive about 28 ps
+late at FF (Design review, DR-11). With the same wire at the head of both
+branches, what remains to balance is cells against cells, and those move
+together across corners.
+
+Skew through the hierarchy is limited to 100 ps and shared as follows:
+
+=================================================== ========
+Share                                               Budget
+=================================================== ========
+Inside one shard (tree target 30 ps)                35 ps
+Among the top's registers and SRAMs (target 30 ps)  35 ps
+Between the shards' registers and the top's         15 ps
+Held back                                           15 ps
+Total                                               100 ps
+=================================================== ========
+
+The spread is measured by flat timing of the top with all four shards, at SS
+and at FF, over every register and SRAM clock pin of both levels.
+
+Manufacturability rules
+-----------------------
+
+============================ ========================================= ==========================================
+Rule                         How it is applied                         How it is checked
+============================ ========================================= ==========================================
+Clock trunks on M5 and M6    Clock routing layers of each level's      The compliance check walks each clock
+in a shard, on M6 and M7 at  settings, given to every stage. At the    from its port through buffers and clock
+the top                      top the H and the top branch are drawn    gates and sums trunk wire by layer in the
+                             by the trunk script                       routed DEF. Wire on another layer fails
+                                                                       unless it lies within 0.5 um of a cell
+                                                                       on the net (pin access)
+One site of padding on each  Padding of one site left and right on     The compliance check measures the gap to
+side of every scan flop and  every SDFH master and every master with   the next cell in the row on each side.
+every cell with five or      five or more signal pins, set before      The padded count must equal the listed
+more signal pins             global placement                          count
+One M7 track in four empty   Obstructions on the reserved tracks from  The compliance check counts M7 shapes of
+                             the floorplan on, and M7 straps sized to  every kind by track index modulo 4. One
+                             fit between them                          quarter must hold none
+M8 and M9 for power only     Top signal layers end at M7               The sign-off routing check (no net above
+                                                                       M7 at the top, M6 in the shard)
+============================ ========================================= ==========================================
+
+The compliance check runs on each level's routed DEF (``make
+check-compliance``). Its first results are in the run record Project checks
+beside sign-off.
+
+Status of the implementation
+----------------------------
+
+The flow is still being brought up to this floorplan. The current databases
+differ from it as follows:
+
+- Padding is set for global placement only. The repair, clock tree, global
+  route and ECO stages legalize again without it, and 3,962 of 10,507 listed
+  cells were padded in the routed shard (Project checks beside sign-off,
+  Results on the current databases).
+- The shard's routed clock has 34 short trunk pieces on M2 to M4, on the nets
+  into clock gates (same record).
+- The H is one net with the four shard pins as loads, and the router draws it
+  as a minimum tree. In the routed top (final DEF) it runs about 67 um to the
+  west shards and 189 to 200 um to the east ones. The top branch is 93.9 um of wire against
+  189.1 um for the H (top clock tree log), and no step yet sets the top tree's
+  insertion delay to the shards'.
+- Skew through the hierarchy, and IR drop at either level, have not yet been
+  measured.
