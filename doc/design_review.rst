@@ -37,7 +37,9 @@ DR-5      high     1,100 lines hashed to one shard fill its table and      A ful
 DR-6      high     Separate buses per shard put about 500 nets side by     One broadcast lookup bus and one insert bus with   Top global route, no overflow on the spine;
                    side at the spine's west end against about 545 tracks   a valid per shard, results per shard, no spine     flat timing of the far shards' paths
                    in 12 um, and no cell may stand in the channel.         registers. Shard outputs are constrained with the
-                                                                           spine wire's load.
+                                                                           spine wire's load. A recount for the built
+                                                                           floorplan gives 246 spine nets against 402
+                                                                           usable M4 and M6 tracks.
 DR-7      medium   With ``drain_ready`` registered the drain must drop or  Outputs come from registers, inputs go to          Testbench run ``workload`` and ``random``
                    repeat a beat, or run at half rate. ``req_wr_ready``    registers through at most their enable logic,      (random valid and ready patterns)
                    for beat 1 cannot depend on beat 0's shard.             ``drain_ready`` drives the drain output register
