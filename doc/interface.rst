@@ -194,31 +194,35 @@ Counters are 32 bits, count up from 0 after a core reset and wrap. Writes to
 read-only registers and to unlisted indexes are ignored, and unlisted indexes
 read 0.
 
-===== ============== ==== ====================================================
-Index Name           Type Contents
-===== ============== ==== ====================================================
-0x00  ``ID``         RO   ``0x4C4C4931``.
-0x01  ``CTRL``       RW   [3:0] kick limit, reset 4 (0 acts as 1). [4] parity
-                          injection: new entries are stored with inverted
-                          parity. Other bits read 0.
-0x02  ``STATUS``     RO   [0] initialized. [3:1] open position. [11:4]
-                          indexed positions, one bit each. [12] drain busy.
-0x03  ``SEGMENTS``   RO   Segments opened after segment 0.
-0x04  ``LINES``      RO   Lines given a slot.
-0x05  ``LOOKUPS``    RO   Lookups accepted.
-0x06  ``HITS``       RO   Responses with ``rsp_hit`` = 1.
-0x07  ``MISFRAMED``  RO   Beats dropped by framing.
-0x08  ``EARLY_RETIRE`` RO Early retirements.
-0x09  ``DROPPED``    RO   Entries dropped because they could not be placed.
-0x0A  ``DROP_SHARD`` RO   [1:0] shard of the last dropped entry.
-0x0B  ``PARITY_ERR`` RO   Bank entries read with bad parity by a lookup.
-0x0C  ``RD_STALLS``  RO   Cycles that ``req_rd_ready`` was held low to free a
-                          bank cycle.
-0x0D  ``SCRATCH``    RW   32 bits, reset 0.
-0x0E  ``ERRORS``     W1C  Sticky, a 1 written clears: [0] misframed beat, [1]
-                          dropped entry, [2] parity error, [3] early
-                          retirement.
-===== ============== ==== ====================================================
+===== ================ ==== ==================================================
+Index Name             Type Contents
+===== ================ ==== ==================================================
+0x00  ``ID``           RO   ``0x4C4C4931``.
+0x01  ``CTRL``         RW   [3:0] kick limit, reset 4 (0 acts as 1). [4]
+                            parity injection: new entries are stored with
+                            inverted parity. Other bits read 0.
+0x02  ``STATUS``       RO   [0] initialized. [3:1] open position. [11:4]
+                            indexed positions, one bit each. [12] drain busy:
+                            a sealed segment is still draining.
+0x03  ``SEGMENTS``     RO   Segments opened after segment 0.
+0x04  ``LINES``        RO   Lines given a slot.
+0x05  ``LOOKUPS``      RO   Lookups accepted.
+0x06  ``HITS``         RO   Responses with ``rsp_hit`` = 1.
+0x07  ``MISFRAMED``    RO   Beats dropped by framing.
+0x08  ``EARLY_RETIRE`` RO   Early retirements.
+0x09  ``DROPPED``      RO   Entries dropped because they could not be placed.
+                            A victim dropped because a newer insert of its
+                            address waits is not counted.
+0x0A  ``DROP_SHARD``   RO   [1:0] shard of the last dropped entry.
+0x0B  ``PARITY_ERR``   RO   Lookups that read a valid bank entry with bad
+                            parity, whatever the entry's address.
+0x0C  ``RD_STALLS``    RO   Cycles that ``req_rd_ready`` was held low to free
+                            a bank cycle.
+0x0D  ``SCRATCH``      RW   32 bits, reset 0.
+0x0E  ``ERRORS``       W1C  Sticky, a 1 written clears: [0] misframed beat,
+                            [1] dropped entry, [2] parity error, [3] early
+                            retirement.
+===== ================ ==== ==================================================
 
 Scan
 ----
@@ -233,8 +237,9 @@ Port               Dir   Meaning
 
 Nine chains. Chains 0 to 7 pass first through one chain of a shard and then
 through top flops of ``core_clk``. Chain 8 holds the top's ``reg_clk`` flops,
-so every chain has one clock. SDFH scan flops give only QN, so a chain may invert. In functional
-mode ``scan_en`` must be 0 and ``scan_out`` carries no meaning.
+so every chain has one clock. SDFH scan flops give only QN, so a chain may
+invert. In functional mode ``scan_en`` must be 0 and ``scan_out`` carries no
+meaning.
 
 Rates
 -----
