@@ -198,11 +198,15 @@ one live entry per address.
 Credits
 -------
 
-The top starts each shard at ``WINDOW_DEPTH`` - 1 credits when it is
-initialized, takes one when it launches an insert to that shard, and returns
-one on each ``st_credit``. ``req_wr_ready`` is high only if every shard has at
-least 2 credits: one for a line already accepted whose insert has not yet
-launched, and one for the next.
+Each shard hands its ``WINDOW_DEPTH`` - 1 insert entries to the top as
+``st_credit`` pulses after reset, so the top never needs to know the depth. The
+top takes a shard's credit in the cycle a line for that shard completes (its
+shard is hashed from the first beat's address while the second beat is
+awaited) and returns one on each ``st_credit``. ``req_wr_ready`` is high only
+if every shard still has a credit after the line completing now, because of
+the beats accepted at the next two edges at most one can end a line. A
+shard's credits, occupied entries, inserts on the way and credits on the way
+back always add up to ``WINDOW_DEPTH`` - 1, so no window can overflow.
 
 Hash
 ----

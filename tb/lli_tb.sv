@@ -45,6 +45,19 @@ module lli_tb;
   logic reg_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
+
+  // The runs ask for a reset level, and the pins follow it at the next rising
+  // edge of their own clock, as from a reset register. Driving the pins
+  // straight from the run tasks between edges left combinational logic on
+  // them stale for one edge in some simulator builds.
+  logic core_reset_request_n = 1'b0;
+  logic reg_reset_request_n = 1'b0;
+
+  always @(posedge core_clk)
+    core_rst_n <= core_reset_request_n;
+
+  always @(posedge reg_clk)
+    reg_rst_n <= reg_reset_request_n;
   real core_period;
   real core_high;
   real reg_phase;
@@ -861,10 +874,10 @@ module lli_tb;
       if (!reg_start_now)
         @(negedge reg_clk);
       reg_start_now = 1'b0;
-      cfg_write = reg_command_write;
-      cfg_addr = reg_command_index;
-      cfg_wdata = reg_command_value;
-      cfg_req = 1'b1;
+      cfg_write <= reg_command_write;
+      cfg_addr <= reg_command_index;
+      cfg_wdata <= reg_command_value;
+      cfg_req <= 1'b1;
       waited = 0;
       forever begin
         @(posedge reg_clk);
@@ -874,15 +887,15 @@ module lli_tb;
       end
       if (reg_rst_n !== 1'b1 && reg_abandon_on_reset) begin
         @(negedge reg_clk);
-        cfg_req = 1'b0;
+        cfg_req <= 1'b0;
       end else if (cfg_ack !== 1'b1) begin
         error($sformatf("no cfg_ack for register %h", reg_command_index));
-        cfg_req = 1'b0;
+        cfg_req <= 1'b0;
       end else begin
         reg_data = cfg_rdata;
         reg_ack_time = $realtime;
         @(negedge reg_clk);
-        cfg_req = 1'b0;
+        cfg_req <= 1'b0;
         waited = 0;
         forever begin
           @(posedge reg_clk);
@@ -947,17 +960,19 @@ module lli_tb;
 
     static task core_reset_pulse(input int length);
       @(negedge core_clk);
-      core_rst_n = 1'b0;
+      core_reset_request_n <= 1'b0;
       core_reset_time = $realtime;
       repeat (length) @(negedge core_clk);
-      core_rst_n = 1'b1;
+      core_reset_request_n <= 1'b1;
+      wait (core_rst_n === 1'b1);
     endtask
 
     static task reg_reset_pulse(input int length);
       @(negedge reg_clk);
-      reg_rst_n = 1'b0;
+      reg_reset_request_n <= 1'b0;
       repeat (length) @(negedge reg_clk);
-      reg_rst_n = 1'b1;
+      reg_reset_request_n <= 1'b1;
+      wait (reg_rst_n === 1'b1);
     endtask
 
     static task wait_ready();
@@ -974,12 +989,13 @@ module lli_tb;
     endtask
 
     static task power_on();
-      core_rst_n = 1'b0;
-      reg_rst_n = 1'b0;
+      core_reset_request_n <= 1'b0;
+      reg_reset_request_n <= 1'b0;
       repeat (3) @(negedge reg_clk);
-      reg_rst_n = 1'b1;
+      reg_reset_request_n <= 1'b1;
+      wait (reg_rst_n === 1'b1);
       @(negedge core_clk);
-      core_rst_n = 1'b1;
+      core_reset_request_n <= 1'b1;
       wait_ready();
     endtask
 

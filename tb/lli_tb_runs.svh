@@ -590,10 +590,11 @@
       queue_beat(address, 1'b0, 0);
       while (!frame_second)
         @(negedge core_clk);
-      core_rst_n = 1'b0;
+      core_reset_request_n <= 1'b0;
+      wait (core_rst_n === 1'b0);
       queue_beat(random_address(), 1'b1, 0);
       repeat (RESET_CYCLES) @(negedge core_clk);
-      core_rst_n = 1'b1;
+      core_reset_request_n <= 1'b1;
       wait_ready();
       wait_queues_empty(400);
       if (model_misframed != 1)
@@ -655,18 +656,20 @@
 
     static task both_resets();
       @(negedge reg_clk);
-      reg_rst_n = 1'b0;
+      reg_reset_request_n <= 1'b0;
       @(negedge core_clk);
-      core_rst_n = 1'b0;
+      core_reset_request_n <= 1'b0;
       core_reset_time = $realtime;
       fork
         begin
           repeat (REG_RESET_CYCLES) @(negedge reg_clk);
-          reg_rst_n = 1'b1;
+          reg_reset_request_n <= 1'b1;
+          wait (reg_rst_n === 1'b1);
         end
         begin
           repeat (RESET_CYCLES) @(negedge core_clk);
-          core_rst_n = 1'b1;
+          core_reset_request_n <= 1'b1;
+          wait (core_rst_n === 1'b1);
         end
       join
     endtask

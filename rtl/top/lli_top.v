@@ -53,6 +53,7 @@ module lli_top (
   wire [255:0] append_data;
   wire         insert_launch;
   wire [10:0]  insert_slot;
+  wire [1:0]   line_shard;
 
   wire [3:0]   lk_valid;
   wire [41:0]  lk_addr;
@@ -146,6 +147,7 @@ module lli_top (
     .append_data   (append_data),
     .insert_launch (insert_launch),
     .insert_slot   (insert_slot),
+    .line_shard    (line_shard),
     .lk_valid      (lk_valid),
     .lk_addr       (lk_addr),
     .ins_valid     (ins_valid),
@@ -174,7 +176,7 @@ module lli_top (
     .fill_row          (fill_row),
     .insert_launch     (insert_launch),
     .insert_slot       (insert_slot),
-    .ins_valid         (ins_valid),
+    .line_shard        (line_shard),
     .st_credit         (st_credit),
     .line_done         (line_done),
     .seal              (seal),

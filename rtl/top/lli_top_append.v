@@ -6,7 +6,8 @@
 // takes the slot and launches the insert. The ready register looks two beats
 // ahead, because the beat it admits is written two edges later and the beat
 // in between is not yet known, so it asks that the drain has finished every
-// SRAM pair the admitted beat might reach and that every shard has two credits.
+// SRAM pair the admitted beat might reach and that every shard has a credit
+// left after the line now completing.
 module lli_top_append (
   input             clk,
   input             rst_n,
@@ -32,7 +33,7 @@ module lli_top_append (
 
   output            insert_launch,
   output     [10:0] insert_slot,
-  input      [3:0]  ins_valid,
+  input      [1:0]  line_shard,
   input      [3:0]  st_credit,
 
   output            line_done,
@@ -44,6 +45,8 @@ module lli_top_append (
   reg  [7:0] line;
   reg  [4:0] credit [0:3];
   reg  [3:0] credit_return;
+  wire [3:0] credit_take;
+  wire [4:0] credit_next [0:3];
   wire       first_beat;
   wire       second_beat;
   wire       stray_last;
@@ -86,6 +89,8 @@ module lli_top_append (
   end
 
   // credits
+  assign credit_take = {4{insert_launch}} & (4'b0001 << line_shard);
+
   always @(posedge clk) begin
     if (!rst_n)
       credit_return <= 4'd0;
@@ -93,18 +98,31 @@ module lli_top_append (
       credit_return <= st_credit;
   end
 
+  genvar index;
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : g_credit
+      assign credit_next[index] = credit[index] + {4'd0, credit_return[index]} - {4'd0, credit_take[index]};
+    end
+  endgenerate
+
   always @(posedge clk) begin
     for (shard = 0; shard < 4; shard = shard + 1) begin
       if (!rst_n)
         credit[shard] <= 5'd0;
       else
-        credit[shard] <= credit[shard] + {4'd0, credit_return[shard]} - {4'd0, ins_valid[shard]};
+        credit[shard] <= credit_next[shard];
     end
   end
 
-  // Launches are taken off a cycle late, from the launch register, so two
-  // credits cover every line that can complete before the admitted beat.
-  assign credits_ok = (credit[0] > 5'd1) & (credit[1] > 5'd1) & (credit[2] > 5'd1) & (credit[3] > 5'd1);
+  // The credits, occupied entries, inserts on the way and credits on the way
+  // back of a shard always add up to WINDOW_DEPTH - 1, because an entry returns
+  // its credit in the cycle it frees and a merged insert takes no entry. So no
+  // window overflows while no count goes below zero. The edge that writes the
+  // ready register also takes off the line completing now (credit_take). Of
+  // the beats accepted at the next two edges at most one ends a line, since a
+  // second beat is always followed by a first, so every count after this edge
+  // must be at least one.
+  assign credits_ok = (credit_next[0] != 5'd0) & (credit_next[1] != 5'd0) & (credit_next[2] != 5'd0) & (credit_next[3] != 5'd0);
 
   // ready
   assign may_seal = next_expect_second & (next_line == 8'd255);

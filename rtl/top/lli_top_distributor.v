@@ -4,6 +4,8 @@
 // the next cycle and launched on the lookup bus with a valid for its shard. An
 // insert is launched on the insert bus in the cycle after the append unit
 // completes its line, with the shard taken from the address of the first beat.
+// That shard is also registered for the append unit, which takes the credit
+// while the second beat is in its pin register.
 module lli_top_distributor (
   input              clk,
   input              rst_n,
@@ -33,6 +35,7 @@ module lli_top_distributor (
 
   input              insert_launch,
   input      [10:0]  insert_slot,
+  output reg [1:0]   line_shard,
 
   output reg [3:0]   lk_valid,
   output reg [41:0]  lk_addr,
@@ -134,6 +137,12 @@ module lli_top_distributor (
 
   assign lookup_shard = lookup_hash[1:0];
   assign insert_shard = insert_hash[1:0];
+
+  // The first beat loads the address at least one edge before its second beat
+  // reaches the pin register, so this copy is current at every launch.
+  always @(posedge clk) begin
+    line_shard <= insert_shard;
+  end
 
   // lookup bus
   lli_clock_gate u_lookup_bus_gate (

@@ -165,21 +165,27 @@ module lli_top_drain (
   end
 
   // The drain outputs clear on the reset pin, like the readies, so no beat is
-  // offered from the edge that first samples the reset on.
+  // offered from the edge that first samples the reset on. Nothing is
+  // available while the drain behind them is still in reset.
   always @(posedge clk) begin
-    if (!rst_n | !reset_pin_n) begin
+    if (!reset_pin_n) begin
       drain_valid <= 1'b0;
       drain_last <= 1'b0;
       drain_seg <= 3'd0;
-      load_count <= 2'd0;
     end else if (output_load) begin
       drain_valid <= available;
-      load_count <= load_count + {1'b0, available};
       if (available) begin
         drain_last <= beat_last;
         drain_seg <= beat_seg;
       end
     end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      load_count <= 2'd0;
+    else if (output_load)
+      load_count <= load_count + {1'b0, available};
   end
 
   assign busy = (remaining != 2'd0) | drain_valid | available;

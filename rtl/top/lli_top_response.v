@@ -89,9 +89,10 @@ module lli_top_response (
   end
 
   // Response pin registers clear on the reset pin, like the readies, so no
-  // response is offered from the edge that first samples the reset on.
+  // response is offered from the edge that first samples the reset on. The
+  // merge registers behind them are still in reset one edge later.
   always @(posedge clk) begin
-    if (!rst_n | !reset_pin_n) begin
+    if (!reset_pin_n) begin
       rsp_valid <= 1'b0;
       rsp_hit <= 1'b0;
       rsp_slot <= 11'd0;
