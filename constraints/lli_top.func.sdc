@@ -29,9 +29,13 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside [at_mean_arrival reg_clk]
 
+# Scan chains 0 to 7 run on core_clk and chain 8 on reg_clk.
+set core_scan_in [get_ports [lmap chain {0 1 2 3 4 5 6 7} { format {scan_in[%d]} $chain }]]
+set core_scan_out [get_ports [lmap chain {0 1 2 3 4 5 6 7} { format {scan_out[%d]} $chain }]]
+
 # Append and lookup requests
-set request_inputs [get_ports -filter "direction == input" {req_* core_rst_n scan_in*}]
-set request_outputs [get_ports -filter "direction == output" {req_* scan_out*}]
+set request_inputs [concat [get_ports -filter "direction == input" {req_* core_rst_n}] $core_scan_in]
+set request_outputs [concat [get_ports -filter "direction == output" req_*] $core_scan_out]
 set_input_delay {*}$core_outside -max 400 $request_inputs
 set_input_delay {*}$core_outside -min 0 $request_inputs
 set_output_delay {*}$core_outside -max 400 $request_outputs
@@ -50,8 +54,8 @@ set_output_delay {*}$core_outside -max 500 $drain_outputs
 set_output_delay {*}$core_outside -min 0 $drain_outputs
 
 # Register port
-set register_inputs [get_ports -filter "direction == input" {cfg_* reg_rst_n}]
-set register_outputs [get_ports -filter "direction == output" cfg_*]
+set register_inputs [get_ports -filter "direction == input" {cfg_* reg_rst_n scan_in[8]}]
+set register_outputs [get_ports -filter "direction == output" {cfg_* scan_out[8]}]
 set_input_delay {*}$reg_outside -max 8000 $register_inputs
 set_input_delay {*}$reg_outside -min 0 $register_inputs
 set_output_delay {*}$reg_outside -max 8000 $register_outputs

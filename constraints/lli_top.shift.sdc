@@ -27,18 +27,22 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside [at_mean_arrival reg_clk]
 
+# Scan chains 0 to 7 run on core_clk and chain 8 on reg_clk.
+set core_scan_in [get_ports [lmap chain {0 1 2 3 4 5 6 7} { format {scan_in[%d]} $chain }]]
+set core_scan_out [get_ports [lmap chain {0 1 2 3 4 5 6 7} { format {scan_out[%d]} $chain }]]
+
 # Ports on core_clk
 # The tester takes 40% of the shift period on every port.
-set core_inputs [get_ports -filter "direction == input" {req_* drain_* core_rst_n scan_in*}]
-set core_outputs [get_ports -filter "direction == output" {req_* rsp_* drain_* scan_out*}]
+set core_inputs [concat [get_ports -filter "direction == input" {req_* drain_* core_rst_n}] $core_scan_in]
+set core_outputs [concat [get_ports -filter "direction == output" {req_* rsp_* drain_*}] $core_scan_out]
 set_input_delay {*}$core_outside -max 4000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Register port
-set register_inputs [get_ports -filter "direction == input" {cfg_* reg_rst_n}]
-set register_outputs [get_ports -filter "direction == output" cfg_*]
+set register_inputs [get_ports -filter "direction == input" {cfg_* reg_rst_n scan_in[8]}]
+set register_outputs [get_ports -filter "direction == output" {cfg_* scan_out[8]}]
 set_input_delay {*}$reg_outside -max 4000 $register_inputs
 set_input_delay {*}$reg_outside -min 0 $register_inputs
 set_output_delay {*}$reg_outside -max 4000 $register_outputs

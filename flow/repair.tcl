@@ -6,7 +6,9 @@ read_flow_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Repair
+# Every input port gets a buffer of its own, so that no port meets logic directly.
 estimate_parasitics -placement
+buffer_ports -inputs
 repair_design
 repair_timing -setup -repair_tns 100
 

@@ -84,27 +84,33 @@ foreach inst [$block getInsts] {
 }
 
 # Chains
-# Every chain gets one clock. A level with one clock splits its flops evenly, in order.
-set chains {}
+# Each clock takes its own run of chains, numbered in the order of the settings, and
+# splits its flops evenly among them in serpentine order.
 dict for {clock entries} $by_clock {
   puts "scan_stitch: [llength $entries] scan flops on $clock"
-}
-if {[dict size $by_clock] != 1} {
-  error "scan_stitch: [dict size $by_clock] clocks reach scan flops, and every chain takes one"
-}
-set ordered [lmap entry [lsort -command {apply {{a b} {
-  if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
-  expr {[lindex $a 1] < [lindex $b 1] ? -1 : [lindex $a 1] > [lindex $b 1]}
-}}} [dict get $by_clock [lindex [dict keys $by_clock] 0]]] { lindex $entry 2 }]
-set count [llength $ordered]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $count / $scan_chains}]
-  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-  set flops [lrange $ordered $first $last]
-  while {[first_stage [lindex $flops end]]} {
-    set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+  if {![dict exists $scan_chains $clock]} {
+    error "scan_stitch: scan flops on $clock, which has no chains"
   }
-  lappend chains $flops
+}
+set chains {}
+dict for {clock chain_count} $scan_chains {
+  if {![dict exists $by_clock $clock]} {
+    error "scan_stitch: no scan flops on $clock"
+  }
+  set ordered [lmap entry [lsort -command {apply {{a b} {
+    if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
+    expr {[lindex $a 1] < [lindex $b 1] ? -1 : [lindex $a 1] > [lindex $b 1]}
+  }}} [dict get $by_clock $clock]] { lindex $entry 2 }]
+  set count [llength $ordered]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $count / $chain_count}]
+    set last [expr {($chain + 1) * $count / $chain_count - 1}]
+    set flops [lrange $ordered $first $last]
+    while {[first_stage [lindex $flops end]]} {
+      set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+    }
+    lappend chains $flops
+  }
 }
 
 # Stitch
@@ -112,6 +118,12 @@ set report [open $build/reports/scan_chains.rpt w]
 set chain 0
 foreach flops $chains {
   set previous [chain_head $chain]
+
+  # A shard's chain output keeps the net of the port that it fed in the RTL. That net is
+  # renamed, because the netlist writer would otherwise give it the port's name as well.
+  if {[$previous getName] eq "scan_out\[$chain\]"} {
+    $previous rename "scan_link_$chain"
+  }
   foreach inst $flops {
     set scan_input [$inst findITerm SI]
     if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }

@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regsub {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$} $master_name {SDFH\1} scan_name]} continue
   set clock [clock_root [$inst findITerm CLK]]
-  if {$clock ni $scan_clocks} {
+  if {![dict exists $scan_chains $clock]} {
     dict incr left $clock
     continue
   }

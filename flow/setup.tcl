@@ -10,19 +10,27 @@ file mkdir $build/reports
 
 source $flow_dir/$level/settings.tcl
 
-# Cell libraries of one corner, LVT first
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+# Cell libraries, LVT first
+# A stage that repairs hold sets stage_corners before it sources this file and then gets
+# the slow and the fast corner in one session.
+if {![info exists stage_corners]} { set stage_corners [list $corner] }
+if {[llength $stage_corners] > 1} { define_corners {*}$stage_corners }
+foreach library_corner $stage_corners {
+  set corner_option [expr {[llength $stage_corners] > 1 ? [list -corner $library_corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty {*}$corner_option \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_*.lib*]] 0]
+    }
   }
-}
 
-# SRAMs have a typical view only, and each block its own view per corner
-foreach macro $srams {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach block $blocks {
-  read_liberty $::env(FLOW_BLOCK_VIEWS)/${block}_$corner.lib
+  # SRAMs have a typical view only, and each block its own view per corner
+  foreach macro $srams {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
+  foreach block $blocks {
+    read_liberty {*}$corner_option $::env(FLOW_BLOCK_VIEWS)/${block}_$library_corner.lib
+  }
 }
 
 # Cells that repair and placement leave alone

@@ -1,9 +1,10 @@
-# Implementation through placement, one session a stage
+# Implementation from synthesis to the routed database, one session a stage
 #
-#   make shard-place          shard to a placed database (build/lli_shard/placed.odb)
-#   make shard-abstract       its LEF and timing views for the top
-#   make top-place            top level to a placed database (build/lli_top/placed.odb)
-#   make shard-image top-image  pictures of the placed levels in doc/
+#   make shard-placed         shard to a placed database (build/lli_shard/placed.odb)
+#   make shard-cts, shard-groute, shard-route, shard-eco, shard-final   the stages after it
+#   make shard-abstract       its LEF and timing views for the top, from the routed shard
+#   make top-placed ... top-final   the same stages of the top level
+#   make shard-image top-image  pictures of the routed levels in doc/
 #   make ci-flow ci-equiv ci-floorplan   the landing checks of the flow
 #
 # Each stage reruns when the content of its inputs changes: a stage's .hash file holds a
@@ -31,8 +32,8 @@ lli_top_VIEWS := $(SHARD_VIEWS)
 SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
 
-FLOW_COMMON := flow/setup.tcl mk/flow.mk tools/tools.mk
-STAGES := floorplan taps pdn scan_swap place scan_stitch placed
+FLOW_COMMON := flow/setup.tcl tools/tools.mk
+STAGES := floorplan taps pdn scan_swap place scan_stitch placed cts groute route eco final
 previous_floorplan := synth
 previous_taps := floorplan
 previous_pdn := taps
@@ -40,6 +41,11 @@ previous_scan_swap := pdn
 previous_place := scan_swap
 previous_scan_stitch := place
 previous_placed := scan_stitch
+previous_cts := placed
+previous_groute := cts
+previous_route := groute
+previous_eco := route
+previous_final := eco
 script_floorplan = flow/$(1)/floorplan.tcl
 script_taps = flow/taps.tcl
 script_pdn = flow/$(1)/pdn.tcl
@@ -47,6 +53,11 @@ script_scan_swap = flow/scan_swap.tcl
 script_place = flow/place.tcl
 script_scan_stitch = flow/scan_stitch.tcl
 script_placed = flow/repair.tcl
+script_cts = flow/cts.tcl $(wildcard flow/$(1)/clock_trunk.tcl)
+script_groute = flow/global_route.tcl
+script_route = flow/route.tcl
+script_eco = flow/eco.tcl
+script_final = flow/final.tcl
 output_stage = $(if $(filter synth,$(1)),synth.v,$(1).odb)
 
 # Digest of files and words into $@, rewritten only on a change
@@ -87,7 +98,7 @@ $(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(previous_$(2)).hash $($(1)_VIEWS) FORCE
 	  flow/$(1)/settings.tcl constraints/$(1).func.sdc constraints/$(1).flow.sdc $($(1)_VIEWS),$(THREADS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash | $(BUILD)/$(1)/$(call output_stage,$(previous_$(2)))
-	$$(call run_stage,$(1),$(call script_$(2),$(1)),$(2))
+	$$(call run_stage,$(1),$(firstword $(call script_$(2),$(1))),$(2))
 endef
 $(foreach level,lli_shard lli_top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
@@ -95,18 +106,18 @@ $(foreach level,lli_shard lli_top,$(foreach stage,$(STAGES),$(eval $(call stage_
 $(BUILD)/lli_shard/abstract.sdc: constraints/lli_shard.func.sdc
 	grep -v set_driving_cell $< > $@
 
-$(BUILD)/lli_shard/abstract.hash: $(BUILD)/lli_shard/placed.hash FORCE
+$(BUILD)/lli_shard/abstract.hash: $(BUILD)/lli_shard/final.hash FORCE
 	$(call hash_inputs,$< flow/abstract.tcl $(FLOW_COMMON) constraints/lli_shard.func.sdc,$(THREADS))
 
 $(BUILD)/lli_shard/lli_shard_%.lib: $(BUILD)/lli_shard/abstract.hash $(BUILD)/lli_shard/abstract.sdc \
-  | $(BUILD)/lli_shard/placed.odb
+  | $(BUILD)/lli_shard/final.odb
 	$(call run_stage,lli_shard,flow/abstract.tcl,abstract_$*,FLOW_CORNER=$*)
 
 $(BUILD)/lli_shard/lli_shard.lef: $(BUILD)/lli_shard/lli_shard_SS.lib
 
 # Pictures
-doc/%.png: $(BUILD)/%/placed.hash flow/image.tcl | $(BUILD)/%/placed.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$*/placed.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
+doc/%.png: $(BUILD)/%/final.hash flow/image.tcl | $(BUILD)/%/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$*/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
 	  IMAGE_LEFS="$(foreach sram,$($*_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(filter %.lef,$($*_VIEWS))" \
 	  openroad -no_splash -exit flow/image.tcl
 
@@ -140,3 +151,4 @@ ci-equiv: ci-flow
 # The floorplan check is our own script, run in the open tool on the DEF.
 ci-floorplan: $(BUILD)/lli_shard/placed.odb
 	CHECK_LEVEL=lli_shard CHECK_DEF=$(BUILD)/lli_shard/placed.def openroad -no_splash -exit scripts/check_floorplan.tcl
+include mk/backend.mk

@@ -13,15 +13,16 @@ proc fail {text} { lappend ::failures $text }
 set target_utilization 0.52
 set utilization_tolerance 0.01
 set top_layer [dict get {lli_shard M6 lli_top M7} $level]
-set chain_count [dict get {lli_shard 2 lli_top 8} $level]
+set chain_count [dict get {lli_shard 2 lli_top 9} $level]
 
 # The flow's own settings, read as the stages read them
 source flow/$level/settings.tcl
 if {[lindex [split $signal_layers -] end] ne $top_layer || [lindex [split $clock_layers -] end] ne $top_layer} {
   fail "routing layers $signal_layers (clock $clock_layers) do not end at $top_layer"
 }
-if {$scan_chains != $chain_count} {
-  fail "the flow stitches $scan_chains chains, not $chain_count"
+set stitched [tcl::mathop::+ {*}[dict values $scan_chains]]
+if {$stitched != $chain_count} {
+  fail "the flow stitches $stitched chains, not $chain_count"
 }
 
 # Layout
@@ -306,11 +307,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$ended ne "ok"} { fail "chain $chain $ended after $flops flops" }
   if {[dict size $clocks] != 1} { fail "chain $chain runs on [dict size $clocks] clocks: [dict keys $clocks]" }
   if {[regexp {sync[^/.]*[./]first(\[|\$|_reg|$)} $last]} { fail "chain $chain ends on synchronizer stage $last" }
-  lappend lengths $flops
+  dict lappend lengths [lindex [dict keys $clocks] 0] $flops
   puts "chain $chain: $flops flops, clock [dict keys $clocks], last $last"
 }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-  fail "chains are not balanced: $lengths"
+# Chains of one clock are balanced. A chain through a shard counts only the level's own
+# flops here, since the shard's chains are balanced at their own level.
+dict for {clock counts} $lengths {
+  if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
+    fail "chains on $clock are not balanced: $counts"
+  }
 }
 
 # Reserved M7 tracks at the top: every fourth track blocked across the die, and free of shapes

@@ -67,14 +67,16 @@ if {[llength $banks] != 4 || [llength $regfiles] != 2} {
 # Banks
 # Two columns of two against the north edge. The pins are on the left edge of the macro,
 # so the west column is mirrored to face them into the centre. The stack starts one row
-# down because place_macro moves a macro up to a track of its pins.
+# down because place_macro moves a macro up to a track of its pins. The banks of a column
+# stand bank_gap apart, since their M4 supply pins break the spacing rule when they abut.
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set east_x [expr {$core_right - $bank_width}]
 foreach inst $banks index {0 1 2 3} {
   set x [expr {$index < 2 ? $core_margin : $east_x}]
-  set y [expr {floor(($core_top - $row_height) / $row_height) * $row_height - ($index % 2 + 1) * $bank_height}]
+  set y [expr {floor(($core_top - $row_height) / $row_height) * $row_height - ($index % 2 + 1) * $bank_height \
+    - ($index % 2) * $bank_gap}]
   set orientation [expr {$index < 2 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
@@ -96,8 +98,15 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
 # All ports on the south edge, with the clock at its middle.
-set pin_width [expr {double([[[$db getTech] findLayer $pin_layer] getWidth]) / $dbu}]
-place_pin -pin_name core_clk -layer $pin_layer -location [list [expr {$die_width / 2}] [expr {2 * $pin_width}]] \
+# The clock pin sits on the pin layer's track nearest the middle, since the router reaches
+# an off-track pin on that layer only with a wrong-way jog.
+set pin_tech_layer [[$db getTech] findLayer $pin_layer]
+set pin_width [expr {double([$pin_tech_layer getWidth]) / $dbu}]
+set middle [expr {round($die_width / 2 * $dbu)}]
+set clock_x [lindex [lsort -command {apply {{a b} {
+  expr {abs($a - $::middle) - abs($b - $::middle)}
+}}} [[$block findTrackGrid $pin_tech_layer] getGridX]] 0]
+place_pin -pin_name core_clk -layer $pin_layer -location [list [expr {double($clock_x) / $dbu}] [expr {2 * $pin_width}]] \
   -pin_size [list $pin_width [expr {4 * $pin_width}]]
 set other_ports {}
 foreach bterm [$block getBTerms] {

@@ -8,15 +8,41 @@ set flow_sdc constraints/lli_shard.flow.sdc
 set utilization 0.52
 set core_margin 2.16
 set macro_halo 2.0
+set bank_gap 1.08
 set regfile_lift 14.04
 set regfile_gap 16.2
 set pin_layer M5
 
 # Placement
 set signal_layers M2-M6
-set clock_layers M2-M6
+set clock_layers M5-M6
 set place_density 0.62
 
 # Scan
-set scan_chains 2
-set scan_clocks {core_clk}
+set scan_chains {core_clk 2}
+
+# Clock tree
+# The trunk (every clock net that reaches no register) stays on M5 and M6, whose wire the
+# tree is estimated with. Skew inside the shard is budgeted at 35 ps.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 50
+set sram_clock_pins {clk wclk rclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Repair
+# Hold inside a shard reads a few ps worse in flat timing than alone.
+set hold_margin 10
+
+# Routing
+# Global routing keeps a quarter of every layer in hand for the detailed route.
+set routing_adjustments {M2-M6 0.25}
+# Fillers of every threshold flavour, since a gap takes the implant of its neighbours.
+set filler_cells {}
+foreach flavour {L R SL} {
+  foreach filler {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${filler}_ASAP7_75t_$flavour
+  }
+}

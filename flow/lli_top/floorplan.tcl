@@ -208,8 +208,14 @@ if {$south_edge < 0 || $north_edge > round($die_height * $dbu)} {
   error "floorplan: west-edge pins need [um [expr {$north_edge - $south_edge}]] um"
 }
 
-set pin_width [um [[[$db getTech] findLayer M4] getWidth]]
-place_pin -pin_name core_clk -layer M4 -location [list [expr {2 * $pin_width}] [um $spine_y]] \
+# The clock pin sits on the M4 track nearest the spine's middle, since the router reaches
+# an off-track pin only with a wrong-way jog.
+set m4 [[$db getTech] findLayer M4]
+set pin_width [um [$m4 getWidth]]
+set clock_y [lindex [lsort -command {apply {{a b} {
+  expr {abs($a - $::spine_y) - abs($b - $::spine_y)}
+}}} [[$block findTrackGrid $m4] getGridY]] 0]
+place_pin -pin_name core_clk -layer M4 -location [list [expr {2 * $pin_width}] [um $clock_y]] \
   -pin_size [list [expr {4 * $pin_width}] $pin_width]
 foreach {group patterns} $west_pin_groups {
   lassign [dict get $regions $group] low high

@@ -63,7 +63,19 @@ foreach obstruction [$block getObstructions] {
   lappend reserved [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   odb::dbObstruction_destroy $obstruction
 }
+# The spine holds no cells and carries the wires to the shards' M5 pins, which the ends of
+# M5 straps there would crowd, so M5 straps stop at its edges.
+set channel_obstructions {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box dx] < [$box dy]} continue
+  lappend channel_obstructions [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M5] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 pdngen
+foreach obstruction $channel_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 foreach box $reserved {
   odb::dbObstruction_create $block $m7 {*}$box
 }

@@ -23,9 +23,36 @@ set west_pin_groups {
 
 # Placement
 set signal_layers M2-M7
-set clock_layers M2-M7
+set clock_layers M6-M7
 set place_density 0.45
 
 # Scan
-set scan_chains 8
-set scan_clocks {core_clk}
+# Chains 0 to 7 continue the shards' chains on core_clk, and chain 8 takes the register
+# port's reg_clk flops.
+set scan_chains {core_clk 8 reg_clk 1}
+
+# Clock tree
+# The trunk (every clock net that reaches no register) stays on M6 and M7. The H to the
+# shards and the top branch are built by flow/lli_top/clock_trunk.tcl, and the tree builder
+# makes the rest. Skew among the top's own registers and SRAMs is budgeted at 35 ps.
+set clock_wire_layer M6
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 50
+set sram_clock_pins {clk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Repair
+set hold_margin 10
+
+# Routing
+# M8 and M9 carry power only.
+set routing_adjustments {M2-M7 0.25}
+set filler_cells {}
+foreach flavour {L R SL} {
+  foreach filler {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${filler}_ASAP7_75t_$flavour
+  }
+}

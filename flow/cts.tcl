@@ -1,0 +1,150 @@
+# Clock tree, then setup and hold repair at the slow and the fast corner
+
+set stage_corners {SS FF}
+source [file dirname [info script]]/setup.tcl
+read_db $build/placed.odb
+read_flow_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the
+# registers, so they come off here and go onto the register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $srams} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $sram_clock_pins} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend sram_clocks $iterm [$net getName]
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins held off the tree"
+
+# Trunk of the level, where it has one of its own
+if {[file exists $flow_dir/$level/clock_trunk.tcl]} {
+  source $flow_dir/$level/clock_trunk.tcl
+}
+
+# Tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
+if {[info procs build_clock_trunk] ne ""} {
+  build_clock_trunk
+}
+
+# SRAMs onto the register tree
+# An SRAM clock pin loads 25 fF, as much as a whole leaf of registers. Each one gets a buffer
+# of its own beside the pin, driven from the parent of the nearest leaf net, so that it sits
+# at the depth of the registers. Only leaves that reach the pin's old net through buffers
+# qualify, so that no clock gate lies between.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+proc buffered_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return [$net getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set leaves {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr flops
+    }
+  }
+  if {!$flops} continue
+  lassign [[$driver getInst] getLocation] x y
+  dict lappend leaves [buffered_root $net] [list [$driver getInst] $x $y]
+}
+
+set db [ord::get_db]
+set buffer_master [$db findMaster $sram_clock_buffer]
+set halo [expr {round($macro_halo * $dbu)}]
+set index 0
+foreach {iterm old_net} $sram_clocks {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance inf
+  foreach leaf [dict get $leaves $old_net] {
+    lassign $leaf leaf_buffer x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf_buffer
+      set best_distance $distance
+    }
+  }
+  set parent [[$best findITerm A] getNet]
+
+  set macro_box [[$iterm getInst] getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $halo - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "cts: %s/%s on %s beside leaf %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$buffer getName] [$best getName]]
+  incr index
+}
+global_connect
+
+# Constraints again behind the tree
+# Port budgets now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+set report $build/reports/cts
+report_clock_skew -digits 1 > $report.skew.rpt
+foreach scene $stage_corners {
+  report_clock_skew -corner $scene -digits 1 >> $report.skew.rpt
+  report_clock_latency -corner $scene -digits 1 >> $report.skew.rpt
+}
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report.setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -digits 1 > $report.hold.rpt
+report_worst_slack -max -digits 1 > $report.summary.rpt
+report_tns -digits 1 >> $report.summary.rpt
+report_worst_slack -min -digits 1 >> $report.summary.rpt
+report_design_area >> $report.summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
+
+write_checkpoint_files cts

@@ -1,0 +1,97 @@
+# ECO on the routed design: hold buffers and resizes on extracted parasitics, then the
+# touched nets routed again
+
+set stage_corners {SS FF}
+source [file dirname [info script]]/setup.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers share} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
+
+set block [ord::get_db_block]
+
+# Pins of every net and the cells behind them, to find the nets that the repair touches
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_pins $net]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair on extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move: the others are locked while they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of the touched nets go, and the router draws them again
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr touched
+}
+puts "eco: $touched nets touched"
+global_route -end_incremental -congestion_report_file $build/reports/eco.congestion.rpt -allow_congestion
+
+# Plain fillers only, since a decap cell dropped among routed wires breaks their spacing
+filler_placement [lsearch -all -inline $filler_cells FILLER*]
+global_connect
+check_placement -verbose
+detailed_route -output_drc $build/reports/eco.drc.rpt -bottom_routing_layer M1 \
+  -top_routing_layer [lindex [split $signal_layers -] end]
+
+# Where the patch does not route clean around the old wires, every signal net is routed
+# again on the repaired placement, which costs about as much as the first route.
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  puts "eco: $violations violations left around the old wires, so every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -congestion_report_file $build/reports/eco.congestion.rpt -allow_congestion
+  detailed_route -output_drc $build/reports/eco.drc.rpt -bottom_routing_layer M1 \
+    -top_routing_layer [lindex [split $signal_layers -] end]
+}
+check_antennas
+
+write_checkpoint_files eco

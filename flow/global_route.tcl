@@ -1,0 +1,46 @@
+# Global route, repair on its parasitics, and fillers ahead of the detailed route
+
+set stage_corners {SS FF}
+source [file dirname [info script]]/setup.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route
+foreach {layers share} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
+global_route -congestion_report_file $build/reports/groute.congestion.rpt -allow_congestion
+
+# Repair on the routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute.congestion.rpt -allow_congestion
+
+# Reports
+estimate_parasitics -global_routing
+set report $build/reports/groute
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report.setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $report.hold.rpt
+report_worst_slack -max -digits 1 > $report.summary.rpt
+report_tns -digits 1 >> $report.summary.rpt
+report_worst_slack -min -digits 1 >> $report.summary.rpt
+report_design_area >> $report.summary.rpt
+report_clock_skew -digits 1 >> $report.summary.rpt
+report_wire_length -summary -global_route >> $report.summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
+
+# Fillers
+# Every row is filled before the detailed route, so that the router sees them.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+write_checkpoint_files groute

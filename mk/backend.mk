@@ -1,0 +1,66 @@
+# GDS, hand-off views and sign-off of the routed levels
+#
+#   make shard-gds top-gds            merged GDS of a level (build/LEVEL/final.gds)
+#   make shard-handoff top-handoff    GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
+#   make shard-eco top-eco            the ECO round on the routed database
+#   make signoff                      both levels from a clean checkout, then the sign-off runs
+
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+lli_shard_BLOCK_GDS :=
+lli_top_BLOCK_GDS := $(BUILD)/lli_shard/final.gds
+MODES := func shift
+CORNERS := SS TT FF
+
+# GDS
+# The SRAM stand-ins have no layout, so their cells stay empty.
+define level_gds
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.hash flow/gds.py $($(1)_BLOCK_GDS) | $(BUILD)/$(1)/final.odb
+	set -o pipefail; klayout -zz -r flow/gds.py -rd tech=$(KLAYOUT_TECH) -rd routed=$(BUILD)/$(1)/final.def \
+	  -rd lefs="$(CELL_LEFS) $(foreach sram,$($(1)_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(filter %.lef,$($(1)_VIEWS))" \
+	  -rd cells="$(CELL_GDS) $($(1)_BLOCK_GDS)" -rd empty='fake(ram|regfile)_.*' -rd out=$$@ \
+	  2>&1 | tee $(BUILD)/$(1)/logs/gds.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_gds,$(level))))
+
+# Views of the top level, as the shard's come from mk/flow.mk
+$(BUILD)/lli_top/abstract.sdc: constraints/lli_top.func.sdc
+	grep -v set_driving_cell $< > $@
+
+$(BUILD)/lli_top/abstract.hash: $(BUILD)/lli_top/final.hash FORCE
+	$(call hash_inputs,$< flow/abstract.tcl $(FLOW_COMMON) constraints/lli_top.func.sdc,$(THREADS))
+
+$(BUILD)/lli_top/lli_top_%.lib: $(BUILD)/lli_top/abstract.hash $(BUILD)/lli_top/abstract.sdc \
+  | $(BUILD)/lli_top/final.odb
+	$(call run_stage,lli_top,flow/abstract.tcl,abstract_$*,FLOW_CORNER=$*)
+
+$(BUILD)/lli_top/lli_top.lef: $(BUILD)/lli_top/lli_top_SS.lib
+
+# Constraints per mode, with the port budgets counted from this layout's clock arrivals
+define mode_sdc
+$(BUILD)/$(1)/$(1).$(2).sdc: $(BUILD)/$(1)/final.hash constraints/$(1).$(2).sdc flow/write_sdc.tcl | $(BUILD)/$(1)/final.odb
+	$$(call run_stage,$(1),flow/write_sdc.tcl,sdc_$(2),FLOW_MODE=$(2))
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call mode_sdc,$(level),$(mode)))))
+
+# Hand-off
+handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
+  $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/final.odb \
+  $(foreach mode,$(MODES),$(BUILD)/$(1)/$(1).$(mode).sdc)
+
+.PHONY: shard-gds top-gds shard-handoff top-handoff shard-eco top-eco signoff
+shard-gds: $(BUILD)/lli_shard/final.gds
+top-gds: $(BUILD)/lli_top/final.gds
+shard-handoff: $(call handoff_files,lli_shard)
+top-handoff: $(call handoff_files,lli_top)
+shard-eco: $(BUILD)/lli_shard/eco.odb
+top-eco: $(BUILD)/lli_top/eco.odb
+
+# Sign-off
+# One level at a time, since a whole run takes most of the machine's memory.
+signoff: $(BUILD)/lli_shard/final.gds $(BUILD)/lli_top/final.gds
+	signoff run signoff/lli_shard.toml -j 4
+	signoff run signoff/lli_top.toml -j 4
+	$(if $(filter mk/checks.mk,$(MAKEFILE_LIST)),$(MAKE) own-checks,$(if $(wildcard mk/checks.mk),$(MAKE) -f Makefile -f mk/checks.mk own-checks))
