@@ -228,6 +228,47 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# core reset and scan ports in functional mode, timed like the requests
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# register reset, like the register port
+[[timing.port]]
+name = "reg_rst_n"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+# scan shift at 100 MHz: 40% of the period outside the block
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# register port handshake into core_clk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.access_request", "u_registers.access_ack", "u_registers.access_ready"]
+reason = "four-phase request, acknowledge and ready levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_write", "u_register_port.access_index", "u_register_port.access_write_data"]
+reason = "access held in reg_clk registers from before the request rises until after the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.access_read_data"]
+reason = "read data held in core_clk until the synchronized request falls; the front end loads it on the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

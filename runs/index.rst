@@ -1,0 +1,22 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS with 5% OCV and 30 ps
+setup uncertainty, hold is the worst over SS and FF, in ps. Overflow is the
+router's count of global-route edges over their adjusted capacity. DRC counts
+the markers of the kit's deck in sign-off.
+
+======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
+Run     Level        Stage reached     WNS     TNS   Hold  Overflow   DRC   Area (um2)   Record
+======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
+r01     lli_shard    synthesis         +1      0     n/a   n/a        n/a   4,851        ``r01_window_depth``
+r02     lli_shard    placement         +58.6   0     -7.5  n/a        n/a   5,773        ``r02_first_placement``
+r02     lli_top      placement         +18.6   0     -19.3 n/a        n/a   61,126       ``r02_first_placement``
+r03     lli_shard    sign-off          +32.5   0     +12.5 3          89    6,080        ``r03_first_signoff``
+r03     lli_top      sign-off          +130    0     +13.3 449        95    61,900       ``r03_first_signoff``
+r04     lli_top      testbench         n/a     n/a   n/a   n/a        n/a   n/a          ``r04_rates``
+r05     lli_top      mutants           n/a     n/a   n/a   n/a        n/a   n/a          ``r05_mutant_baseline``
+======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
+
+Areas are standard cells and macros. The top's area counts the four shards as
+macros. Each record names the commit it ran on.
