@@ -16,9 +16,17 @@ help:
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
 	@echo "make model      protocol models (outside CI)"
 
-# function checks of both levels
+# Function checks of both levels. The top's bench holds every module, the
+# shard's included, so the mutants and coverage run on the top's
+# configuration.
 ci-function:
 	signoff run signoff/lli_shard.toml --only lock,design,bench --out build/ci/lli_shard.function
-	signoff run signoff/lli_top.toml --only lock,design,bench --out build/ci/lli_top.function
+	signoff run signoff/lli_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/lli_top.function
 
-ci: ci-function
+# Constraints and taps of every level before routing: the shard on the DEF that
+# ci-flow placed, the top on its synthesized netlist.
+ci-early: ci-flow build/lli_top/synth.v
+	signoff run signoff/lli_shard.toml --early build/lli_shard/early.def --out build/ci/lli_shard.early
+	signoff run signoff/lli_top.toml --early build/lli_top/synth.v --out build/ci/lli_top.early
+
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
