@@ -25,7 +25,7 @@ ci-function:
 
 # Constraints and taps of every level before routing: the shard on the DEF that
 # ci-flow placed, the top on its synthesized netlist.
-ci-early: ci-flow build/lli_top/synth.v
+ci-early: ci-flow shard-abstract build/lli_top/synth.v
 	signoff run signoff/lli_shard.toml --early build/lli_shard/early.def --out build/ci/lli_shard.early
 	signoff run signoff/lli_top.toml --early build/lli_top/synth.v --out build/ci/lli_top.early
 

@@ -59,7 +59,9 @@
       "+test=one_shard",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=placement",
+      "+test=early_retire"
     ],
     "timescale": "1ns/1ps"
   },

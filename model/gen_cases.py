@@ -14,6 +14,11 @@ ONE_SHARD_COUNT = 1400
 OTHER_SHARD_COUNT = 200
 SAME_ROWS_COUNT = 16
 FRAMING_BEATS = 96
+PLACEMENT_SEED = 0x5EA7
+HASH_BITS = 34
+ROW_SETS = 8
+ROW_SET_COUNT = 12
+CHAINS = 18
 
 
 def header(out, what):
@@ -74,6 +79,97 @@ def framing(rng):
     return records, trailer, lines, misframed
 
 
+def hash_rows(address):
+    """The low HASH_BITS of the hash: shard, then the four way rows."""
+    return h3.h3(address) & ((1 << HASH_BITS) - 1)
+
+
+def pack(shard, ways):
+    value = shard
+    for way, row in enumerate(ways):
+        value |= row << (2 + 8 * way)
+    return value
+
+
+def solver():
+    """Row-reduced hash matrix, so that any shard and way rows can be reached.
+
+    The hash is linear over GF(2): each address bit adds one column to the
+    hash. We keep, for each pivot bit of the hash, a column and the address
+    bits that make it.
+    """
+    pivots = {}
+    for bit in range(h3.ADDRESS_BITS):
+        column = hash_rows(1 << bit)
+        combination = 1 << bit
+        while column:
+            pivot = column.bit_length() - 1
+            if pivot not in pivots:
+                pivots[pivot] = (column, combination)
+                break
+            column ^= pivots[pivot][0]
+            combination ^= pivots[pivot][1]
+    assert len(pivots) == HASH_BITS
+    return pivots
+
+
+def address_for(pivots, basis, rng, shard, ways):
+    """A random address with the given shard and way rows."""
+    target = pack(shard, ways)
+    address = 0
+    rest = target
+    while rest:
+        pivot = rest.bit_length() - 1
+        rest ^= pivots[pivot][0]
+        address ^= pivots[pivot][1]
+    for vector in basis:
+        if rng.random() < 0.5:
+            address ^= vector
+    assert hash_rows(address) == target
+    return address
+
+
+def placement_sets(rng):
+    """Same-row sets and kick chains, each on way rows of its own.
+
+    A chain is c0, c1, c2, c3 and x in one shard. x has rows R0 to R3. ck
+    shares R0 to Rk with x and has rows of its own in the ways above k, so
+    c0 to c3 settle in ways 0 to 3 and x must evict one of them. A victim
+    from ways 0 to 2 finds a free way at once; c3 must be kicked on, which
+    needs a kick limit of 2 or more.
+    """
+    pivots = solver()
+    basis = lli_ref.kernel_basis(HASH_BITS)
+    used = set()
+
+    def fresh_row(shard, way):
+        while True:
+            row = rng.randrange(256)
+            if (shard, way, row) not in used:
+                used.add((shard, way, row))
+                return row
+
+    row_sets = []
+    chains = []
+    for shard in range(4):
+        for _ in range(ROW_SETS):
+            ways = [fresh_row(shard, way) for way in range(4)]
+            addresses = set()
+            while len(addresses) < ROW_SET_COUNT:
+                addresses.add(address_for(pivots, basis, rng, shard, ways))
+            row_sets.append(sorted(addresses, key=lambda a: rng.random()))
+        for _ in range(CHAINS):
+            shared = [fresh_row(shard, way) for way in range(4)]
+            group = []
+            for k in range(4):
+                ways = [shared[way] if way <= k else fresh_row(shard, way) for way in range(4)]
+                group.append(address_for(pivots, basis, rng, shard, ways))
+            group.append(address_for(pivots, basis, rng, shard, shared))
+            assert len(set(group)) == len(group)
+            chains.append(group)
+    return row_sets, chains
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
@@ -111,6 +207,32 @@ def main():
         for record in records:
             out.write(f"{record:016x}\n")
         out.write(f"{trailer:016x}\n")
+
+    with open(os.path.join(args.out, "h3_rows.hex"), "w") as out:
+        header(out, f"Rows 0 to {HASH_BITS - 1} of the H3 matrix: hash bit i is the parity of "
+                    "address & row i.")
+        for row in h3.MATRIX[:HASH_BITS]:
+            out.write(f"{row:011x}\n")
+
+    row_sets, chains = placement_sets(random.Random(PLACEMENT_SEED))
+    with open(os.path.join(args.out, "row_sets.hex"), "w") as out:
+        header(out, f"For each shard in turn, {ROW_SETS} sets of {ROW_SET_COUNT} line addresses "
+                    "that share the shard and all four way rows, as {shard[1:0], address[41:0]}. "
+                    "No two sets or chains of a shard share a way row.")
+        for index, addresses in enumerate(row_sets):
+            _, ways, _ = h3.fields(addresses[0])
+            out.write(f"// shard {index // ROW_SETS} set {index % ROW_SETS}, "
+                      f"way rows {', '.join(str(w) for w in ways)}\n")
+            for address in addresses:
+                out.write(address_word(address))
+
+    with open(os.path.join(args.out, "chains.hex"), "w") as out:
+        header(out, f"For each shard in turn, {CHAINS} kick chains c0, c1, c2, c3, x, as "
+                    "{shard[1:0], address[41:0]}. ck shares the way rows of x up to way k.")
+        for index, group in enumerate(chains):
+            out.write(f"// shard {index // CHAINS} chain {index % CHAINS}\n")
+            for address in group:
+                out.write(address_word(address))
 
 
 if __name__ == "__main__":

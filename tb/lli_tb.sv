@@ -219,12 +219,42 @@ module lli_tb;
   logic [43:0] one_shard_list [0:1999];
   logic [43:0] same_rows_list [0:63];
   logic [63:0] framing_list [0:96];
+  localparam int ROW_SETS = 8;
+  localparam int ROW_SET_COUNT = 12;
+  localparam int CHAINS = 18;
+  localparam int CHAIN_LENGTH = 5;
+  logic [43:0] row_set_list [0:4 * ROW_SETS * ROW_SET_COUNT - 1];
+  logic [43:0] chain_list [0:4 * CHAINS * CHAIN_LENGTH - 1];
+  logic [41:0] hash_row [0:33];
 
   initial begin
     $readmemh("tests/cases/one_shard.hex", one_shard_list);
     $readmemh("tests/cases/same_rows.hex", same_rows_list);
     $readmemh("tests/cases/framing.hex", framing_list);
+    $readmemh("tests/cases/row_sets.hex", row_set_list);
+    $readmemh("tests/cases/chains.hex", chain_list);
+    $readmemh("tests/cases/h3_rows.hex", hash_row);
   end
+
+  // shard in [1:0] and way rows in [33:2], as the reference model hashes
+  function automatic logic [33:0] hash_of(logic [41:0] address);
+    logic [33:0] value;
+    for (int bit_index = 0; bit_index < 34; bit_index++)
+      value[bit_index] = ^(address & hash_row[bit_index]);
+    return value;
+  endfunction
+
+  // true if the address shares its shard and a way row with one of the hashes
+  function automatic bit shares_row(logic [41:0] address, logic [33:0] reserved [$]);
+    logic [33:0] value;
+    value = hash_of(address);
+    foreach (reserved[index])
+      if (value[1:0] == reserved[index][1:0])
+        for (int way = 0; way < 4; way++)
+          if (value[2 + 8 * way +: 8] == reserved[index][2 + 8 * way +: 8])
+            return 1'b1;
+    return 1'b0;
+  endfunction
 
   // ---------------------------------------------------------------------
   // reference state, cleared by a core reset
@@ -277,6 +307,8 @@ module lli_tb;
   // what the current run tolerates
   bit allow_early = 1'b0;
   bit allow_drop = 1'b0;
+  // lines that a run expects may be dropped outside the open segment
+  bit drop_candidate [int];
   bit inject_active = 1'b0;
 
   // readiness after reset
@@ -391,6 +423,11 @@ module lli_tb;
     int oldest;
     segment = line_segment[line];
     oldest = segment - 7 > segment_base ? segment - 7 : segment_base;
+    if (drop_candidate.exists(line)) begin
+      line_lost[line] = accepted;
+      inferred_drops++;
+      return 1'b1;
+    end
     if (segment == open_segment) begin
       if (!allow_drop)
         return 1'b0;
@@ -668,6 +705,9 @@ module lli_tb;
 
   int same_rows_set = 1;
 
+  // new random appends keep out of the way rows of these hashes
+  logic [33:0] wr_avoid [$];
+
   localparam int POOL_NONE = 0;
   localparam int POOL_ONE_SHARD = 1;
   localparam int POOL_SAME_ROWS = 2;
@@ -705,6 +745,7 @@ module lli_tb;
   endfunction
 
   function automatic logic [41:0] auto_append_address();
+    logic [41:0] address;
     if (wr_pool != POOL_NONE) begin
       if (recent_count > 0 && chance(wr_reuse_percent))
         return recent_pick(0, 8);
@@ -712,7 +753,10 @@ module lli_tb;
     end
     if (recent_count > 0 && chance(wr_reuse_percent))
       return recent_pick(0, 1024);
-    return random_address();
+    address = random_address();
+    while (shares_row(address, wr_avoid))
+      address = random_address();
+    return address;
   endfunction
 
   function automatic logic [41:0] auto_lookup_address();
@@ -1179,6 +1223,8 @@ module lli_tb;
       "core_reset":     Bench::run_core_reset();
       "reg_reset":      Bench::run_reg_reset();
       "registers":      Bench::run_registers();
+      "placement":      Bench::run_placement();
+      "early_retire":   Bench::run_early_retire();
       default:          error({"unknown run ", test_name});
     endcase
     $display("FIGURE cycles %0d", cycle);

@@ -43,10 +43,10 @@
     endtask
 
     // -----------------------------------------------------------------------
-    // sustained uniform traffic at full rate over more than eight segments
+    // sustained uniform traffic at full rate, three times round the ring
 
     static task run_workload();
-      localparam int WINDOW = 6000;
+      localparam int WINDOW = 12000;
       longint start_edge;
       longint start_lines;
       longint start_lookups;
@@ -75,8 +75,9 @@
       append_rate = real'(total_lines - start_lines) / real'(WINDOW);
       if (model_stalls != stalls_before)
         error($sformatf("req_rd_ready low in %0d cycles of uniform traffic", model_stalls - stalls_before));
-      if (model_lines < 9 * LINES_PER_SEGMENT)
-        error($sformatf("only %0d lines, the ring did not wrap", model_lines));
+      // every shard must keep up with 12 and more retirements in its scan
+      if (model_lines < 24 * LINES_PER_SEGMENT)
+        error($sformatf("only %0d lines, the ring did not wrap three times", model_lines));
 
       check_registers("workload");
       check_errors(4'b0000, "workload");
@@ -579,7 +580,23 @@
       for (int round = 0; round < 3; round++) begin
         set_traffic(90, 95, 10);
         wait_cycles(600 + random_below(1200));
+        wr_percent = 100;
+        rd_percent = 100;
         core_reset_pulse(RESET_CYCLES);
+
+        // a register access and a lookup in the first cycle that can take them
+        fork
+          begin
+            reg_start_now = 1'b1;
+            expect_register(REG_SCRATCH, 32'h0, "SCRATCH right after a core reset");
+          end
+          begin
+            while (!rd_ready_seen)
+              @(negedge core_clk);
+            if (model_lookups != 1)
+              error($sformatf("%0d lookups accepted in the first cycle of req_rd_ready after a core reset", model_lookups));
+          end
+        join
         wait_ready();
         wait_cycles(400);
       end
@@ -933,4 +950,282 @@
       wait_lines(400, 2000);
       check_registers("registers");
       check_errors(4'b0100, "registers");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // kick limits 2 to 4: full stashes, kick chains and drops in every shard
+
+    static function logic [41:0] row_set(int shard, int set, int index);
+      return row_set_list[(ROW_SETS * shard + set) * ROW_SET_COUNT + index][41:0];
+    endfunction
+
+    static function logic [41:0] chain(int shard, int group, int index);
+      return chain_list[(CHAINS * shard + group) * CHAIN_LENGTH + index][41:0];
+    endfunction
+
+    static task settle(input int cycles);
+      wait_queues_empty(4000);
+      wait_cycles(cycles);
+    endtask
+
+    // Looks every address up once, after any appends have settled.
+    static task count_hits(input logic [41:0] addresses [$], output int hits);
+      record_lookups = 1'b1;
+      foreach (addresses[index])
+        queue_lookup(addresses[index], 0);
+      wait_queues_empty(4000);
+      wait_cycles(LATENCY_LIMIT + 2);
+      hits = 0;
+      foreach (addresses[index])
+        if (response_hit.exists(addresses[index]) && response_hit[addresses[index]])
+          hits++;
+      record_lookups = 1'b0;
+    endtask
+
+    static task run_placement();
+      localparam int GROUPS = 6;
+      logic [41:0] stashed [$];
+      logic [41:0] chained [$];
+      logic [41:0] colliding [$];
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
+      string label;
+      int limit;
+      int hits;
+      watchdog_limit = 60000;
+      power_on();
+      for (int round = 0; round < 3; round++) begin
+        limit = round + 2;
+        if (round > 0) begin
+          core_reset_pulse(RESET_CYCLES);
+          wait_ready();
+        end
+        allow_drop = 1'b0;
+        reg_write(REG_CTRL, 32'(limit));
+        label = $sformatf("CTRL with kick limit %0d", limit);
+        expect_register(REG_CTRL, 32'(limit), label);
+
+        // four ways and four stash entries of one row set in every shard
+        stashed.delete();
+        for (int index = 0; index < 8; index++)
+          for (int shard = 0; shard < 4; shard++) begin
+            stashed.push_back(row_set(shard, round, index));
+            queue_line(row_set(shard, round, index), 0);
+          end
+        settle(100);
+
+        // chains that fit only if a victim from way 3 is kicked on
+        chained.delete();
+        for (int group = GROUPS * round; group < GROUPS * (round + 1); group++)
+          for (int shard = 0; shard < 4; shard++)
+            for (int index = 0; index < CHAIN_LENGTH; index++) begin
+              chained.push_back(chain(shard, group, index));
+              queue_line(chain(shard, group, index), 0);
+            end
+        settle(100);
+        count_hits(stashed, hits);
+        if (hits != stashed.size())
+          error($sformatf("kick limit %0d: %0d of %0d same-row lines hit with room for all", limit, hits, stashed.size()));
+        count_hits(chained, hits);
+        if (hits != chained.size())
+          error($sformatf("kick limit %0d: %0d of %0d chain lines hit", limit, hits, chained.size()));
+
+        // the stash entries again, after a long wait in the stash
+        wait_cycles(600);
+        count_hits(stashed, hits);
+        if (hits != stashed.size())
+          error($sformatf("kick limit %0d: %0d of %0d same-row lines hit after 600 cycles", limit, hits, stashed.size()));
+        expect_register(REG_DROPPED, 32'h0, "DROPPED with room for every line");
+
+        // new copies update the ways and the stash in place
+        foreach (stashed[index])
+          queue_line(stashed[index], 0);
+        settle(100);
+        count_hits(stashed, hits);
+        if (hits != stashed.size())
+          error($sformatf("kick limit %0d: %0d of %0d new copies of same-row lines hit", limit, hits, stashed.size()));
+        wait_cycles(300);
+        count_hits(stashed, hits);
+        if (hits != stashed.size())
+          error($sformatf("kick limit %0d: %0d of %0d new copies of same-row lines hit 300 cycles later", limit, hits, stashed.size()));
+        expect_register(REG_DROPPED, 32'h0, "DROPPED after new copies");
+
+        // four more lines of each row set: exactly four entries dropped per shard
+        allow_drop = 1'b1;
+        for (int shard = 0; shard < 4; shard++) begin
+          reg_read(REG_DROPPED, dropped_before);
+          colliding.delete();
+          for (int index = 0; index < 12; index++)
+            colliding.push_back(row_set(shard, round, index));
+          for (int index = 8; index < 12; index++)
+            queue_line(row_set(shard, round, index), 0);
+          settle(200);
+          reg_read(REG_DROPPED, dropped_after);
+          count_hits(colliding, hits);
+          if (dropped_after - dropped_before != 4 || hits != 8)
+            error($sformatf("kick limit %0d, shard %0d: 12 same-row lines gave %0d hits and %0d drops, expected 8 and 4",
+                            limit, shard, hits, dropped_after - dropped_before));
+          label = $sformatf("DROP_SHARD after drops in shard %0d", shard);
+          expect_register(REG_DROP_SHARD, 32'(shard), label);
+        end
+        count_hits(chained, hits);
+        if (hits != chained.size())
+          error($sformatf("kick limit %0d: %0d of %0d chain lines hit after the drops", limit, hits, chained.size()));
+        label = $sformatf("kick limit %0d", limit);
+        check_registers(label);
+        check_errors(4'b0010, label);
+      end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // early retirement in every shard, with one to seven positions indexed
+
+    // Fills the ways and stash of one shard's row set in the open segment,
+    // runs the ring on for some segments, and then appends one more line of
+    // the set, which can only be placed if that segment retires early.
+    static task early_step(input int shard, input int set, input int segments);
+      logic [41:0] blocked [$];
+      logic [41:0] sample [$];
+      logic [31:0] early_before;
+      logic [31:0] early_after;
+      logic [31:0] status;
+      logic [7:0] expected_mask;
+      string label;
+      int first;
+      int hits;
+      first = open_segment;
+      for (int index = 0; index < 8; index++) begin
+        blocked.push_back(row_set(shard, set, index));
+        queue_line(row_set(shard, set, index), 0);
+      end
+      settle(100);
+
+      wr_avoid.push_back(hash_of(row_set(shard, set, 0)));
+      wr_auto = 1'b1;
+      rd_auto = 1'b1;
+      while (open_segment < first + segments)
+        @(negedge core_clk);
+      wr_auto = 1'b0;
+      rd_auto = 1'b0;
+      settle(100);
+
+      reg_read(REG_EARLY_RETIRE, early_before);
+      queue_line(row_set(shard, set, 8), 0);
+      settle(300);
+      reg_read(REG_EARLY_RETIRE, early_after);
+      if (early_after != early_before + 1)
+        error($sformatf("shard %0d, %0d positions indexed: EARLY_RETIRE went from %0d to %0d, expected one early retirement",
+                        shard, segments + 1, early_before, early_after));
+      expect_register(REG_DROPPED, 32'h0, "DROPPED after an early retirement");
+      label = $sformatf("early retirement in shard %0d", shard);
+      check_errors(4'b1000, label);
+      reg_write(REG_ERRORS, 32'h8);
+      check_errors(4'b0000, label);
+
+      // the oldest position is gone and the newer ones stay
+      sync_status(label, status);
+      expected_mask = '0;
+      for (int segment = first + 1; segment <= open_segment; segment++)
+        expected_mask[position_of(segment)] = 1'b1;
+      if (status[11:4] !== expected_mask)
+        error($sformatf("%s: STATUS %h indexed positions, expected %b", label, status, expected_mask));
+
+      // lines of the retired segment miss, the others hit
+      for (int line = line_count - 1; line >= 0 && line_segment[line] >= first; line -= 5)
+        if (newest[line_addr[line]] == line && line_segment[line] == first)
+          blocked.push_back(line_addr[line]);
+        else if (newest[line_addr[line]] == line)
+          sample.push_back(line_addr[line]);
+      sample.push_back(row_set(shard, set, 8));
+      count_hits(blocked, hits);
+      if (hits != 0)
+        error($sformatf("%s: %0d of %0d lines of the retired segment hit", label, hits, blocked.size()));
+      count_hits(sample, hits);
+      if (hits != sample.size())
+        error($sformatf("%s: %0d of %0d lines of newer segments hit", label, hits, sample.size()));
+      wr_avoid.delete();
+    endtask
+
+    // The same, but with an older position indexed that blocks nothing, so
+    // the line that finds no room is dropped instead.
+    static task drop_step(input int shard, input int set);
+      logic [41:0] colliding [$];
+      logic [31:0] early_before;
+      logic [31:0] dropped_before;
+      logic [31:0] value;
+      logic [31:0] status;
+      string label;
+      int first;
+      int hits;
+      label = $sformatf("drop in shard %0d", shard);
+      first = open_segment;
+      for (int index = 0; index < 9; index++)
+        colliding.push_back(row_set(shard, set, index));
+      for (int index = 0; index < 8; index++)
+        queue_line(row_set(shard, set, index), 0);
+      settle(100);
+      wr_auto = 1'b1;
+      rd_auto = 1'b1;
+      while (open_segment < first + 1)
+        @(negedge core_clk);
+      wr_auto = 1'b0;
+      rd_auto = 1'b0;
+      settle(100);
+
+      reg_read(REG_EARLY_RETIRE, early_before);
+      reg_read(REG_DROPPED, dropped_before);
+      queue_line(row_set(shard, set, 8), 0);
+      settle(300);
+      foreach (colliding[index])
+        drop_candidate[newest[colliding[index]]] = 1'b1;
+      expect_register(REG_EARLY_RETIRE, early_before, label);
+      reg_read(REG_DROPPED, value);
+      if (value != dropped_before + 1)
+        error($sformatf("%s: DROPPED went from %0d to %0d, expected one drop", label, dropped_before, value));
+      expect_register(REG_DROP_SHARD, 32'(shard), label);
+      check_errors(4'b0010, label);
+      reg_write(REG_ERRORS, 32'h2);
+      sync_status(label, status);
+      count_hits(colliding, hits);
+      if (hits != 8)
+        error($sformatf("%s: %0d of 9 same-row lines hit, expected 8", label, hits));
+      drop_candidate.delete();
+    endtask
+
+    static task run_early_retire();
+      int shard;
+      watchdog_limit = 60000;
+      power_on();
+      allow_early = 1'b1;
+      rd_follow_percent = 30;
+      rd_recent_percent = 60;
+      rd_old_percent = 20;
+
+      // two positions indexed, round the ring once
+      for (int step = 0; step < 8; step++)
+        early_step(step % 4, step / 4, 1);
+      check_registers("early retirement with two positions");
+
+      // the oldest position blocks nothing: drops
+      allow_drop = 1'b1;
+      for (int shard = 0; shard < 4; shard++)
+        wr_avoid.push_back(hash_of(row_set(shard, 7, 0)));
+      wr_auto = 1'b1;
+      while (open_line != 0 || open_segment == segment_base + 8)
+        @(negedge core_clk);
+      wr_auto = 1'b0;
+      for (int shard = 0; shard < 4; shard++)
+        drop_step(shard, 7);
+      wr_avoid.delete();
+      check_registers("drops behind an older position");
+      allow_drop = 1'b0;
+
+      // three to seven positions indexed, each from a core reset
+      for (int segments = 2; segments <= 6; segments++) begin
+        core_reset_pulse(RESET_CYCLES);
+        wait_ready();
+        shard = (segments * 3 + 1) % 4;
+        early_step(shard, segments, segments);
+      end
+      check_registers("early retirement with more positions");
     endtask
