@@ -102,9 +102,9 @@ testbench runs are listed in the verification document.
      - medium
      - 256 addresses sharing one shard and all four rows fill those rows in one segment. Retiring older positions frees none of them, and the block hangs or hides the open segment.
      - An entry whose blocking entries all belong to the open position is dropped and recorded in ``DROPPED`` and ``DROP_SHARD``. Early retirement is asked only while the oldest other position holds a blocking entry.
-     - Testbench run ``one_shard`` (row-colliding addresses); pipeline model
+     - Testbench runs ``stash`` and ``early_retire`` (row-colliding addresses, the oldest position blocking nothing); pipeline model
    * - DR-18
      - medium
      - A retirement needs 272 of 512 bank cycles per bank, only about two sigma below the idle cycles left by uniform lookups, so a few percent of segments retire late and the append rate falls below 0.5.
      - Entries carry a 4-bit generation per position, so old entries are dead at once and a late scan no longer stops appends. A scan only has to finish before the generation wraps.
-     - Testbench run ``workload`` (rate figures); rate script at ``WINDOW_DEPTH`` 8 and 24
+     - Testbench run ``workload`` (24 segments, rate figures); rate script at ``WINDOW_DEPTH`` 8 and 24
