@@ -22,7 +22,7 @@ testbench runs are listed in the verification document.
      - high
      - Line X is in a bank with slot s1. A new append of X (s2) waits behind insert Z, Z evicts X, and with a kick limit of 1 the old entry goes to the stash. The engine then writes {X, s2} to a bank, but lookups hit the stash first and return s1, and the stash retry puts s1 back for good.
      - A victim is compared with the pending inserts when it is evicted and when it leaves the stash, and dropped if a newer insert of its address waits. The youngest window entry wins. The engine writes from its window entry.
-     - Pipeline model; testbench run ``stash`` (kick limit 1, this sequence)
+     - Pipeline model; testbench runs ``stash`` (kick limit 1, this sequence) and ``placement`` (kick limits 2 to 4)
    * - DR-2
      - high
      - A victim of position p sits in the stash when p retires. p reopens 512 cycles later and a lookup of that address returns {p, k}, which now names another line.
