@@ -272,6 +272,18 @@ These rules follow from the plan and were settled while the shard was built.
   ``st_clear_busy`` reads 0xFF during initialization.
 - ``st_parity_err`` pulses once per lookup that read a valid way with bad
   parity, matching or not, and parity injection applies to every bank write.
+- An arriving insert that matches a live window, victim or stash entry
+  updates that entry in place, so a newer append never leaves an older copy
+  in the stash.
+- A retirement frees the stash entries of its position at once, and a carried
+  victim that is no longer live is dropped, so no entry waits for its
+  generation to wrap.
+- A retire command always ends a held victim's wait, and no early retirement
+  is asked in a cycle that carries a retire command.
+- The register port front end holds ``cfg_rdata`` in a ``reg_clk`` register
+  loaded when it raises ``cfg_ack``, and the register block takes a new request
+  only after it has seen the request low, so an access is never performed
+  twice under one acknowledge.
 
 Sizes
 -----
