@@ -4,8 +4,11 @@
 SYNTH_RUN = gatesyn tools/synth.tcl
 SYNTH_REF = gatesyn ref
 
-# Layout: each flow script runs in a session of its own
+# Layout: each flow script runs in a session of its own, with the tool's own settings behind
+# the procs of tools/layout_hooks.tcl
 PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
+FLOW_HOOKS := tools/layout_hooks.tcl
+export FLOW_HOOKS
 
 # Simulation
 SIM_RUN = poppy sim
