@@ -17,10 +17,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
 # Partition ports
-# Every input comes from a top launch register and every output drives a spine wire of
-# about 150 um on M4 and M6 (0.18 fF/um) into one top register, which we round to 30 fF.
+# Every input comes from a top launch register and every output drives a spine wire on M4
+# and M6 (0.18 fF/um) into one top register in the west column. The worst case is an east
+# shard, about 235 um from that column, which we round to 42 fF.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 30 [all_outputs]
+set_load 42 [all_outputs]
 
 # Port budgets
 # Each port has 60% of the period outside the shard (667 ps), counted from the mean clock

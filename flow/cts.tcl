@@ -34,9 +34,6 @@ if {[file exists $flow_dir/$level/clock_trunk.tcl]} {
 # Tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
-if {[info procs build_clock_trunk] ne ""} {
-  build_clock_trunk
-}
 
 # SRAMs onto the register tree
 # An SRAM clock pin loads 25 fF, as much as a whole leaf of registers. Each one gets a buffer
@@ -76,6 +73,8 @@ foreach net [$block getNets] {
 
 set db [ord::get_db]
 set buffer_master [$db findMaster $sram_clock_buffer]
+if {![info exists sram_clock_lift]} { set sram_clock_lift 0 }
+if {![info exists sram_parent_buffer]} { set sram_parent_buffer "" }
 set halo [expr {round($macro_halo * $dbu)}]
 set index 0
 foreach {iterm old_net} $sram_clocks {
@@ -93,6 +92,15 @@ foreach {iterm old_net} $sram_clocks {
     }
   }
   set parent [[$best findITerm A] getNet]
+  for {set level 0} {$level < $sram_clock_lift} {incr level} {
+    set driver [net_driver $parent]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
+  set driver [net_driver $parent]
+  if {$sram_parent_buffer ne "" && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    [$driver getInst] swapMaster [$db findMaster $sram_parent_buffer]
+  }
 
   set macro_box [[$iterm getInst] getBBox]
   if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
@@ -121,11 +129,43 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Tree evened out
+# Each SRAM buffer loads the parent of a leaf, which makes every register under that parent
+# late (the input registers by the regfiles by about 40 ps). The tree is evened out by
+# skew alone, before a level's own trunk joins it, and the top's branch is then brought to
+# the shards' insertion delay.
+estimate_parasitics -placement
+even_clock_tree $clock_max_skew
+if {[info procs build_clock_trunk] ne ""} {
+  build_clock_trunk
+  balance_clock_branch
+}
+
+# The tree is frozen, so that repair spends no clock skew on data paths.
+set clock_cells {}
+foreach net [clock_trunk_nets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[$iterm getInst] isBlock]} { lappend clock_cells [$iterm getInst] }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend clock_cells [$iterm getInst] }
+  }
+}
+set clock_cells [lsort -unique $clock_cells]
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+}
+puts "cts: [llength $clock_cells] clock cells frozen"
+
 # Repair
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+pad_listed_cells
 detailed_placement
 check_placement -verbose
 

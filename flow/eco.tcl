@@ -11,6 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers share} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
+keep_trunk_layers
 
 set block [ord::get_db_block]
 
@@ -53,10 +54,14 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+pad_listed_cells
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# The legalizer keeps no padding beside locked cells, so a new cell can land in it. A
+# second pass with every cell free moves only those.
+detailed_placement
 
 # Wires of the touched nets go, and the router draws them again
 set touched 0

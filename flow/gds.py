@@ -54,5 +54,9 @@ for index in layout.layer_indexes():
         continue
     top.shapes(layout.layer(info.layer, 0)).insert(top.shapes(index))
 
-layout.write(out)
+# Without timestamps, so that the same layout always streams to the same file, which the
+# top's sign-off matches against the shard's own run.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print("gds: %s written, %d of %d cells with a layout" % (out, len(used & found), len(used)))

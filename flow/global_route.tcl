@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route
+keep_trunk_layers
 foreach {layers share} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
@@ -20,6 +21,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+pad_listed_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute.congestion.rpt -allow_congestion
 

@@ -13,6 +13,7 @@ repair_design
 repair_timing -setup -repair_tns 100
 
 # Legal placement
+pad_listed_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -10,6 +10,11 @@ file mkdir $build/reports
 
 source $flow_dir/$level/settings.tcl
 
+# Router and tree settings that OpenROAD has no command for come from the tool's own file.
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+
 # Cell libraries, LVT first
 # A stage that repairs hold sets stage_corners before it sources this file and then gets
 # the slow and the fast corner in one session.
@@ -63,6 +68,26 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Technology LEF, as a run-time copy in the build folder
+# The generated M1 to M2 via arrays of the rails end their M2 only 2 nm past the outer cut.
+# A signal via on the next M2 track then breaks the corner spacing that the kit's deck asks
+# between cuts without a 5 nm M2 end cap (V1.S.3), a rule that the router does not know.
+# In the copy the arrays get an 8 nm end cap, so that the looser rules for capped cuts apply.
+proc technology_lef {} {
+  set source [open $::platform/lef/asap7_tech_1x_201209.lef]
+  set text [read $source]
+  close $source
+  set pattern {(VIARULE M2_M1 GENERATE DEFAULT\s+LAYER M1 ;\s+ENCLOSURE 0\.0 0\.0 ;\s+LAYER M2 ;\s+ENCLOSURE )0\.002}
+  if {[regsub $pattern $text {\10.008} text] != 1} {
+    error "technology_lef: the M2_M1 via rule is not as expected"
+  }
+  set copy $::build/asap7_tech.lef
+  set target [open $copy w]
+  puts -nonewline $target $text
+  close $target
+  return $copy
+}
+
 proc write_checkpoint_files {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
@@ -71,4 +96,71 @@ proc write_checkpoint_files {name} {
 proc read_flow_constraints {} {
   read_sdc $::flow_sdc
   source $::platform/setRC.tcl
+}
+
+# Padding
+# One site each side of every scan flop and of every cell with five or more signal pins. It
+# is set by master, so that cells which repair adds or resizes later are padded too, and
+# every stage that legalizes sets it again, since the setting does not stay in the database.
+proc pad_listed_cells {} {
+  set padded_masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE"} continue
+      set signal_pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
+      }
+      if {$signal_pins >= 5 || [string match SDFH* [$master getName]]} {
+        lappend padded_masters [$master getName]
+      }
+    }
+  }
+  set_placement_padding -masters $padded_masters -left 1 -right 1
+}
+
+# Clock trunk
+# Every clock net that reaches no register or SRAM clock pin: nets into buffers, inverters
+# and clock gates, and at the top the nets to the shards' clock pins.
+proc clock_trunk_nets {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port $::clock_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend pending [$bterm getNet] }
+  }
+  set seen {}
+  set trunk {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV|CKINV|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      } elseif {![$inst isBlock] || [string match fake* $master]} {
+        incr sinks
+      }
+    }
+    if {!$sinks} { lappend trunk $net }
+  }
+  return $trunk
+}
+
+proc keep_trunk_layers {} {
+  set nets [lmap net [clock_trunk_nets] { get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]] }]
+  set nets [lsearch -all -inline -not $nets {}]
+  puts "clock trunk: [llength $nets] nets kept on $::clock_layers"
+  route_nets_on_layers $nets $::clock_layers
+  if {[info exists ::matched_clock_nets]} {
+    set matched [get_nets -quiet $::matched_clock_nets]
+    puts "clock trunk: [llength $matched] nets routed to one length"
+    route_nets_matched $matched $::matched_clock_tolerance
+  }
 }

@@ -32,7 +32,7 @@ lli_top_VIEWS := $(SHARD_VIEWS)
 SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
 
-FLOW_COMMON := flow/setup.tcl tools/tools.mk
+FLOW_COMMON := flow/setup.tcl tools/tools.mk $(FLOW_HOOKS)
 STAGES := floorplan taps pdn scan_swap place scan_stitch placed cts groute route eco final
 previous_floorplan := synth
 previous_taps := floorplan
@@ -144,7 +144,7 @@ ci-flow: $(BUILD)/lli_shard/scan_stitch.odb
 	$(call run_stage,lli_shard,flow/ci_checks.tcl,ci_checks)
 
 ci-equiv: ci-flow
-	$(call equivalence_check,lli_shard,$(realpath $(BUILD))/lli_shard/eqcheck,$(BUILD)/lli_shard/stitched.v,\
+	$(call equivalence_check,lli_shard,$(realpath $(BUILD))/lli_shard/equivalence,$(BUILD)/lli_shard/stitched.v,\
 	  $(BUILD)/lli_shard/stages,$(lli_shard_RTL),$(RTL_INCLUDE),$(lli_shard_CLOCKS),\
 	  $(SS_LIBS) $(foreach sram,$(lli_shard_SRAMS),$(NLDM)/$(sram).lib))
 

@@ -35,7 +35,7 @@ modes = ["func"]
 input_ns = [0.0, 0.667]
 output_ns = [0.0, 0.667]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 30.0
+load_ff = 42.0
 
 # scan shift: 60% of the 10 ns shift period outside the shard
 [[timing.port]]

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/../setup.tcl
 
 # Design
-read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef [technology_lef]
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }

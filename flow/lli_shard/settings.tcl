@@ -31,6 +31,7 @@ set clock_max_skew 30
 set clock_max_slew 50
 set sram_clock_pins {clk wclk rclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_ports core_clk
 
 # Repair
 # Hold inside a shard reads a few ps worse in flat timing than alone.

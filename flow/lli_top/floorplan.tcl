@@ -4,7 +4,7 @@
 source [file dirname [info script]]/../setup.tcl
 
 # Design
-read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef [technology_lef]
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
@@ -208,14 +208,15 @@ if {$south_edge < 0 || $north_edge > round($die_height * $dbu)} {
   error "floorplan: west-edge pins need [um [expr {$north_edge - $south_edge}]] um"
 }
 
-# The clock pin sits on the M4 track nearest the spine's middle, since the router reaches
-# an off-track pin only with a wrong-way jog.
-set m4 [[$db getTech] findLayer M4]
-set pin_width [um [$m4 getWidth]]
+# The clock pin sits on the M6 track nearest the spine's middle, since the clock trunk must
+# stay on M6 and M7 from the port on, and the router reaches an off-track pin only with a
+# wrong-way jog.
+set m6 [[$db getTech] findLayer M6]
+set pin_width [um [$m6 getWidth]]
 set clock_y [lindex [lsort -command {apply {{a b} {
   expr {abs($a - $::spine_y) - abs($b - $::spine_y)}
-}}} [[$block findTrackGrid $m4] getGridY]] 0]
-place_pin -pin_name core_clk -layer M4 -location [list [expr {2 * $pin_width}] [um $clock_y]] \
+}}} [[$block findTrackGrid $m6] getGridY]] 0]
+place_pin -pin_name core_clk -layer M6 -location [list [expr {2 * $pin_width}] [um $clock_y]] \
   -pin_size [list [expr {4 * $pin_width}] $pin_width]
 foreach {group patterns} $west_pin_groups {
   lassign [dict get $regions $group] low high
@@ -223,5 +224,32 @@ foreach {group patterns} $west_pin_groups {
   set_io_pin_constraint -region left:[um $low]-[um $high] -pin_names $names -group -order
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5}
+
+# reg_clk moves to the free M6 track nearest its place, because its trunk must stay on M6
+# and M7 from the port on as well.
+set taken {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M6"} { lappend taken [expr {([$box yMin] + [$box yMax]) / 2}] }
+    }
+  }
+}
+set register_pin [lindex [[$block findBTerm reg_clk] getBPins] 0]
+set register_box [$register_pin getBBox]
+set register_y [expr {([$register_box yMin] + [$register_box yMax]) / 2}]
+set free_tracks [lmap y [[$block findTrackGrid $m6] getGridY] {
+  set clear 1
+  foreach other $taken {
+    if {abs($other - $y) < [expr {round($pin_pitch * $dbu)}]} { set clear 0; break }
+  }
+  if {!$clear} continue
+  set y
+}]
+set register_track [lindex [lsort -command {apply {{a b} {
+  expr {abs($a - $::register_y) - abs($b - $::register_y)}
+}}} $free_tracks] 0]
+place_pin -pin_name reg_clk -layer M6 -location [list [expr {2 * $pin_width}] [um $register_track]] \
+  -pin_size [list [expr {4 * $pin_width}] $pin_width]
 
 write_checkpoint_files floorplan

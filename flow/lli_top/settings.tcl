@@ -37,12 +37,22 @@ set scan_chains {core_clk 8 reg_clk 1}
 # makes the rest. Skew among the top's own registers and SRAMs is budgeted at 35 ps.
 set clock_wire_layer M6
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_max_skew 30
+set clock_max_skew 20
 set clock_max_slew 50
 set sram_clock_pins {clk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# The top's SRAMs stand apart from its registers, so their buffers hang one level above the
+# parent of the nearest leaf, whose driver is made strong enough for the long wire to them.
+# With a BUFx4 there, its SRAMs and its other leaves came 40 to 60 ps late.
+set sram_clock_lift 1
+set sram_parent_buffer BUFx16f_ASAP7_75t_L
+set clock_ports {core_clk reg_clk}
+# The four ways to the shards and the top's trunk are routed to one length within 2 um.
+set matched_clock_nets {clock_shard_0_out clock_shard_1_out clock_shard_2_out clock_shard_3_out clock_top_out}
+set matched_clock_tolerance 2.0
 
 # Repair
 set hold_margin 10
