@@ -199,11 +199,10 @@ the spine is about 82% full at its west end. M2 also runs horizontally and is
 not counted here. The M5 straps stop at the spine's edges, so they do not
 crowd the vertical drops to the shards' M5 pins.
 
-The shards' outputs are constrained with a 30 fF load, for a spine wire of
-about 150 um (0.18 fF/um on M4 and M6) into one top register. From a port at
-the east end of ``u_shard1`` or ``u_shard3`` to the logic column the wire is
-nearer 235 um (about 42 fF), so the far shards' paths rest on flat timing of
-the top.
+The shards' outputs are constrained with a 42 fF load, for the longest spine
+wire, about 235 um (0.18 fF/um on M4 and M6) from a port at the east end of
+``u_shard1`` or ``u_shard3`` to one register in the logic column. Flat timing
+of the top checks the real wires.
 
 Page buffer and logic column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,19 +259,21 @@ the next, and a pair repeats every 2.56 um. In those 2.56 um there are 40 M7
 tracks, of which 10 are reserved and 6 lie under the two straps, so 24 (60%)
 are left for signals.
 
-The supply bumps are each rail's sources in the top's IR analysis:
+The supply bumps are each rail's sources in the top's IR analysis, written
+into the top's sign-off configuration by ``scripts/bump_sources.py``:
 
-============== ============================= ======================== =======
-Rail           x (um)                        y of the pad centre (um) Bumps
-============== ============================= ======================== =======
-VDD            12.52 + 40i, i = 0 to 6       20 + 40j, j = 0 to 9     70
-VSS            29.32 + 40i, i = 0 to 5       40 + 40j, j = 0 to 8     54
-============== ============================= ======================== =======
+============== ================================= ======================== =======
+Rail           x (um)                            y of the pad foot (um)   Bumps
+============== ================================= ======================== =======
+VDD            12.52 + 40i, i = 0 to 6           12 + 40j, j = 0 to 9     70
+VSS            29.32 + 40i, i = 0 to 5, 249.32   32 + 40j, j = 0 to 9     70
+============== ================================= ======================== =======
 
-Each rail is on a 40 um pitch. The VSS bumps are 20 um further north and sit
-on the VSS strap 16.8 um east of the VDD column. A bump feeds the M9 strap
-under its 16 um pad, which the analysis takes as nine points 2 um apart along
-the strap.
+Each rail is on a 40 um pitch, and the VSS grid sits 20 um north of the VDD
+grid and on the VSS strap 16.8 um east of each VDD column. The east column of
+VSS bumps snaps to the easternmost VSS strap, so both rails reach the east
+shards. A bump feeds the M9 strap under its 16 um pad, which the analysis takes
+as nine points 2 um apart along the strap.
 
 IR drop
 ~~~~~~~
@@ -299,18 +300,23 @@ nearer 0.2%. For the analysis each ``fakeram_256x64`` and
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-``core_clk`` enters on the west edge at the spine's height. At the spine's
-west mouth the port drives two ``BUFx16f`` side by side. One drives the H to
-the shards and the other drives the top's own tree. The H runs along the spine
-on M6 to the centre of the cluster and splits there, with M7 for the vertical
-parts, to the four shard clock pins at the middle of each port edge. The
-channels hold no cells, so the H is plain wire, 189.1 um from the mouth to
-each shard pin (top clock tree log).
+``core_clk`` enters on the west edge at the spine's height, on M6. At the
+spine's west mouth the port drives a splitter, which drives one buffer for
+each shard and one for the top's own tree. The east shards' drivers stand at
+the mouth and the west shards' drivers about 128 um further south, so each of
+the four ways to a shard clock pin is about 189 um of wire by construction.
+These ways run on M6 and M7 at double width and spacing, and the router is
+asked to keep them matched in length, because left alone it draws the nets
+as a comb (west pins 78 to 84 ps, east pins 110 to 117 ps at SS in the first
+routed top). The channels hold no cells, so each way is plain wire.
 
 The top's registers and SRAMs hang on a separate branch, which must be
 balanced to the shards' insertion delay, because a shard register is clocked
 through the H and then through the shard's own tree. That branch starts with a
-length of unbuffered trunk that matches the H. The reason is that wire delay
+length of unbuffered trunk routed to the H's length (188 um), and a short
+delay chain then brings the top's registers to the shards' insertion delay,
+read from the shard's timing view. The page-buffer SRAMs hang one level up
+the top's tree, on a strong driver, so they are not clocked late. The reason is that wire delay
 does not scale with the corner while cell delay does. The H wire is as slow
 at FF as at SS, while a branch built of cells runs about 40% faster
 at FF. Balanced at SS alone, the shards' registers would arrive about 28 ps
@@ -336,46 +342,43 @@ and at FF, over every register and SRAM clock pin of both levels.
 Manufacturability rules
 -----------------------
 
-============================ ========================================= ==========================================
-Rule                         How it is applied                         How it is checked
-============================ ========================================= ==========================================
-Clock trunks on M5 and M6    Clock routing layers of each level's      The compliance check walks each clock
-in a shard, on M6 and M7 at  settings, given to every stage. At the    from its port through buffers and clock
-the top                      top the H and the top branch are drawn    gates and sums trunk wire by layer in the
-                             by the trunk script                       routed DEF. Wire on another layer fails
-                                                                       unless it lies within 0.5 um of a cell
-                                                                       on the net (pin access)
-One site of padding on each  Padding of one site left and right on     The compliance check measures the gap to
-side of every scan flop and  every SDFH master and every master with   the next cell in the row on each side.
-every cell with five or      five or more signal pins, set before      The padded count must equal the listed
-more signal pins             global placement                          count
-One M7 track in four empty   Obstructions on the reserved tracks from  The compliance check counts M7 shapes of
-                             the floorplan on, and M7 straps sized to  every kind by track index modulo 4. One
-                             fit between them                          quarter must hold none
-M8 and M9 for power only     Top signal layers end at M7               The sign-off routing check (no net above
-                                                                       M7 at the top, M6 in the shard)
-============================ ========================================= ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 37 38
+
+   * - Rule
+     - How it is applied
+     - How it is checked
+   * - Clock trunks on M5 and M6 in a shard, on M6 and M7 at the top
+     - Clock routing layers of each level's settings. Every clock net that reaches no register is held to these layers in global, detailed and ECO routing.
+     - The compliance check walks each clock from its port through buffers and clock gates and sums trunk wire by layer in the routed DEF. Wire on another layer fails unless it lies within 0.5 um of a cell on the net (pin access).
+   * - One site of padding on each side of every scan flop and every cell with five or more signal pins
+     - Padding of one site left and right on every SDFH master and every master with five or more signal pins, set before every legalization, new and resized cells included.
+     - The compliance check measures the gap to the next cell in the row on each side. The padded count must equal the listed count.
+   * - One M7 track in four empty
+     - Obstructions on the reserved tracks from the floorplan on, and M7 straps sized to fit between them.
+     - The compliance check counts M7 shapes of every kind by track index modulo 4. One quarter must hold none.
+   * - M8 and M9 for power only
+     - Top signal layers end at M7.
+     - The sign-off routing check (no net above M7 at the top, M6 in the shard).
 
 The compliance check runs on each level's routed DEF (``make
 check-compliance``). Its first results are in the run record Project checks
 beside sign-off.
 
-Status of the implementation
-----------------------------
+Via end caps
+------------
 
-The flow is still being brought up to this floorplan. The current databases
-differ from it as follows:
+The kit's deck asks for 30 nm between the corners of two V1 cuts unless one
+has an M2 end cap of 5 nm, and the router does not know the rule. Every marker
+in the first routed layouts (88 in the shard, 95 at the top) was a signal via
+beside the outer via of a rail via stack, whose M2 the technology LEF ends
+2 nm past the cut. The floorplan stage therefore reads a run-time copy of the
+technology LEF with that end cap widened to 8 nm, so the router keeps the
+larger spacing. The deck and the design are unchanged.
 
-- Padding is set for global placement only. The repair, clock tree, global
-  route and ECO stages legalize again without it, and 3,962 of 10,507 listed
-  cells were padded in the routed shard (Project checks beside sign-off,
-  Results on the current databases).
-- The shard's routed clock has 34 short trunk pieces on M2 to M4, on the nets
-  into clock gates (same record).
-- The H is one net with the four shard pins as loads, and the router draws it
-  as a minimum tree. In the routed top (final DEF) it runs about 67 um to the
-  west shards and 189 to 200 um to the east ones. The top branch is 93.9 um of wire against
-  189.1 um for the H (top clock tree log), and no step yet sets the top tree's
-  insertion delay to the shards'.
-- Skew through the hierarchy, and IR drop at either level, have not yet been
-  measured.
+Status
+------
+
+The figures of the latest routed layouts stand in the README and in the run
+records under ``runs/``.

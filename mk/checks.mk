@@ -136,7 +136,7 @@ $(filter check-scan-%,$(LEVEL_CHECKS)): check-scan-%: $(CHECK_SCRIPTS)/scan_trac
 	{ echo "+incdir+$(CHECK_OUT)/scan/$*"; echo "$(scan_define_$*)"; ls $(CELL_MODEL_FILES) models/*.v; } \
 	  > $(CHECK_OUT)/scan/$*/files.f; \
 	for netlist in $(scan_netlists_$*); do \
-	  copy=$(CHECK_OUT)/scan/$*/$$(basename $$netlist .v).sim.v; \
+	  copy=$(CHECK_OUT)/scan/$*/$$(echo $$netlist | tr / _ | sed 's/\.v$$//').sim.v; \
 	  tclsh $(CHECK_SCRIPTS)/sim_netlist.tcl $$netlist $$copy || exit 1; \
 	  echo $$copy >> $(CHECK_OUT)/scan/$*/files.f; \
 	done; \

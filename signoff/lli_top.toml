@@ -7,9 +7,9 @@ synth = "build/lli_top/synth.v"
 def = "build/lli_top/final.def"
 gds = "build/lli_top/final.gds"
 
-# Supply bumps: each rail on a 40 um grid, VSS shifted by 20 um in x and y from VDD, each
-# bump on an M9 strap of its rail. A bump feeds the strap under its 16 um pad, taken as
-# nine points 2 um apart.
+# Supply bumps, written by scripts/bump_sources.py: each rail on a 40 um grid,
+# the VSS grid 20 um from the VDD grid in x and y, every bump on an M9 strap of
+# its rail. A bump feeds the 16 um of strap under its pad, as nine points.
 [power]
 sources.VDD = [
   ["M9", 12.52, 12.0], ["M9", 12.52, 14.0], ["M9", 12.52, 16.0], ["M9", 12.52, 18.0], ["M9", 12.52, 20.0], ["M9", 12.52, 22.0],
@@ -132,74 +132,94 @@ sources.VSS = [
   ["M9", 29.32, 284.0], ["M9", 29.32, 286.0], ["M9", 29.32, 288.0], ["M9", 29.32, 312.0], ["M9", 29.32, 314.0], ["M9", 29.32, 316.0],
   ["M9", 29.32, 318.0], ["M9", 29.32, 320.0], ["M9", 29.32, 322.0], ["M9", 29.32, 324.0], ["M9", 29.32, 326.0], ["M9", 29.32, 328.0],
   ["M9", 29.32, 352.0], ["M9", 29.32, 354.0], ["M9", 29.32, 356.0], ["M9", 29.32, 358.0], ["M9", 29.32, 360.0], ["M9", 29.32, 362.0],
-  ["M9", 29.32, 364.0], ["M9", 29.32, 366.0], ["M9", 29.32, 368.0], ["M9", 69.32, 32.0], ["M9", 69.32, 34.0], ["M9", 69.32, 36.0],
-  ["M9", 69.32, 38.0], ["M9", 69.32, 40.0], ["M9", 69.32, 42.0], ["M9", 69.32, 44.0], ["M9", 69.32, 46.0], ["M9", 69.32, 48.0],
-  ["M9", 69.32, 72.0], ["M9", 69.32, 74.0], ["M9", 69.32, 76.0], ["M9", 69.32, 78.0], ["M9", 69.32, 80.0], ["M9", 69.32, 82.0],
-  ["M9", 69.32, 84.0], ["M9", 69.32, 86.0], ["M9", 69.32, 88.0], ["M9", 69.32, 112.0], ["M9", 69.32, 114.0], ["M9", 69.32, 116.0],
-  ["M9", 69.32, 118.0], ["M9", 69.32, 120.0], ["M9", 69.32, 122.0], ["M9", 69.32, 124.0], ["M9", 69.32, 126.0], ["M9", 69.32, 128.0],
-  ["M9", 69.32, 152.0], ["M9", 69.32, 154.0], ["M9", 69.32, 156.0], ["M9", 69.32, 158.0], ["M9", 69.32, 160.0], ["M9", 69.32, 162.0],
-  ["M9", 69.32, 164.0], ["M9", 69.32, 166.0], ["M9", 69.32, 168.0], ["M9", 69.32, 192.0], ["M9", 69.32, 194.0], ["M9", 69.32, 196.0],
-  ["M9", 69.32, 198.0], ["M9", 69.32, 200.0], ["M9", 69.32, 202.0], ["M9", 69.32, 204.0], ["M9", 69.32, 206.0], ["M9", 69.32, 208.0],
-  ["M9", 69.32, 232.0], ["M9", 69.32, 234.0], ["M9", 69.32, 236.0], ["M9", 69.32, 238.0], ["M9", 69.32, 240.0], ["M9", 69.32, 242.0],
-  ["M9", 69.32, 244.0], ["M9", 69.32, 246.0], ["M9", 69.32, 248.0], ["M9", 69.32, 272.0], ["M9", 69.32, 274.0], ["M9", 69.32, 276.0],
-  ["M9", 69.32, 278.0], ["M9", 69.32, 280.0], ["M9", 69.32, 282.0], ["M9", 69.32, 284.0], ["M9", 69.32, 286.0], ["M9", 69.32, 288.0],
-  ["M9", 69.32, 312.0], ["M9", 69.32, 314.0], ["M9", 69.32, 316.0], ["M9", 69.32, 318.0], ["M9", 69.32, 320.0], ["M9", 69.32, 322.0],
-  ["M9", 69.32, 324.0], ["M9", 69.32, 326.0], ["M9", 69.32, 328.0], ["M9", 69.32, 352.0], ["M9", 69.32, 354.0], ["M9", 69.32, 356.0],
-  ["M9", 69.32, 358.0], ["M9", 69.32, 360.0], ["M9", 69.32, 362.0], ["M9", 69.32, 364.0], ["M9", 69.32, 366.0], ["M9", 69.32, 368.0],
-  ["M9", 109.32, 32.0], ["M9", 109.32, 34.0], ["M9", 109.32, 36.0], ["M9", 109.32, 38.0], ["M9", 109.32, 40.0], ["M9", 109.32, 42.0],
-  ["M9", 109.32, 44.0], ["M9", 109.32, 46.0], ["M9", 109.32, 48.0], ["M9", 109.32, 72.0], ["M9", 109.32, 74.0], ["M9", 109.32, 76.0],
-  ["M9", 109.32, 78.0], ["M9", 109.32, 80.0], ["M9", 109.32, 82.0], ["M9", 109.32, 84.0], ["M9", 109.32, 86.0], ["M9", 109.32, 88.0],
-  ["M9", 109.32, 112.0], ["M9", 109.32, 114.0], ["M9", 109.32, 116.0], ["M9", 109.32, 118.0], ["M9", 109.32, 120.0], ["M9", 109.32, 122.0],
-  ["M9", 109.32, 124.0], ["M9", 109.32, 126.0], ["M9", 109.32, 128.0], ["M9", 109.32, 152.0], ["M9", 109.32, 154.0], ["M9", 109.32, 156.0],
-  ["M9", 109.32, 158.0], ["M9", 109.32, 160.0], ["M9", 109.32, 162.0], ["M9", 109.32, 164.0], ["M9", 109.32, 166.0], ["M9", 109.32, 168.0],
-  ["M9", 109.32, 192.0], ["M9", 109.32, 194.0], ["M9", 109.32, 196.0], ["M9", 109.32, 198.0], ["M9", 109.32, 200.0], ["M9", 109.32, 202.0],
-  ["M9", 109.32, 204.0], ["M9", 109.32, 206.0], ["M9", 109.32, 208.0], ["M9", 109.32, 232.0], ["M9", 109.32, 234.0], ["M9", 109.32, 236.0],
-  ["M9", 109.32, 238.0], ["M9", 109.32, 240.0], ["M9", 109.32, 242.0], ["M9", 109.32, 244.0], ["M9", 109.32, 246.0], ["M9", 109.32, 248.0],
-  ["M9", 109.32, 272.0], ["M9", 109.32, 274.0], ["M9", 109.32, 276.0], ["M9", 109.32, 278.0], ["M9", 109.32, 280.0], ["M9", 109.32, 282.0],
-  ["M9", 109.32, 284.0], ["M9", 109.32, 286.0], ["M9", 109.32, 288.0], ["M9", 109.32, 312.0], ["M9", 109.32, 314.0], ["M9", 109.32, 316.0],
-  ["M9", 109.32, 318.0], ["M9", 109.32, 320.0], ["M9", 109.32, 322.0], ["M9", 109.32, 324.0], ["M9", 109.32, 326.0], ["M9", 109.32, 328.0],
-  ["M9", 109.32, 352.0], ["M9", 109.32, 354.0], ["M9", 109.32, 356.0], ["M9", 109.32, 358.0], ["M9", 109.32, 360.0], ["M9", 109.32, 362.0],
-  ["M9", 109.32, 364.0], ["M9", 109.32, 366.0], ["M9", 109.32, 368.0], ["M9", 149.32, 32.0], ["M9", 149.32, 34.0], ["M9", 149.32, 36.0],
-  ["M9", 149.32, 38.0], ["M9", 149.32, 40.0], ["M9", 149.32, 42.0], ["M9", 149.32, 44.0], ["M9", 149.32, 46.0], ["M9", 149.32, 48.0],
-  ["M9", 149.32, 72.0], ["M9", 149.32, 74.0], ["M9", 149.32, 76.0], ["M9", 149.32, 78.0], ["M9", 149.32, 80.0], ["M9", 149.32, 82.0],
-  ["M9", 149.32, 84.0], ["M9", 149.32, 86.0], ["M9", 149.32, 88.0], ["M9", 149.32, 112.0], ["M9", 149.32, 114.0], ["M9", 149.32, 116.0],
-  ["M9", 149.32, 118.0], ["M9", 149.32, 120.0], ["M9", 149.32, 122.0], ["M9", 149.32, 124.0], ["M9", 149.32, 126.0], ["M9", 149.32, 128.0],
-  ["M9", 149.32, 152.0], ["M9", 149.32, 154.0], ["M9", 149.32, 156.0], ["M9", 149.32, 158.0], ["M9", 149.32, 160.0], ["M9", 149.32, 162.0],
-  ["M9", 149.32, 164.0], ["M9", 149.32, 166.0], ["M9", 149.32, 168.0], ["M9", 149.32, 192.0], ["M9", 149.32, 194.0], ["M9", 149.32, 196.0],
-  ["M9", 149.32, 198.0], ["M9", 149.32, 200.0], ["M9", 149.32, 202.0], ["M9", 149.32, 204.0], ["M9", 149.32, 206.0], ["M9", 149.32, 208.0],
-  ["M9", 149.32, 232.0], ["M9", 149.32, 234.0], ["M9", 149.32, 236.0], ["M9", 149.32, 238.0], ["M9", 149.32, 240.0], ["M9", 149.32, 242.0],
-  ["M9", 149.32, 244.0], ["M9", 149.32, 246.0], ["M9", 149.32, 248.0], ["M9", 149.32, 272.0], ["M9", 149.32, 274.0], ["M9", 149.32, 276.0],
-  ["M9", 149.32, 278.0], ["M9", 149.32, 280.0], ["M9", 149.32, 282.0], ["M9", 149.32, 284.0], ["M9", 149.32, 286.0], ["M9", 149.32, 288.0],
-  ["M9", 149.32, 312.0], ["M9", 149.32, 314.0], ["M9", 149.32, 316.0], ["M9", 149.32, 318.0], ["M9", 149.32, 320.0], ["M9", 149.32, 322.0],
-  ["M9", 149.32, 324.0], ["M9", 149.32, 326.0], ["M9", 149.32, 328.0], ["M9", 149.32, 352.0], ["M9", 149.32, 354.0], ["M9", 149.32, 356.0],
-  ["M9", 149.32, 358.0], ["M9", 149.32, 360.0], ["M9", 149.32, 362.0], ["M9", 149.32, 364.0], ["M9", 149.32, 366.0], ["M9", 149.32, 368.0],
-  ["M9", 189.32, 32.0], ["M9", 189.32, 34.0], ["M9", 189.32, 36.0], ["M9", 189.32, 38.0], ["M9", 189.32, 40.0], ["M9", 189.32, 42.0],
-  ["M9", 189.32, 44.0], ["M9", 189.32, 46.0], ["M9", 189.32, 48.0], ["M9", 189.32, 72.0], ["M9", 189.32, 74.0], ["M9", 189.32, 76.0],
-  ["M9", 189.32, 78.0], ["M9", 189.32, 80.0], ["M9", 189.32, 82.0], ["M9", 189.32, 84.0], ["M9", 189.32, 86.0], ["M9", 189.32, 88.0],
-  ["M9", 189.32, 112.0], ["M9", 189.32, 114.0], ["M9", 189.32, 116.0], ["M9", 189.32, 118.0], ["M9", 189.32, 120.0], ["M9", 189.32, 122.0],
-  ["M9", 189.32, 124.0], ["M9", 189.32, 126.0], ["M9", 189.32, 128.0], ["M9", 189.32, 152.0], ["M9", 189.32, 154.0], ["M9", 189.32, 156.0],
-  ["M9", 189.32, 158.0], ["M9", 189.32, 160.0], ["M9", 189.32, 162.0], ["M9", 189.32, 164.0], ["M9", 189.32, 166.0], ["M9", 189.32, 168.0],
-  ["M9", 189.32, 192.0], ["M9", 189.32, 194.0], ["M9", 189.32, 196.0], ["M9", 189.32, 198.0], ["M9", 189.32, 200.0], ["M9", 189.32, 202.0],
-  ["M9", 189.32, 204.0], ["M9", 189.32, 206.0], ["M9", 189.32, 208.0], ["M9", 189.32, 232.0], ["M9", 189.32, 234.0], ["M9", 189.32, 236.0],
-  ["M9", 189.32, 238.0], ["M9", 189.32, 240.0], ["M9", 189.32, 242.0], ["M9", 189.32, 244.0], ["M9", 189.32, 246.0], ["M9", 189.32, 248.0],
-  ["M9", 189.32, 272.0], ["M9", 189.32, 274.0], ["M9", 189.32, 276.0], ["M9", 189.32, 278.0], ["M9", 189.32, 280.0], ["M9", 189.32, 282.0],
-  ["M9", 189.32, 284.0], ["M9", 189.32, 286.0], ["M9", 189.32, 288.0], ["M9", 189.32, 312.0], ["M9", 189.32, 314.0], ["M9", 189.32, 316.0],
-  ["M9", 189.32, 318.0], ["M9", 189.32, 320.0], ["M9", 189.32, 322.0], ["M9", 189.32, 324.0], ["M9", 189.32, 326.0], ["M9", 189.32, 328.0],
-  ["M9", 189.32, 352.0], ["M9", 189.32, 354.0], ["M9", 189.32, 356.0], ["M9", 189.32, 358.0], ["M9", 189.32, 360.0], ["M9", 189.32, 362.0],
-  ["M9", 189.32, 364.0], ["M9", 189.32, 366.0], ["M9", 189.32, 368.0], ["M9", 229.32, 32.0], ["M9", 229.32, 34.0], ["M9", 229.32, 36.0],
-  ["M9", 229.32, 38.0], ["M9", 229.32, 40.0], ["M9", 229.32, 42.0], ["M9", 229.32, 44.0], ["M9", 229.32, 46.0], ["M9", 229.32, 48.0],
-  ["M9", 229.32, 72.0], ["M9", 229.32, 74.0], ["M9", 229.32, 76.0], ["M9", 229.32, 78.0], ["M9", 229.32, 80.0], ["M9", 229.32, 82.0],
-  ["M9", 229.32, 84.0], ["M9", 229.32, 86.0], ["M9", 229.32, 88.0], ["M9", 229.32, 112.0], ["M9", 229.32, 114.0], ["M9", 229.32, 116.0],
-  ["M9", 229.32, 118.0], ["M9", 229.32, 120.0], ["M9", 229.32, 122.0], ["M9", 229.32, 124.0], ["M9", 229.32, 126.0], ["M9", 229.32, 128.0],
-  ["M9", 229.32, 152.0], ["M9", 229.32, 154.0], ["M9", 229.32, 156.0], ["M9", 229.32, 158.0], ["M9", 229.32, 160.0], ["M9", 229.32, 162.0],
-  ["M9", 229.32, 164.0], ["M9", 229.32, 166.0], ["M9", 229.32, 168.0], ["M9", 229.32, 192.0], ["M9", 229.32, 194.0], ["M9", 229.32, 196.0],
-  ["M9", 229.32, 198.0], ["M9", 229.32, 200.0], ["M9", 229.32, 202.0], ["M9", 229.32, 204.0], ["M9", 229.32, 206.0], ["M9", 229.32, 208.0],
-  ["M9", 229.32, 232.0], ["M9", 229.32, 234.0], ["M9", 229.32, 236.0], ["M9", 229.32, 238.0], ["M9", 229.32, 240.0], ["M9", 229.32, 242.0],
-  ["M9", 229.32, 244.0], ["M9", 229.32, 246.0], ["M9", 229.32, 248.0], ["M9", 229.32, 272.0], ["M9", 229.32, 274.0], ["M9", 229.32, 276.0],
-  ["M9", 229.32, 278.0], ["M9", 229.32, 280.0], ["M9", 229.32, 282.0], ["M9", 229.32, 284.0], ["M9", 229.32, 286.0], ["M9", 229.32, 288.0],
-  ["M9", 229.32, 312.0], ["M9", 229.32, 314.0], ["M9", 229.32, 316.0], ["M9", 229.32, 318.0], ["M9", 229.32, 320.0], ["M9", 229.32, 322.0],
-  ["M9", 229.32, 324.0], ["M9", 229.32, 326.0], ["M9", 229.32, 328.0], ["M9", 229.32, 352.0], ["M9", 229.32, 354.0], ["M9", 229.32, 356.0],
-  ["M9", 229.32, 358.0], ["M9", 229.32, 360.0], ["M9", 229.32, 362.0], ["M9", 229.32, 364.0], ["M9", 229.32, 366.0], ["M9", 229.32, 368.0],
+  ["M9", 29.32, 364.0], ["M9", 29.32, 366.0], ["M9", 29.32, 368.0], ["M9", 29.32, 392.0], ["M9", 29.32, 394.0], ["M9", 29.32, 396.0],
+  ["M9", 29.32, 398.0], ["M9", 29.32, 400.0], ["M9", 69.32, 32.0], ["M9", 69.32, 34.0], ["M9", 69.32, 36.0], ["M9", 69.32, 38.0],
+  ["M9", 69.32, 40.0], ["M9", 69.32, 42.0], ["M9", 69.32, 44.0], ["M9", 69.32, 46.0], ["M9", 69.32, 48.0], ["M9", 69.32, 72.0],
+  ["M9", 69.32, 74.0], ["M9", 69.32, 76.0], ["M9", 69.32, 78.0], ["M9", 69.32, 80.0], ["M9", 69.32, 82.0], ["M9", 69.32, 84.0],
+  ["M9", 69.32, 86.0], ["M9", 69.32, 88.0], ["M9", 69.32, 112.0], ["M9", 69.32, 114.0], ["M9", 69.32, 116.0], ["M9", 69.32, 118.0],
+  ["M9", 69.32, 120.0], ["M9", 69.32, 122.0], ["M9", 69.32, 124.0], ["M9", 69.32, 126.0], ["M9", 69.32, 128.0], ["M9", 69.32, 152.0],
+  ["M9", 69.32, 154.0], ["M9", 69.32, 156.0], ["M9", 69.32, 158.0], ["M9", 69.32, 160.0], ["M9", 69.32, 162.0], ["M9", 69.32, 164.0],
+  ["M9", 69.32, 166.0], ["M9", 69.32, 168.0], ["M9", 69.32, 192.0], ["M9", 69.32, 194.0], ["M9", 69.32, 196.0], ["M9", 69.32, 198.0],
+  ["M9", 69.32, 200.0], ["M9", 69.32, 202.0], ["M9", 69.32, 204.0], ["M9", 69.32, 206.0], ["M9", 69.32, 208.0], ["M9", 69.32, 232.0],
+  ["M9", 69.32, 234.0], ["M9", 69.32, 236.0], ["M9", 69.32, 238.0], ["M9", 69.32, 240.0], ["M9", 69.32, 242.0], ["M9", 69.32, 244.0],
+  ["M9", 69.32, 246.0], ["M9", 69.32, 248.0], ["M9", 69.32, 272.0], ["M9", 69.32, 274.0], ["M9", 69.32, 276.0], ["M9", 69.32, 278.0],
+  ["M9", 69.32, 280.0], ["M9", 69.32, 282.0], ["M9", 69.32, 284.0], ["M9", 69.32, 286.0], ["M9", 69.32, 288.0], ["M9", 69.32, 312.0],
+  ["M9", 69.32, 314.0], ["M9", 69.32, 316.0], ["M9", 69.32, 318.0], ["M9", 69.32, 320.0], ["M9", 69.32, 322.0], ["M9", 69.32, 324.0],
+  ["M9", 69.32, 326.0], ["M9", 69.32, 328.0], ["M9", 69.32, 352.0], ["M9", 69.32, 354.0], ["M9", 69.32, 356.0], ["M9", 69.32, 358.0],
+  ["M9", 69.32, 360.0], ["M9", 69.32, 362.0], ["M9", 69.32, 364.0], ["M9", 69.32, 366.0], ["M9", 69.32, 368.0], ["M9", 69.32, 392.0],
+  ["M9", 69.32, 394.0], ["M9", 69.32, 396.0], ["M9", 69.32, 398.0], ["M9", 69.32, 400.0], ["M9", 109.32, 32.0], ["M9", 109.32, 34.0],
+  ["M9", 109.32, 36.0], ["M9", 109.32, 38.0], ["M9", 109.32, 40.0], ["M9", 109.32, 42.0], ["M9", 109.32, 44.0], ["M9", 109.32, 46.0],
+  ["M9", 109.32, 48.0], ["M9", 109.32, 72.0], ["M9", 109.32, 74.0], ["M9", 109.32, 76.0], ["M9", 109.32, 78.0], ["M9", 109.32, 80.0],
+  ["M9", 109.32, 82.0], ["M9", 109.32, 84.0], ["M9", 109.32, 86.0], ["M9", 109.32, 88.0], ["M9", 109.32, 112.0], ["M9", 109.32, 114.0],
+  ["M9", 109.32, 116.0], ["M9", 109.32, 118.0], ["M9", 109.32, 120.0], ["M9", 109.32, 122.0], ["M9", 109.32, 124.0], ["M9", 109.32, 126.0],
+  ["M9", 109.32, 128.0], ["M9", 109.32, 152.0], ["M9", 109.32, 154.0], ["M9", 109.32, 156.0], ["M9", 109.32, 158.0], ["M9", 109.32, 160.0],
+  ["M9", 109.32, 162.0], ["M9", 109.32, 164.0], ["M9", 109.32, 166.0], ["M9", 109.32, 168.0], ["M9", 109.32, 192.0], ["M9", 109.32, 194.0],
+  ["M9", 109.32, 196.0], ["M9", 109.32, 198.0], ["M9", 109.32, 200.0], ["M9", 109.32, 202.0], ["M9", 109.32, 204.0], ["M9", 109.32, 206.0],
+  ["M9", 109.32, 208.0], ["M9", 109.32, 232.0], ["M9", 109.32, 234.0], ["M9", 109.32, 236.0], ["M9", 109.32, 238.0], ["M9", 109.32, 240.0],
+  ["M9", 109.32, 242.0], ["M9", 109.32, 244.0], ["M9", 109.32, 246.0], ["M9", 109.32, 248.0], ["M9", 109.32, 272.0], ["M9", 109.32, 274.0],
+  ["M9", 109.32, 276.0], ["M9", 109.32, 278.0], ["M9", 109.32, 280.0], ["M9", 109.32, 282.0], ["M9", 109.32, 284.0], ["M9", 109.32, 286.0],
+  ["M9", 109.32, 288.0], ["M9", 109.32, 312.0], ["M9", 109.32, 314.0], ["M9", 109.32, 316.0], ["M9", 109.32, 318.0], ["M9", 109.32, 320.0],
+  ["M9", 109.32, 322.0], ["M9", 109.32, 324.0], ["M9", 109.32, 326.0], ["M9", 109.32, 328.0], ["M9", 109.32, 352.0], ["M9", 109.32, 354.0],
+  ["M9", 109.32, 356.0], ["M9", 109.32, 358.0], ["M9", 109.32, 360.0], ["M9", 109.32, 362.0], ["M9", 109.32, 364.0], ["M9", 109.32, 366.0],
+  ["M9", 109.32, 368.0], ["M9", 109.32, 392.0], ["M9", 109.32, 394.0], ["M9", 109.32, 396.0], ["M9", 109.32, 398.0], ["M9", 109.32, 400.0],
+  ["M9", 149.32, 32.0], ["M9", 149.32, 34.0], ["M9", 149.32, 36.0], ["M9", 149.32, 38.0], ["M9", 149.32, 40.0], ["M9", 149.32, 42.0],
+  ["M9", 149.32, 44.0], ["M9", 149.32, 46.0], ["M9", 149.32, 48.0], ["M9", 149.32, 72.0], ["M9", 149.32, 74.0], ["M9", 149.32, 76.0],
+  ["M9", 149.32, 78.0], ["M9", 149.32, 80.0], ["M9", 149.32, 82.0], ["M9", 149.32, 84.0], ["M9", 149.32, 86.0], ["M9", 149.32, 88.0],
+  ["M9", 149.32, 112.0], ["M9", 149.32, 114.0], ["M9", 149.32, 116.0], ["M9", 149.32, 118.0], ["M9", 149.32, 120.0], ["M9", 149.32, 122.0],
+  ["M9", 149.32, 124.0], ["M9", 149.32, 126.0], ["M9", 149.32, 128.0], ["M9", 149.32, 152.0], ["M9", 149.32, 154.0], ["M9", 149.32, 156.0],
+  ["M9", 149.32, 158.0], ["M9", 149.32, 160.0], ["M9", 149.32, 162.0], ["M9", 149.32, 164.0], ["M9", 149.32, 166.0], ["M9", 149.32, 168.0],
+  ["M9", 149.32, 192.0], ["M9", 149.32, 194.0], ["M9", 149.32, 196.0], ["M9", 149.32, 198.0], ["M9", 149.32, 200.0], ["M9", 149.32, 202.0],
+  ["M9", 149.32, 204.0], ["M9", 149.32, 206.0], ["M9", 149.32, 208.0], ["M9", 149.32, 232.0], ["M9", 149.32, 234.0], ["M9", 149.32, 236.0],
+  ["M9", 149.32, 238.0], ["M9", 149.32, 240.0], ["M9", 149.32, 242.0], ["M9", 149.32, 244.0], ["M9", 149.32, 246.0], ["M9", 149.32, 248.0],
+  ["M9", 149.32, 272.0], ["M9", 149.32, 274.0], ["M9", 149.32, 276.0], ["M9", 149.32, 278.0], ["M9", 149.32, 280.0], ["M9", 149.32, 282.0],
+  ["M9", 149.32, 284.0], ["M9", 149.32, 286.0], ["M9", 149.32, 288.0], ["M9", 149.32, 312.0], ["M9", 149.32, 314.0], ["M9", 149.32, 316.0],
+  ["M9", 149.32, 318.0], ["M9", 149.32, 320.0], ["M9", 149.32, 322.0], ["M9", 149.32, 324.0], ["M9", 149.32, 326.0], ["M9", 149.32, 328.0],
+  ["M9", 149.32, 352.0], ["M9", 149.32, 354.0], ["M9", 149.32, 356.0], ["M9", 149.32, 358.0], ["M9", 149.32, 360.0], ["M9", 149.32, 362.0],
+  ["M9", 149.32, 364.0], ["M9", 149.32, 366.0], ["M9", 149.32, 368.0], ["M9", 149.32, 392.0], ["M9", 149.32, 394.0], ["M9", 149.32, 396.0],
+  ["M9", 149.32, 398.0], ["M9", 149.32, 400.0], ["M9", 189.32, 32.0], ["M9", 189.32, 34.0], ["M9", 189.32, 36.0], ["M9", 189.32, 38.0],
+  ["M9", 189.32, 40.0], ["M9", 189.32, 42.0], ["M9", 189.32, 44.0], ["M9", 189.32, 46.0], ["M9", 189.32, 48.0], ["M9", 189.32, 72.0],
+  ["M9", 189.32, 74.0], ["M9", 189.32, 76.0], ["M9", 189.32, 78.0], ["M9", 189.32, 80.0], ["M9", 189.32, 82.0], ["M9", 189.32, 84.0],
+  ["M9", 189.32, 86.0], ["M9", 189.32, 88.0], ["M9", 189.32, 112.0], ["M9", 189.32, 114.0], ["M9", 189.32, 116.0], ["M9", 189.32, 118.0],
+  ["M9", 189.32, 120.0], ["M9", 189.32, 122.0], ["M9", 189.32, 124.0], ["M9", 189.32, 126.0], ["M9", 189.32, 128.0], ["M9", 189.32, 152.0],
+  ["M9", 189.32, 154.0], ["M9", 189.32, 156.0], ["M9", 189.32, 158.0], ["M9", 189.32, 160.0], ["M9", 189.32, 162.0], ["M9", 189.32, 164.0],
+  ["M9", 189.32, 166.0], ["M9", 189.32, 168.0], ["M9", 189.32, 192.0], ["M9", 189.32, 194.0], ["M9", 189.32, 196.0], ["M9", 189.32, 198.0],
+  ["M9", 189.32, 200.0], ["M9", 189.32, 202.0], ["M9", 189.32, 204.0], ["M9", 189.32, 206.0], ["M9", 189.32, 208.0], ["M9", 189.32, 232.0],
+  ["M9", 189.32, 234.0], ["M9", 189.32, 236.0], ["M9", 189.32, 238.0], ["M9", 189.32, 240.0], ["M9", 189.32, 242.0], ["M9", 189.32, 244.0],
+  ["M9", 189.32, 246.0], ["M9", 189.32, 248.0], ["M9", 189.32, 272.0], ["M9", 189.32, 274.0], ["M9", 189.32, 276.0], ["M9", 189.32, 278.0],
+  ["M9", 189.32, 280.0], ["M9", 189.32, 282.0], ["M9", 189.32, 284.0], ["M9", 189.32, 286.0], ["M9", 189.32, 288.0], ["M9", 189.32, 312.0],
+  ["M9", 189.32, 314.0], ["M9", 189.32, 316.0], ["M9", 189.32, 318.0], ["M9", 189.32, 320.0], ["M9", 189.32, 322.0], ["M9", 189.32, 324.0],
+  ["M9", 189.32, 326.0], ["M9", 189.32, 328.0], ["M9", 189.32, 352.0], ["M9", 189.32, 354.0], ["M9", 189.32, 356.0], ["M9", 189.32, 358.0],
+  ["M9", 189.32, 360.0], ["M9", 189.32, 362.0], ["M9", 189.32, 364.0], ["M9", 189.32, 366.0], ["M9", 189.32, 368.0], ["M9", 189.32, 392.0],
+  ["M9", 189.32, 394.0], ["M9", 189.32, 396.0], ["M9", 189.32, 398.0], ["M9", 189.32, 400.0], ["M9", 229.32, 32.0], ["M9", 229.32, 34.0],
+  ["M9", 229.32, 36.0], ["M9", 229.32, 38.0], ["M9", 229.32, 40.0], ["M9", 229.32, 42.0], ["M9", 229.32, 44.0], ["M9", 229.32, 46.0],
+  ["M9", 229.32, 48.0], ["M9", 229.32, 72.0], ["M9", 229.32, 74.0], ["M9", 229.32, 76.0], ["M9", 229.32, 78.0], ["M9", 229.32, 80.0],
+  ["M9", 229.32, 82.0], ["M9", 229.32, 84.0], ["M9", 229.32, 86.0], ["M9", 229.32, 88.0], ["M9", 229.32, 112.0], ["M9", 229.32, 114.0],
+  ["M9", 229.32, 116.0], ["M9", 229.32, 118.0], ["M9", 229.32, 120.0], ["M9", 229.32, 122.0], ["M9", 229.32, 124.0], ["M9", 229.32, 126.0],
+  ["M9", 229.32, 128.0], ["M9", 229.32, 152.0], ["M9", 229.32, 154.0], ["M9", 229.32, 156.0], ["M9", 229.32, 158.0], ["M9", 229.32, 160.0],
+  ["M9", 229.32, 162.0], ["M9", 229.32, 164.0], ["M9", 229.32, 166.0], ["M9", 229.32, 168.0], ["M9", 229.32, 192.0], ["M9", 229.32, 194.0],
+  ["M9", 229.32, 196.0], ["M9", 229.32, 198.0], ["M9", 229.32, 200.0], ["M9", 229.32, 202.0], ["M9", 229.32, 204.0], ["M9", 229.32, 206.0],
+  ["M9", 229.32, 208.0], ["M9", 229.32, 232.0], ["M9", 229.32, 234.0], ["M9", 229.32, 236.0], ["M9", 229.32, 238.0], ["M9", 229.32, 240.0],
+  ["M9", 229.32, 242.0], ["M9", 229.32, 244.0], ["M9", 229.32, 246.0], ["M9", 229.32, 248.0], ["M9", 229.32, 272.0], ["M9", 229.32, 274.0],
+  ["M9", 229.32, 276.0], ["M9", 229.32, 278.0], ["M9", 229.32, 280.0], ["M9", 229.32, 282.0], ["M9", 229.32, 284.0], ["M9", 229.32, 286.0],
+  ["M9", 229.32, 288.0], ["M9", 229.32, 312.0], ["M9", 229.32, 314.0], ["M9", 229.32, 316.0], ["M9", 229.32, 318.0], ["M9", 229.32, 320.0],
+  ["M9", 229.32, 322.0], ["M9", 229.32, 324.0], ["M9", 229.32, 326.0], ["M9", 229.32, 328.0], ["M9", 229.32, 352.0], ["M9", 229.32, 354.0],
+  ["M9", 229.32, 356.0], ["M9", 229.32, 358.0], ["M9", 229.32, 360.0], ["M9", 229.32, 362.0], ["M9", 229.32, 364.0], ["M9", 229.32, 366.0],
+  ["M9", 229.32, 368.0], ["M9", 229.32, 392.0], ["M9", 229.32, 394.0], ["M9", 229.32, 396.0], ["M9", 229.32, 398.0], ["M9", 229.32, 400.0],
+  ["M9", 249.32, 32.0], ["M9", 249.32, 34.0], ["M9", 249.32, 36.0], ["M9", 249.32, 38.0], ["M9", 249.32, 40.0], ["M9", 249.32, 42.0],
+  ["M9", 249.32, 44.0], ["M9", 249.32, 46.0], ["M9", 249.32, 48.0], ["M9", 249.32, 72.0], ["M9", 249.32, 74.0], ["M9", 249.32, 76.0],
+  ["M9", 249.32, 78.0], ["M9", 249.32, 80.0], ["M9", 249.32, 82.0], ["M9", 249.32, 84.0], ["M9", 249.32, 86.0], ["M9", 249.32, 88.0],
+  ["M9", 249.32, 112.0], ["M9", 249.32, 114.0], ["M9", 249.32, 116.0], ["M9", 249.32, 118.0], ["M9", 249.32, 120.0], ["M9", 249.32, 122.0],
+  ["M9", 249.32, 124.0], ["M9", 249.32, 126.0], ["M9", 249.32, 128.0], ["M9", 249.32, 152.0], ["M9", 249.32, 154.0], ["M9", 249.32, 156.0],
+  ["M9", 249.32, 158.0], ["M9", 249.32, 160.0], ["M9", 249.32, 162.0], ["M9", 249.32, 164.0], ["M9", 249.32, 166.0], ["M9", 249.32, 168.0],
+  ["M9", 249.32, 192.0], ["M9", 249.32, 194.0], ["M9", 249.32, 196.0], ["M9", 249.32, 198.0], ["M9", 249.32, 200.0], ["M9", 249.32, 202.0],
+  ["M9", 249.32, 204.0], ["M9", 249.32, 206.0], ["M9", 249.32, 208.0], ["M9", 249.32, 232.0], ["M9", 249.32, 234.0], ["M9", 249.32, 236.0],
+  ["M9", 249.32, 238.0], ["M9", 249.32, 240.0], ["M9", 249.32, 242.0], ["M9", 249.32, 244.0], ["M9", 249.32, 246.0], ["M9", 249.32, 248.0],
+  ["M9", 249.32, 272.0], ["M9", 249.32, 274.0], ["M9", 249.32, 276.0], ["M9", 249.32, 278.0], ["M9", 249.32, 280.0], ["M9", 249.32, 282.0],
+  ["M9", 249.32, 284.0], ["M9", 249.32, 286.0], ["M9", 249.32, 288.0], ["M9", 249.32, 312.0], ["M9", 249.32, 314.0], ["M9", 249.32, 316.0],
+  ["M9", 249.32, 318.0], ["M9", 249.32, 320.0], ["M9", 249.32, 322.0], ["M9", 249.32, 324.0], ["M9", 249.32, 326.0], ["M9", 249.32, 328.0],
+  ["M9", 249.32, 352.0], ["M9", 249.32, 354.0], ["M9", 249.32, 356.0], ["M9", 249.32, 358.0], ["M9", 249.32, 360.0], ["M9", 249.32, 362.0],
+  ["M9", 249.32, 364.0], ["M9", 249.32, 366.0], ["M9", 249.32, 368.0], ["M9", 249.32, 392.0], ["M9", 249.32, 394.0], ["M9", 249.32, 396.0],
+  ["M9", 249.32, 398.0], ["M9", 249.32, 400.0],
 ]
 
 [[mode]]
