@@ -17,7 +17,7 @@ r03     lli_top      sign-off          +130    0     +13.3 449        95    61,9
 r04     lli_top      testbench         n/a     n/a   n/a   n/a        n/a   n/a          ``r04_rates``
 r05     lli_top      mutants           n/a     n/a   n/a   n/a        n/a   n/a          ``r05_mutant_baseline``
 r06     lli_shard    sign-off          +45.7   0     +13.6 3          0     6,074        ``r06_second_signoff``
-r06     lli_top      sign-off          +95.2   0     +13.6 33         0     61,900       ``r06_second_signoff``
+r06     lli_top      sign-off          +95.2   0     +13.6 33         0     61,770       ``r06_second_signoff``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
