@@ -304,3 +304,11 @@ Areas include the six macros (3,371 um2). Each window entry costs about 420
 cells, so even the deepest window leaves the shard a third below the estimate.
 The estimate assumed more logic per entry than the design needs, and we add
 none to reach it.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit febcac6, once the testbench, the protocol models
+and both levels' layouts had run on it. A later change to the RTL needs a
+reason from a report, a review or a failing test, and is made as a patch that
+the flow applies to a copy, so the frozen database still rebuilds.
