@@ -336,5 +336,6 @@ then run 17 turns of the ring with no further victims in that shard, and look
 up the stashed address after each retirement of p.
 
 In the RTL a retirement frees the stash entries of its position at once, and a
-carried victim that is no longer live is dropped. No testbench run turns the
-ring 17 times, so this rule rests on the RTL reading and the model.
+carried victim that is no longer live is dropped. The ``retire`` run turns the
+ring 17 times with a victim of one position in a stash and looks it up after
+each retirement of that position.

@@ -19,6 +19,7 @@ HASH_BITS = 34
 ROW_SETS = 8
 ROW_SET_COUNT = 12
 CHAINS = 18
+TWIN_SEED = 0xB100
 
 
 def header(out, what):
@@ -170,6 +171,54 @@ def placement_sets(rng):
     return row_sets, chains
 
 
+def kernel_of(bits):
+    """Basis of the address changes that keep the given hash bits."""
+    pivots = {}
+    basis = []
+    for bit in range(h3.ADDRESS_BITS):
+        column = 0
+        for index, hash_bit in enumerate(bits):
+            column |= (h3.MATRIX[hash_bit] >> bit & 1) << index
+        combination = 1 << bit
+        while column:
+            pivot = column.bit_length() - 1
+            if pivot not in pivots:
+                pivots[pivot] = (column, combination)
+                break
+            column ^= pivots[pivot][0]
+            combination ^= pivots[pivot][1]
+        if not column:
+            basis.append(combination)
+    return basis
+
+
+def bloom_twins(rng, chains):
+    """For each chain address, one with the same shard and bloom bits and
+    other rows in all four ways.
+
+    A lookup reads the banks only where the bloom filter lets it, so a stale
+    bank entry of a chain address is seen only while some line of an indexed
+    position has set the same bloom bits. Appending the twin does that
+    without touching the chain's way rows.
+    """
+    basis = kernel_of([0, 1] + list(range(34, h3.ROWS)))
+    twins = []
+    for group in chains:
+        for address in group:
+            shard, ways, bloom = h3.fields(address)
+            while True:
+                twin = address
+                for vector in basis:
+                    if rng.random() < 0.5:
+                        twin ^= vector
+                twin_shard, twin_ways, twin_bloom = h3.fields(twin)
+                if all(a != b for a, b in zip(ways, twin_ways)):
+                    break
+            assert (twin_shard, twin_bloom) == (shard, bloom)
+            twins.append(twin)
+    return twins
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
@@ -233,6 +282,13 @@ def main():
             out.write(f"// shard {index // CHAINS} chain {index % CHAINS}\n")
             for address in group:
                 out.write(address_word(address))
+
+    with open(os.path.join(args.out, "bloom_twins.hex"), "w") as out:
+        header(out, "For each chain address in chains.hex, in the same order, an address with "
+                    "the same shard and bloom bits and other rows in all four ways, as "
+                    "{shard[1:0], address[41:0]}.")
+        for address in bloom_twins(random.Random(TWIN_SEED), chains):
+            out.write(address_word(address))
 
 
 if __name__ == "__main__":

@@ -225,6 +225,7 @@ module lli_tb;
   localparam int CHAIN_LENGTH = 5;
   logic [43:0] row_set_list [0:4 * ROW_SETS * ROW_SET_COUNT - 1];
   logic [43:0] chain_list [0:4 * CHAINS * CHAIN_LENGTH - 1];
+  logic [43:0] twin_list [0:4 * CHAINS * CHAIN_LENGTH - 1];
   logic [41:0] hash_row [0:33];
 
   initial begin
@@ -233,6 +234,7 @@ module lli_tb;
     $readmemh("tests/cases/framing.hex", framing_list);
     $readmemh("tests/cases/row_sets.hex", row_set_list);
     $readmemh("tests/cases/chains.hex", chain_list);
+    $readmemh("tests/cases/bloom_twins.hex", twin_list);
     $readmemh("tests/cases/h3_rows.hex", hash_row);
   end
 
@@ -274,6 +276,7 @@ module lli_tb;
   longint segment_sealed [SEGMENT_CAPACITY];
   longint segment_first [SEGMENT_CAPACITY];
   longint segment_early [SEGMENT_CAPACITY];
+  int segment_line [SEGMENT_CAPACITY];
   int segment_base = 0;
   int open_segment = 0;
   int open_line = 0;
@@ -512,8 +515,10 @@ module lli_tb;
       $display("%0d: line %0d address %h slot %h", cycle, line, address, line_slot[line]);
     if (inject_active)
       injection_used = 1'b1;
-    if (open_line == 0)
+    if (open_line == 0) begin
       segment_first[open_segment] = cycle;
+      segment_line[open_segment] = line;
+    end
     beat = 2 * open_line;
     expect_data.push_back(beat0);
     expect_segment.push_back(open_segment);
@@ -697,6 +702,7 @@ module lli_tb;
   int rd_pool = 0;
   int rd_pool_low = 0;
   int rd_pool_percent = 0;
+  int rd_ring_percent = 0;
   logic [7:0] next_tag = '0;
 
   // drain_ready: 0 high, 1 random low, 2 low
@@ -705,8 +711,10 @@ module lli_tb;
 
   int same_rows_set = 1;
 
-  // new random appends keep out of the way rows of these hashes
+  // new random appends keep out of the way rows of these hashes, and out of
+  // one shard when wr_skip_shard is 0 to 3
   logic [33:0] wr_avoid [$];
+  int wr_skip_shard = -1;
 
   localparam int POOL_NONE = 0;
   localparam int POOL_ONE_SHARD = 1;
@@ -754,9 +762,32 @@ module lli_tb;
     if (recent_count > 0 && chance(wr_reuse_percent))
       return recent_pick(0, 1024);
     address = random_address();
-    while (shares_row(address, wr_avoid))
+    while (shares_row(address, wr_avoid) ||
+           (wr_skip_shard >= 0 && int'(hash_of(address)[1:0]) == wr_skip_shard))
       address = random_address();
     return address;
+  endfunction
+
+  function automatic logic [41:0] address_in_shard(int shard);
+    logic [41:0] address;
+    address = random_address();
+    while (int'(hash_of(address)[1:0]) != shard || shares_row(address, wr_avoid))
+      address = random_address();
+    return address;
+  endfunction
+
+  // A line of an earlier turn of the ring. Half of them come from 16 turns
+  // back, where the generation counter of their position has wrapped to the
+  // value their entries were written with.
+  function automatic logic [41:0] ring_pick();
+    int segment;
+    segment = open_segment - 128 - random_below(7);
+    if (segment < segment_base || chance(50)) begin
+      if (open_segment - 8 <= segment_base)
+        return random_address();
+      segment = segment_base + random_below(open_segment - 8 - segment_base);
+    end
+    return line_addr[segment_line[segment] + random_below(LINES_PER_SEGMENT)];
   endfunction
 
   function automatic logic [41:0] auto_lookup_address();
@@ -770,6 +801,9 @@ module lli_tb;
         return recent_addr[(follow_next++) % RECENT];
     end
     choice = random_below(100);
+    if (choice < rd_ring_percent)
+      return ring_pick();
+    choice -= rd_ring_percent;
     if (recent_count == 0 || choice >= rd_recent_percent + rd_old_percent + rd_pool_percent)
       return random_address();
     if (choice < rd_pool_percent) begin

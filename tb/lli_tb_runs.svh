@@ -282,8 +282,9 @@
     endtask
 
     // -----------------------------------------------------------------------
-    // addresses that share every way row: stale victims, a full stash, drops
-    // and a forced early retirement
+    // addresses that share every way row: stale victims, a full stash, drops,
+    // a forced early retirement, and stashed lines written back after a
+    // retirement
 
     static task run_stash();
       logic [31:0] value;
@@ -380,11 +381,95 @@
         error($sformatf("STATUS %h after the early retirement of position 0", value));
       check_registers("early retirement");
       check_errors(4'b1000, "early retirement");
+
+      // stash entries written back to the banks after a retirement
+      core_reset_pulse(RESET_CYCLES);
+      wait_ready();
+      allow_early = 1'b0;
+      rd_pool_percent = 0;
+      rd_recent_percent = 70;
+      wr_skip_shard = 0;
+      stash_retry(1, 1'b0);
+      stash_retry(4, 1'b0);
+      stash_retry(2, 1'b1);
+      stash_retry(5, 1'b1);
+      wr_skip_shard = -1;
+      check_registers("stash retries");
+      check_errors(4'b0000, "stash retries");
     endtask
+
+    // Shard 0, one row set: two lines fill ways 0 and 1 at one position, two
+    // more fill ways 2 and 3 at the next, and two more evict a pair of
+    // neighbouring ways into the stash. When the first position retires,
+    // stashed lines of the second are written back to the freed ways and
+    // must hit. Which pair is evicted depends on the round-robin way, so the
+    // rounds come in pairs with the same bit 25. Other lines keep out of
+    // shard 0 meanwhile. The kick limit is 1 only while the last four lines
+    // go in, because at that limit the other three shards, each taking a
+    // third more lines, fill their stashes and drop entries.
+    static task stash_retry(input int set, input bit high);
+      logic [41:0] lines [$];
+      logic [41:0] older [$];
+      logic [41:0] newer [$];
+      logic [41:0] address;
+      string label;
+      int first;
+      int hits;
+      for (int index = 0; index < ROW_SET_COUNT && lines.size() < 6; index++) begin
+        address = row_set(0, set, index);
+        if (address[25] == high)
+          lines.push_back(address);
+      end
+      if (lines.size() < 6) begin
+        error($sformatf("row set %0d of shard 0 has fewer than six lines with bit 25 at %b", set, high));
+        return;
+      end
+      label = $sformatf("stash retry, row set %0d", set);
+      first = open_segment;
+      for (int index = 0; index < 2; index++) begin
+        older.push_back(lines[index]);
+        queue_line(lines[index], 0);
+      end
+      settle(50);
+      wr_auto = 1'b1;
+      rd_auto = 1'b1;
+      while (open_segment == first)
+        @(negedge core_clk);
+      wr_auto = 1'b0;
+      rd_auto = 1'b0;
+      settle(LATENCY_LIMIT + 2);
+      reg_write(REG_CTRL, 32'h1);
+      for (int index = 2; index < 6; index++) begin
+        newer.push_back(lines[index]);
+        queue_line(lines[index], 0);
+      end
+      settle(100);
+      reg_write(REG_CTRL, 32'h4);
+      count_hits(lines, hits);
+      if (hits != 6)
+        error($sformatf("%s: %0d of 6 lines hit with four ways and the stash holding them", label, hits));
+
+      wr_auto = 1'b1;
+      rd_auto = 1'b1;
+      while (open_segment < first + 7)
+        @(negedge core_clk);
+      wr_auto = 1'b0;
+      rd_auto = 1'b0;
+      settle(200);
+      count_hits(older, hits);
+      if (hits != 0)
+        error($sformatf("%s: %0d of 2 lines of the retired position hit", label, hits));
+      count_hits(newer, hits);
+      if (hits != 4)
+        error($sformatf("%s: %0d of 4 lines hit after the retirement freed two ways", label, hits));
+    endtask
+
+    localparam int RING_CHAINS = 4;
 
     // -----------------------------------------------------------------------
     // the ring over more than eight segments, with stash entries of a position
-    // at its retirement and lookups of a line as its position retires
+    // at its retirement and lookups of a line as its position retires, then
+    // seventeen turns of it
 
     static task run_retire();
       logic [41:0] probe_address;
@@ -393,6 +478,10 @@
       longint probe_end;
       watchdog_limit = 60000;
       power_on();
+      // way rows of the chains that the ring turns below leave to the scanner
+      for (int shard = 0; shard < 4; shard++)
+        for (int group = 0; group < RING_CHAINS; group++)
+          wr_avoid.push_back(hash_of(chain(shard, group, 4)));
       same_rows_set = 2;
       rd_pool = POOL_SAME_ROWS;
       rd_follow_percent = 40;
@@ -438,6 +527,149 @@
       wait_lines(300, 2000);
       check_registers("retire");
       check_errors(4'b0000, "retire");
+      ring_turns(17);
+    endtask
+
+    // Lines of one shard among the latest appends, all still indexed.
+    static task recent_in_shard(input int shard, output logic [41:0] found [$]);
+      logic [41:0] address;
+      found.delete();
+      for (longint back = 0; back < 1200 && back < recent_count; back++) begin
+        address = recent_addr[(recent_count - 1 - back) % RECENT];
+        if (int'(hash_of(address)[1:0]) == shard)
+          found.push_back(address);
+      end
+    endtask
+
+    // A burst of lines to one shard while lookups of the shard's older lines
+    // take nearly every bank cycle, so that the engine starves and the
+    // shard's window fills up with the burst.
+    static task shard_burst(input int shard, input int lines);
+      logic [41:0] busy [$];
+      logic [41:0] burst [$];
+      wr_auto = 1'b0;
+      rd_auto = 1'b0;
+      wait_queues_empty(2000);
+      wait_cycles(LATENCY_LIMIT + 2);
+      recent_in_shard(shard, busy);
+      if (busy.size() == 0)
+        busy.push_back(address_in_shard(shard));
+      for (int index = 0; index < lines; index++) begin
+        burst.push_back(address_in_shard(shard));
+        queue_line(burst[index], 0);
+      end
+      for (int step = 0; step < 6 * lines; step++)
+        queue_lookup(step % 4 == 3 ? burst[step / 6] : busy[step % busy.size()], 0);
+      wait_queues_empty(4000);
+      wait_cycles(100);
+      foreach (burst[index])
+        queue_lookup(burst[index], 0);
+      wait_queues_empty(2000);
+
+      // new copies, into window entries that still hold the first ones
+      foreach (burst[index])
+        queue_line(burst[index], 0);
+      wait_queues_empty(2000);
+      wait_cycles(100);
+      foreach (burst[index])
+        queue_lookup(burst[index], 0);
+      wait_queues_empty(2000);
+      wr_auto = 1'b1;
+      rd_auto = 1'b1;
+    endtask
+
+    // The ring turned past the wrap of every generation counter. A victim
+    // of one position sits in shard 0's stash when that position retires,
+    // and is looked up after each of its retirements. Every turn has a
+    // burst into shard 0, and lookups reach back to lines of every earlier
+    // turn, half of them to lines whose generation has just come round.
+    //
+    // Four kick chains in every shard put a line of that position in each
+    // way, on rows that no later line uses, so nothing but the scanner
+    // clears them. Sixteen turns later their position has the same generation
+    // again. The bloom twins of the chain lines are then appended, so that
+    // lookups of the chain lines read the banks, and the chain lines must
+    // miss.
+    static task ring_turns(input int turns);
+      logic [41:0] stashed [$];
+      logic [41:0] chained [$];
+      int first;
+      int segment;
+      int bursts;
+      watchdog_limit = cycle + 6400 * turns;
+
+      // start at the beginning of a segment, so that the lines below share one position
+      wr_auto = 1'b1;
+      while (open_line != 0)
+        @(negedge core_clk);
+      wr_auto = 1'b0;
+      wait_queues_empty(200);
+
+      // five lines of one row set at kick limit 1: four ways and a victim in the stash
+      reg_write(REG_CTRL, 32'h1);
+      first = open_segment;
+      for (int index = 0; index < 5; index++) begin
+        stashed.push_back(same_rows_in(0, index));
+        queue_line(stashed[index], 0);
+      end
+      wait_queues_empty(2000);
+      wait_cycles(100);
+      reg_write(REG_CTRL, 32'h4);
+      foreach (stashed[index])
+        queue_lookup(stashed[index], 0);
+      wait_queues_empty(200);
+
+      // chain lines of the same position in every shard, on rows kept clear since reset
+      for (int shard = 0; shard < 4; shard++)
+        for (int group = 0; group < RING_CHAINS; group++)
+          for (int index = 0; index < 4; index++) begin
+            chained.push_back(chain(shard, group, index));
+            queue_line(chain(shard, group, index), 0);
+          end
+      wait_queues_empty(2000);
+      wait_cycles(100);
+      foreach (chained[index])
+        queue_lookup(chained[index], 0);
+      wait_queues_empty(200);
+
+      wr_reuse_percent = 0;
+      rd_pool_percent = 0;
+      rd_follow_percent = 20;
+      rd_ring_percent = 30;
+      rd_recent_percent = 40;
+      rd_old_percent = 10;
+      rd_newest_percent = 10;
+      set_traffic(100, 100, 0);
+      bursts = 0;
+      while (open_segment < first + 8 * turns) begin
+        segment = open_segment;
+        while (open_segment == segment)
+          @(negedge core_clk);
+        // the position of the stashed lines retires as first + 7 + 8k opens
+        if ((open_segment - first) % 8 == 7) begin
+          wr_reuse_percent = 5;
+          foreach (stashed[index])
+            queue_lookup(stashed[index], cycle + 4);
+        end
+        if ((open_segment - first) % 8 == 3 && open_segment - first > 8) begin
+          shard_burst(0, 32);
+          bursts++;
+        end
+        if (open_segment == first + 128)
+          for (int shard = 0; shard < 4; shard++)
+            for (int group = 0; group < RING_CHAINS; group++)
+              for (int index = 0; index < 4; index++)
+                queue_line(twin(shard, group, index), 0);
+        if (open_segment == first + 129 || open_segment == first + 133)
+          foreach (chained[index])
+            queue_lookup(chained[index], 0);
+      end
+      wr_avoid.delete();
+      $display("%0d turns of the ring: %0d segments, %0d bursts into shard 0", turns,
+               open_segment - first, bursts);
+      rd_ring_percent = 0;
+      check_registers("ring turns");
+      check_errors(4'b0000, "ring turns");
     endtask
 
     // -----------------------------------------------------------------------
@@ -963,6 +1195,10 @@
       return chain_list[(CHAINS * shard + group) * CHAIN_LENGTH + index][41:0];
     endfunction
 
+    static function logic [41:0] twin(int shard, int group, int index);
+      return twin_list[(CHAINS * shard + group) * CHAIN_LENGTH + index][41:0];
+    endfunction
+
     static task settle(input int cycles);
       wait_queues_empty(4000);
       wait_cycles(cycles);
@@ -1194,7 +1430,8 @@
 
     static task run_early_retire();
       int shard;
-      watchdog_limit = 60000;
+      int segment;
+      watchdog_limit = 130000;
       power_on();
       allow_early = 1'b1;
       rd_follow_percent = 30;
@@ -1228,4 +1465,104 @@
         early_step(shard, segments, segments);
       end
       check_registers("early retirement with more positions");
+
+      // Six early retirements in a row in shard 0, from seven positions
+      // indexed down to two, twice, so that every position is the oldest at
+      // least once. Other lines keep out of shard 0, and the ring turns once
+      // before each run, so that no victim of theirs is left in the stash.
+      wr_skip_shard = 0;
+      for (int round = 0; round < 2; round++) begin
+        segment = open_segment;
+        wr_auto = 1'b1;
+        rd_auto = 1'b1;
+        while (open_segment < segment + 7)
+          @(negedge core_clk);
+        wr_auto = 1'b0;
+        rd_auto = 1'b0;
+        settle(100);
+        early_cascade(0);
+      end
+      wr_skip_shard = -1;
+      check_registers("early retirements in a row");
+    endtask
+
+    // Six row sets of one shard fill their ways at six positions in turn,
+    // and the first set fills the stash as well. With seven positions
+    // indexed, one more line of the first set retires the oldest position
+    // early. Each further set then gets more lines, one at a time, until
+    // one is blocked by the set's own position, now the oldest, which must
+    // retire early too. More lines would overflow the freed rows into a
+    // stash full of lines of the open position and be dropped. The oldest
+    // position moves from six to one step behind the open one.
+    static task early_cascade(input int shard);
+      localparam int cascade_sets [6] = '{2, 3, 4, 6, 0, 1};
+      logic [41:0] retired [$];
+      logic [41:0] sample [$];
+      logic [31:0] early_before;
+      logic [31:0] early_after;
+      logic [31:0] status;
+      logic [7:0] expected_mask;
+      string label;
+      int first;
+      int hits;
+      first = open_segment;
+      foreach (cascade_sets[set])
+        wr_avoid.push_back(hash_of(row_set(shard, cascade_sets[set], 0)));
+      foreach (cascade_sets[set]) begin
+        for (int index = 0; index < (set == 0 ? 8 : 4); index++) begin
+          retired.push_back(row_set(shard, cascade_sets[set], index));
+          queue_line(row_set(shard, cascade_sets[set], index), 0);
+        end
+        settle(100);
+        wr_auto = 1'b1;
+        rd_auto = 1'b1;
+        while (open_segment < first + set + 1)
+          @(negedge core_clk);
+        wr_auto = 1'b0;
+        rd_auto = 1'b0;
+        settle(100);
+      end
+      wr_auto = 1'b1;
+      rd_auto = 1'b1;
+      while (open_segment < first + 6)
+        @(negedge core_clk);
+      wr_auto = 1'b0;
+      rd_auto = 1'b0;
+      settle(100);
+
+      foreach (cascade_sets[set]) begin
+        label = $sformatf("early retirement of position %0d with %0d indexed in shard %0d",
+                          position_of(first + set), 7 - set, shard);
+        reg_read(REG_EARLY_RETIRE, early_before);
+        early_after = early_before;
+        for (int index = set == 0 ? 8 : 4; index < ROW_SET_COUNT && early_after == early_before; index++) begin
+          sample.push_back(row_set(shard, cascade_sets[set], index));
+          queue_line(row_set(shard, cascade_sets[set], index), 0);
+          settle(100);
+          reg_read(REG_EARLY_RETIRE, early_after);
+        end
+        settle(200);
+        reg_read(REG_EARLY_RETIRE, early_after);
+        if (early_after != early_before + 1)
+          error($sformatf("%s: EARLY_RETIRE went from %0d to %0d, expected one early retirement",
+                          label, early_before, early_after));
+        expect_register(REG_DROPPED, 32'h0, label);
+        check_errors(4'b1000, label);
+        reg_write(REG_ERRORS, 32'h8);
+        sync_status(label, status);
+        expected_mask = '0;
+        for (int segment = first + set + 1; segment <= open_segment; segment++)
+          expected_mask[position_of(segment)] = 1'b1;
+        if (status[11:4] !== expected_mask)
+          error($sformatf("%s: STATUS %h indexed positions, expected %b", label, status, expected_mask));
+      end
+
+      // lines of the retired positions miss, those of the open one hit
+      count_hits(retired, hits);
+      if (hits != 0)
+        error($sformatf("%0d of %0d lines of early retired positions hit", hits, retired.size()));
+      count_hits(sample, hits);
+      if (hits != sample.size())
+        error($sformatf("%0d of %0d lines of the open position hit", hits, sample.size()));
+      wr_avoid.delete();
     endtask
