@@ -248,9 +248,21 @@ Power grid
 
 The top repeats the shard's M1 rails and M5 and M6 straps over its own cells.
 M7 straps then run over the whole core, shards included, and join the shards'
-M6 pins with vias. M8 straps (horizontal) and M9 straps (vertical), each
-1.6 um wide with 1.6 um between VDD and VSS, form a mesh with a pair every
-20 um. The M9 straps are the top's supply pins.
+M6 pins with vias. M8 straps (horizontal) and M9 straps (vertical) form a
+mesh above them, and the M9 straps are the top's supply pins:
+
+======== ============ ================ ============ ===================
+Layer    Width (um)   VDD to VSS (um)  Pitch (um)   VDD centres (um)
+======== ============ ================ ============ ===================
+M8       2.0          2.0              8            y = 13.32 + 8k
+M9       2.0          1.2              20           x = 12.52 + 20k
+======== ============ ================ ============ ===================
+
+Each VSS strap lies one strap and one space (4 um on M8, 3.2 um on M9) south
+or west of its VDD strap. M8 straps are at the layer's maximum width, and the
+pitch is made denser than M9's because M8 is the only layer that carries
+current east and west over a shard. M9 keeps the 20 um pitch and the strap
+centres on which the bumps stand.
 
 The M7 straps are sized to the reserved tracks. Two reserved tracks are
 0.256 um apart, which leaves 0.224 um between them. A 0.16 um strap with
@@ -296,6 +308,26 @@ straps narrowed to 0.16 um by the reserved tracks. A block's own drop is
 nearer 0.2%. For the analysis each ``fakeram_256x64`` and
 ``fakeregfile_128x64`` counts 3 mW and each ``fakeram_256x128`` 5 mW, which is
 18 mW of macros per shard and 40 mW in the page buffer.
+
+The top's analysis draws a shard's current from its M6 pins along the shard's
+centre line (x = 89.451 um for the west shards and 210.843 um for the east
+ones). A VDD bump column runs within 3 um of each centre line, but the
+nearest VSS columns stand about 20 um either side of it, so the VSS current
+has to cross 20 um of mesh to get there. With M8 straps 1.6 um wide at a
+20 um pitch, VSS
+dropped 3.30% against 1.94% on VDD, and most of the difference lay in M8 and
+in the shards' M6 pins, which carried the rest of that current sideways. The
+grid above brought the top's drop down as follows (238 mW, bumps as
+tabulated):
+
+======== ============================== ==============================
+Rail     M8 and M9 1.6 um, M8 at 20 um  M8 and M9 2.0 um, M8 at 8 um
+======== ============================== ==============================
+VDD      1.94% (13.5 mV)                0.98% (6.8 mV)
+VSS      3.30% (23.1 mV)                1.63% (11.4 mV)
+======== ============================== ==============================
+
+In both cases the worst point is a shard's centre.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~

@@ -35,9 +35,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 0.096 -pitch 2.56 \
   -offset [aligned_offset $core_x $m7_start 0.256]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 \
-  -offset [aligned_offset $core_y $mesh_start 20.0]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 \
+# M8 carries the current across to the shards' centres, so its straps are at the layer's
+# 2.0 um maximum width and at a finer pitch than M9's. M9 keeps its 3.2 um between the
+# rails' centres, on which the bumps stand.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 \
+  -offset [aligned_offset $core_y $mesh_start 8.0]
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 20.0 \
   -offset [aligned_offset $core_x $mesh_start 20.0]
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
