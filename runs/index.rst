@@ -18,6 +18,8 @@ r04     lli_top      testbench         n/a     n/a   n/a   n/a        n/a   n/a 
 r05     lli_top      mutants           n/a     n/a   n/a   n/a        n/a   n/a          ``r05_mutant_baseline``
 r06     lli_shard    sign-off          +45.7   0     +13.6 3          0     6,074        ``r06_second_signoff``
 r06     lli_top      sign-off          +95.2   0     +13.6 33         0     61,770       ``r06_second_signoff``
+r07     lli_shard    sign-off, PASS    +45.7   0     +13.6 3          0     6,074        ``r07_final_signoff``
+r07     lli_top      sign-off, PASS    +107.8  0     +12.0 33         0     61,770       ``r07_final_signoff``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as

@@ -15,3 +15,20 @@ lli_shard,setup_slack_ns,0.045702
 lli_shard,synth_cells,16093
 lli_shard,timed_endpoints,11724
 lli_shard,wire_length_um,158608
+lli_top,bench_append_rate,0.5
+lli_top,bench_cycles,15468
+lli_top,bench_lookup_latency,10
+lli_top,bench_lookup_rate,1
+lli_top,cell_area_um2,2009.87
+lli_top,core_area_um2,103749
+lli_top,die_area_um2,109510
+lli_top,excepted_endpoints,436
+lli_top,exceptions,10
+lli_top,hold_slack_ns,0.012008
+lli_top,max_delays_ns,11.111
+lli_top,period_ns,1.111
+lli_top,power_mw,238.097
+lli_top,setup_slack_ns,0.107837
+lli_top,synth_cells,5955
+lli_top,timed_endpoints,11472
+lli_top,wire_length_um,374941
