@@ -29,8 +29,7 @@ VSS       3.295%, 23.1 mV          1.628%, 11.4 mV
 ========= ======================== ========================
 
 Routing and DRC stayed clean, setup slack moved from +95.2 to +107.8 ps and
-hold from +13.6 to +12.0 ps. The whole top sign-off on this layout follows in
-the README.
+hold from +13.6 to +12.0 ps.
 
 The top's whole sign-off then ran on the reworked grid:
 
