@@ -48,3 +48,8 @@ endef
 # Simulation of a file list from its top module, gate models without their timing
 #   $(call simulate,FILE_LIST,TOP)
 simulate = $(SIM_RUN) -nospecify -f $(1) --top $(2)
+
+# Commands the landing checks need on PATH
+.PHONY: print-tools
+print-tools:
+	@echo gatesyn laypnr eqcheck poppy
