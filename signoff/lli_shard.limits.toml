@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+# outline at RTL freeze: square die from 52% starting utilization (109.78 x 109.89 um)
+[[goal]]
+figure = "die_area_um2"
+max = 12200

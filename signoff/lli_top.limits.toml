@@ -78,3 +78,8 @@ min = 0.5
 [[goal]]
 figure = "bench_lookup_latency"
 max = 14
+
+# outline at RTL freeze: 3:2 die, west edge long, channels at most 12 um (270.22 x 405.27 um)
+[[goal]]
+figure = "die_area_um2"
+max = 110600
