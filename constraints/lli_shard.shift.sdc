@@ -18,7 +18,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 
 # Partition ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 30 [all_outputs]
+# The spine wires are the same in both modes, so the outputs see the same 42 fF.
+set_load 42 [all_outputs]
 
 # Port budgets
 # The same 60% share outside the shard as in functional mode.

@@ -30,6 +30,15 @@ report_wire_length -summary -detailed_route >> $report.summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
 drt::check_drc -output_file $report.drc.rpt
 
+# Every port's net carries the port's name, else the netlist joins them by an assign
+# that the parasitics do not name.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getName] ne [$bterm getName]} {
+    error "final: port [$bterm getName] is on net [$net getName]"
+  }
+}
+
 # Hand-off
 write_db $build/final.odb
 write_def $build/final.def

@@ -140,6 +140,15 @@ foreach flops $chains {
   }
   $out_port connect $previous
 
+  # The last flop's output net takes the port's name, so that the netlist needs no assign
+  # and names the net as the parasitics and the constraints do.
+  if {[$previous getName] ne [$out_port getName]} {
+    if {[$block findNet [$out_port getName]] ne "NULL"} {
+      error "scan_stitch: a net named [$out_port getName] is left over"
+    }
+    $previous rename [$out_port getName]
+  }
+
   puts $report "chain $chain [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
   incr chain
 }
