@@ -1,7 +1,9 @@
 # GDS, hand-off views and sign-off of the routed levels
 #
 #   make shard-gds top-gds            merged GDS of a level (build/LEVEL/final.gds)
-#   make shard-handoff top-handoff    GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
+#   make handoff                      both levels' views in build/handoff/LEVEL: GDS, LEF, Liberty
+#                                     per corner, netlist, SPEF, SDC per mode, compliance report
+#   make shard-handoff top-handoff    the same for one level
 #   make shard-eco top-eco            the ECO round on the routed database
 #   make signoff                      both levels from a clean checkout, then the sign-off runs
 
@@ -46,15 +48,33 @@ endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call mode_sdc,$(level),$(mode)))))
 
 # Hand-off
+# One folder per level under build/handoff, with the compliance report of the same layout.
+HANDOFF := $(BUILD)/handoff
 handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
   $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/final.odb \
   $(foreach mode,$(MODES),$(BUILD)/$(1)/$(1).$(mode).sdc)
 
-.PHONY: shard-gds top-gds shard-handoff top-handoff shard-eco top-eco signoff
+define level_handoff
+.PHONY: handoff-$(1)
+handoff-$(1): $(call handoff_files,$(1))
+	$$(MAKE) --no-print-directory check-compliance-$(1)
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(BUILD)/$(1)/$(1).spef $(BUILD)/$(1)/$(1).lef $(HANDOFF)/$(1)/
+	cp $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp $(foreach mode,$(MODES),$(BUILD)/$(1)/$(1).$(mode).sdc) $(HANDOFF)/$(1)/
+	cp $(BUILD)/checks/final/compliance/$(1).rpt $(HANDOFF)/$(1)/$(1).compliance.rpt
+	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_handoff,$(level))))
+
+.PHONY: handoff shard-gds top-gds shard-handoff top-handoff shard-eco top-eco signoff
+handoff: handoff-lli_shard handoff-lli_top
 shard-gds: $(BUILD)/lli_shard/final.gds
 top-gds: $(BUILD)/lli_top/final.gds
-shard-handoff: $(call handoff_files,lli_shard)
-top-handoff: $(call handoff_files,lli_top)
+shard-handoff: handoff-lli_shard
+top-handoff: handoff-lli_top
 shard-eco: $(BUILD)/lli_shard/eco.odb
 top-eco: $(BUILD)/lli_top/eco.odb
 

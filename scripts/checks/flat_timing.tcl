@@ -199,6 +199,16 @@ if {$mode eq "func" && !$propagated} {
     say [format "flat_timing:   top registers and SRAMs %.1f ps, mean %.1f ps" [lindex $spread 0] [mean_arrival $top_pins]]
   }
 
+  # Centres of the two levels' ranges, whose distance is the boundary's share
+  set shard_spread [arrival_spread $shard_pins]
+  set top_spread [arrival_spread $top_pins]
+  if {$shard_spread ne "" && $top_spread ne ""} {
+    set shard_centre [expr {([lindex $shard_spread 1 0] + [lindex $shard_spread 2 0]) / 2}]
+    set top_centre [expr {([lindex $top_spread 1 0] + [lindex $top_spread 2 0]) / 2}]
+    say [format "flat_timing:   all shards %.1f ps, centre %.1f ps; top centre %.1f ps, %.1f ps from the shards'" \
+      [lindex $shard_spread 0] $shard_centre $top_centre [expr {$top_centre - $shard_centre}]]
+  }
+
   # Registers at the top's ports
   set port_pins [concat \
     [get_fanout -from [all_inputs -no_clocks] -endpoints_only] \
