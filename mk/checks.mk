@@ -6,6 +6,7 @@
 #   make check-scan                 scan shift through every chain of both levels
 #   make check-compliance           manufacturability rules of both levels
 #   make check-targets              Vt mix, starting utilization, outlines and channels
+#   make check-handoff              the hand-off views of build/handoff read as integration reads them
 #
 # CHECK_STAGE=placed runs them on the placed levels before the final files exist: netlists
 # and estimated parasitics are written from the placed DEFs, and clocks stay ideal.
@@ -161,6 +162,25 @@ $(filter check-compliance-%,$(LEVEL_CHECKS)): check-compliance-%: $(CHECK_SCRIPT
 	  $(PNR_RUN) $(CHECK_SCRIPTS)/compliance.tcl > $(CHECK_OUT)/compliance/$*.log 2>&1; \
 	result=$$?; grep -h '^compliance' $(CHECK_OUT)/compliance/$*.log; \
 	grep -q '^compliance: PASS' $(CHECK_OUT)/compliance/$*.log && [ $$result = 0 ]
+
+# Hand-off views as integration reads them
+# The top's netlist with the shard's timing view, parasitics and each mode's SDC, one mode
+# and corner a session, and both levels' GDS and LEF in the layout viewer's reader.
+HANDOFF_VIEWS ?= $(BUILD)/handoff
+PYTHON_EXE ?= python3
+check-handoff: $(CHECK_SCRIPTS)/handoff_timing.tcl $(CHECK_SCRIPTS)/handoff_layout.py
+	@mkdir -p $(CHECK_OUT)/handoff
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  libs="$(call check_libs,SS)"; if [ $$corner = FF ]; then libs="$(call check_libs,FF)"; fi; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_VIEWS=$(HANDOFF_VIEWS) CHECK_LIBS="$$libs" \
+	    CHECK_REPORT=$(CHECK_OUT)/handoff/timing_$${mode}_$$corner.rpt \
+	    $(PNR_RUN) $(CHECK_SCRIPTS)/handoff_timing.tcl > $(CHECK_OUT)/handoff/timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h '^handoff_timing' $(CHECK_OUT)/handoff/timing_$${mode}_$$corner.log; \
+	  grep -q '^handoff_timing: PASS' $(CHECK_OUT)/handoff/timing_$${mode}_$$corner.log || status=1; \
+	  echo "handoff_timing: $$(grep -c -i 'warning' $(CHECK_OUT)/handoff/timing_$${mode}_$$corner.log) warnings in the session log"; \
+	done; done; \
+	$(PYTHON_EXE) $(CHECK_SCRIPTS)/handoff_layout.py $(HANDOFF_VIEWS) $(CHECK_OUT)/handoff/layout.rpt || status=1; \
+	exit $$status
 
 # Targets
 targets_lli_shard := vt square
