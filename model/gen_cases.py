@@ -258,9 +258,9 @@ def main():
         out.write(f"{trailer:016x}\n")
 
     with open(os.path.join(args.out, "h3_rows.hex"), "w") as out:
-        header(out, f"Rows 0 to {HASH_BITS - 1} of the H3 matrix: hash bit i is the parity of "
+        header(out, f"Rows 0 to {h3.ROWS - 1} of the H3 matrix: hash bit i is the parity of "
                     "address & row i.")
-        for row in h3.MATRIX[:HASH_BITS]:
+        for row in h3.MATRIX:
             out.write(f"{row:011x}\n")
 
     row_sets, chains = placement_sets(random.Random(PLACEMENT_SEED))

@@ -226,7 +226,7 @@ module lli_tb;
   logic [43:0] row_set_list [0:4 * ROW_SETS * ROW_SET_COUNT - 1];
   logic [43:0] chain_list [0:4 * CHAINS * CHAIN_LENGTH - 1];
   logic [43:0] twin_list [0:4 * CHAINS * CHAIN_LENGTH - 1];
-  logic [41:0] hash_row [0:33];
+  logic [41:0] hash_row [0:53];
 
   initial begin
     $readmemh("tests/cases/one_shard.hex", one_shard_list);
@@ -243,6 +243,14 @@ module lli_tb;
     logic [33:0] value;
     for (int bit_index = 0; bit_index < 34; bit_index++)
       value[bit_index] = ^(address & hash_row[bit_index]);
+    return value;
+  endfunction
+
+  // bloom bits in [19:0]: row and bit of regfile 0, then of regfile 1
+  function automatic logic [19:0] bloom_of(logic [41:0] address);
+    logic [19:0] value;
+    for (int bit_index = 0; bit_index < 20; bit_index++)
+      value[bit_index] = ^(address & hash_row[34 + bit_index]);
     return value;
   endfunction
 

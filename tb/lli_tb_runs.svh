@@ -767,6 +767,61 @@
       end
       wr_pool = POOL_NONE;
       check_registers("bursts to each other shard");
+
+      filtered_lookups();
+      check_registers("lookups turned away by the bloom filter");
+    endtask
+
+    // A lookup in every cycle of one address that shard 0 does not hold.
+    // Its bit in bloom regfile 0 is set by a line of the shard and its bit
+    // in regfile 1 by none, so the filter turns it away and the banks stay
+    // free. Lines to shard 0 meanwhile must then be placed with no stall.
+    static task filtered_lookups();
+      logic [41:0] placed [$];
+      logic [41:0] fresh [$];
+      logic [41:0] absent;
+      logic [19:0] bloom;
+      bit first_set [int];
+      bit second_set [int];
+      int stalls_before;
+      int hits;
+      core_reset_pulse(RESET_CYCLES);
+      wait_ready();
+
+      // all of them at position 0
+      for (int index = 0; index < 64; index++) begin
+        placed.push_back(address_in_shard(0));
+        queue_line(placed[index], 0);
+      end
+      for (int index = 0; index < 16; index++)
+        fresh.push_back(address_in_shard(0));
+      foreach (placed[index]) begin
+        bloom = bloom_of(placed[index]);
+        first_set[int'(bloom[9:0])] = 1'b1;
+        second_set[int'(bloom[19:10])] = 1'b1;
+      end
+      foreach (fresh[index])
+        second_set[int'(bloom_of(fresh[index])[19:10])] = 1'b1;
+      do begin
+        absent = address_in_shard(0);
+        bloom = bloom_of(absent);
+      end while (!first_set.exists(int'(bloom[9:0])) || second_set.exists(int'(bloom[19:10])) ||
+                 newest.exists(absent));
+      settle(100);
+
+      stalls_before = model_stalls;
+      for (int step = 0; step < 200; step++)
+        queue_lookup(absent, 0);
+      wait_cycles(40);
+      foreach (fresh[index])
+        queue_line(fresh[index], 0);
+      settle(LATENCY_LIMIT + 2);
+      if (model_stalls != stalls_before)
+        error($sformatf("req_rd_ready low in %0d cycles of lookups that the bloom filter turns away",
+                        model_stalls - stalls_before));
+      count_hits(fresh, hits);
+      if (hits != fresh.size())
+        error($sformatf("%0d of %0d lines of shard 0 hit after lookups the bloom filter turned away", hits, fresh.size()));
     endtask
 
     // -----------------------------------------------------------------------
@@ -1311,6 +1366,48 @@
         check_registers(label);
         check_errors(4'b0010, label);
       end
+
+      eviction_order();
+      check_registers("eviction order");
+      check_errors(4'b0010, "eviction order");
+    endtask
+
+    // At kick limit 1 an evicted line goes straight to the stash. Once four
+    // lines of a row set fill the ways, lines 5 to 8 evict the four ways in
+    // round-robin order and fill the stash. Line 9 then evicts line 5 again,
+    // which is dropped whichever way the order starts from.
+    static task eviction_order();
+      logic [41:0] lines [$];
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
+      string label;
+      int hits;
+      core_reset_pulse(RESET_CYCLES);
+      wait_ready();
+      allow_drop = 1'b1;
+      reg_write(REG_CTRL, 32'h1);
+      for (int shard = 0; shard < 4; shard++) begin
+        label = $sformatf("eviction order in shard %0d", shard);
+        lines.delete();
+        for (int index = 0; index < 9; index++)
+          lines.push_back(row_set(shard, 3, index));
+        reg_read(REG_DROPPED, dropped_before);
+
+        // one at a time, so that the engine takes them in order
+        foreach (lines[index]) begin
+          queue_line(lines[index], 0);
+          settle(60);
+        end
+        reg_read(REG_DROPPED, dropped_after);
+        if (dropped_after != dropped_before + 1)
+          error($sformatf("%s: DROPPED went from %0d to %0d, expected one drop", label, dropped_before, dropped_after));
+        expect_register(REG_DROP_SHARD, 32'(shard), label);
+        count_hits(lines, hits);
+        if (hits != 8 || response_hit[lines[4]] !== 1'b0)
+          error($sformatf("%s: %0d of 9 lines hit, fifth line hit %b, expected 8 hits with the fifth line dropped",
+                          label, hits, response_hit[lines[4]]));
+      end
+      reg_write(REG_CTRL, 32'h4);
     endtask
 
     // -----------------------------------------------------------------------
@@ -1431,7 +1528,7 @@
     static task run_early_retire();
       int shard;
       int segment;
-      watchdog_limit = 130000;
+      watchdog_limit = 200000;
       power_on();
       allow_early = 1'b1;
       rd_follow_percent = 30;
@@ -1466,12 +1563,15 @@
       end
       check_registers("early retirement with more positions");
 
-      // Six early retirements in a row in shard 0, from seven positions
-      // indexed down to two, twice, so that every position is the oldest at
-      // least once. Other lines keep out of shard 0, and the ring turns once
-      // before each run, so that no victim of theirs is left in the stash.
-      wr_skip_shard = 0;
-      for (int round = 0; round < 2; round++) begin
+      // Six early retirements in a row in one shard, from seven positions
+      // indexed down to two, so that the oldest position is one to six
+      // steps behind the open one. Shard 0 runs them twice, so that every
+      // position is the oldest at least once, and each other shard once.
+      // Other lines keep out of the shard, and the ring turns once before
+      // each run, so that no victim of theirs is left in its stash.
+      for (int round = 0; round < 5; round++) begin
+        shard = round < 2 ? 0 : round - 1;
+        wr_skip_shard = shard;
         segment = open_segment;
         wr_auto = 1'b1;
         rd_auto = 1'b1;
@@ -1480,10 +1580,14 @@
         wr_auto = 1'b0;
         rd_auto = 1'b0;
         settle(100);
-        early_cascade(0);
+        early_cascade(shard);
       end
       wr_skip_shard = -1;
       check_registers("early retirements in a row");
+
+      dead_picks();
+      check_registers("dead picks");
+      check_errors(4'b1000, "dead picks");
     endtask
 
     // Six row sets of one shard fill their ways at six positions in turn,
@@ -1565,4 +1669,81 @@
       if (hits != sample.size())
         error($sformatf("%0d of %0d lines of the open position hit", hits, sample.size()));
       wr_avoid.delete();
+    endtask
+
+    // Inserts of shard 0 that still wait in its window when their position
+    // retires early. Lookups of shard 0's lines keep its engine off the banks
+    // while the last 20 lines of segment 0 go to shard 0, and the first line
+    // of segment 1 finds the ways and stash of shard 1 full of position 0,
+    // which retires it. Each dead insert must then leave the window when the
+    // engine reaches it, or the shard's later lines find no room.
+    static task dead_picks();
+      localparam int LATE_LINES = 20;
+      logic [41:0] busy [$];
+      logic [41:0] late [$];
+      logic [41:0] fresh [$];
+      logic [31:0] early;
+      logic [31:0] status;
+      int stalls_before;
+      int hits;
+      core_reset_pulse(RESET_CYCLES);
+      wait_ready();
+
+      // ways and stash of one row set of shard 1 at position 0
+      for (int index = 0; index < 8; index++)
+        queue_line(same_rows_in(1, index), 0);
+      for (int index = 0; index < 32; index++) begin
+        busy.push_back(address_in_shard(0));
+        queue_line(busy[index], 0);
+      end
+      settle(100);
+
+      // segment 0 filled by the other shards up to its last lines
+      wr_avoid.push_back(hash_of(same_rows_in(1, 0)));
+      wr_skip_shard = 0;
+      wr_auto = 1'b1;
+      while (open_line < LINES_PER_SEGMENT - LATE_LINES)
+        @(negedge core_clk);
+      wr_auto = 1'b0;
+      wait_queues_empty(200);
+      wr_skip_shard = -1;
+
+      // last lines to shard 0 behind a lookup of its lines in every cycle
+      stalls_before = model_stalls;
+      for (int step = 0; step < 400; step++)
+        queue_lookup(busy[step % busy.size()], 0);
+      wait_cycles(40);
+      for (int line = open_line; line < LINES_PER_SEGMENT; line++) begin
+        late.push_back(address_in_shard(0));
+        queue_line(late[late.size() - 1], 0);
+      end
+      queue_line(same_rows_in(1, 8), 0);
+      wait_queues_empty(1000);
+      wait_cycles(100);
+      if (line_segment[newest[same_rows_in(1, 8)]] != segment_base + 1)
+        error("dead picks: the line of shard 1 did not open segment 1");
+      if (model_stalls == stalls_before)
+        error("dead picks: no request of shard 0 waited 32 cycles behind the lookups");
+      wr_avoid.delete();
+
+      reg_read(REG_EARLY_RETIRE, early);
+      if (early != 1)
+        error($sformatf("dead picks: EARLY_RETIRE %0d after the full stash of shard 1, expected 1", early));
+      expect_register(REG_DROPPED, 32'h0, "DROPPED after dead picks");
+      sync_status("dead picks", status);
+      if (status[11:4] !== 8'b0000_0010)
+        error($sformatf("dead picks: STATUS %h after the early retirement of position 0", status));
+      count_hits(late, hits);
+      if (hits != 0)
+        error($sformatf("dead picks: %0d of %0d late lines of position 0 hit", hits, late.size()));
+
+      // twice the window's worth of new lines of shard 0 must all be placed
+      for (int index = 0; index < 48; index++) begin
+        fresh.push_back(address_in_shard(0));
+        queue_line(fresh[index], 0);
+      end
+      settle(300);
+      count_hits(fresh, hits);
+      if (hits != fresh.size())
+        error($sformatf("dead picks: %0d of %0d new lines of shard 0 hit", hits, fresh.size()));
     endtask
