@@ -42,7 +42,8 @@ Run                What it covers
                    lookup every cycle across a retirement. Then 17 turns of the ring
                    (136 segments) at full rate, described below.
 ``one_shard``      1,100 lines to one shard, 5,000 lookups of one shard during
-                   appends, and bursts into each other shard.
+                   appends, bursts into each other shard, and lookups that the
+                   bloom filter turns away while lines go to shard 0.
 ``core_reset``     Core resets in traffic with both hosts valid throughout, a reset
                    between the two beats of a line, a core reset in every core cycle
                    of register reads and writes, and accesses in the first cycle
@@ -53,12 +54,14 @@ Run                What it covers
 ``registers``      Reset values, every unlisted index, read-only and write-1-to-clear
                    behaviour, framing vectors, and parity injection.
 ``placement``      Kick limits 2, 3 and 4 with kick chains in every shard, in-place
-                   updates of stashed lines, and exact drop counts.
+                   updates of stashed lines, exact drop counts, and at kick limit 1
+                   the line that round-robin eviction drops in every shard.
 ``early_retire``   Early retirement with two to seven positions indexed in every
-                   shard, the drop when the oldest position blocks nothing, and six
-                   early retirements in a row in shard 0, twice, so that the oldest
-                   position is one to six steps behind the open one and every
-                   position is the oldest at least once.
+                   shard, the drop when the oldest position blocks nothing, six
+                   early retirements in a row in every shard (twice in shard 0), so
+                   that the oldest position is one to six steps behind the open one
+                   and every position is the oldest at least once, and inserts
+                   whose position retires early while they wait in the window.
 ================== ==================================================================
 
 Long ring phase
@@ -94,74 +97,143 @@ Three directed parts ride on the traffic. The stash and burst parts use shard
   looked up during the burst and after it, then appended again while the
   window entries still hold the first copies, and looked up once more.
 
+Window, eviction and bloom parts
+--------------------------------
+
+Three short parts test logic that the traffic of the other runs never
+reaches. Each of them failed on a copy of the RTL with the fault put in by
+hand in ``u_shard0`` and passed on the unchanged RTL.
+
+- Dead picks (``early_retire``). A waiting insert is dead when its position
+  retires before the engine takes it, and the engine must then discard it
+  and free its window entry. The part fills the ways and stash of one row
+  set of shard 1 at position 0, lets lookups of shard 0's lines take its
+  banks in every cycle, and sends the last 20 lines of segment 0 to shard 0.
+  The first line of segment 1 is the ninth line of the row set, which
+  retires position 0 early while shard 0's engine is still held off, so
+  about 18 of those inserts are dead when the engine reaches them. The part
+  checks ``EARLY_RETIRE``, ``DROPPED`` and ``STATUS``, that the late lines
+  miss, and that 48 new lines of shard 0 all hit. A window entry that keeps
+  a discarded pick makes the engine discard it again in every cycle, so the
+  shard's later lines find no room and miss.
+- Eviction order (``placement``). At kick limit 1 a victim goes straight to
+  the stash. Four lines fill a row set's ways, lines 5 to 8 evict the four
+  ways in round-robin order and fill the stash, and line 9 evicts line 5
+  again, which is dropped whatever way the order starts from. The part
+  checks this in every shard, with one drop, ``DROP_SHARD`` and 8 hits. A
+  round-robin pointer that moves on every job instead of every eviction
+  drops another line.
+- Lookups the bloom filter turns away (``one_shard``). The bench now reads all
+  54 hash rows, so it can compute bloom bits. After 64 lines go to shard 0,
+  it looks up, in every cycle, an address of shard 0 whose bit in regfile 0
+  one of those lines has set and whose bit in regfile 1 none of them or of
+  the 16 lines that follow has. The filter turns every lookup away, so the
+  banks stay free, and the 16 lines must be placed with ``req_rd_ready``
+  high throughout. A regfile 1 that is never written (all ones, as the
+  mutant runs start memories) lets the lookups through, and the engine
+  starves.
+
 Results
 -------
 
-Figures are from ``signoff run`` on the RTL of the commit that adds the long
-ring phase: ``signoff/lli_top.toml`` with ``--only design,bench,coverage`` and
-with ``--only mutants``, and ``signoff/lli_shard.toml`` with ``--only
-mutants``, which draws its own 30 and 20 mutants in the shard's modules and
-runs them in ``u_shard0``. The last shard run preceded the second append of
-each burst line, so its mutant build was run again through all 12 runs of the
-final bench. It gave the same verdicts except one more catch in the control
-draw, and the shard figures below are from that rerun.
+Figures are from ``signoff run`` on the bench of the commit that adds the
+dead-pick, eviction-order and bloom parts and the cascades in every shard,
+with the frozen RTL: ``signoff/lli_top.toml`` with ``--only
+design,bench,coverage`` and with ``--only mutants -j 4``, and
+``signoff/lli_shard.toml`` with ``--only mutants``, which draws its own 30
+and 20 mutants in the shard's modules and runs them in ``u_shard0``.
 
 ======================= ============================== ===================
 Check                   Result                         Bar
 ======================= ============================== ===================
-Bench, 12 runs          all pass, about 7 s of runs    every run passes
+Bench, 12 runs          all pass, 7.9 s of runs        every run passes
 Lookup rate             1.0 per cycle                  1.0
 Append rate             0.5 lines per cycle            0.5
 Lookup latency          10 cycles                      14
-Line coverage           98.6%                          90%
-Branch coverage         98.1%                          90%
-Mutants, all modules    26 of 30                       26
+Line coverage           98.8%                          90%
+Branch coverage         98.4%                          90%
+Mutants, all modules    27 of 30                       26
 Mutants, control        18 of 20                       14
-Shard mutants, all      26 of 30                       26
-Shard mutants, control  16 of 20                       14
+Shard mutants, all      27 of 30                       26
+Shard mutants, control  18 of 20                       14
 ======================= ============================== ===================
 
-The long ring phase and the new parts of ``stash`` and ``early_retire`` raised
-the shard's draw from 22 to 26 of 30. The new catches are the generation bit of
-the engine's window pick, a generation bit of one window entry, a stash
-entry's retry address and the engine's evict way. In the control draw they
-add the scanner's bank write in one way and a window entry's in-place update,
-which needs a line appended again while its old window entry still holds it.
+The longest run is now 183,388 cycles (``core_reset``), and ``early_retire``
+went from about 105,000 to 168,000 cycles with the cascades in shards 1 to 3.
+The same 12 runs also pass in the four-state simulator.
 
-The shard's survivors are these:
+The draws are the same as before these parts, and no earlier catch was lost.
+The shard's draw went from 26 to 27 of 30 and from 16 to 18 of 20. The new
+catches are the bloom regfile 1 that is never written (``one_shard``), the
+dead-pick discard of window entry 5 (``early_retire``) and the round-robin
+update of the evict way (``placement``). The top's draw went from 26 to 27 of
+30 and stays at 18 of 20. Its new catch is the oldest-position search of
+shard 1 stuck for the position three steps behind the open one. Shard 1 had
+never asked for an early retirement with four positions indexed before its
+own cascade.
+
+Survivors of the shard's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A bit of position 7's generation counter stuck at 1 on its hold path. The
   counter then runs from 8 to 15, so dead entries of that position would match
   again after 8 retirements instead of 16. The scanner clears them long before,
   because it never falls more than 12 retirements behind, so this shows only
   together with a second fault in the scanner.
-- The write clock of bloom regfile 1 stuck high. The regfile then keeps its
-  power-up contents, and the mutant runs start memories at all ones, so it
-  lets every lookup through. Lookups read the banks more often, which costs
-  bank cycles but changes no result.
 - The reset value of one stash entry's guard bits, and of one way's scanner
-  row pointer. No run shows either after initialization.
-- The early-retirement chooser's search for the oldest indexed position. With
-  the search stuck, every case of ``early_retire`` (each position the oldest,
-  one to six steps behind the open one, and the drop case) still retires or
-  drops as specified, so we have found no case at the ports that needs it.
-- The round-robin update of the evict way. The specification does not say
-  which way is evicted first, and every order passes.
-- The discard of a dead pick in one window entry. A waiting insert dies only
-  if its position retires before the engine writes it, and we have found no
-  way to bring that about at the ports.
-- One term of the engine's starved flag, which changes only the order of bank
-  grants.
+  row pointer. The guard counts down to 0 two cycles after reset, and the
+  pointer is loaded at the start of every pass, both long before the 256
+  cycles of initialization end.
+- The oldest-position search stuck at 0 for the position right after the
+  open one. That position is never indexed when the shard looks, because the
+  top sends the retirement of the position after the newly opened one ahead
+  of the open command, so at most seven positions are indexed and the one
+  after the open position is always the retired one. A probe in a copy of the
+  RTL found it indexed in no cycle of the 12 runs, and a copy with the fault
+  passes them all.
+- One term of the engine's starved flag. Without it a starved scanner takes
+  the next free bank cycle ahead of a starved engine, and the engine gets
+  the one after, which its own ``st_starved`` pulse brings about 32 cycles
+  later. This changes only the order and timing of bank grants. The 12 runs
+  meet this case 48 times with no difference in any result, and a trial part
+  that ran a scanner pass under a bank-reading lookup in every cycle took 60
+  lines into shard 0 in 3,069 cycles with the fault and 3,048 without.
 
-The top's draw keeps the four survivors it had before the long ring phase:
-the same oldest-position search, the indexed-mask term of the window entries'
-live test, the bloom regfile's write enable and the engine's origin register.
-Its control draw went from 16 to 18 of 20, with the scanner's write grant in
-one way now caught. The two left are another window entry's indexed-mask
-term and a term of the scanner's invalidate cancel that only saves
-invalidates that were not needed. A window entry carries its position's
-generation, so the indexed-mask term matters only while a retired position's
-insert still has the current generation, which the top never creates.
+Survivors of the top's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The indexed-mask term of the live test in two window entries (entry 3 of
+  shard 0, entry 20 of shard 3), stuck at 1. An insert takes its generation
+  from its position's counter on arrival, when the position is open and
+  indexed, and a retirement clears the position's indexed bit and raises its
+  counter in the same cycle. So an entry whose position is not indexed has a
+  stale generation as well, until the counter wraps 16 retirements later,
+  and no insert waits that long (the dead picks leave within a few hundred
+  cycles). A probe found no occupied entry with an unindexed position and a
+  current generation in the 12 runs.
+- The write enable of bloom regfile 1 stuck at 1. Outside inserts and clear
+  passes the write mask is 0, so the extra writes change no bit.
+- The engine's load condition inverted for its origin register. The register
+  then follows the victim register's origin in every cycle without a load. It
+  is read only for a victim job, whose source is that same victim register,
+  and that origin changes only when the job itself evicts, so both give the
+  same evict way. A probe found no victim job read with a differing origin.
+- The scanner's invalidate cancel with the engine's write stuck at 1 (way 2
+  of shard 2). A pending invalidate is then dropped whenever the engine's
+  idle write row equals it. The scanner's write still goes out in the same
+  cycle when the bank is free, so an entry survives only if a lookup takes
+  the bank in that cycle in every pass, one per retirement, for 16 turns of
+  the ring, while the engine stays idle on that row. Lookups read the banks
+  only for lines of indexed positions, and appending such lines moves the
+  engine. A trial that left shard 2's engine on the row of a chain line in
+  way 2 through the 17 turns of ``retire`` passed, because the one cancel it
+  met came in the cycle that the invalidate was written.
+
+Every survivor has passed all 12 runs in the mutant check. For the
+oldest-position search, the window entry's indexed term, the regfile 1
+write enable and the origin register, copies of the RTL with the fault put in
+by hand in ``u_shard0`` pass them too, and the probes named above were
+``$display`` lines in such copies, never in the committed RTL.
 
 ``scripts/rate_sweep.sh`` builds the bench with the shard's window depth at 8
 and at 24 and runs the workload. At 24 both rates hold. At 8 the append rate is
