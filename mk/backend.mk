@@ -80,7 +80,12 @@ top-eco: $(BUILD)/lli_top/eco.odb
 
 # Sign-off
 # One level at a time, since a whole run takes most of the machine's memory.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the
+# release bars.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/lli_shard/final.gds $(BUILD)/lli_top/final.gds
-	signoff run signoff/lli_shard.toml -j 4
-	signoff run signoff/lli_top.toml -j 4
-	$(if $(filter mk/checks.mk,$(MAKEFILE_LIST)),$(MAKE) own-checks,$(if $(wildcard mk/checks.mk),$(MAKE) -f Makefile -f mk/checks.mk own-checks))
+	status=0; \
+	signoff run signoff/lli_shard.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lli_top.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
