@@ -38,34 +38,34 @@ floorplan stage reads the synthesized netlist, counts each flop at the size
 of the scan flop that will replace it, and makes the core the smallest square
 that holds that area at 52%.
 
-The shard's synthesis (synthesis log and report of ``lli_shard``) gave 15,972
+The shard's synthesis (synthesis log and report of ``lli_shard``) gave 16,099
 cells, 2,619 of them flops, with ``WINDOW_DEPTH`` at 24. The sum is:
 
 =============================================== ============
 Item                                            Area (um2)
 =============================================== ============
-Standard cells as synthesized                   2,211.3
+Standard cells as synthesized                   2,219.4
 Scan flops in place of 2,619 flops (+0.0729)    190.9
 Four ``fakeram_256x64`` (16.72 x 42.0 um)       2,809.0
 Two ``fakeregfile_128x64`` (8.36 x 33.6 um)     561.8
-Total                                           5,773.0
+Total                                           5,781.1
 =============================================== ============
 
 An SDFH flop is one site (0.27 um) wider than the DFFHQN it replaces, which
 gives the 0.0729 um2 each. The macros are counted at their LEF outline.
 
-The side is sqrt(5,773.0 / 0.52) = 105.37 um. The width is rounded up to
+The side is sqrt(5,781.1 / 0.52) = 105.44 um. The width is rounded up to
 whole sites (0.054 um) and the height to whole rows (0.27 um), and a margin of
 2.16 um is added on each side:
 
 ============== ===================== =====================
 Outline        Width (um)            Height (um)
 ============== ===================== =====================
-Core           105.408 (1,952 sites) 105.570 (391 rows)
-Die            109.728               109.890
+Core           105.462 (1,953 sites) 105.570 (391 rows)
+Die            109.782               109.890
 ============== ===================== =====================
 
-That is 5,773.0 over 11,127.9 um2, or 51.88%. These are the figures that the
+That is 5,781.1 over 11,133.6 um2, or 51.92%. These are the figures that the
 shard's floorplan log prints.
 
 Macros
@@ -133,15 +133,15 @@ west, so the height follows from the width:
 =============================================== ============
 Step                                            Size (um)
 =============================================== ============
-Cluster width, 2 x 109.728 + 12                 231.456
-Plus the west column, rounded up to sites       261.468
-Die width, with 4.32 um margins                 270.108
-Die height, 1.5 x 270.108 = 405.162, core       405.000
-rounded down to 1,468 rows (396.360)
+Cluster width, 2 x 109.782 + 12                 231.564
+Plus the west column, rounded up to sites       261.576
+Die width, with 4.32 um margins                 270.216
+Die height, 1.5 x 270.216 = 405.324, core       405.270
+rounded down to 1,469 rows (396.630)
 =============================================== ============
 
-The top's floorplan log gives the die as 270.108 x 405.000 um (ratio 1.4994)
-and the core as 261.468 x 396.360 um.
+The top's floorplan log gives the die as 270.216 x 405.270 um (ratio 1.4998)
+and the core as 261.576 x 396.630 um.
 
 Shard cluster
 ~~~~~~~~~~~~~
@@ -156,14 +156,14 @@ the row grid. That leaves channels slightly under the 12 um limit:
 =================== ============ =====================================
 Channel             Width (um)   Extent (um)
 =================== ============ =====================================
-Spine (horizontal)  11.880       y 278.910 to 290.790, centre 284.850
-Between columns     11.664       x 144.288 to 155.952
+Spine (horizontal)  11.880       y 279.180 to 291.060, centre 285.120
+Between columns     11.610       x 144.342 to 155.952
 =================== ============ =====================================
 
 The channels hold no cells. Their rows are cut and a placement blockage
 covers each one out to the core edge. The shards' lower-left corners are at
-(34.560, 290.790) and (155.952, 290.790) in the north row and at
-(34.560, 169.020) and (155.952, 169.020) in the south row.
+(34.560, 291.060) and (155.952, 291.060) in the north row and at
+(34.560, 169.290) and (155.952, 169.290) in the south row.
 
 Spine
 ~~~~~
@@ -223,7 +223,7 @@ West-edge pins
 The host pins run from north to south in this order of groups: register port,
 lookup, spine (clock, core reset and scan), response, append control and
 address, append data, drain. The spine group is centred on the spine's
-height, with ``core_clk`` on M4 at y 284.850. The lookup bus and the response
+height, with ``core_clk`` on the M6 track nearest its centre (y 285.136). The lookup bus and the response
 sit either side of it, next to the shards they serve. The two 256-bit buses
 run on down toward the page buffer, so the wide page-buffer paths stay in the
 south and the shard buses in the middle, and they do not cross. The positions
@@ -356,20 +356,45 @@ late at FF (Design review, DR-11). With the same wire at the head of both
 branches, what remains to balance is cells against cells, and those move
 together across corners.
 
-Skew through the hierarchy is limited to 100 ps and shared as follows:
+Skew through the hierarchy is limited to 100 ps. We first split it as four
+shares that add up (35 ps inside a shard, 35 ps among the top's registers and
+SRAMs, 15 ps between the levels and 15 ps held back). The routed top then
+spread its own registers and SRAMs over about 37 to 42 ps at SS, because its
+1,851 clock pins sit behind clock gates whose branches the tree builder
+balances only coarsely, and the page-buffer SRAMs hang one level up on
+purpose. So we derived the split again from how the ranges combine.
 
-=================================================== ========
-Share                                               Budget
-=================================================== ========
+Take the arrivals at the shards' clock pins as one range and the top's as
+another, each with its width and its centre (the middle of its earliest and
+latest arrival). The skew through the hierarchy is then at most the larger of
+the two widths, or the distance between the centres plus half of each width,
+whichever is larger. The shares are:
+
+=================================================== ======== ==============
+Share                                               Budget   Counts as
+=================================================== ======== ==============
 Inside one shard (tree target 30 ps)                35 ps
-Among the top's registers and SRAMs (target 30 ps)  35 ps
-Between the shards' registers and the top's         15 ps
-Held back                                           15 ps
-Total                                               100 ps
-=================================================== ========
+All four shards (one shard plus the H's mismatch)   40 ps    half, 20 ps
+Among the top's registers and SRAMs                 45 ps    half, 22.5 ps
+Between the centres of the two ranges               20 ps    20 ps
+Held back                                                    37.5 ps
+Total                                                        100 ps
+=================================================== ======== ==============
 
-The spread is measured by flat timing of the top with all four shards, at SS
-and at FF, over every register and SRAM clock pin of both levels.
+With every share used up, the skew is 20 + 20 + 22.5 = 62.5 ps, which leaves
+37.5 ps of the limit in hand. The flat timing check measures the spread over
+every register and SRAM clock pin of both levels at SS and at FF, and prints
+each range and the distance between the centres:
+
+================================ ========== ==========
+Figure (flat timing, run r08)    SS         FF
+================================ ========== ==========
+Inside one shard                 32.7 ps    16.7 ps
+All four shards                  37.1 ps    20.0 ps
+Top registers and SRAMs          41.5 ps    28.1 ps
+Between the centres              13.5 ps    5.9 ps
+Skew through the hierarchy       52.7 ps    30.0 ps
+================================ ========== ==========
 
 Manufacturability rules
 -----------------------

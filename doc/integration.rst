@@ -1,46 +1,67 @@
 Line log index: integration
 ===========================
 
-The line log index is delivered as one hard block, ``lli_top``, of 270.108 x
-405.000 um with the four shards inside it. It takes two clocks (``core_clk``
+The line log index is delivered as one hard block, ``lli_top``, of 270.216 x
+405.270 um with the four shards inside it. It takes two clocks (``core_clk``
 at 900 MHz and ``reg_clk`` at 50 MHz), has all its signal pins on the west
-edge and its supply pins on M9, and leaves one M7 track in four free for the
-controller's own nets. What the ports do is in the interface document (Line
-log index: interface). How the block is laid out is in Line log index:
-floorplan.
+edge and its supply pins on M9, and leaves one M7 track in four free over the
+whole block for the controller's own nets. What the ports do is in Line log
+index: interface. How the block is laid out is in Line log index: floorplan.
+
+The tables below marked as generated are written by
+``scripts/integration_tables.py`` from the hand-off views of the release build
+(``python3 scripts/integration_tables.py`` from the top of the checkout). Run
+it again whenever the views are rebuilt. It stops with an error rather than
+write a table it could not fill from the views.
 
 Hand-off views
 --------------
 
-``make top-handoff`` builds all views of the top from a clean checkout,
-together with the shard views that the top is built on. ``make shard-handoff``
-builds the shard's alone, named alike with ``lli_shard``. The files are under
-``build/LEVEL/``:
+``make handoff`` gathers the views of both levels, each from the same routed
+database as its compliance report, into ``build/handoff/LEVEL/``.
+``make check-handoff`` then loads them as a chip flow would: the top's
+netlist with the shard's Liberty view, its parasitics and each mode's SDC,
+one session per mode and corner, and both levels' GDS and LEF in a layout
+reader.
 
-===================== ================================ ==============================================
-View                  File                             Made by
-===================== ================================ ==============================================
-GDS                   ``final.gds``                    The routed DEF merged with the cell layouts
-                                                       and, at the top, the shard's GDS
-                                                       (``make top-gds``)
-LEF abstract          ``lli_top.lef``                  The abstract stage, from the routed database
-Liberty per corner    ``lli_top_SS.lib``,              The abstract stage, one corner a session, with
-                      ``lli_top_TT.lib``,              the extracted parasitics
-                      ``lli_top_FF.lib``
-Netlist               ``final.v``                      The final stage
-SPEF                  ``lli_top.spef``                 The final stage. One file serves all corners,
-                                                       because ASAP7 has one set of extraction rules
-SDC per mode          ``lli_top.func.sdc``,            The constraints of each mode, written from the
-                      ``lli_top.shift.sdc``            routed block with the port budgets resolved
-                                                       against its own clock arrival
-Database              ``final.odb``, ``final.def``     The final stage
-===================== ================================ ==============================================
+======================== ================================= =====================================
+View                     File                              Notes
+======================== ================================= =====================================
+GDS                      ``LEVEL.gds``                     The top's holds the shard's layout
+LEF abstract             ``LEVEL.lef``                     Pins, supply straps, obstructions
+Liberty per corner       ``LEVEL_SS.lib``,                 From the extracted parasitics
+                         ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+Netlist                  ``LEVEL.v``                       Final netlist, scan stitched
+SPEF                     ``LEVEL.spef``                    One file for all corners, because
+                                                           ASAP7 has one set of extraction rules
+SDC per mode             ``LEVEL.func.sdc``,               Budgets resolved against the block's
+                         ``LEVEL.shift.sdc``               own clock arrival
+Compliance report        ``LEVEL.compliance.rpt``          Trunk layers, padding, reserved tracks
+Checksums                ``SHA256SUMS``                    Of every file above
+======================== ================================= =====================================
 
-The make rules are in ``mk/flow.mk`` (the stages and the shard's abstract)
-and ``mk/backend.mk`` (GDS, the top's abstract, SDC per mode, hand-off). Use
-the written SDC files rather than the ones in ``constraints/``. Those find
-their reference clock pin with a procedure of the installed sign-off command,
-which a chip flow will not have.
+Use the written SDC files rather than the sources in ``constraints/``. The
+sources find their reference clock pins with a procedure of the sign-off
+command, which a chip flow will not have. A chip that times the block as a
+macro needs only the top's views. The shard's views serve a flat analysis.
+
+Pins
+----
+
+All signal pins are on the west edge. Most are on M4 at a 0.096 um pitch. The
+response bus and both clocks are on M6, the response at a 0.128 um pitch. The
+groups run from north to south as register port, lookup, spine (core reset,
+scan and ``core_clk``), response, append control and address, append data and
+drain, as Line log index: floorplan, West-edge pins explains. Positions are
+pin centres.
+
+Within a bus the bits do not follow their index. They run from south to north
+in the text order of the full pin names, so ``drain_data[0]`` is followed by
+``drain_data[100]``, ``drain_data[101]`` and so on. The column "Bit order"
+says "index" where the two orders agree. Take the position of each bit from the
+LEF.
+
+.. include:: generated/pins.rst
 
 Modes
 -----
@@ -70,8 +91,25 @@ The block's own paths from ``scan_en`` carry no setup check, because it is
 taken to change only between shift and capture, while the clocks are stopped.
 The chip must switch it that way.
 
-Clocks and resets
------------------
+Clocks
+------
+
+The Liberty views publish each clock's insertion delay as the minimum and
+maximum clock tree path from the pin to the block's clock sinks. The skew is
+the difference of the two. The chip's clock tree should deliver ``core_clk``
+to the block's pin ahead of its partners' registers by the insertion delay at
+each corner. Generated from ``lli_top_SS.lib`` and ``lli_top_FF.lib``:
+
+.. include:: generated/clocks.rst
+
+The flat timing of the release build, over every register and SRAM clock pin
+of both levels, measured a ``core_clk`` spread of 52.7 ps at SS and 30.0 ps at
+FF against the 100 ps budget of Line log index: floorplan, Clock
+distribution. The Liberty spread at SS is wider than that. Balance the chip on
+the Liberty values.
+
+Resets
+------
 
 ============== ========================================================================
 Port           What the integrator must guarantee
@@ -86,11 +124,11 @@ Port           What the integrator must guarantee
                port's 8 ns budget, and held low for at least 40 ns (2 cycles).
 ============== ========================================================================
 
-Both resets are synchronous, and the block has no reset synchronizer of its
-own. Each reset input goes straight to registers, so it must come from the
-chip's reset synchronizer of that clock. The 40 ns length covers the core
-pipelines, the handshake synchronizers and a register request that was pending
-before both resets (the derivation is in the specification, Resets).
+Both resets are synchronous and active low, and the block has no reset
+synchronizer of its own. Each reset input goes straight to registers, so it
+must come from the chip's reset synchronizer of that clock. The 40 ns length
+covers the core pipelines, the handshake synchronizers and a register request
+that was pending before both resets (Line log index: specification, Resets).
 
 The resets are independent. Either may be asserted alone, at any time and in
 any order, and the other domain keeps working. After ``core_rst_n`` the ready
@@ -129,127 +167,109 @@ the next read completes, so it is valid for as long as ``cfg_ack`` is high.
 Port budgets
 ------------
 
-The budgets are the time each path may take outside the block, from the
-locked limits. They are counted from the mean clock arrival at the block's own
-registers, not from the clock pin. So the chip's clock tree should deliver
-``core_clk`` to the block's pin ahead of its partners' registers by the
-block's insertion delay, which the Liberty views carry. Minimum delays are 0
-throughout.
+A budget is the time a path may take outside the block. The functional
+budgets come from the top's locked sign-off limits: 400 ps for the append and
+lookup requests, 450 ps for the response and 500 ps for the drain, out of the
+1.111 ns period, and 8 ns of the 20 ns period for the register port. The core
+reset and the scan ports are timed like the requests in functional mode and
+the register reset like the register port. In shift every port has 40% of the
+10 ns period. Minimum delays are 0 throughout.
 
-=============================== =========== =================== ===================
-Ports                           Clock       func                shift
-=============================== =========== =================== ===================
-``req_*`` in and out,           core_clk    400 ps              4 ns
-``core_rst_n``
-``rsp_*``                       core_clk    450 ps              4 ns
-``drain_*`` in and out          core_clk    500 ps              4 ns
-``cfg_*``, ``reg_rst_n``        reg_clk     8 ns                4 ns
-``scan_in[7:0]``,               core_clk    400 ps (not used)   4 ns
-``scan_out[7:0]``
-``scan_in[8]``, ``scan_out[8]`` reg_clk     8 ns (not used)     4 ns
-=============================== =========== =================== ===================
+The budgets are counted from the clock arrival at one register of each clock
+in the block, named in the SDC, and not from the clock pin. The SDC values are
+therefore exact only with the block's own clock tree, which is why the chip
+should use the written SDC files. Generated from ``lli_top.func.sdc`` and
+``lli_top.shift.sdc``:
 
-Each input is taken as driven by a ``BUFx4_ASAP7_75t_L`` and each output as
-loaded with 5 fF, in both modes. A stronger load or a weaker driver must be
-timed again with the Liberty views. Every output comes from a register next
-to its pin, and every input goes to a register next to its pin through at most
-that register's enable logic. The exception is ``drain_ready``, which drives
-the load enable of the drain output registers directly.
+.. include:: generated/budgets.rst
 
-Scan
-----
-
-There are nine chains, each on one clock. Chains 0 to 7 start in a shard and
-end in top flops of ``core_clk``. Chain *k* runs from ``scan_in[k]`` through
-chain *k* mod 2 of shard *k*/2 (rounded down), then through its share of the
-top's flops, to ``scan_out[k]``. Chain 8 holds the 84 flops of ``reg_clk``.
-The lengths below are from the scan stitching stage (chain reports of both
-levels):
-
-========= =========== ================================== ======== =========
-Chain     Clock       Path                               Flops    Inverts
-========= =========== ================================== ======== =========
-0         core_clk    ``u_shard0`` chain 0, top          1,539    yes
-1         core_clk    ``u_shard0`` chain 1, top          1,540    no
-2         core_clk    ``u_shard1`` chain 0, top          1,539    yes
-3         core_clk    ``u_shard1`` chain 1, top          1,540    no
-4         core_clk    ``u_shard2`` chain 0, top          1,539    yes
-5         core_clk    ``u_shard2`` chain 1, top          1,540    no
-6         core_clk    ``u_shard3`` chain 0, top          1,539    yes
-7         core_clk    ``u_shard3`` chain 1, top          1,541    yes
-8         reg_clk     top                                84       no
-========= =========== ================================== ======== =========
-
-The SDFH scan flop has only a QN output, so each flop inverts and a chain with
-an odd number of flops inverts as a whole. Take the final counts from the
-chain report of the delivered netlist. Shift runs at 100 MHz on both clocks
-with ``scan_en`` at 1, and the tester has 40% of the period (4 ns) on every
-port. Clock gates have ``scan_en`` on their test enable, so gated flops
-shift too. No chain crosses between the clocks, and none ends on the first stage of a
-synchronizer. In functional mode ``scan_en`` must be 0.
-
-Pins
-----
-
-All signal pins are on the west edge, on M4 and M6, 0.384 um apart. The
-groups run from north to south as below. Within a group the pins follow the
-order of the port list. The ranges are from the top's floorplan log:
-
-================ ========================================================= ===================
-Group            Ports                                                     y (um)
-================ ========================================================= ===================
-Register port    ``cfg_*``, ``reg_clk``, ``reg_rst_n``                     309.04 to 338.61
-Lookup           ``req_rd_*``                                              289.07 to 309.04
-Spine            ``core_clk`` (M4, at 284.850), ``core_rst_n``,            280.63 to 289.07
-                 ``scan_en``, ``scan_in``, ``scan_out``
-Response         ``rsp_*``                                                 272.56 to 280.63
-Append control   ``req_wr_valid``, ``req_wr_ready``, ``req_wr_addr``,      255.28 to 272.56
-                 ``req_wr_last``
-Append data      ``req_wr_data``                                           156.98 to 255.28
-Drain            ``drain_*``                                               56.37 to 156.98
-================ ========================================================= ===================
+A stronger load or a weaker driver than the SDC assumes must be timed again
+with the Liberty views. Every output comes from a register next to its pin,
+and every input goes to a register next to its pin through at most that
+register's enable logic. The exception is ``drain_ready``, which drives the
+load enable of the drain output registers directly.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on M9, 13 straps of each, 1.6 um wide and
-running from y 4.31 to 400.69 um. VDD straps are at x = 12.52 + 20k um and
-VSS straps at x = 9.32 + 20k um, for k = 0 to 12. The block was analysed for IR
-drop with bumps on these straps in the pattern given in Line log index:
-floorplan, Power grid, and a chip grid must feed them at least as well. The
-2.5% limit on static drop is counted from the bumps, 1.9% in the top's grid and
-0.6% in a shard. M8 and M9 over the block belong to its power mesh, so the chip
-must route no signal over the block on them.
+``VDD`` and ``VSS`` are pins on M9. Generated from ``lli_top.lef``:
+
+.. include:: generated/supply_pins.rst
+
+The block was analysed for IR drop with supply bumps on these straps. Each
+rail's bumps are the sources of the top's IR analysis, and a chip grid must
+feed the straps at least as well. Generated from the power sources of the
+top's sign-off configuration, which the bump script writes:
+
+.. include:: generated/bumps.rst
+
+The north row of VSS bumps (pad foot at y = 392 um) would overhang the top
+edge of the block, at 405.270 um, with a 16 um pad. The analysis fed these
+bumps only along the strap, up to y = 400.9 um. The chip's bump plan must put
+a VSS feed within that reach or the top's VSS drop must be checked again.
+
+Static drop is limited to 2.5% per rail, 1.9% in the top's grid from the
+bumps to the shards' M6 pins and 0.6% inside a shard (Line log index:
+floorplan, IR drop). M8 and M9 over the block belong to its power mesh, so the
+chip must route no signal over the block on them.
+
+The drop figures below are not generated. They are taken from the run records
+named in the table and will be replaced by the figures of the final run.
+
+======== ====== =========== ================= =============================================
+Level    Rail   Limit       Static drop       Taken from
+======== ====== =========== ================= =============================================
+Top      VDD    1.9%        0.977% (6.84 mV)  Run record r07, top grid reworked
+Top      VSS    1.9%        1.628% (11.4 mV)  Run record r07, top grid reworked
+Shard    worst  0.6%        0.54%             Run record r06, second sign-off
+======== ====== =========== ================= =============================================
 
 Reserved M7 tracks
 ------------------
 
 Every fourth M7 track is empty over the whole block for the controller's own
-nets. They run vertically at x = 0.016 + 0.256k um, for k = 0 to 1,055, over
-the full die height. A chip net may use any of them across the block, and
-nothing else on M7.
+nets. The LEF obstructs M1 to M6, M8 and M9 over the whole block, and M7
+everywhere except a narrow opening over each reserved track, so a chip router
+reading the LEF sees the tracks open without further input. A chip net may use
+any of them across the block, and nothing else on M7. Generated from
+``lli_top.lef`` and the compliance report:
 
-Known limits
-------------
+.. include:: generated/reserved_tracks.rst
 
-Neither level is signed off, and ``runs/`` holds no sign-off record yet. The
-status is given in the README. In particular:
+Scan
+----
 
-- The LEF abstract is written with each used layer blocked over the whole
-  block, so the top's LEF will show M7 closed and not the reserved tracks. Until
-  that changes, the chip router must be given the tracks from this document.
-- The SRAMs are stand-ins with typical Liberty views and no layout. Timing
-  through them is an estimate, and their cells in the GDS are empty.
-- The top's netlist writer renamed the nets of ``scan_out[2]``,
-  ``scan_out[3]``, ``scan_out[6]`` and ``scan_out[7]`` (``net_scan_out_2_`` and
-  so on), while the SPEF and SDC keep the old names (top final stage log). Read
-  them with the DEF, or with a netlist whose nets carry the old names.
-- The top's Liberty views and LEF have not been built yet, so its insertion
-  delay is not yet published.
-- Skew through the hierarchy and flat timing with extracted parasitics wait
-  for the routed top, and static IR drop has not been measured at either level.
-  A sign-off run of the routed shard stopped at the testbench build, so power and IR drop did not run, and
-  found 89 DRC errors of two via rules (``build/signoff/lli_shard``).
-- The project checks fail on padding and on short clock trunk pieces off M5
-  and M6 in the shard (Line log index: floorplan, Status of the
-  implementation).
+There are nine chains, each on one clock. Chain *k*, for *k* = 0 to 7, runs
+from ``scan_in[k]`` through chain *k* mod 2 of shard *k*/2 (rounded down),
+then through its share of the top's ``core_clk`` flops, to ``scan_out[k]``.
+Chain 8 holds the top's ``reg_clk`` flops. The lengths are counted in the
+delivered netlists, by following each chain from its ``scan_in`` through the
+scan inputs of the flops and the shards' chains to its ``scan_out``, and agree
+with the chain reports of the scan stitching at both levels. Generated from
+``lli_top.v`` and ``lli_shard.v``:
+
+.. include:: generated/scan_chains.rst
+
+The SDFH scan flop has only a QN output, so each flop inverts and a chain with
+an odd number of flops inverts as a whole. Shift runs at 100 MHz on both
+clocks with ``scan_en`` at 1, and the tester has 40% of the period (4 ns) on
+every port. Clock gates have ``scan_en`` on their test enable, so gated flops
+shift too. No chain crosses between the clocks, and none ends on the first
+stage of a synchronizer. In functional mode ``scan_en`` must be 0.
+
+Estimates
+---------
+
+The SRAMs (``fakeram_256x128`` in the page buffer, ``fakeram_256x64`` and
+``fakeregfile_128x64`` in the shards) are stand-ins. Their Liberty views
+exist at the typical corner only and they have no layout. As a result:
+
+- Timing through an SRAM is an estimate at every corner, derated by 10% each
+  way in the SDC.
+- Their power is a fixed figure per macro (Line log index: floorplan, IR
+  drop), so the block's power and IR drop are estimates.
+- Their cells in the GDS are empty, and layout checks of the chip see nothing
+  inside them.
+
+The real SRAMs must be placed into the same footprints and pins, and the
+block's timing, power and IR drop must then be checked again.

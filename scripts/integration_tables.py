@@ -1,0 +1,692 @@
+#!/usr/bin/env python3
+"""Write the integration tables of lli_top from the hand-off views of a build."""
+import argparse
+import hashlib
+import importlib.util
+import os
+import re
+import sys
+import tomllib
+
+TOP = "lli_top"
+SHARD = "lli_shard"
+CLOCKS = ["core_clk", "reg_clk"]
+CORNERS = ["SS", "FF"]
+MODES = ["func", "shift"]
+CLOCK_TRANSITION_PS = 20.0
+OUTPUT_PINS = {"Y", "QN", "GCLK", "SN", "CON", "L", "H", "rd_out"}
+
+
+class ReadError(Exception):
+    pass
+
+
+def fail(message):
+    raise ReadError(message)
+
+
+def read(path):
+    if not os.path.isfile(path):
+        fail(f"{path}: missing")
+    with open(path) as handle:
+        return handle.read()
+
+
+def need(pattern, text, where, flags=0):
+    match = re.search(pattern, text, flags)
+    if not match:
+        fail(f"{where}: no match for {pattern!r}")
+    return match
+
+
+def number(value):
+    return f"{value:.3f}".rstrip("0").rstrip(".")
+
+
+def bus_name(name):
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def bit_range(bits):
+    return f"[{max(bits)}:{min(bits)}]" if len(bits) > 1 else f"[{bits[0]}]"
+
+
+def progression(values, unit_index="k"):
+    """Write sorted values as runs of a constant step, for example 12.52 + 20k, k = 0 to 12."""
+    values = sorted(values)
+    parts = []
+    start = 0
+    while start < len(values):
+        end = start + 1
+        if end < len(values):
+            step = values[end] - values[start]
+            while end + 1 < len(values) and abs(values[end + 1] - values[end] - step) < 1e-6:
+                end += 1
+            if end - start < 2:
+                end = start
+        else:
+            end = start
+        if end > start:
+            parts.append(f"{number(values[start])} + {number(values[start + 1] - values[start])}"
+                         f"{unit_index}, {unit_index} = 0 to {end - start}")
+        else:
+            parts.append(number(values[start]))
+        start = end + 1
+    return ", ".join(parts)
+
+
+def table(header, rows):
+    cells = [header] + rows
+    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    lines += [" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+# Views and checksums
+
+def check_sums(folder, names):
+    sums = {}
+    for line in read(os.path.join(folder, "SHA256SUMS")).splitlines():
+        digest, name = line.split(None, 1)
+        sums[name.lstrip("*")] = digest
+    for name in names:
+        if name not in sums:
+            fail(f"{folder}/SHA256SUMS: no entry for {name}")
+        digest = hashlib.sha256()
+        with open(os.path.join(folder, name), "rb") as handle:
+            for chunk in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(chunk)
+        if digest.hexdigest() != sums[name]:
+            fail(f"{folder}/{name}: checksum differs from SHA256SUMS")
+    return hashlib.sha256(read(os.path.join(folder, "SHA256SUMS")).encode()).hexdigest()
+
+
+# Port order of the interface document
+
+def interface_ports(path):
+    text = read(path)
+    ports = []
+    titles = [(match.start(), match.group(1)) for match in re.finditer(r"^(\S.*)\n-+\n", text, re.M)]
+    for match in re.finditer(r"^``(\w+)(?:\[(\d+):(\d+)\])?``\s+(in|out)\s", text, re.M):
+        name, high, low, direction = match.groups()
+        bits = list(range(int(low), int(high) + 1)) if high else [None]
+        title = [title for start, title in titles if start < match.start()]
+        if not title:
+            fail(f"{path}: port {name} stands under no section")
+        ports.append((name, direction, bits, title[-1]))
+    if len(ports) < 10:
+        fail(f"{path}: found only {len(ports)} port rows")
+    return ports
+
+
+# LEF
+
+def lef_macro(path, macro):
+    text = read(path)
+    body = need(rf"^MACRO {macro}\n(.*?)^END {macro}", text, path, re.M | re.S).group(1)
+    width, height = map(float, need(r"SIZE ([\d.]+) BY ([\d.]+)", body, path).groups())
+    pins = {}
+    for name, block in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", body, re.M | re.S):
+        shapes = []
+        for layer, rects in re.findall(r"LAYER (\w+) ;\n((?:\s+RECT[^;]*;\n)+)", block):
+            for rect in re.findall(r"RECT\s+([-\d.\s]+);", rects):
+                shapes.append((layer, tuple(map(float, rect.split()))))
+        if not shapes:
+            fail(f"{path}: pin {name} has no shapes")
+        use = re.search(r"USE (\w+)", block)
+        pins[name] = (use.group(1) if use else "SIGNAL", shapes)
+    obstruction = need(r"^  OBS\n(.*?)^  END$", body, path, re.M | re.S).group(1)
+    blocked = {}
+    for layer, rects in re.findall(r"LAYER (\w+) ;\n((?:\s+RECT[^;]*;\n)+)", obstruction):
+        blocked[layer] = [tuple(map(float, rect.split())) for rect in re.findall(r"RECT\s+([-\d.\s]+);", rects)]
+    return width, height, pins, blocked
+
+
+def pin_place(shape, width, height):
+    layer, (x1, y1, x2, y2) = shape
+    if x1 <= 1e-6:
+        return "west", layer, (y1 + y2) / 2
+    if x2 >= width - 1e-6:
+        return "east", layer, (y1 + y2) / 2
+    if y1 <= 1e-6:
+        return "south", layer, (x1 + x2) / 2
+    if y2 >= height - 1e-6:
+        return "north", layer, (x1 + x2) / 2
+    fail(f"pin shape {shape} does not touch the block edge")
+
+
+def pin_table(ports, width, height, pins):
+    signal = {name for name, (use, _) in pins.items() if use == "SIGNAL"}
+    listed = set()
+    rows = []
+    for name, direction, bits, _ in ports:
+        names = [name if bit is None else f"{name}[{bit}]" for bit in bits]
+        for pin in names:
+            if pin not in pins:
+                fail(f"LEF has no pin {pin}, listed in the interface document")
+            if len(pins[pin][1]) != 1:
+                fail(f"LEF pin {pin} has {len(pins[pin][1])} shapes, expected one")
+        listed.update(names)
+        places = [pin_place(pins[pin][1][0], width, height) for pin in names]
+        sides = {side for side, _, _ in places}
+        layers = sorted({layer for _, layer, _ in places})
+        if len(sides) != 1:
+            fail(f"{name}: pins on more than one side")
+        positions = sorted(position for _, _, position in places)
+        label = f"``{name}{bit_range(bits) if bits[0] is not None else ''}``"
+        if len(positions) == 1:
+            rows.append([label, direction, sides.pop(), layers[0], f"{positions[0]:.3f}", "", ""])
+            continue
+        steps = {round(b - a, 3) for a, b in zip(positions, positions[1:])}
+        pitch = number(steps.pop()) if len(steps) == 1 else "varies"
+        by_index = [position for _, _, position in places]
+        if all(a < b for a, b in zip(by_index, by_index[1:])):
+            order = "index"
+        elif [pin for _, pin in sorted(zip(by_index, names))] == sorted(names):
+            order = "name text"
+        else:
+            order = "mixed"
+        rows.append([label, direction, sides.pop(), "/".join(layers),
+                     f"{positions[0]:.3f} to {positions[-1]:.3f}", pitch, order])
+    extra = signal - listed
+    if extra:
+        fail(f"LEF pins not in the interface document: {', '.join(sorted(extra)[:8])}")
+    for row in rows:
+        if row[5] == "":
+            row[5] = row[6] = "n/a"
+    header = ["Port", "Dir", "Side", "Layer", "y (um)", "Pitch (um)", "Bit order"]
+    return table(header, rows)
+
+
+def power_table(width, height, pins):
+    rows = []
+    for rail in ["VDD", "VSS"]:
+        if rail not in pins:
+            fail(f"LEF has no pin {rail}")
+        use, shapes = pins[rail]
+        layers = {layer for layer, _ in shapes}
+        widths = {round(rect[2] - rect[0], 3) for _, rect in shapes}
+        spans = {(rect[1], rect[3]) for _, rect in shapes}
+        if len(layers) != 1 or len(widths) != 1 or len(spans) != 1:
+            fail(f"{rail}: straps differ in layer, width or extent")
+        bottom, top = spans.pop()
+        centres = [(rect[0] + rect[2]) / 2 for _, rect in shapes]
+        rows.append([f"``{rail}``", use.lower(), layers.pop(), str(len(shapes)), number(widths.pop()),
+                     f"{progression(centres)}", f"{number(bottom)} to {number(top)}"])
+    header = ["Pin", "Use", "Layer", "Straps", "Width (um)", "x of centre (um)", "y (um)"]
+    return table(header, rows)
+
+
+def reserved_tracks(width, height, blocked, compliance):
+    rects = sorted(blocked.get("M7", []))
+    if not rects:
+        fail("LEF has no M7 obstruction")
+    if any(abs(rect[1]) > 1e-6 or abs(rect[3] - height) > 1e-6 for rect in rects):
+        fail("an M7 obstruction does not run the full height")
+    gaps = []
+    edge = 0.0
+    for x1, _, x2, _ in rects + [(width, 0, width, 0)]:
+        if x1 - edge > 1e-6:
+            gaps.append((edge, x1))
+        edge = max(edge, x2)
+    tracks = int(need(r"M7 tracks (\d+), pitch ([\d.]+) um", compliance, "compliance report").group(1))
+    first = float(need(r"tracks 0 \+ 4k \(first at ([\d.]+) um\): (\d+) shapes", compliance,
+                       "compliance report").group(1))
+    reserved = (tracks + 3) // 4
+    centres = [round((a + b) / 2, 3) for a, b in gaps]
+    # the gap at the west edge starts at x = 0, so its middle is not the track centre
+    if gaps and gaps[0][0] == 0.0:
+        centres[0] = first
+    expected = [round(first + 0.256 * k, 3) for k in range(reserved)]
+    if centres != expected:
+        fail(f"M7 openings in the LEF ({len(centres)}) are not the {reserved} reserved tracks")
+    openings = sorted({round(b - a, 3) for a, b in gaps[1:-1]})
+    rows = [
+        ["Track centres", f"x = {number(first)} + 0.256k um, k = 0 to {reserved - 1}"],
+        ["Tracks", f"{reserved} of {tracks} M7 tracks"],
+        ["Extent", f"y = 0 to {number(height)} um, the full height"],
+        ["In the LEF", f"{len(rects)} M7 obstructions, with openings of "
+                       f"{' and '.join(number(value) for value in openings)} um over the tracks"],
+        ["Shapes on them", need(r"reserved M7 tracks.*$", compliance, "compliance report", re.M).group(0)
+         .replace("compliance: ", "")],
+    ]
+    return table(["Item", "Value"], rows)
+
+
+# Liberty
+
+def braced(text, start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[start:index]
+    fail("unbalanced braces in Liberty file")
+
+
+def interpolate(index, values, point):
+    if point <= index[0]:
+        return values[0]
+    for (x1, y1), (x2, y2) in zip(zip(index, values), zip(index[1:], values[1:])):
+        if point <= x2:
+            return y1 + (y2 - y1) * (point - x1) / (x2 - x1)
+    fail(f"transition {point} ps is beyond the table")
+
+
+def clock_tree(path, clock):
+    text = read(path)
+    need(r'time_unit : "1ps"', text, path)
+    pin = braced(text, need(rf'pin\("{clock}"\)', text, path).start())
+    result = {}
+    for kind in ["min", "max"]:
+        group = need(rf"timing_type : {kind}_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{{\s*values\(\"([^\"]+)\"\)",
+                     pin, f"{path} pin {clock}")
+        template = group.group(1)
+        values = [float(value) for value in group.group(2).split(",")]
+        block = need(rf"lu_table_template\({template}\)\s*\{{(.*?)\}}", text, path, re.S).group(1)
+        need(r"variable_1 : input_net_transition;", block, f"{path} template {template}")
+        index = [float(value) for value in need(r'index_1\("([^"]+)"\)', block, path).group(1).split(",")]
+        if len(index) != len(values):
+            fail(f"{path}: {clock} {kind} clock tree table does not match its template")
+        result[kind] = interpolate(index, values, CLOCK_TRANSITION_PS)
+    return result
+
+
+def clock_table(folder):
+    rows = []
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            tree = clock_tree(os.path.join(folder, f"{TOP}_{corner}.lib"), clock)
+            rows.append([f"``{clock}``", corner, f"{tree['min']:.1f}", f"{tree['max']:.1f}",
+                         f"{tree['max'] - tree['min']:.1f}"])
+    header = ["Clock", "Corner", "Insertion min (ps)", "Insertion max (ps)", "Skew (ps)"]
+    return table(header, rows)
+
+
+# SDC
+
+def sdc_mode(path):
+    text = read(path)
+    clocks = {name: float(period) for name, period in
+              re.findall(r"create_clock -name (\w+) -period ([\d.]+)", text)}
+    if sorted(clocks) != sorted(CLOCKS):
+        fail(f"{path}: clocks {sorted(clocks)}, expected {CLOCKS}")
+    delays = {}
+    pattern = re.compile(r"^set_(input|output)_delay ([\d.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max) "
+                         r"-add_delay(?: -reference_pin \[get_pins \{([^}]*)\}\])? \[get_ports \{([^}]*)\}\]$", re.M)
+    for direction, value, clock, kind, reference, port in pattern.findall(text):
+        entry = delays.setdefault(port, {"dir": direction, "clock": clock, "ref": reference})
+        if entry["clock"] != clock or entry["dir"] != direction:
+            fail(f"{path}: {port} has delays on more than one clock")
+        entry[kind] = float(value)
+    count = len(re.findall(r"^set_(?:input|output)_delay", text, re.M))
+    if count != 2 * len(delays) or any("min" not in entry or "max" not in entry for entry in delays.values()):
+        fail(f"{path}: {count} port delays, not a min and max for each of {len(delays)} ports")
+    cases = dict((port, value) for value, port in
+                 re.findall(r"set_case_analysis (\d) \[get_ports \{(\w+)\}\]", text))
+    drivers = set(re.findall(r"set_driving_cell -lib_cell (\w+)", text))
+    loads = set(re.findall(r"set_load -pin_load ([\d.]+)", text))
+    return {"clocks": clocks, "delays": delays, "cases": cases, "drivers": drivers, "loads": loads}
+
+
+def delay_text(value):
+    return f"{number(value / 1000)} ns" if value >= 1000 else f"{number(value)} ps"
+
+
+def budget_table(folder, ports):
+    modes = {mode: sdc_mode(os.path.join(folder, f"{TOP}.{mode}.sdc")) for mode in MODES}
+    groups = []
+    for name, direction, bits, title in ports:
+        if name in CLOCKS:
+            continue
+        for bit in bits:
+            port = name if bit is None else f"{name}[{bit}]"
+            key = [direction]
+            for mode in MODES:
+                entry = modes[mode]["delays"].get(port)
+                if entry:
+                    key += [entry["clock"], delay_text(entry["min"]), delay_text(entry["max"])]
+                elif port in modes[mode]["cases"]:
+                    key += ["none", "none", f"case {modes[mode]['cases'][port]}"]
+                else:
+                    fail(f"{TOP}.{mode}.sdc: port {port} has neither a delay nor a case value")
+            key = tuple(key)
+            for group in groups:
+                if group["key"] == key and group["title"] == title:
+                    group["ports"].setdefault(name, []).append(bit)
+                    break
+            else:
+                groups.append({"key": key, "title": title, "ports": {name: [bit]}})
+    rows = []
+    for group in groups:
+        names = []
+        for name, bits in group["ports"].items():
+            whole = next(port for port in ports if port[0] == name)[2]
+            suffix = "" if bits == [None] or sorted(bits) == whole else bit_range(sorted(bits))
+            names.append(f"``{name}{suffix}``")
+        direction, func_clock, func_min, func_max, shift_clock, shift_min, shift_max = group["key"]
+        clock = func_clock if func_clock == shift_clock or shift_clock == "none" else f"{func_clock}, {shift_clock}"
+        minimum = func_min if func_min == shift_min else f"{func_min}, {shift_min}"
+        rows.append([", ".join(names), direction, f"``{clock}``" if clock != "none" else "none",
+                     func_max, shift_max, minimum])
+    header = ["Ports", "Dir", "Clock", "func max", "shift max", "min"]
+    notes = []
+    for mode in MODES:
+        settings = modes[mode]
+        if len(settings["drivers"]) != 1 or len(settings["loads"]) != 1:
+            fail(f"{TOP}.{mode}.sdc: drivers {settings['drivers']}, loads {settings['loads']}, expected one of each")
+        references = sorted({entry["ref"] for entry in settings["delays"].values()})
+        notes.append((mode, settings, references))
+    text = table(header, rows) + "\n"
+    mode_rows = []
+    for mode, settings, references in notes:
+        periods = ", ".join(f"``{clock}`` {delay_text(settings['clocks'][clock])}" for clock in CLOCKS)
+        cases = ", ".join(f"``{port}`` = {value}" for port, value in settings["cases"].items()) or "none"
+        mode_rows.append([mode, periods, cases, settings["drivers"].copy().pop(),
+                          f"{number(float(settings['loads'].copy().pop()))} fF"])
+    text += table(["Mode", "Periods", "Case analysis", "Input driver", "Output load"], mode_rows)
+    reference_list = sorted({reference for _, _, refs in notes for reference in refs})
+    text += ("\nThe delays are taken at the clock pins of these registers (``-reference_pin``): "
+             + ", ".join(f"``{reference}``" for reference in reference_list) + ".\n")
+    return text
+
+
+# Bumps
+
+def bump_table(toml_path, script_path):
+    with open(toml_path, "rb") as handle:
+        settings = tomllib.load(handle)
+    sources = settings.get("power", {}).get("sources")
+    if not sources:
+        fail(f"{toml_path}: no [power] sources")
+    spec = importlib.util.spec_from_file_location("bump_sources", script_path)
+    if not os.path.isfile(script_path):
+        fail(f"{script_path}: missing")
+    script = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(script)
+    spacing = script.PAD_POINTS[1] - script.PAD_POINTS[0]
+    rows = []
+    notes = []
+    for rail in ["VDD", "VSS"]:
+        points = sources.get(rail)
+        if not points:
+            fail(f"{toml_path}: no sources for {rail}")
+        layers = {layer for layer, _, _ in points}
+        columns = {}
+        for _, x, y in points:
+            columns.setdefault(x, []).append(y)
+        feet = []
+        for x, ys in columns.items():
+            ys.sort()
+            bump = [ys[0]]
+            for y in ys[1:]:
+                if abs(y - bump[-1] - spacing) < 1e-6:
+                    bump.append(y)
+                else:
+                    feet.append((x, bump))
+                    bump = [y]
+            feet.append((x, bump))
+        sizes = {len(bump) for _, bump in feet}
+        if max(sizes) != len(script.PAD_POINTS):
+            fail(f"{rail}: bumps of {sorted(sizes)} points, {script_path} gives {len(script.PAD_POINTS)}")
+        # the feed stops at the top of the strap, so a pad that overhangs it gets fewer points
+        short = [(x, bump) for x, bump in feet if len(bump) < len(script.PAD_POINTS)]
+        if short:
+            cut = sorted({(bump[0], len(bump)) for _, bump in short})
+            notes.append(f"The {rail} bumps with the foot at "
+                         + " and ".join(f"y = {number(y)} um" for y, _ in cut)
+                         + f" overhang the top of the M9 strap, so only {', '.join(str(n) for _, n in cut)}"
+                         f" of their points are fed ({len(short)} bumps).")
+        rows_y = sorted({bump[0] for _, bump in feet})
+        steps = {round(b - a, 3) for a, b in zip(rows_y, rows_y[1:])}
+        if steps != {script.PITCH}:
+            fail(f"{rail}: bump rows {sorted(steps)} um apart, {script_path} gives {script.PITCH}")
+        rows.append([rail, "/".join(sorted(layers)), progression(list(columns), "i"),
+                     progression(rows_y, "j"), str(len(feet)), str(len(points))])
+    text = table(["Rail", "Layer", "x (um)", "y of the pad foot (um)", "Bumps", "Points"], rows)
+    pad = (len(script.PAD_POINTS) - 1) * spacing
+    text += (f"\nEach bump is taken as {len(script.PAD_POINTS)} source points {number(spacing)} um apart "
+             f"along its strap, {number(pad)} um of strap under the pad. "
+             f"Both rails are on a {number(script.PITCH)} um pitch. " + " ".join(notes) + "\n")
+    return text
+
+
+# Netlists
+
+def parse_netlist(path, module):
+    text = read(path)
+    body = need(rf"^module {module} \((.*?)^endmodule", text, path, re.M | re.S).group(1)
+    directions = {}
+    for direction, high, low, names in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);",
+                                                  body, re.M):
+        for name in names.split(","):
+            directions[name.strip()] = (direction, int(high) if high else None, int(low) if low else None)
+    cells = {}
+    instance = re.compile(r"^\s+(\w+)\s+(\\\S+|\w+)\s+\((.*?)\);\s*$", re.M | re.S)
+    for match in instance.finditer(body):
+        cell, name, connections = match.groups()
+        if cell in ("input", "output", "wire") or cell.startswith(("FILLER", "TAPCELL")):
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", connections):
+            net = net.strip()
+            if net.startswith("{"):
+                pins[pin] = [part.strip().lstrip("\\").strip() for part in net.strip("{}").split(",")]
+            else:
+                pins[pin] = net.lstrip("\\").strip()
+        cells[name.lstrip("\\")] = (cell, pins)
+    if not cells:
+        fail(f"{path}: no cells read")
+    return directions, cells
+
+
+class Netlist:
+    def __init__(self, path, module, submodules=None):
+        self.path = path
+        self.directions, self.cells = parse_netlist(path, module)
+        self.submodules = submodules or {}
+        self.loads = {}
+        self.driver = {}
+        for name, (cell, pins) in self.cells.items():
+            for pin, net in pins.items():
+                nets = net if isinstance(net, list) else [net]
+                width = len(nets)
+                for position, bit_net in enumerate(nets):
+                    bit = width - 1 - position if width > 1 else None
+                    if self.is_output(cell, pin):
+                        self.driver[bit_net] = (name, pin, bit)
+                    else:
+                        self.loads.setdefault(bit_net, []).append((name, pin, bit))
+
+    def is_output(self, cell, pin):
+        if cell in self.submodules:
+            return self.submodules[cell].directions[pin][0] == "output"
+        return pin in OUTPUT_PINS
+
+    def scan_targets(self, net, end):
+        """Follow buffers and inverters from a net to the next scan input or the chain's output port."""
+        targets = []
+        seen = set()
+        pending = [(net, 0)]
+        while pending:
+            current, inversions = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current == end:
+                targets.append(("port", current, None, inversions))
+            for name, pin, bit in self.loads.get(current, []):
+                cell = self.cells[name][0]
+                if cell.startswith("SDFH") and pin == "SI":
+                    targets.append(("flop", name, None, inversions))
+                elif cell in self.submodules and pin == "scan_in":
+                    targets.append(("block", name, bit, inversions))
+                elif re.match(r"(BUF|HB|INV|CKINV)", cell) and pin == "A":
+                    step = 1 if cell.startswith(("INV", "CKINV")) else 0
+                    pending.append((self.cells[name][1]["Y"], inversions + step))
+        return targets
+
+    def clock_of(self, net, cache):
+        path = []
+        while net not in cache:
+            path.append(net)
+            if net in self.directions:
+                cache[net] = net
+                break
+            if net not in self.driver:
+                fail(f"{self.path}: clock net {net} has no driver")
+            name, pin, bit = self.driver[net]
+            cell, pins = self.cells[name]
+            if re.match(r"(BUF|INV|CKINV)", cell):
+                net = pins["A"]
+            elif cell.startswith("ICG") and pin == "GCLK":
+                net = pins["CLK"]
+            else:
+                fail(f"{self.path}: clock net {net} is driven by {cell} {name}")
+            if len(path) > 200:
+                fail(f"{self.path}: clock trace from {path[0]} does not end")
+        for visited in path:
+            cache[visited] = cache[net]
+        return cache[net]
+
+    def trace(self, start, end, blocks=None):
+        segments = []
+        flops = 0
+        inversions = 0
+        clocks = set()
+        cache = {}
+        net = start
+        visited = set()
+        while True:
+            targets = self.scan_targets(net, end)
+            if len(targets) != 1:
+                fail(f"{self.path}: scan chain from {start} reaches {len(targets)} scan inputs after net {net}")
+            kind, name, bit, step = targets[0]
+            inversions += step
+            if kind == "port":
+                break
+            if name in visited:
+                fail(f"{self.path}: scan chain from {start} loops at {name}")
+            visited.add(name)
+            cell, pins = self.cells[name]
+            if kind == "flop":
+                flops += 1
+                inversions += 1
+                clocks.add(self.clock_of(pins["CLK"], cache))
+                if not segments or segments[-1][0] != "top":
+                    segments.append(["top", 0])
+                segments[-1][1] += 1
+                net = pins["QN"]
+            else:
+                chain = blocks[(cell, bit)]
+                clock_net = pins[chain["clock"]]
+                clocks.add(self.clock_of(clock_net, cache))
+                flops += chain["flops"]
+                inversions += chain["inversions"]
+                segments.append([f"{name} chain {bit}", chain["flops"]])
+                outputs = pins["scan_out"]
+                net = outputs[len(outputs) - 1 - bit]
+        return {"flops": flops, "inversions": inversions % 2, "clocks": clocks, "segments": segments}
+
+
+def chain_report(path):
+    lengths = {}
+    for chain, length in re.findall(r"^chain (\d+) (\d+) ", read(path), re.M):
+        lengths[int(chain)] = int(length)
+    if not lengths:
+        fail(f"{path}: no chain lines")
+    return lengths
+
+
+def scan_table(handoff, build):
+    shard = Netlist(os.path.join(handoff, SHARD, f"{SHARD}.v"), SHARD)
+    width = shard.directions["scan_in"][1] + 1
+    blocks = {}
+    shard_report = chain_report(os.path.join(build, SHARD, "reports", "scan_chains.rpt"))
+    for chain in range(width):
+        result = shard.trace(f"scan_in[{chain}]", f"scan_out[{chain}]")
+        if len(result["clocks"]) != 1:
+            fail(f"{SHARD} chain {chain}: clocks {sorted(result['clocks'])}")
+        if shard_report.get(chain) != result["flops"]:
+            fail(f"{SHARD} chain {chain}: {result['flops']} flops in the netlist, "
+                 f"{shard_report.get(chain)} in scan_chains.rpt")
+        blocks[(SHARD, chain)] = {"flops": result["flops"], "inversions": result["inversions"],
+                                  "clock": result["clocks"].pop()}
+    top = Netlist(os.path.join(handoff, TOP, f"{TOP}.v"), TOP, {SHARD: shard})
+    top_report = chain_report(os.path.join(build, TOP, "reports", "scan_chains.rpt"))
+    rows = []
+    chains = top.directions["scan_in"][1] + 1
+    total = 0
+    for chain in range(chains):
+        result = top.trace(f"scan_in[{chain}]", f"scan_out[{chain}]", blocks)
+        if len(result["clocks"]) != 1:
+            fail(f"{TOP} chain {chain}: flops on {sorted(result['clocks'])}")
+        own = sum(count for name, count in result["segments"] if name == "top")
+        if top_report.get(chain) != own:
+            fail(f"{TOP} chain {chain}: {own} top flops in the netlist, {top_report.get(chain)} in scan_chains.rpt")
+        shard_flops = result["flops"] - own
+        path = ", then ".join(f"``{name.split(' ')[0]}`` chain {name.split(' ')[-1]}" if name != "top"
+                              else "top" for name, _ in result["segments"])
+        total += result["flops"]
+        rows.append([str(chain), f"``{result['clocks'].pop()}``", path, f"{shard_flops:,}" if shard_flops else "none",
+                     f"{own:,}", f"{result['flops']:,}", "yes" if result["inversions"] else "no"])
+    header = ["Chain", "Clock", "Path from ``scan_in``", "Shard flops", "Top flops", "Length", "Inverts"]
+    text = table(header, rows)
+    scan_flops = sum(1 for cell, _ in top.cells.values() if cell.startswith("SDFH"))
+    shard_scan = sum(1 for cell, _ in shard.cells.values() if cell.startswith("SDFH"))
+    instances = sum(1 for cell, _ in top.cells.values() if cell == SHARD)
+    text += (f"\nThe chains hold {total:,} flops. The netlists have {scan_flops:,} scan flops at the top "
+             f"and {shard_scan:,} in each of the {instances} shards.\n")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build", help="build folder (default build)")
+    parser.add_argument("--interface", default="doc/interface.rst")
+    parser.add_argument("--signoff", default="signoff/lli_top.toml")
+    parser.add_argument("--bumps", default="scripts/bump_sources.py")
+    parser.add_argument("--output", default="doc/generated", help="folder for the include files")
+    options = parser.parse_args()
+
+    handoff = os.path.join(options.build, "handoff")
+    top_views = os.path.join(handoff, TOP)
+    shard_views = os.path.join(handoff, SHARD)
+    try:
+        digest = check_sums(top_views, [f"{TOP}.lef", f"{TOP}.v", f"{TOP}.compliance.rpt"]
+                            + [f"{TOP}_{corner}.lib" for corner in CORNERS]
+                            + [f"{TOP}.{mode}.sdc" for mode in MODES])
+        check_sums(shard_views, [f"{SHARD}.v"])
+        ports = interface_ports(options.interface)
+        width, height, pins, blocked = lef_macro(os.path.join(top_views, f"{TOP}.lef"), TOP)
+        compliance = read(os.path.join(top_views, f"{TOP}.compliance.rpt"))
+        tables = {
+            "pins": f"Block {number(width)} x {number(height)} um, origin at the south-west corner.\n\n"
+                    + pin_table(ports, width, height, pins),
+            "clocks": f"Rising edge, {number(CLOCK_TRANSITION_PS)} ps transition at the clock pin.\n\n"
+                      + clock_table(top_views),
+            "budgets": budget_table(top_views, ports),
+            "supply_pins": power_table(width, height, pins),
+            "bumps": bump_table(options.signoff, options.bumps),
+            "reserved_tracks": reserved_tracks(width, height, blocked, compliance),
+            "scan_chains": scan_table(handoff, options.build),
+        }
+    except (ReadError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        sys.exit(f"integration_tables: {error}")
+
+    os.makedirs(options.output, exist_ok=True)
+    for name, body in tables.items():
+        with open(os.path.join(options.output, f"{name}.rst"), "w") as handle:
+            handle.write(f".. Generated by scripts/integration_tables.py from the hand-off views in {handoff}"
+                         f" (SHA256SUMS of {TOP} {digest[:16]}). Do not edit.\n\n{body}")
+
+
+if __name__ == "__main__":
+    main()
