@@ -39,6 +39,15 @@ check-compliance   clock trunk wire by layer, padded cells    DEF of the level
 check-targets      SLVT share, shard outline and starting     DEF of the level, and the shard's
                    utilization, top aspect ratio and          scan swap DEF
                    channels between the shards
+check-handoff      reads the top's delivered netlist with     ``build/handoff`` from
+                   the shard's Liberty, its SPEF and each     ``make handoff``
+                   mode's SDC without the DEF, one session
+                   per mode and corner, and fails on a
+                   loaded driver without parasitics; opens
+                   both GDS and LEF files in the layout
+                   reader, counts the shard copies and fails
+                   if a reserved M7 track is closed in the
+                   top's LEF
 ================== ========================================== ===================================
 
 ``make own-checks`` runs all of them on the final files and fails if any
@@ -178,6 +187,10 @@ targets         shard DEF with every RVT cell made SLVT          fail, SLVT 94.5
 targets         ``floorplan.def`` given as the start stage       fail, 50.16% and no scan flop
 every check     ``make own-checks`` before the routed top exists fail, no rule to make
                                                                  ``build/lli_top/final.v``
+hand-off        top SPEF with one loaded driver's net removed    fail, 1 loaded driver without
+timing          (run r08, ``build/bad_views``)                   parasitics
+hand-off        top LEF with M7 closed over the whole block      fail, 1056 reserved M7 tracks
+layout          (run r08, ``build/bad_views``)                   closed
 =============== ================================================ =====================================
 
 Some of the lines printed::
@@ -193,6 +206,8 @@ Some of the lines printed::
   compliance: FAIL no quarter of the M7 tracks is empty; the fewest shapes on one is 1
   targets: FAIL SLVT share 94.5% over 35%
   targets: FAIL no scan flop, so the DEF is not from after scan insertion
+  handoff_timing: FAIL 1 loaded drivers without parasitics
+  handoff_layout: FAIL 1056 reserved M7 tracks are closed in lli_top.lef
 
 The simulation also fails alone on the broken shard netlist when it is given
 the chain table of the intact one, because the chain then fills early::
