@@ -27,7 +27,8 @@ lli_top_SRAMS := fakeram_256x128
 lli_shard_CLOCKS := 'core_clk'
 lli_top_CLOCKS := 'core_clk', 'reg_clk'
 RTL_INCLUDE := rtl
-SHARD_VIEWS := $(BUILD)/lli_shard/lli_shard.lef $(BUILD)/lli_shard/lli_shard_SS.lib
+# The top's hold repair reads the fast view too.
+SHARD_VIEWS := $(BUILD)/lli_shard/lli_shard.lef $(BUILD)/lli_shard/lli_shard_SS.lib $(BUILD)/lli_shard/lli_shard_FF.lib
 lli_top_VIEWS := $(SHARD_VIEWS)
 SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
