@@ -83,7 +83,8 @@ top-eco: $(BUILD)/lli_top/eco.odb
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the
 # release bars.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/lli_shard/final.gds $(BUILD)/lli_top/final.gds
+# The top's sign-off reads the shard's LEF, GDS and timing view of every corner.
+signoff: $(BUILD)/lli_shard/final.gds $(BUILD)/lli_top/final.gds shard-abstract
 	status=0; \
 	signoff run signoff/lli_shard.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lli_top.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
