@@ -387,7 +387,7 @@ every register and SRAM clock pin of both levels at SS and at FF, and prints
 each range and the distance between the centres:
 
 ================================ ========== ==========
-Figure (flat timing, run r08)    SS         FF
+Figure (flat timing, run r09)    SS         FF
 ================================ ========== ==========
 Inside one shard                 32.7 ps    16.7 ps
 All four shards                  37.1 ps    20.0 ps

@@ -213,16 +213,17 @@ bumps to the shards' M6 pins and 0.6% inside a shard (Line log index:
 floorplan, IR drop). M8 and M9 over the block belong to its power mesh, so the
 chip must route no signal over the block on them.
 
-The drop figures below are not generated. They are taken from the run records
-named in the table and will be replaced by the figures of the final run.
+The drop figures are from the sign-off of run r09, static, with the supplies
+at the bump points above:
 
-======== ====== =========== ================= =============================================
-Level    Rail   Limit       Static drop       Taken from
-======== ====== =========== ================= =============================================
-Top      VDD    1.9%        0.977% (6.84 mV)  Run record r07, top grid reworked
-Top      VSS    1.9%        1.628% (11.4 mV)  Run record r07, top grid reworked
-Shard    worst  0.6%        0.54%             Run record r06, second sign-off
-======== ====== =========== ================= =============================================
+======== ====== =========== ================= ===================================
+Level    Rail   Limit       Static drop       Worst point
+======== ====== =========== ================= ===================================
+Top      VDD    1.9%        0.978% (6.84 mV)  over ``u_shard3`` (210.8, 223.7 um)
+Top      VSS    1.9%        1.628% (11.4 mV)  over ``u_shard1`` (210.8, 346.1 um)
+Shard    VDD    0.6%        0.539% (3.77 mV)  near the shard's centre
+Shard    VSS    0.6%        0.459% (3.22 mV)  near the shard's centre
+======== ====== =========== ================= ===================================
 
 Reserved M7 tracks
 ------------------

@@ -20,6 +20,11 @@ r06     lli_shard    sign-off          +45.7   0     +13.6 3          0     6,07
 r06     lli_top      sign-off          +95.2   0     +13.6 33         0     61,770       ``r06_second_signoff``
 r07     lli_shard    sign-off, PASS    +45.7   0     +13.6 3          0     6,074        ``r07_final_signoff``
 r07     lli_top      sign-off, PASS    +107.8  0     +12.0 33         0     61,770       ``r07_final_signoff``
+r08     lli_top      testbench         n/a     n/a   n/a   n/a        n/a   n/a          ``r08_rates``
+r08     lli_shard    sign-off, PASS    +40.4   0     +13.5 0          0     6,027        ``r08_closure``
+r08     lli_top      routed            +65.3   0     +12.8 281        0     61,668       ``r08_closure``
+r09     lli_shard    clean, PASS       +40.4   0     +13.5 0          0     6,027        ``r09_clean_signoff``
+r09     lli_top      clean, PASS       +78.9   0     +13.0 281        0     61,668       ``r09_clean_signoff``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
