@@ -115,5 +115,7 @@ integration notes give each bit's position.
 Not done
 --------
 
-The overflow at the page buffer was not traced net by net. The cause of the
+The overflow at the page buffer was not traced net by net, and no congestion
+picture was drawn: the edges were counted by location from the router's
+congestion report, and the layout picture was looked at before and after. The cause of the
 slower trunk to ``u_shard3`` in the pin-order trial was not found.
