@@ -19,7 +19,10 @@ CORNERS := SS TT FF
 # GDS
 # The SRAM stand-ins have no layout, so their cells stay empty.
 define level_gds
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.hash flow/gds.py $($(1)_BLOCK_GDS) | $(BUILD)/$(1)/final.odb
+$(BUILD)/$(1)/gds.hash: $(BUILD)/$(1)/final.hash $($(1)_BLOCK_GDS:final.gds=gds.hash) FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/final.hash flow/gds.py $($(1)_BLOCK_GDS:final.gds=gds.hash),)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.hash | $(BUILD)/$(1)/final.odb $($(1)_BLOCK_GDS)
 	set -o pipefail; klayout -zz -r flow/gds.py -rd tech=$(KLAYOUT_TECH) -rd routed=$(BUILD)/$(1)/final.def \
 	  -rd lefs="$(CELL_LEFS) $(foreach sram,$($(1)_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(filter %.lef,$($(1)_VIEWS))" \
 	  -rd cells="$(CELL_GDS) $($(1)_BLOCK_GDS)" -rd empty='fake(ram|regfile)_.*' -rd out=$$@ \
@@ -28,8 +31,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_gds,$(level))))
 
 # Views of the top level, as the shard's come from mk/flow.mk
-$(BUILD)/lli_top/abstract.sdc: constraints/lli_top.func.sdc
-	grep -v set_driving_cell $< > $@
+$(BUILD)/lli_top/abstract.sdc: FORCE
+	$(call driverless_sdc,constraints/lli_top.func.sdc)
 
 $(BUILD)/lli_top/abstract.hash: $(BUILD)/lli_top/final.hash FORCE
 	$(call hash_inputs,$< flow/abstract.tcl $(FLOW_COMMON) constraints/lli_top.func.sdc,$(THREADS))
@@ -42,7 +45,10 @@ $(BUILD)/lli_top/lli_top.lef: $(BUILD)/lli_top/lli_top_SS.lib
 
 # Constraints per mode, with the port budgets counted from this layout's clock arrivals
 define mode_sdc
-$(BUILD)/$(1)/$(1).$(2).sdc: $(BUILD)/$(1)/final.hash constraints/$(1).$(2).sdc flow/write_sdc.tcl | $(BUILD)/$(1)/final.odb
+$(BUILD)/$(1)/sdc_$(2).hash: $(BUILD)/$(1)/final.hash FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/final.hash constraints/$(1).$(2).sdc flow/write_sdc.tcl,)
+
+$(BUILD)/$(1)/$(1).$(2).sdc: $(BUILD)/$(1)/sdc_$(2).hash | $(BUILD)/$(1)/final.odb
 	$$(call run_stage,$(1),flow/write_sdc.tcl,sdc_$(2),FLOW_MODE=$(2))
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call mode_sdc,$(level),$(mode)))))
@@ -56,8 +62,7 @@ handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
 
 define level_handoff
 .PHONY: handoff-$(1)
-handoff-$(1): $(call handoff_files,$(1))
-	$$(MAKE) --no-print-directory check-compliance-$(1)
+handoff-$(1): $(call handoff_files,$(1)) check-compliance-$(1)
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
@@ -88,5 +93,5 @@ signoff: $(BUILD)/lli_shard/final.gds $(BUILD)/lli_top/final.gds shard-abstract
 	status=0; \
 	signoff run signoff/lli_shard.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lli_top.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(CHECK_MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

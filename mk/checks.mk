@@ -66,10 +66,12 @@ OWN_CHECKS := check-timing check-reset check-scan check-compliance check-targets
 .PHONY: own-checks $(OWN_CHECKS) $(LEVEL_CHECKS)
 own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) $(CHECKS)/placed/%.v: THREADS = 4
 
-# Each check runs even when another fails, and the run fails if any did.
+# Each check runs even when another fails, and the run fails if any did. The sub-make is
+# called through a variable of its own, so that a dry run prints the loop and runs nothing.
+CHECK_MAKE = $(MAKE)
 own-checks:
 	@status=0; for target in $(OWN_CHECKS); do \
-	  $(MAKE) -k --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f mk/checks.mk $$target || status=1; \
+	  $(CHECK_MAKE) -k --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f mk/checks.mk $$target || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "own-checks: PASS ($(CHECK_STAGE))"; else echo "own-checks: FAIL ($(CHECK_STAGE))"; fi; \
 	exit $$status

@@ -104,8 +104,15 @@ endef
 $(foreach level,lli_shard lli_top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
 # Shard views for the top, one corner a session
-$(BUILD)/lli_shard/abstract.sdc: constraints/lli_shard.func.sdc
-	grep -v set_driving_cell $< > $@
+# The views' SDC is rewritten only when its text changes, so that a fresh checkout's file
+# dates redo nothing.
+define driverless_sdc
+@grep -v set_driving_cell $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: constraints changed"; fi
+endef
+
+$(BUILD)/lli_shard/abstract.sdc: FORCE
+	$(call driverless_sdc,constraints/lli_shard.func.sdc)
 
 $(BUILD)/lli_shard/abstract.hash: $(BUILD)/lli_shard/final.hash FORCE
 	$(call hash_inputs,$< flow/abstract.tcl $(FLOW_COMMON) constraints/lli_shard.func.sdc,$(THREADS))

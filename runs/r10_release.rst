@@ -2,7 +2,7 @@ r10: release 1.0
 ================
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran in the clone of run r09, checked
-out at the release commit 6bee425 (tagged ``v1.0``). That commit differs from
+out at the release commit 6bee425. That commit differs from
 the commit of run r09 (64b2b13) only in records, documents and pictures, so
 every stage's input digest was unchanged, no stage was rebuilt, and both
 sign-off runs and the own checks judged the databases of run r09. Wall time
