@@ -183,8 +183,17 @@ should use the written SDC files. Generated from ``lli_top.func.sdc`` and
 
 .. include:: generated/budgets.rst
 
-A stronger load or a weaker driver than the SDC assumes must be timed again
-with the Liberty views. Every output comes from a register next to its pin,
+The SDC drives every input through a BUFx4 and loads every output with 5 fF,
+the fabric's boundary stage of Line log index: specification, Host fabric
+ports. The table gives, for each output group at SS, the largest load on every
+port of the group at which the output budget still holds, and the largest at
+which the block's output drivers stay within the kit's 320 ps slew limit. The
+smaller of the two is the limit. A weaker driver than the SDC assumes must be
+timed again with the Liberty views.
+
+.. include:: generated/output_loads.rst
+
+ Every output comes from a register next to its pin,
 and every input goes to a register next to its pin through at most that
 register's enable logic. The exception is ``drain_ready``, which drives the
 load enable of the drain output registers directly.

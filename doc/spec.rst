@@ -50,6 +50,19 @@ the error log. The **register front end** (in ``reg_clk``) runs the four-phase
 handshake of the ``cfg_*`` port and passes each access to the register block
 through two-flop synchronizers.
 
+Host fabric ports
+~~~~~~~~~~~~~~~~~
+
+Every port of ``lli_top`` faces the host fabric, which registers each signal
+in a boundary stage close to the block's west edge. We assume that stage
+stands within about 25 um of the pin, so an input is driven by a BUFx4 and an
+output sees the receiving cell's pin (about 0.5 fF) and some 25 um of M4 to M6
+wire at about 0.18 fF/um: 5 fF in all. The port budgets in the interface
+document rest on the same boundary stage. A chip that puts its stage farther
+away must keep each output group under the largest load given in the
+integration notes, which the block meets with its budget and its drivers'
+slew limit.
+
 Shard
 ~~~~~
 

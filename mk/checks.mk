@@ -184,6 +184,18 @@ check-handoff: $(CHECK_SCRIPTS)/handoff_timing.tcl $(CHECK_SCRIPTS)/handoff_layo
 	$(PYTHON_EXE) $(CHECK_SCRIPTS)/handoff_layout.py $(HANDOFF_VIEWS) $(CHECK_OUT)/handoff/layout.rpt || status=1; \
 	exit $$status
 
+# Output loads for the integration notes
+# The largest load per output group at which its budget holds, from the routed top.
+.PHONY: output-loads
+output-loads: THREADS = 4
+output-loads: scripts/output_loads.tcl $(lli_top_CHECK_NETLIST) $(lli_top_CHECK_SPEF_SS)
+	@mkdir -p $(CHECK_OUT)
+	@set -o pipefail; LOADS_LIBS="$(call check_libs,SS)" LOADS_SHARD_LIB=$(BUILD)/lli_shard/lli_shard_SS.lib \
+	  LOADS_NETLIST=$(lli_top_CHECK_NETLIST) LOADS_SPEF=$(lli_top_CHECK_SPEF_SS) LOADS_SDC=constraints/lli_top.func.sdc \
+	  LOADS_TABLE=doc/generated/output_loads.rst $(PNR_RUN) scripts/output_loads.tcl > $(CHECK_OUT)/output_loads.log 2>&1 \
+	  || { tail -5 $(CHECK_OUT)/output_loads.log; exit 1; }
+	@grep -h '^output_loads' $(CHECK_OUT)/output_loads.log
+
 # Targets
 targets_lli_shard := vt square
 targets_lli_top := vt aspect channels
