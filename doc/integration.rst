@@ -102,11 +102,26 @@ each corner. Generated from ``lli_top_SS.lib`` and ``lli_top_FF.lib``:
 
 .. include:: generated/clocks.rst
 
-The flat timing of the release build, over every register and SRAM clock pin
-of both levels, measured a ``core_clk`` spread of 52.7 ps at SS and 30.0 ps at
-FF against the 100 ps budget of Line log index: floorplan, Clock
-distribution. The Liberty spread at SS is wider than that. Balance the chip on
-the Liberty values.
+The flat check of the release build (run r09) measured a ``core_clk`` spread of
+52.7 ps at SS and 30.0 ps at FF, narrower than the Liberty's. The two figures
+count different things. The Liberty's minimum and maximum
+clock tree paths run from the pin to every ``core_clk`` sink of the block, the
+shards' registers included through the shard's own view at the slew that
+reaches its clock pin, without OCV derates and over both the early and the late
+delay of each path. At SS the earliest sink is a shard register and the latest
+a top register. The flat check counts only the late arrival at every register
+and SRAM clock pin of both levels, with the 5% derate, which is how the skew
+budget of Line log index: floorplan, Clock distribution is measured. The
+chip's clock tree must balance on the Liberty values, which are the ones its
+timing sees.
+
+Each output's clock-to-output appears twice in the views. The group with
+``sdf_cond : "1'b1"`` holds the early times and the group without it the late
+ones, so a timing session takes the first for hold and the second for setup.
+``make check-handoff`` loads each corner's view in a chip netlist of its own
+around one ``lli_top`` instance, without a warning, and checks that the early
+arrival at a rising output comes before the late one and that the clock tree
+paths are read.
 
 Resets
 ------

@@ -170,7 +170,7 @@ $(filter check-compliance-%,$(LEVEL_CHECKS)): check-compliance-%: $(CHECK_SCRIPT
 # and corner a session, and both levels' GDS and LEF in the layout viewer's reader.
 HANDOFF_VIEWS ?= $(BUILD)/handoff
 PYTHON_EXE ?= python3
-check-handoff: $(CHECK_SCRIPTS)/handoff_timing.tcl $(CHECK_SCRIPTS)/handoff_layout.py
+check-handoff: check-handoff-liberty $(CHECK_SCRIPTS)/handoff_timing.tcl $(CHECK_SCRIPTS)/handoff_layout.py
 	@mkdir -p $(CHECK_OUT)/handoff
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  libs="$(call check_libs,SS)"; if [ $$corner = FF ]; then libs="$(call check_libs,FF)"; fi; \
@@ -195,6 +195,22 @@ output-loads: scripts/output_loads.tcl $(lli_top_CHECK_NETLIST) $(lli_top_CHECK_
 	  LOADS_TABLE=doc/generated/output_loads.rst $(PNR_RUN) scripts/output_loads.tcl > $(CHECK_OUT)/output_loads.log 2>&1 \
 	  || { tail -5 $(CHECK_OUT)/output_loads.log; exit 1; }
 	@grep -h '^output_loads' $(CHECK_OUT)/output_loads.log
+
+# The top's Liberty view of each corner around one instance in a chip netlist. Any warning
+# of that session fails it.
+.PHONY: check-handoff-liberty
+check-handoff-liberty: $(CHECK_SCRIPTS)/handoff_liberty.tcl
+	@mkdir -p $(CHECK_OUT)/handoff
+	@status=0; for corner in $(CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_VIEWS=$(HANDOFF_VIEWS) CHECK_WORK=$(CHECK_OUT)/handoff \
+	    CHECK_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    CHECK_REPORT=$(CHECK_OUT)/handoff/liberty_$$corner.rpt \
+	    $(PNR_RUN) $(CHECK_SCRIPTS)/handoff_liberty.tcl > $(CHECK_OUT)/handoff/liberty_$$corner.log 2>&1 || status=1; \
+	  grep -h '^handoff_liberty' $(CHECK_OUT)/handoff/liberty_$$corner.log; \
+	  grep -q '^handoff_liberty: PASS' $(CHECK_OUT)/handoff/liberty_$$corner.log || status=1; \
+	  warnings=$$(grep -c -i 'warning' $(CHECK_OUT)/handoff/liberty_$$corner.log); \
+	  if [ $$warnings != 0 ]; then echo "handoff_liberty: FAIL ($$corner): $$warnings warnings"; status=1; fi; \
+	done; exit $$status
 
 # Targets
 targets_lli_shard := vt square

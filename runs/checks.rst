@@ -236,3 +236,14 @@ Not measured yet
   in place, also wait for the routed top.
 - Lookup latency is left to sign-off, whose goal ``bench_lookup_latency``
   already reads it from the workload bench.
+
+Hand-off Liberty views
+----------------------
+
+``make check-handoff-liberty`` (also run by ``make check-handoff``) loads the
+top's view of each corner around one ``lli_top`` instance. On the release 1.0
+views it passed at SS, TT and FF with no warning in the session (SS: early
+545.5 ps and late 571.0 ps from ``core_clk`` to a rising ``drain_data[0]``,
+insertion 292.6 to 359.7 ps). On a copy of the SS view with every timing group
+that carries an ``sdf_cond`` taken out, it failed: the early and late arrivals
+were equal (571.0 ps to ``drain_data[0]``, 222.2 ps to ``cfg_ack``).
