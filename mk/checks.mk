@@ -63,8 +63,8 @@ endef
 .SECONDEXPANSION:
 LEVEL_CHECKS := $(foreach check,scan compliance targets,$(foreach level,$(CHECK_LEVELS),check-$(check)-$(level)))
 OWN_CHECKS := check-timing check-reset check-scan check-compliance check-targets
-.PHONY: own-checks $(OWN_CHECKS) $(LEVEL_CHECKS)
-own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) $(CHECKS)/placed/%.v: THREADS = 4
+.PHONY: own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) check-coupling
+own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) check-coupling $(CHECKS)/placed/%.v: THREADS = 4
 
 # Each check runs even when another fails, and the run fails if any did. The sub-make is
 # called through a variable of its own, so that a dry run prints the loop and runs nothing.
@@ -182,6 +182,23 @@ check-handoff: check-handoff-liberty $(CHECK_SCRIPTS)/handoff_timing.tcl $(CHECK
 	  echo "handoff_timing: $$(grep -c -i 'warning' $(CHECK_OUT)/handoff/timing_$${mode}_$$corner.log) warnings in the session log"; \
 	done; done; \
 	$(PYTHON_EXE) $(CHECK_SCRIPTS)/handoff_layout.py $(HANDOFF_VIEWS) $(CHECK_OUT)/handoff/layout.rpt || status=1; \
+	exit $$status
+
+# Coupling from metal above each level, bounded with grounded M7 wires: each level alone at
+# SS and FF, then the flat timing on the filled parasitics
+COUPLING := $(CHECK_OUT)/coupling
+check-coupling: $(CHECK_SCRIPTS)/coupling.tcl $(foreach level,$(CHECK_LEVELS),$($(level)_CHECK_DEF))
+	@mkdir -p $(COUPLING)
+	@status=0; for level in $(CHECK_LEVELS); do for corner in SS FF; do \
+	  FLOW_LEVEL=$$level FLOW_BUILD=$(BUILD)/$$level FLOW_BLOCK_VIEWS=$(BUILD)/lli_shard FLOW_CORNER=$$corner \
+	    CHECK_WORK=$(COUPLING) CHECK_REPORT=$(COUPLING)/$${level}_$$corner.rpt \
+	    $(PNR_RUN) $(CHECK_SCRIPTS)/coupling.tcl > $(COUPLING)/$${level}_$$corner.log 2>&1 || status=1; \
+	  grep -h '^coupling' $(COUPLING)/$${level}_$$corner.log; \
+	  grep -q '^coupling: PASS' $(COUPLING)/$${level}_$$corner.log || status=1; \
+	done; done; \
+	$(CHECK_MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-timing CHECK_OUT=$(COUPLING)/flat \
+	  $(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(level)_CHECK_SPEF_$(corner)=$(COUPLING)/$(level).filled.spef)) \
+	  || status=1; \
 	exit $$status
 
 # Output loads for the integration notes
