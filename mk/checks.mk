@@ -151,14 +151,17 @@ $(filter check-scan-%,$(LEVEL_CHECKS)): check-scan-%: $(CHECK_SCRIPTS)/scan_trac
 compliance_trunk_lli_shard := M5 M6
 compliance_trunk_lli_top := M6 M7
 compliance_reserved_lli_top := M7
+compliance_tracks_lli_top := 0.016 0.256
+lli_top_CHECK_ABSTRACT ?= $(BUILD)/lli_top/lli_top.lef
 
 check-compliance: check-compliance-lli_shard check-compliance-lli_top
 
-$(filter check-compliance-%,$(LEVEL_CHECKS)): check-compliance-%: $(CHECK_SCRIPTS)/compliance.tcl $$($$*_CHECK_DEF)
+$(filter check-compliance-%,$(LEVEL_CHECKS)): check-compliance-%: $(CHECK_SCRIPTS)/compliance.tcl $$($$*_CHECK_DEF) $$($$*_CHECK_ABSTRACT)
 	@mkdir -p $(CHECK_OUT)/compliance
 	@set -o pipefail; CHECK_LEVEL=$* CHECK_DEF=$($*_CHECK_DEF) CHECK_LEFS="$($*_CHECK_LEFS)" \
 	  CHECK_CLOCKS="$($*_CHECK_CLOCKS)" CHECK_TRUNK_LAYERS="$(compliance_trunk_$*)" \
-	  CHECK_RESERVED_LAYER="$(compliance_reserved_$*)" CHECK_REPORT=$(CHECK_OUT)/compliance/$*.rpt \
+	  CHECK_RESERVED_LAYER="$(compliance_reserved_$*)" CHECK_RESERVED_TRACKS="$(compliance_tracks_$*)" \
+	  CHECK_ABSTRACT=$($*_CHECK_ABSTRACT) CHECK_REPORT=$(CHECK_OUT)/compliance/$*.rpt \
 	  $(PNR_RUN) $(CHECK_SCRIPTS)/compliance.tcl > $(CHECK_OUT)/compliance/$*.log 2>&1; \
 	result=$$?; grep -h '^compliance' $(CHECK_OUT)/compliance/$*.log; \
 	grep -q '^compliance: PASS' $(CHECK_OUT)/compliance/$*.log && [ $$result = 0 ]
