@@ -144,7 +144,9 @@ foreach channel $channels {
 }
 
 # Reserved M7 tracks
-# Every fourth M7 track is blocked over the whole die for the controller's own nets.
+# Every fourth M7 track is blocked over the whole die for the controller's own nets. Each
+# blockage is exactly a minimum-width wire on the track, so that the router keeps to it the
+# spacing that the table asks between such a wire and each of the top's own shapes.
 set m7 [[$db getTech] findLayer M7]
 set track_pitch [expr {round(0.064 * $dbu)}]
 set track_offset [expr {round(0.016 * $dbu)}]

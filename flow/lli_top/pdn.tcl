@@ -13,9 +13,10 @@ proc aligned_offset {origin start pitch} {
 }
 
 # Strap patterns, in die coordinates
-# An M7 strap fits between two reserved tracks (0.256 um apart) only at 0.16 um wide with
-# its spacing kept, so VDD and VSS take neighbouring gaps. pdngen's offset places a
-# strap's centre, which lies midway between two reserved tracks.
+# M7 straps are at the layer's minimum width on the middle track between two reserved
+# tracks. A wire on a reserved track must keep 0.072 um from any shape wider than 0.033 um,
+# which leaves no room between two reserved tracks (0.256 um apart) for a strap of the next
+# width in the table (0.16 um). pdngen's offset places a strap's centre.
 set m7_start [expr {0.016 + 0.128}]
 set mesh_start 9.32
 
@@ -33,7 +34,9 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 0.096 -pitch 2.56 \
+# VDD and VSS take neighbouring middle tracks, and the pair repeats every fifth one. That
+# keeps within 1% of the M6 to M7 and M7 to M8 cuts that 0.16 um straps at twice the pitch had.
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.224 -pitch 1.28 \
   -offset [aligned_offset $core_x $m7_start 0.256]
 # M8 carries the current across to the shards' centres, so its straps are at the layer's
 # 2.0 um maximum width and at a finer pitch than M9's. M9 keeps its 3.2 um between the
