@@ -58,12 +58,21 @@ proc obstruction_rects {die openings dbu} {
   return $rects
 }
 
+# x spans of a via's shapes on one layer, for the via placed at x
+proc via_spans {via x layer} {
+  set spans {}
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $layer} { lappend spans [list [expr {[$box xMin] + $x}] [expr {[$box xMax] + $x}]] }
+  }
+  return $spans
+}
+
 # LEF
 # The abstract closes every layer the level draws on over the whole outline, and then
-# opens the reserved M7 tracks again over the whole height, one spacing wider on each
-# side, because the chip may route on them. Pins stay under the obstruction of their
-# layer: the router reaches them along the layer from the edge, while channels cut to the
-# pins drew vias from M6 into them that shorted to the shard's own M6.
+# opens the reserved M7 tracks again over the whole height, because the chip may route on
+# them. Pins stay under the obstruction of their layer: the router reaches them along the
+# layer from the edge, while channels cut to the pins drew vias from M6 into them that
+# shorted to the shard's own M6.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.bloated.lef
 
@@ -76,14 +85,80 @@ if {$corner eq "SS"} {
   array set openings {}
 
   # reserved tracks
+  # A chip router may space a wire on a reserved track to each obstruction at the
+  # obstruction's drawn width, and the table asks 0.072 um next to anything wider than
+  # 0.033 um. So the opening is one minimum spacing wide on each side of the track, and the
+  # obstruction beyond it begins with a strip of minimum width over the neighbouring track.
+  # A sliver keeps that strip apart from the rest, which starts at the wide spacing.
+  set m7 [$tech findLayer M7]
+  set min_width [$m7 getWidth]
+  set min_spacing [$m7 getSpacing]
+  set wide_spacing [$m7 findV55Spacing [$die_box dx] [$die_box dy]]
+  set strip_end [expr {$min_spacing + $min_width}]
   set reserved_tracks 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    set layer [$box getTechLayer]
-    if {[$layer getName] ne "M7"} continue
-    set spacing [$layer getSpacing]
-    lappend openings(M7) [list [expr {[$box xMin] - $spacing}] $die_y0 [expr {[$box xMax] + $spacing}] $die_y1]
+    if {[$box getTechLayer] ne $m7} continue
+    lappend openings(M7) [list [expr {[$box xMin] - $min_spacing}] $die_y0 [expr {[$box xMax] + $min_spacing}] $die_y1]
+    if {$wide_spacing > $strip_end} {
+      lappend openings(M7) [list [expr {[$box xMin] - $wide_spacing}] $die_y0 [expr {[$box xMin] - $strip_end}] $die_y1]
+      lappend openings(M7) [list [expr {[$box xMax] + $strip_end}] $die_y0 [expr {[$box xMax] + $wide_spacing}] $die_y1]
+    }
     incr reserved_tracks
+  }
+
+  # The openings must hold none of the level's own M7 shapes.
+  if {$reserved_tracks} {
+    set covered [free_intervals $die_x0 $die_x1 [lmap opening $openings(M7) { list [lindex $opening 0] [lindex $opening 2] }]]
+    set open_spans {}
+    set position $die_x0
+    foreach span $covered {
+      if {[lindex $span 0] > $position} { lappend open_spans [list $position [lindex $span 0]] }
+      set position [lindex $span 1]
+    }
+    if {$position < $die_x1} { lappend open_spans [list $position $die_x1] }
+    set m7_shapes {}
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin $wire
+        set shape [odb::dbShape]
+        while {[$iterator next $shape]} {
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            foreach span [via_spans $via [lindex [$shape getViaXY] 0] $m7] {
+              lappend m7_shapes [list [$net getName] {*}$span]
+            }
+          } elseif {[$shape getTechLayer] eq $m7} {
+            lappend m7_shapes [list [$net getName] [$shape xMin] [$shape xMax]]
+          }
+        }
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+            foreach span [via_spans $via [lindex [$sbox getViaXY] 0] $m7] {
+              lappend m7_shapes [list [$net getName] {*}$span]
+            }
+          } elseif {[$sbox getTechLayer] eq $m7} {
+            lappend m7_shapes [list [$net getName] [$sbox xMin] [$sbox xMax]]
+          }
+        }
+      }
+    }
+    set starts [lmap span $open_spans { lindex $span 0 }]
+    foreach shape $m7_shapes {
+      lassign $shape name x0 x1
+      set index [lsearch -integer -sorted -bisect $starts [expr {$x1 - 1}]]
+      if {$index >= 0 && [lindex $open_spans $index 1] > $x0} {
+        error [format "abstract: M7 shape of %s at x %.3f to %.3f um lies in an opening of the LEF" \
+          $name [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
+      }
+    }
   }
 
   # rewrite the obstruction section
