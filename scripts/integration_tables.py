@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the integration tables of lli_top from the hand-off views of a build."""
 import argparse
+import bisect
 import hashlib
 import importlib.util
 import os
@@ -233,26 +234,37 @@ def reserved_tracks(width, height, blocked, compliance):
         if x1 - edge > 1e-6:
             gaps.append((edge, x1))
         edge = max(edge, x2)
-    tracks = int(need(r"M7 tracks (\d+), pitch ([\d.]+) um", compliance, "compliance report").group(1))
-    first = float(need(r"tracks 0 \+ 4k \(first at ([\d.]+) um\): (\d+) shapes", compliance,
-                       "compliance report").group(1))
-    reserved = (tracks + 3) // 4
-    centres = [round((a + b) / 2, 3) for a, b in gaps]
-    # the gap at the west edge starts at x = 0, so its middle is not the track centre
-    if gaps and gaps[0][0] == 0.0:
-        centres[0] = first
-    expected = [round(first + 0.256 * k, 3) for k in range(reserved)]
-    if centres != expected:
-        fail(f"M7 openings in the LEF ({len(centres)}) are not the {reserved} reserved tracks")
-    openings = sorted({round(b - a, 3) for a, b in gaps[1:-1]})
+    grid = need(r"M7 tracks (\d+), pitch [\d.]+ um; reserved x = ([\d.]+) \+ ([\d.]+)k um, (\d+) tracks",
+                compliance, "compliance report")
+    tracks, first, step, reserved = int(grid.group(1)), float(grid.group(2)), float(grid.group(3)), int(grid.group(4))
+    need(r"reserved M7 tracks keep the table spacing to every shape and LEF obstruction", compliance,
+         "compliance report")
+    starts = [a for a, _ in gaps]
+    openings = []
+    for k in range(reserved):
+        centre = first + step * k
+        index = bisect.bisect_right(starts, centre + 1e-6) - 1
+        if index < 0 or gaps[index][1] < centre - 1e-6:
+            fail(f"reserved M7 track at x = {number(centre)} um is closed in the LEF")
+        gap = gaps[index]
+        # the openings at the die's edges are cut short
+        if gap[0] > 1e-6 and gap[1] < width - 1e-6:
+            if abs((gap[0] + gap[1]) / 2 - centre) > 1e-6:
+                fail(f"the LEF's M7 opening at x = {number(gap[0])} to {number(gap[1])} um is not centred on its track")
+            openings.append(round(gap[1] - gap[0], 3))
+    rect_widths = sorted({round(x2 - x1, 3) for x1, _, x2, _ in rects[1:-1]})
+    clearances = []
+    for kind, label in [("signal", "signal wires"), ("power", "supply straps and vias"), ("lef", "LEF obstructions")]:
+        found = re.search(rf"compliance:\s+{kind}\s+.*worst ([\d.-]+) um where ([\d.]+) um is asked", compliance)
+        if found:
+            clearances.append(f"{label} {number(float(found.group(1)))} um ({number(float(found.group(2)))} asked)")
     rows = [
-        ["Track centres", f"x = {number(first)} + 0.256k um, k = 0 to {reserved - 1}"],
+        ["Track centres", f"x = {number(first)} + {number(step)}k um, k = 0 to {reserved - 1}"],
         ["Tracks", f"{reserved} of {tracks} M7 tracks"],
         ["Extent", f"y = 0 to {number(height)} um, the full height"],
-        ["In the LEF", f"{len(rects)} M7 obstructions, with openings of "
-                       f"{' and '.join(number(value) for value in openings)} um over the tracks"],
-        ["Shapes on them", need(r"reserved M7 tracks.*$", compliance, "compliance report", re.M).group(0)
-         .replace("compliance: ", "")],
+        ["Opening in the LEF", f"{' and '.join(number(value) for value in sorted(set(openings)))} um over each track"],
+        ["M7 obstructions", f"{len(rects)} rectangles, {' and '.join(number(value) for value in rect_widths)} um wide"],
+        ["Least clearance of a wire on a track", ", ".join(clearances)],
     ]
     return table(["Item", "Value"], rows)
 
