@@ -80,10 +80,21 @@ pins, counted from the LEF of each master in the DEF. We measure the gap to
 the next cell on each side in its row, with fillers and decaps left out, and
 a listed cell counts as padded when both gaps are at least one site (54 nm).
 
-*Reserved tracks.* We take the M7 track grid from the DEF and count every M7
-shape that overlaps a track (wires, via landings, special wires and via
-arrays of the grid, pins, and blocks' pins and obstructions), sorted by track
-index modulo 4. One of the four quarters must hold no shape.
+*Reserved tracks.* The tracks are the declared ones, x = 0.016 + 0.256k um
+(``compliance_tracks_lli_top`` in ``mk/checks.mk``), and each must lie on the
+DEF's M7 grid. We put a minimum-width wire (0.032 um) on each over the whole
+height of the block and measure its clearance to every M7 shape of the routed
+DEF (signal wires and via landings, special wires and the grid's via arrays,
+pins, and blocks' pins and obstructions) and to every M7 obstruction of the
+top's LEF (``lli_top_CHECK_ABSTRACT``, by default ``build/lli_top/lli_top.lef``).
+The clearance must be at least what the layer's spacing table asks for the
+wider of the two shapes at their parallel run, which is 0.032 um next to a
+shape up to 0.033 um wide and 0.072 um next to a wider one. A shape on the
+track counts as a negative clearance. A LEF obstruction counts at its drawn
+width, merged with any obstruction that touches it. The report gives the
+worst clearance for each kind of neighbour (signal, power, pin, block, LEF)
+and lists every track that falls short. A missing LEF, a LEF of another
+outline, no M7 obstruction in it or tracks off the grid fail the check.
 
 *Starting utilization.* Standard cells with a signal pin and macros, over the
 core area, read from ``build/lli_shard/scan_swap.def``. That stage comes after
@@ -180,8 +191,15 @@ reset           RTL copy in which ``rsp_valid`` keeps its        fail, ``rsp_val
                 value in reset                                   cycles
 scan shift      shard netlist with one flop's SI tied to 0       fail in the trace and in the
                 (``lli_shard.broken.v``)                         simulation
-compliance      top DEF with a 20 um M7 wire on x = 102.416 um   fail, one shape on tracks 0 + 4k
-                (``lli_top.reserved.def``)
+compliance      top DEF with a 20 um M7 wire on x = 102.416 um   fail, 1 reserved track short: the wire
+                (``lli_top.reserved.def``, from the top of run    lies on it (-0.032 um)
+                r11)
+compliance      release 1.0 top, ``final.def`` and               fail, 309 tracks short of spacing to a
+                ``lli_top.lef`` from the release build,          strap (0.032 um, 0.072 asked) and all
+                ``CHECK_STAGE=r10``                              1056 LEF openings short
+compliance      run r11's top with ``lli_top_CHECK_ABSTRACT``    fail, openings not measured
+                empty
+compliance      tracks declared at x = 0.020 + 0.256k um         fail, 1056 tracks off the DEF's grid
 targets         shard DEF with every RVT cell made SLVT          fail, SLVT 94.5%
                 (``lli_shard.slvt.def``)
 targets         ``floorplan.def`` given as the start stage       fail, 50.16% and no scan flop
@@ -202,12 +220,22 @@ Some of the lines printed::
   scan_trace: FAIL chain 0 reaches neither a scan input nor scan_out[0] after 353 flops
   scan_trace: FAIL 798 SDFHx1_ASAP7_75t_R flops on no chain
   scan_shift: chain 0 after 353 edges: out x, expected 0
-  compliance:   tracks 0 + 4k (first at 0.016 um): 1 shapes, such as drain_data[119] at 102.416 um
-  compliance: FAIL no quarter of the M7 tracks is empty; the fewest shapes on one is 1
+  compliance:   signal   695 tracks within reach,    1 short; worst -0.032 um where 0.032 um is asked (x = 102.416 um, drain_data[119])
+  compliance:   power    309 tracks within reach,  309 short; worst 0.032 um where 0.072 um is asked (x = 257.808 um, VSS)
+  compliance:   lef     1056 tracks within reach, 1056 short; worst 0.032 um where 0.072 um is asked (x = 90.896 um, obstruction)
+  compliance: FAIL 1056 of 1056 reserved M7 tracks are short of the spacing table, such as x = 257.808 um (power, lef)
+  compliance: FAIL no LEF of the level given (CHECK_ABSTRACT), so its M7 openings are not measured
+  compliance: FAIL 1056 reserved M7 tracks are off the DEF's track grid, such as x = 0.02 um
   targets: FAIL SLVT share 94.5% over 35%
   targets: FAIL no scan flop, so the DEF is not from after scan insertion
   handoff_timing: FAIL 1 loaded drivers without parasitics
   handoff_layout: FAIL 1056 reserved M7 tracks are closed in lli_top.lef
+
+The reserved-track part of the compliance check was pointed at the release 1.0
+layout by its input variables, where ``RELEASE`` is that build's folder::
+
+  make THREADS=4 check-compliance-lli_top CHECK_STAGE=r10 \
+    lli_top_CHECK_DEF=RELEASE/lli_top/final.def lli_top_CHECK_ABSTRACT=RELEASE/lli_top/lli_top.lef
 
 The simulation also fails alone on the broken shard netlist when it is given
 the chain table of the intact one, because the chain then fills early::
