@@ -412,7 +412,7 @@ def budget_table(folder, ports):
 
 # Bumps
 
-def bump_table(toml_path, script_path):
+def bump_table(toml_path, script_path, width, height):
     with open(toml_path, "rb") as handle:
         settings = tomllib.load(handle)
     sources = settings.get("power", {}).get("sources")
@@ -426,6 +426,7 @@ def bump_table(toml_path, script_path):
     spacing = script.PAD_POINTS[1] - script.PAD_POINTS[0]
     rows = []
     notes = []
+    grids = {}
     for rail in ["VDD", "VSS"]:
         points = sources.get(rail)
         if not points:
@@ -460,13 +461,25 @@ def bump_table(toml_path, script_path):
         steps = {round(b - a, 3) for a, b in zip(rows_y, rows_y[1:])}
         if steps != {script.PITCH}:
             fail(f"{rail}: bump rows {sorted(steps)} um apart, {script_path} gives {script.PITCH}")
+        columns_x = sorted(columns)
+        steps = {round(b - a, 3) for a, b in zip(columns_x, columns_x[1:])}
+        if steps != {script.PITCH}:
+            fail(f"{rail}: bump columns {sorted(steps)} um apart, {script_path} gives {script.PITCH}")
+        off = [(x, bump[0]) for x, bump in feet if x - script.PAD / 2 < 0 or x + script.PAD / 2 > width
+               or bump[0] < 0 or bump[0] + script.PAD > height]
+        if off:
+            fail(f"{rail}: {len(off)} bump pads overhang the block, such as the one at {off[0]}")
+        grids[rail] = (columns_x[0], rows_y[0])
         rows.append([rail, "/".join(sorted(layers)), progression(list(columns), "i"),
                      progression(rows_y, "j"), str(len(feet)), str(len(points))])
     text = table(["Rail", "Layer", "x (um)", "y of the pad foot (um)", "Bumps", "Points"], rows)
     pad = (len(script.PAD_POINTS) - 1) * spacing
     text += (f"\nEach bump is taken as {len(script.PAD_POINTS)} source points {number(spacing)} um apart "
              f"along its strap, {number(pad)} um of strap under the pad. "
-             f"Both rails are on a {number(script.PITCH)} um pitch. " + " ".join(notes) + "\n")
+             f"Both rails are on a {number(script.PITCH)} um pitch, the VSS grid "
+             f"{number(grids['VSS'][1] - grids['VDD'][1])} um north and {number(grids['VSS'][0] - grids['VDD'][0])} um"
+             f" east of the VDD grid, and every {number(script.PAD)} um pad lies on the block. "
+             + " ".join(notes)).rstrip() + "\n"
     return text
 
 
@@ -686,7 +699,7 @@ def main():
                       + clock_table(top_views),
             "budgets": budget_table(top_views, ports),
             "supply_pins": power_table(width, height, pins),
-            "bumps": bump_table(options.signoff, options.bumps),
+            "bumps": bump_table(options.signoff, options.bumps, width, height),
             "reserved_tracks": reserved_tracks(width, height, blocked, compliance),
             "scan_chains": scan_table(handoff, options.build),
         }
