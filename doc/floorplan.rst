@@ -243,6 +243,17 @@ tracks in all. The obstructions are lifted while the power grid is drawn and
 put back after it, because the grid generator would otherwise refuse to join
 the M7 straps to the shard pins, although the straps never touch those tracks.
 
+A reserved track is only useful if a minimum-width wire (0.032 um) on it keeps
+the kit's spacing to everything the block draws. The M7 spacing table asks
+0.032 um between two narrow shapes and 0.072 um as soon as either is wider than
+0.033 um. Each obstruction is therefore exactly such a wire, and the router
+spaces the top's own M7 wires and via pads to it as it would to a real one. In
+practice the top's signal wires use the two tracks beside a reserved track at
+0.032 um from it, and its wider clock trunk wires (0.064 um) keep to the
+middle track between two reserved tracks. The power straps are sized to the
+same rule (see Power grid below), and the top's LEF follows it too (Line log
+index: integration, Reserved M7 tracks).
+
 Power grid
 ~~~~~~~~~~
 
@@ -265,11 +276,16 @@ current east and west over a shard. M9 keeps the 20 um pitch and the strap
 centres on which the bumps stand.
 
 The M7 straps are sized to the reserved tracks. Two reserved tracks are
-0.256 um apart, which leaves 0.224 um between them. A 0.16 um strap with
-0.032 um spacing on each side fills that gap, so VDD takes one gap and VSS
-the next, and a pair repeats every 2.56 um. In those 2.56 um there are 40 M7
-tracks, of which 10 are reserved and 6 lie under the two straps, so 24 (60%)
-are left for signals.
+0.256 um apart, and the next width in the layer's table above the minimum
+(0.16 um) would leave only 0.032 um to a wire on either of them, where
+0.072 um is needed. The straps are therefore 0.032 um wide, on the middle
+track between two reserved tracks (x = 0.144 + 0.256k um), 0.096 um from a
+wire on either side. VDD takes one middle track and VSS the next, and the pair
+repeats every 1.28 um. In those 1.28 um there are 20 M7 tracks, of which 5 are
+reserved and 2 carry straps, so 13 (65%) are left for signals. Twice as many
+straps as the 0.16 um ones of release 1.0 keep the cuts to M6 and M8 within
+1% of what those had, because a 0.16 um strap took two columns of cuts and a
+0.032 um strap takes one.
 
 The supply bumps are each rail's sources in the top's IR analysis, written
 into the top's sign-off configuration by ``scripts/bump_sources.py``:
@@ -277,15 +293,18 @@ into the top's sign-off configuration by ``scripts/bump_sources.py``:
 ============== ================================= ======================== =======
 Rail           x (um)                            y of the pad foot (um)   Bumps
 ============== ================================= ======================== =======
-VDD            12.52 + 40i, i = 0 to 6           12 + 40j, j = 0 to 9     70
-VSS            29.32 + 40i, i = 0 to 5, 249.32   32 + 40j, j = 0 to 9     70
+VDD            12.52 + 40i, i = 0 to 6           4.6 + 40j, j = 0 to 9    70
+VSS            29.32 + 40i, i = 0 to 5           24.6 + 40j, j = 0 to 9   60
 ============== ================================= ======================== =======
 
 Each rail is on a 40 um pitch, and the VSS grid sits 20 um north of the VDD
-grid and on the VSS strap 16.8 um east of each VDD column. The east column of
-VSS bumps snaps to the easternmost VSS strap, so both rails reach the east
-shards. A bump feeds the M9 strap under its 16 um pad, which the analysis takes
-as nine points 2 um apart along the strap.
+grid and on the VSS strap 16.8 um east of each VDD column. A bump feeds the M9
+strap under its 16 um pad, which the analysis takes as nine points 2 um apart
+along the strap. The pattern is fitted to the block. The M9 straps run from
+y = 4.311 to 400.959 um, which holds 20 rows 20 um apart with 0.65 um to
+spare, so the rows of both rails are centred in that height and every pad
+lies on its strap. Across the block, a seventh VSS column would stand at
+269.32 um, past the last VSS strap and with its pad over the east edge.
 
 IR drop
 ~~~~~~~
@@ -304,7 +323,7 @@ The two paths are in series, and each level is analysed against its own
 share, the shard from its M6 pins and the top down to those pins. The worst
 cell inside a shard therefore sees at most the sum. The top gets the larger share because it carries the current
 of all four shards and the page buffer through a thin M9 mesh and through M7
-straps narrowed to 0.16 um by the reserved tracks. A block's own drop is
+straps held to the minimum width by the reserved tracks. A block's own drop is
 nearer 0.2%. For the analysis each ``fakeram_256x64`` and
 ``fakeregfile_128x64`` counts 3 mW and each ``fakeram_256x128`` 5 mW, which is
 18 mW of macros per shard and 40 mW in the page buffer.
@@ -327,7 +346,10 @@ VDD      1.94% (13.5 mV)                0.98% (6.8 mV)
 VSS      3.30% (23.1 mV)                1.63% (11.4 mV)
 ======== ============================== ==============================
 
-In both cases the worst point is a shard's centre.
+In both cases the worst point is a shard's centre. The minimum-width M7
+straps left the drop where it was (0.97% on VDD and 1.63% on VSS with the
+earlier bumps), and with the bumps fitted to the block it is 1.00% on VDD and
+1.62% on VSS, both at the centre of ``u_shard0`` (run r11).
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -412,9 +434,9 @@ Manufacturability rules
    * - One site of padding on each side of every scan flop and every cell with five or more signal pins
      - Padding of one site left and right on every SDFH master and every master with five or more signal pins, set before every legalization, new and resized cells included.
      - The compliance check measures the gap to the next cell in the row on each side. The padded count must equal the listed count.
-   * - One M7 track in four empty
-     - Obstructions on the reserved tracks from the floorplan on, and M7 straps sized to fit between them.
-     - The compliance check counts M7 shapes of every kind by track index modulo 4. One quarter must hold none.
+   * - One M7 track in four free for a minimum-width wire
+     - Obstructions of minimum width on the reserved tracks from the floorplan on, minimum-width M7 straps on the middle tracks between them, and LEF openings drawn to the spacing table.
+     - The compliance check puts a minimum-width wire on each declared track (x = 0.016 + 0.256k um) and measures its clearance to every M7 shape of the routed DEF and every M7 obstruction of the top's LEF against the spacing table.
    * - M8 and M9 for power only
      - Top signal layers end at M7.
      - The sign-off routing check (no net above M7 at the top, M6 in the shard).

@@ -203,24 +203,23 @@ top's sign-off configuration, which the bump script writes:
 
 .. include:: generated/bumps.rst
 
-The north row of VSS bumps (pad foot at y = 392 um) would overhang the top
-edge of the block, at 405.270 um, with a 16 um pad. The analysis fed these
-bumps only along the strap, up to y = 400.9 um. The chip's bump plan must put
-a VSS feed within that reach or the top's VSS drop must be checked again.
+Every 16 um pad lies on the block and on its M9 strap, so the analysis feeds
+each bump at all nine points.
 
 Static drop is limited to 2.5% per rail, 1.9% in the top's grid from the
 bumps to the shards' M6 pins and 0.6% inside a shard (Line log index:
 floorplan, IR drop). M8 and M9 over the block belong to its power mesh, so the
 chip must route no signal over the block on them.
 
-The drop figures are from the sign-off of run r09, static, with the supplies
-at the bump points above:
+The drop figures are from the IR analysis of run r11, static, with the
+supplies at the bump points above and each shard drawing the 42.0 mW of its
+own power analysis:
 
 ======== ====== =========== ================= ===================================
 Level    Rail   Limit       Static drop       Worst point
 ======== ====== =========== ================= ===================================
-Top      VDD    1.9%        0.978% (6.84 mV)  over ``u_shard3`` (210.8, 223.7 um)
-Top      VSS    1.9%        1.628% (11.4 mV)  over ``u_shard1`` (210.8, 346.1 um)
+Top      VDD    1.9%        1.002% (7.01 mV)  over ``u_shard0`` (89.5, 346.5 um)
+Top      VSS    1.9%        1.615% (11.3 mV)  over ``u_shard0`` (89.5, 346.1 um)
 Shard    VDD    0.6%        0.539% (3.77 mV)  near the shard's centre
 Shard    VSS    0.6%        0.459% (3.22 mV)  near the shard's centre
 ======== ====== =========== ================= ===================================
@@ -230,9 +229,20 @@ Reserved M7 tracks
 
 Every fourth M7 track is empty over the whole block for the controller's own
 nets. The LEF obstructs M1 to M6, M8 and M9 over the whole block, and M7
-everywhere except a narrow opening over each reserved track, so a chip router
+everywhere except an opening over each reserved track, so a chip router
 reading the LEF sees the tracks open without further input. A chip net may use
-any of them across the block, and nothing else on M7. Generated from
+any of them across the block at the minimum width (0.032 um), and nothing else
+on M7.
+
+A minimum-width wire on a reserved track keeps the kit's spacing to
+everything the block draws: 0.032 um to the top's own signal wires on the
+neighbouring tracks, which are of minimum width too, and at least the 0.072 um
+that the table asks next to any wider shape. The openings are drawn so that a
+router that spaces to an obstruction by its drawn width reads them the same
+way. Each opening is 0.096 um wide, centred on its track. Beside it the
+obstruction begins with a 0.032 um strip over the neighbouring track, which
+covers the top's wires there, and the wider obstruction starts 0.008 um
+further out, 0.072 um from a wire on the reserved track. Generated from
 ``lli_top.lef`` and the compliance report:
 
 .. include:: generated/reserved_tracks.rst
