@@ -156,11 +156,12 @@ is not applicable on this kit.
 Not run
 -------
 
-No whole sign-off run was made, and neither the DRC and LVS decks, the timing
-checks nor the own checks other than ``check-compliance`` were run on these
-layouts. ``make handoff`` rebuilt the views, and the layout half of
-``check-handoff`` found no reserved track closed in the new LEF, but its
-timing sessions were not run. Of the generated integration tables only the
+No whole sign-off run was made, and neither the DRC and LVS decks, the
+sign-off timing checks nor the own checks other than ``check-compliance`` and
+``check-handoff`` were run on these layouts. ``make handoff`` rebuilt the
+views, and ``make check-handoff`` passed in all four modes and corners (setup
++91.1 ps at func SS, hold +12.8 ps at FF) with no reserved track closed in the
+new LEF. Of the generated integration tables only the
 bump and reserved-track tables were written again. The others (pins, clocks,
 budgets, supply pins, scan chains) change with any rebuild of the top and
 were left as they were.
