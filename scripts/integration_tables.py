@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the integration tables of lli_top from the hand-off views of a build."""
 import argparse
+import bisect
 import hashlib
 import importlib.util
 import os
@@ -233,26 +234,37 @@ def reserved_tracks(width, height, blocked, compliance):
         if x1 - edge > 1e-6:
             gaps.append((edge, x1))
         edge = max(edge, x2)
-    tracks = int(need(r"M7 tracks (\d+), pitch ([\d.]+) um", compliance, "compliance report").group(1))
-    first = float(need(r"tracks 0 \+ 4k \(first at ([\d.]+) um\): (\d+) shapes", compliance,
-                       "compliance report").group(1))
-    reserved = (tracks + 3) // 4
-    centres = [round((a + b) / 2, 3) for a, b in gaps]
-    # the gap at the west edge starts at x = 0, so its middle is not the track centre
-    if gaps and gaps[0][0] == 0.0:
-        centres[0] = first
-    expected = [round(first + 0.256 * k, 3) for k in range(reserved)]
-    if centres != expected:
-        fail(f"M7 openings in the LEF ({len(centres)}) are not the {reserved} reserved tracks")
-    openings = sorted({round(b - a, 3) for a, b in gaps[1:-1]})
+    grid = need(r"M7 tracks (\d+), pitch [\d.]+ um; reserved x = ([\d.]+) \+ ([\d.]+)k um, (\d+) tracks",
+                compliance, "compliance report")
+    tracks, first, step, reserved = int(grid.group(1)), float(grid.group(2)), float(grid.group(3)), int(grid.group(4))
+    need(r"reserved M7 tracks keep the table spacing to every shape and LEF obstruction", compliance,
+         "compliance report")
+    starts = [a for a, _ in gaps]
+    openings = []
+    for k in range(reserved):
+        centre = first + step * k
+        index = bisect.bisect_right(starts, centre + 1e-6) - 1
+        if index < 0 or gaps[index][1] < centre - 1e-6:
+            fail(f"reserved M7 track at x = {number(centre)} um is closed in the LEF")
+        gap = gaps[index]
+        # the openings at the die's edges are cut short
+        if gap[0] > 1e-6 and gap[1] < width - 1e-6:
+            if abs((gap[0] + gap[1]) / 2 - centre) > 1e-6:
+                fail(f"the LEF's M7 opening at x = {number(gap[0])} to {number(gap[1])} um is not centred on its track")
+            openings.append(round(gap[1] - gap[0], 3))
+    rect_widths = sorted({round(x2 - x1, 3) for x1, _, x2, _ in rects[1:-1]})
+    clearances = []
+    for kind, label in [("signal", "signal wires"), ("power", "supply straps and vias"), ("lef", "LEF obstructions")]:
+        found = re.search(rf"compliance:\s+{kind}\s+.*worst ([\d.-]+) um where ([\d.]+) um is asked", compliance)
+        if found:
+            clearances.append(f"{label} {number(float(found.group(1)))} um ({number(float(found.group(2)))} asked)")
     rows = [
-        ["Track centres", f"x = {number(first)} + 0.256k um, k = 0 to {reserved - 1}"],
+        ["Track centres", f"x = {number(first)} + {number(step)}k um, k = 0 to {reserved - 1}"],
         ["Tracks", f"{reserved} of {tracks} M7 tracks"],
         ["Extent", f"y = 0 to {number(height)} um, the full height"],
-        ["In the LEF", f"{len(rects)} M7 obstructions, with openings of "
-                       f"{' and '.join(number(value) for value in openings)} um over the tracks"],
-        ["Shapes on them", need(r"reserved M7 tracks.*$", compliance, "compliance report", re.M).group(0)
-         .replace("compliance: ", "")],
+        ["Opening in the LEF", f"{' and '.join(number(value) for value in sorted(set(openings)))} um over each track"],
+        ["M7 obstructions", f"{len(rects)} rectangles, {' and '.join(number(value) for value in rect_widths)} um wide"],
+        ["Least clearance of a wire on a track", ", ".join(clearances)],
     ]
     return table(["Item", "Value"], rows)
 
@@ -400,7 +412,7 @@ def budget_table(folder, ports):
 
 # Bumps
 
-def bump_table(toml_path, script_path):
+def bump_table(toml_path, script_path, width, height):
     with open(toml_path, "rb") as handle:
         settings = tomllib.load(handle)
     sources = settings.get("power", {}).get("sources")
@@ -414,6 +426,7 @@ def bump_table(toml_path, script_path):
     spacing = script.PAD_POINTS[1] - script.PAD_POINTS[0]
     rows = []
     notes = []
+    grids = {}
     for rail in ["VDD", "VSS"]:
         points = sources.get(rail)
         if not points:
@@ -448,13 +461,25 @@ def bump_table(toml_path, script_path):
         steps = {round(b - a, 3) for a, b in zip(rows_y, rows_y[1:])}
         if steps != {script.PITCH}:
             fail(f"{rail}: bump rows {sorted(steps)} um apart, {script_path} gives {script.PITCH}")
+        columns_x = sorted(columns)
+        steps = {round(b - a, 3) for a, b in zip(columns_x, columns_x[1:])}
+        if steps != {script.PITCH}:
+            fail(f"{rail}: bump columns {sorted(steps)} um apart, {script_path} gives {script.PITCH}")
+        off = [(x, bump[0]) for x, bump in feet if x - script.PAD / 2 < 0 or x + script.PAD / 2 > width
+               or bump[0] < 0 or bump[0] + script.PAD > height]
+        if off:
+            fail(f"{rail}: {len(off)} bump pads overhang the block, such as the one at {off[0]}")
+        grids[rail] = (columns_x[0], rows_y[0])
         rows.append([rail, "/".join(sorted(layers)), progression(list(columns), "i"),
                      progression(rows_y, "j"), str(len(feet)), str(len(points))])
     text = table(["Rail", "Layer", "x (um)", "y of the pad foot (um)", "Bumps", "Points"], rows)
     pad = (len(script.PAD_POINTS) - 1) * spacing
     text += (f"\nEach bump is taken as {len(script.PAD_POINTS)} source points {number(spacing)} um apart "
              f"along its strap, {number(pad)} um of strap under the pad. "
-             f"Both rails are on a {number(script.PITCH)} um pitch. " + " ".join(notes) + "\n")
+             f"Both rails are on a {number(script.PITCH)} um pitch, the VSS grid "
+             f"{number(grids['VSS'][1] - grids['VDD'][1])} um north and {number(grids['VSS'][0] - grids['VDD'][0])} um"
+             f" east of the VDD grid, and every {number(script.PAD)} um pad lies on the block. "
+             + " ".join(notes)).rstrip() + "\n"
     return text
 
 
@@ -674,7 +699,7 @@ def main():
                       + clock_table(top_views),
             "budgets": budget_table(top_views, ports),
             "supply_pins": power_table(width, height, pins),
-            "bumps": bump_table(options.signoff, options.bumps),
+            "bumps": bump_table(options.signoff, options.bumps, width, height),
             "reserved_tracks": reserved_tracks(width, height, blocked, compliance),
             "scan_chains": scan_table(handoff, options.build),
         }
