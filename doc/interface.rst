@@ -254,12 +254,13 @@ Pin order
 ---------
 
 Every port is a pin on the west edge of the block. From north to south the
-pins come in six groups: the register port (with ``reg_clk`` and
+pins come in this order of groups: the register port (with ``reg_clk`` and
 ``reg_rst_n``), the lookup port, the spine group (``core_clk``, ``core_rst_n``
 and the scan ports), the response, the append port and the drain port. Within
 a group the ports follow the order of their rows in the tables above, so the
 register group runs ``reg_clk``, ``reg_rst_n``, ``cfg_req``, ``cfg_ack`` and
-so on from north to south. Every bus runs by bit index with bit 0 at its south
-end and its highest bit at its north end. The whole list, one pin a line, is
-``flow/lli_top/west_pins.txt``, which ``flow/lli_top/west_pins.py`` writes
-from these tables.
+so on from north to south. The data and ``req_wr_last`` of the append port lie
+further south than its first three rows, but in the same order. Every bus runs
+by bit index with bit 0 at its south end and its highest bit at its north end.
+The whole list, one pin a line, is ``flow/lli_top/west_pins.txt``, which
+``flow/lli_top/west_pins.py`` writes from these tables.
