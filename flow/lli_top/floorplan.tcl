@@ -157,99 +157,133 @@ for {set x $track_offset} {$x < [expr {round($die_width * $dbu)}]} {incr x [expr
 puts "floorplan: $reserved M7 tracks reserved"
 
 # Pins
-# West edge, by interface from north to south in the order of the port list. The spine
-# group holds the clock at the spine's height, with the lookup bus above it and the
-# response below, and the wide append and drain buses run on down to the page buffer.
+# West edge, in the order of the fabric's list from north to south. Each group keeps
+# pin_share of edge per pin, stacked out from the spine. Its pins are packed at the end of
+# that share nearest the spine, except the page-buffer groups, which keep to its south end,
+# so the wide append and drain buses run on down towards the page buffer.
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} { lappend ports [$bterm getName] }
 }
+set list_file [open $west_pin_file]
+set groups {}
 set members {}
-foreach {group patterns} $west_pin_groups {
-  set names {}
-  foreach name $ports {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} { lappend names $name; break }
-    }
-  }
-  set ports [lmap name $ports { if {$name in $names} continue; set name }]
-  dict set members $group $names
-}
-if {[llength $ports]} { error "floorplan: ports in no pin group: $ports" }
-
-set pitch [expr {round($pin_pitch * $dbu)}]
-set spine_count [llength [dict get $members spine]]
-set north_edge [expr {$spine_y + ($spine_count + 1) / 2 * $pitch}]
-set south_edge [expr {$spine_y - ($spine_count + 1) / 2 * $pitch}]
-set above 1
-foreach {group patterns} $west_pin_groups {
-  set names [dict get $members $group]
-  set length [expr {[llength $names] * $pitch}]
-  if {$group eq "spine"} {
-    set above 0
-    set low $south_edge
-    set high $north_edge
-  } elseif {$above} {
-    continue
+foreach line [split [read $list_file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {[regexp {^group (\S+)$} $line -> group]} {
+    lappend groups $group
+    dict set members $group {}
+  } elseif {[llength $groups] && [regexp {^\S+$} $line]} {
+    dict lappend members $group $line
   } else {
-    set high $south_edge
-    set low [expr {$south_edge - $length}]
-    set south_edge $low
+    error "floorplan: cannot read '$line' in $west_pin_file"
   }
-  dict set regions $group [list $low $high]
 }
-foreach group [lreverse [dict keys $members]] {
-  if {$group eq "spine" || [dict exists $regions $group]} continue
-  set length [expr {[llength [dict get $members $group]] * $pitch}]
-  dict set regions $group [list $north_edge [expr {$north_edge + $length}]]
-  set north_edge [expr {$north_edge + $length}]
+close $list_file
+set listed [concat {*}[dict values $members]]
+set missing [lmap name $ports { if {$name in $listed} continue; set name }]
+set unknown [lmap name $listed { if {$name in $ports} continue; set name }]
+if {[llength $missing]} {
+  error "floorplan: [llength $missing] ports missing from $west_pin_file, such as [lrange $missing 0 7]"
+}
+if {[llength $unknown]} {
+  error "floorplan: $west_pin_file names [llength $unknown] ports the netlist lacks, such as [lrange $unknown 0 7]"
+}
+if {[llength [lsort -unique $listed]] != [llength $listed]} {
+  error "floorplan: $west_pin_file lists a port twice"
+}
+if {"spine" ni $groups || [lindex [dict get $members spine] 0] ne "core_clk"} {
+  error "floorplan: $west_pin_file has no spine group that starts with core_clk"
+}
+foreach group $page_buffer_pin_groups {
+  if {$group ni $groups} { error "floorplan: $west_pin_file has no group $group" }
+}
+
+# Shares of the edge
+set share [expr {round($pin_share * $dbu)}]
+set spine_index [lsearch -exact $groups spine]
+set north_edge [expr {$spine_y + ([llength [dict get $members spine]] + 1) / 2 * $share}]
+set south_edge [expr {$spine_y - ([llength [dict get $members spine]] + 1) / 2 * $share}]
+dict set regions spine [list $south_edge $north_edge]
+foreach group [lrange $groups [expr {$spine_index + 1}] end] {
+  set low [expr {$south_edge - [llength [dict get $members $group]] * $share}]
+  dict set regions $group [list $low $south_edge]
+  set south_edge $low
+}
+foreach group [lreverse [lrange $groups 0 [expr {$spine_index - 1}]]] {
+  set high [expr {$north_edge + [llength [dict get $members $group]] * $share}]
+  dict set regions $group [list $north_edge $high]
+  set north_edge $high
 }
 if {$south_edge < 0 || $north_edge > round($die_height * $dbu)} {
   error "floorplan: west-edge pins need [um [expr {$north_edge - $south_edge}]] um"
 }
 
-# The clock pin sits on the M6 track nearest the spine's middle, since the clock trunk must
-# stay on M6 and M7 from the port on, and the router reaches an off-track pin only with a
-# wrong-way jog.
-set m6 [[$db getTech] findLayer M6]
-set pin_width [um [$m6 getWidth]]
-set clock_y [lindex [lsort -command {apply {{a b} {
-  expr {abs($a - $::spine_y) - abs($b - $::spine_y)}
-}}} [[$block findTrackGrid $m6] getGridY]] 0]
-place_pin -pin_name core_clk -layer M6 -location [list [expr {2 * $pin_width}] [um $clock_y]] \
-  -pin_size [list [expr {4 * $pin_width}] $pin_width]
-foreach {group patterns} $west_pin_groups {
+# Slots
+# One grid of slots, pin_tracks signal tracks apart, counted from the signal track nearest
+# the clock. core_clk takes slot 0 on the M6 track nearest the spine's middle and reg_clk
+# the M6 track nearest its own slot, because their trunks must stay on M6 and M7 from the
+# port on, and the router reaches an off-track pin only with a wrong-way jog.
+proc nearest {values target} {
+  set best [lindex $values 0]
+  foreach value $values {
+    if {abs($value - $target) < abs($best - $target)} { set best $value }
+  }
+  return $best
+}
+set signal_layer [[$db getTech] findLayer $pin_layer]
+set clock_layer [[$db getTech] findLayer $clock_pin_layer]
+set signal_tracks [[$block findTrackGrid $signal_layer] getGridY]
+set clock_tracks [[$block findTrackGrid $clock_layer] getGridY]
+set clock_y [nearest $clock_tracks $spine_y]
+set origin [nearest $signal_tracks $clock_y]
+set pitch [expr {$pin_tracks * ([lindex $signal_tracks 1] - [lindex $signal_tracks 0])}]
+foreach group $groups {
+  set names [dict get $members $group]
   lassign [dict get $regions $group] low high
-  set names [lsearch -all -inline -not -exact [dict get $members $group] core_clk]
-  set_io_pin_constraint -region left:[um $low]-[um $high] -pin_names $names -group -order
+  if {$group eq "spine"} {
+    set slot 0
+  } elseif {$group in $page_buffer_pin_groups || [lsearch -exact $groups $group] < $spine_index} {
+    set slot [expr {int(ceil(double($low - $origin) / $pitch)) + [llength $names] - 1}]
+  } else {
+    set slot [expr {int(floor(double($high - $origin) / $pitch))}]
+  }
+  if {$origin + $slot * $pitch > $high || $origin + ($slot - [llength $names] + 1) * $pitch < $low} {
+    error "floorplan: the $group pins do not fit in [um [expr {$high - $low}]] um of edge"
+  }
+  foreach name $names {
+    dict set slots $name [expr {$origin + $slot * $pitch}]
+    incr slot -1
+  }
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5}
 
-# reg_clk moves to the free M6 track nearest its place, because its trunk must stay on M6
-# and M7 from the port on as well.
-set taken {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] eq "M6"} { lappend taken [expr {([$box yMin] + [$box yMax]) / 2}] }
-    }
+foreach name $listed {
+  set layer $signal_layer
+  set y [dict get $slots $name]
+  if {$name in $clock_ports} {
+    set layer $clock_layer
+    set y [expr {$name eq "core_clk" ? $clock_y : [nearest $clock_tracks $y]}]
   }
+  set width [$layer getWidth]
+  place_pin -pin_name $name -layer [$layer getName] -location [list [um [expr {2 * $width}]] [um $y]] \
+    -pin_size [list [um [expr {4 * $width}]] [um $width]]
 }
-set register_pin [lindex [[$block findBTerm reg_clk] getBPins] 0]
-set register_box [$register_pin getBBox]
-set register_y [expr {([$register_box yMin] + [$register_box yMax]) / 2}]
-set free_tracks [lmap y [[$block findTrackGrid $m6] getGridY] {
-  set clear 1
-  foreach other $taken {
-    if {abs($other - $y) < [expr {round($pin_pitch * $dbu)}]} { set clear 0; break }
+
+# Placed order
+# Read back from the database, since a clock moved to its own layer's track must still lie
+# between its neighbours.
+set west [[$block getDieArea] xMin]
+set placed {}
+foreach name $listed {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] != $west || ([llength $placed] && $y >= [lindex $placed end])} {
+    error "floorplan: $name at y [um $y] um is out of the order of $west_pin_file"
   }
-  if {!$clear} continue
-  set y
-}]
-set register_track [lindex [lsort -command {apply {{a b} {
-  expr {abs($a - $::register_y) - abs($b - $::register_y)}
-}}} $free_tracks] 0]
-place_pin -pin_name reg_clk -layer M6 -location [list [expr {2 * $pin_width}] [um $register_track]] \
-  -pin_size [list [expr {4 * $pin_width}] $pin_width]
+  lappend placed $y
+}
+puts [format "floorplan: %d pins on the west edge from y %.3f down to %.3f um, core_clk at %.3f um" \
+  [llength $listed] [um [lindex $placed 0]] [um [lindex $placed end]] [um $clock_y]]
 
 write_checkpoint_files floorplan

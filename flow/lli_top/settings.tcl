@@ -10,16 +10,15 @@ set core_margin 4.32
 set west_column 30.0
 set shard_channel 12.0
 set macro_halo 2.0
-set pin_pitch 0.384
-set west_pin_groups {
-  register {cfg_req cfg_ack cfg_write cfg_addr* cfg_wdata* cfg_rdata* reg_clk reg_rst_n}
-  lookup {req_rd_*}
-  spine {core_clk core_rst_n scan_*}
-  response {rsp_*}
-  append_control {req_wr_valid req_wr_ready req_wr_addr* req_wr_last}
-  append_data {req_wr_data*}
-  drain {drain_*}
-}
+
+# Pins
+# The fabric's order, two M4 tracks apart, with 0.384 um of edge kept per pin
+set west_pin_file flow/lli_top/west_pins.txt
+set pin_layer M4
+set clock_pin_layer M6
+set pin_tracks 2
+set pin_share 0.384
+set page_buffer_pin_groups {append_data drain}
 
 # Placement
 set signal_layers M2-M7
