@@ -6,6 +6,7 @@
 #   make check-scan                 scan shift through every chain of both levels
 #   make check-compliance           manufacturability rules of both levels
 #   make check-targets              Vt mix, starting utilization, outlines and channels
+#   make check-pin-order            the top's west-edge pins against flow/lli_top/west_pins.txt
 #   make check-handoff              the hand-off views of build/handoff read as integration reads them
 #
 # CHECK_STAGE=placed runs them on the placed levels before the final files exist: netlists
@@ -62,7 +63,7 @@ endef
 
 .SECONDEXPANSION:
 LEVEL_CHECKS := $(foreach check,scan compliance targets,$(foreach level,$(CHECK_LEVELS),check-$(check)-$(level)))
-OWN_CHECKS := check-timing check-reset check-scan check-compliance check-targets
+OWN_CHECKS := check-timing check-reset check-scan check-compliance check-targets check-pin-order
 .PHONY: own-checks $(OWN_CHECKS) $(LEVEL_CHECKS)
 own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) $(CHECKS)/placed/%.v: THREADS = 4
 
@@ -163,12 +164,27 @@ $(filter check-compliance-%,$(LEVEL_CHECKS)): check-compliance-%: $(CHECK_SCRIPT
 	result=$$?; grep -h '^compliance' $(CHECK_OUT)/compliance/$*.log; \
 	grep -q '^compliance: PASS' $(CHECK_OUT)/compliance/$*.log && [ $$result = 0 ]
 
+# West-edge pin order of the top
+# The list must agree with the port tables of the interface document, and the pins of the
+# layout must follow it from north to south.
+PIN_LIST := flow/lli_top/west_pins.txt
+PIN_LIST_SCRIPT := flow/lli_top/west_pins.py
+check-pin-order: $(CHECK_SCRIPTS)/pin_order.py $(PIN_LIST_SCRIPT) $(PIN_LIST) doc/interface.rst $(lli_top_CHECK_DEF)
+	@mkdir -p $(CHECK_OUT)/pin_order
+	@status=0; \
+	$(PYTHON_EXE) $(PIN_LIST_SCRIPT) --check --output $(PIN_LIST) || status=1; \
+	$(PYTHON_EXE) $(CHECK_SCRIPTS)/pin_order.py $(PIN_LIST) $(lli_top_CHECK_DEF) \
+	  --report $(CHECK_OUT)/pin_order/lli_top.rpt > $(CHECK_OUT)/pin_order/lli_top.log 2>&1 || status=1; \
+	cat $(CHECK_OUT)/pin_order/lli_top.log; \
+	grep -q '^pin_order: PASS' $(CHECK_OUT)/pin_order/lli_top.log || status=1; \
+	exit $$status
+
 # Hand-off views as integration reads them
 # The top's netlist with the shard's timing view, parasitics and each mode's SDC, one mode
 # and corner a session, and both levels' GDS and LEF in the layout viewer's reader.
 HANDOFF_VIEWS ?= $(BUILD)/handoff
 PYTHON_EXE ?= python3
-check-handoff: $(CHECK_SCRIPTS)/handoff_timing.tcl $(CHECK_SCRIPTS)/handoff_layout.py
+check-handoff: $(CHECK_SCRIPTS)/handoff_timing.tcl $(CHECK_SCRIPTS)/handoff_layout.py $(CHECK_SCRIPTS)/pin_order.py $(PIN_LIST)
 	@mkdir -p $(CHECK_OUT)/handoff
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  libs="$(call check_libs,SS)"; if [ $$corner = FF ]; then libs="$(call check_libs,FF)"; fi; \
@@ -180,6 +196,8 @@ check-handoff: $(CHECK_SCRIPTS)/handoff_timing.tcl $(CHECK_SCRIPTS)/handoff_layo
 	  echo "handoff_timing: $$(grep -c -i 'warning' $(CHECK_OUT)/handoff/timing_$${mode}_$$corner.log) warnings in the session log"; \
 	done; done; \
 	$(PYTHON_EXE) $(CHECK_SCRIPTS)/handoff_layout.py $(HANDOFF_VIEWS) $(CHECK_OUT)/handoff/layout.rpt || status=1; \
+	$(PYTHON_EXE) $(CHECK_SCRIPTS)/pin_order.py $(PIN_LIST) $(HANDOFF_VIEWS)/lli_top/lli_top.lef \
+	  --report $(CHECK_OUT)/handoff/pin_order.rpt || status=1; \
 	exit $$status
 
 # Targets

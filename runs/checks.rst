@@ -5,9 +5,10 @@ Sign-off judges each level on its own, so a few things that the line log index
 needs are checked by our own scripts in ``scripts/checks``, run from
 ``mk/checks.mk``. They cover flat timing of the top with all four shards, a
 reset from an unknown state, a scan shift through every chain, the
-manufacturability rules and the targets that sign-off does not measure. This
-record gives their first results, on the placed levels and on the first routed
-shard, and shows each of them failing once on a bad copy of its input.
+manufacturability rules, the targets that sign-off does not measure and the
+order of the top's pins. This record gives their first results, on the placed
+levels and on the first routed shard, and shows each of them failing once on a
+bad copy of its input.
 
 The checks
 ----------
@@ -39,6 +40,12 @@ check-compliance   clock trunk wire by layer, padded cells    DEF of the level
 check-targets      SLVT share, shard outline and starting     DEF of the level, and the shard's
                    utilization, top aspect ratio and          scan swap DEF
                    channels between the shards
+check-pin-order    compares ``flow/lli_top/west_pins.txt``    the list, ``doc/interface.rst``
+                   with the port tables of the interface      and the top's DEF
+                   document, then reads the top's west-edge
+                   pins and fails if two neighbours along
+                   the edge are out of the list's order, or
+                   a pin is missing, extra or off the edge
 check-handoff      reads the top's delivered netlist with     ``build/handoff`` from
                    the shard's Liberty, its SPEF and each     ``make handoff``
                    mode's SDC without the DEF, one session
@@ -47,7 +54,8 @@ check-handoff      reads the top's delivered netlist with     ``build/handoff`` 
                    both GDS and LEF files in the layout
                    reader, counts the shard copies and fails
                    if a reserved M7 track is closed in the
-                   top's LEF
+                   top's LEF; checks the pin order of the
+                   top's LEF as check-pin-order does
 ================== ========================================== ===================================
 
 ``make own-checks`` runs all of them on the final files and fails if any
@@ -84,6 +92,13 @@ a listed cell counts as padded when both gaps are at least one site (54 nm).
 shape that overlaps a track (wires, via landings, special wires and via
 arrays of the grid, pins, and blocks' pins and obstructions), sorted by track
 index modulo 4. One of the four quarters must hold no shape.
+
+*Pin order.* Each signal pin of the DEF or LEF is taken as the bounding box
+of its shapes, and it must touch the die's west edge. The pins are sorted by
+the y of their centres from north to south, and every pair of neighbours must
+come in the order of the list. Two pins at the same y fail, because their
+order cannot be told. Supply pins are left out. A pin with a polygon or via
+shape, or a file the script cannot read to the end of its pins, fails.
 
 *Starting utilization.* Standard cells with a signal pin and macros, over the
 core area, read from ``build/lli_shard/scan_swap.def``. That stage comes after
@@ -191,7 +206,33 @@ hand-off        top SPEF with one loaded driver's net removed    fail, 1 loaded 
 timing          (run r08, ``build/bad_views``)                   parasitics
 hand-off        top LEF with M7 closed over the whole block      fail, 1056 reserved M7 tracks
 layout          (run r08, ``build/bad_views``)                   closed
+pin order       routed top DEF with the placements of            fail, ``cfg_wdata[7]`` lies north
+                ``cfg_wdata[7]`` and ``cfg_wdata[8]`` exchanged  of ``cfg_wdata[8]``
+                (``lli_top.swapped.def``)
+pin order       the top DEF of release 1.0                       fail, 79 neighbours out of order
+                (``/var/cache/lli-clean/lli_top/final.def``)
+pin order       routed top DEF without ``rsp_hit``               fail, 1 listed pin missing
+                (``lli_top.missing.def``)
+pin order       list without ``rsp_hit``                         fail, 1 pin not in the list
+                (``west_pins.short.txt``)
+pin order       interface document with the rows of              fail, the list has
+                ``req_rd_valid`` and ``req_rd_ready`` exchanged  ``req_rd_valid`` where the
+                (``interface.swapped.rst``)                      document gives ``req_rd_ready``
+pin order       top DEF cut inside its components                fail, no complete PINS section
+                (``lli_top.cut.def``)
+hand-off        the hand-off views of release 1.0                fail on ``lli_top.lef``, 79
+pin order       (``HANDOFF_VIEWS=/var/cache/lli-clean/handoff``) neighbours out of order; timing and
+                                                                 layout pass
 =============== ================================================ =====================================
+
+The pin order check ran on the bad DEFs with ``make check-pin-order
+CHECK_STAGE=bad lli_top_CHECK_DEF=build/checks/bad/...``, on the two bad lists
+and the cut DEF with ``scripts/checks/pin_order.py`` alone, and on the bad
+document with ``flow/lli_top/west_pins.py --check --interface ...``. The
+floorplan's own stop was tried on a copy of ``flow/`` whose settings point at
+the two bad lists. It stopped before placing any pin, naming ``rsp_hit`` for
+the short list and ``req_bogus[0]`` for a list with that name added
+(``west_pins.extra.txt``).
 
 Some of the lines printed::
 
@@ -208,6 +249,12 @@ Some of the lines printed::
   targets: FAIL no scan flop, so the DEF is not from after scan insertion
   handoff_timing: FAIL 1 loaded drivers without parasitics
   handoff_layout: FAIL 1056 reserved M7 tracks are closed in lli_top.lef
+  pin_order: cfg_wdata[7] (y 313.164) lies north of cfg_wdata[8] (y 313.068), which the list puts first
+  pin_order: reg_rst_n (y 316.620) lies north of reg_clk (y 316.496), which the list puts first
+  pin_order: 79 neighbours out of order in all
+  pin_order: 1 listed pins missing from the view, such as rsp_hit
+  pin_list: FAIL flow/lli_top/west_pins.txt has req_rd_valid where build/checks/bad/interface.swapped.rst gives req_rd_ready; run flow/lli_top/west_pins.py
+  Error: floorplan.tcl, 189 floorplan: 1 ports missing from build/checks/bad/west_pins.short.txt, such as rsp_hit
 
 The simulation also fails alone on the broken shard netlist when it is given
 the chain table of the intact one, because the chain then fills early::
