@@ -220,15 +220,44 @@ and the spine pull them into place, as the top picture shows.
 West-edge pins
 ~~~~~~~~~~~~~~
 
-The host pins run from north to south in this order of groups: register port,
-lookup, spine (clock, core reset and scan), response, append control and
-address, append data, drain. The spine group is centred on the spine's
-height, with ``core_clk`` on the M6 track nearest its centre (y 285.136). The lookup bus and the response
-sit either side of it, next to the shards they serve. The two 256-bit buses
-run on down toward the page buffer, so the wide page-buffer paths stay in the
-south and the shard buses in the middle, and they do not cross. The positions
-of each group are tabulated in the integration notes (Line log index:
-integration, Pins).
+The host pins follow the fabric's pin order of Line log index: interface,
+Pin order. From north to south the groups are the register port, lookup,
+spine (``core_clk``, core reset and scan), response, append control (valid,
+ready and address), append data (data and ``req_wr_last``) and drain. Within a
+group the ports come in the order of their table rows, and every bus has bit
+0 at its south end. The floorplan reads the order from
+``flow/lli_top/west_pins.txt`` and places each pin itself. It stops if the
+list names a port that the netlist lacks or leaves one out, which also catches
+a bus whose width in the tables differs from the netlist. After a change to a
+port table, ``python3 flow/lli_top/west_pins.py`` writes the list again.
+
+Each group keeps 0.384 um of edge per pin, stacked out from the spine. Its
+pins are packed two M4 tracks (0.096 um) apart at the end of that share
+nearest the spine, except the append data and the drain, which keep to the
+south end of theirs. So the lookup bus and the response sit either side of the
+spine group, next to the shards they serve, and the two 256-bit buses run on
+down toward the page buffer. The wide page-buffer paths stay in the south and
+the shard buses in the middle, and they do not cross:
+
+================ ===== ===================== ===================== ============
+Group            Pins  Share, y (um)         Pins, y (um)          Packed at
+================ ===== ===================== ===================== ============
+Register port    77    309.312 to 338.880    309.324 to 316.624    spine side
+Lookup           52    289.344 to 309.312    289.356 to 294.252    spine side
+Spine            21    280.896 to 289.344    283.212 to 285.136    ``core_clk``
+Response         21    272.832 to 280.896    278.892 to 280.812    spine side
+Append control   44    255.936 to 272.832    268.620 to 272.748    spine side
+Append data      257   157.248 to 255.936    157.260 to 181.836    south end
+Drain            262   56.640 to 157.248     56.652 to 81.708      south end
+================ ===== ===================== ===================== ============
+
+``core_clk`` heads the spine group on the M6 track nearest the spine's centre
+(y 285.136), and the rest of the group runs south from it inside the spine.
+``reg_clk`` takes the M6 track nearest its slot at the north end of the
+register group. Both clocks are on M6, because their trunks must stay on M6
+and M7 from the port on, and every other pin is on M4. The position of each
+port is tabulated in the integration notes (Line log index: integration,
+Pins).
 
 Layers and reserved tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -48,18 +48,18 @@ macro needs only the top's views. The shard's views serve a flat analysis.
 Pins
 ----
 
-All signal pins are on the west edge. Most are on M4 at a 0.096 um pitch. The
-response bus and both clocks are on M6, the response at a 0.128 um pitch. The
-groups run from north to south as register port, lookup, spine (core reset,
-scan and ``core_clk``), response, append control and address, append data and
-drain, as Line log index: floorplan, West-edge pins explains. Positions are
-pin centres.
+All signal pins are on the west edge, on M4 at a 0.096 um pitch, except the
+two clocks, which are on M6. The groups run from north to south as register
+port, lookup, spine (``core_clk``, core reset and scan), response, append
+control and address, append data and drain, as Line log index: floorplan,
+West-edge pins explains. Positions are pin centres.
 
-Within a bus the bits do not follow their index. They run from south to north
-in the text order of the full pin names, so ``drain_data[0]`` is followed by
-``drain_data[100]``, ``drain_data[101]`` and so on. The column "Bit order"
-says "index" where the two orders agree. Take the position of each bit from the
-LEF.
+The pins follow the order of Line log index: interface, Pin order. Within a
+group the ports come in the order of their table rows, and every bus runs by
+bit index with bit 0 at its south end, so a chip can join each bus to its own
+bit by bit without crossing it. The column "Bit order" reads "index" for such
+a bus. ``flow/lli_top/west_pins.txt`` lists every pin from north to south,
+and ``make check-handoff`` checks the delivered LEF against it.
 
 .. include:: generated/pins.rst
 
