@@ -37,11 +37,12 @@ from M6 to M4.
 
 We first kept the append port in one group in table order, which took its
 valid, ready and address 85 um south to join its data. Flat hold at FF then
-failed by 3.0 ps on ``rsp_tag[0]``, because the shards' clock pins arrived 11
-to 16 ps later and the top's registers 38 ps earlier than before at SS, which
-put the top's clock range 33.4 ps ahead of the shards' (27.4 ps at FF). The
-list now splits the append port after its address, so its control stays by
-the spine as before, and that layout is the one below.
+failed by 3.0 ps on the output ``rsp_tag[0]``, whose launch at a top register
+is checked against the clock of a shard register. The shards' clock pins
+arrived 11 to 16 ps later and the top's registers 38 ps earlier than before at
+SS, which put the top's clock range 33.4 ps ahead of the shards' (27.4 ps at
+FF). The list now splits the append port after its address, so its control
+stays by the spine as before, and that layout is the one below.
 
 Results
 -------
@@ -64,9 +65,10 @@ Sign-off worst slew, func SS                     0.2812 ns        0.3208 ns (lim
 Sign-off setup / hold slack                      +78.9 / +13.0 ps +120.5 / +13.9 ps
 ================================================ ================ ================
 
-The overflow grew at the same place as in run r08, between the page-buffer
-SRAMs at the south edge (x 20 to 140 um, y 0 to 90 um), and detailed routing
-and the ECO round still end with no violation.
+The sign-off figures before are those of the release 1.0 run, and the others
+come from the baseline rebuild. The overflow grew at the same place as in run
+r08, between the page-buffer SRAMs at the south edge (x 20 to 140 um, y 0 to
+90 um), and detailed routing and the ECO round still end with no violation.
 
 The four ways of the H were measured at the shards' clock pins in the final
 database with its SPEF, in one session per corner:
@@ -91,8 +93,8 @@ in one buffer stage, ``clkbuf_3_3__f_core_clk``). The drain port's table puts
 ``drain_last`` and ``drain_seg`` at its south end, 25 um apart, where the text
 order had kept them together, but we have not shown that this is what
 stretched the stage. The clock tree stage was left as it is, and the Liberty
-views now publish a ``core_clk`` insertion spread of 95.8 ps at
-SS and 76.7 ps at FF (66.6 and 39.0 ps before).
+views now publish a ``core_clk`` insertion spread of 95.8 ps at SS and 76.7 ps
+at FF (66.6 and 39.0 ps before).
 
 Sign-off groups
 ---------------
@@ -114,13 +116,13 @@ its coupling capacitance rose from 5.6 to 25.9 fF (38.4 fF in all against
 22.1 fF). The spine holds no cells, so no repair can buffer it there. This is
 not fixed, and the top does not sign off as it stands.
 
-A second run, ``--only drc,lvs -j 2``, passed both, and a third,
-``--only placement``, passed and gave the area of the index (2,159.7 um2 of
-cells and 59,491.6 um2 of macros). The deck judged no
-marker and left out 229,688 markers of the 17 rules that stock blocks break
-too (230,580 in release 1.0). It ran on 230 of the die's 1,148 windows, so
-not every stretch of the west edge was checked by the deck. The router's own
-check of the whole die found no violation.
+A second run, ``--only drc,lvs -j 2``, passed both, and a third, ``--only
+placement``, passed and gave the area of the index (2,159.7 um2 of cells and
+59,491.6 um2 of macros). The deck judged no marker and left out 229,688
+markers of the 17 rules that stock blocks break too (230,580 in release 1.0).
+It ran on 230 of the die's 1,148 windows, so not every stretch of the west
+edge was checked by the deck. The router's own check of the whole die found no
+violation.
 
 Not done
 --------
