@@ -13,7 +13,18 @@ if {$level eq "lli_shard"} {
   place_pins -hor_layers M4 -ver_layers $pin_layer
 }
 
+# Registers far from their pins are moved to them and held there through the timing-driven
+# placement, then set free again so that legalization can move them a little.
+set port_registers {}
+set port_script $flow_dir/$level/port_registers.tcl
+if {[file exists $port_script]} {
+  source $port_script
+}
+
 global_placement -timing_driven -density $place_density
+foreach inst $port_registers {
+  $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 report_worst_slack -max > $build/reports/place.rpt
