@@ -101,11 +101,15 @@ puts [format "floorplan: channels %.3f um across and %.3f um high, spine at y %.
 # Page buffer
 # One row on the south edge. Each SRAM sits at the east end of its own slot, which leaves a
 # channel west of it for its pins and their buffers.
+# The SRAMs are mirrored about x (MX), so that their read ports (rd_out, the lower 37 um of
+# the macro as drawn) face north, where the read mux and the skid registers have every
+# layer free. Unmirrored, the read data of all eight SRAMs ran along the south edge and over
+# the macros on M6 alone, which overflowed the global route there.
 set slot [expr {$core_width / [llength $rams]}]
 set index 0
 foreach inst $rams {
   set x [expr {floor(($core_margin + ($index + 1) * $slot - $ram_width) / $site_width) * $site_width}]
-  place_macro -macro_name [$inst getName] -location [list $x $core_margin] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $x $core_margin] -orientation MX
   incr index
 }
 
