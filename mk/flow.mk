@@ -5,6 +5,7 @@
 #   make shard-abstract       its LEF and timing views for the top, from the routed shard
 #   make top-placed ... top-final   the same stages of the top level
 #   make shard-image top-image  pictures of the routed levels in doc/
+#   make top-congestion-image   the top's overflowing global-route edges (doc/lli_top_congestion.png)
 #   make ci-flow ci-equiv ci-floorplan   the landing checks of the flow
 #
 # Each stage reruns when the content of its inputs changes: a stage's .hash file holds a
@@ -122,13 +123,20 @@ doc/%.png: $(BUILD)/%/final.hash flow/image.tcl | $(BUILD)/%/final.odb
 	  IMAGE_LEFS="$(foreach sram,$($*_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(filter %.lef,$($*_VIEWS))" \
 	  openroad -no_splash -exit flow/image.tcl
 
+# Overflowing global-route edges over the die and the macros, from the router's report
+doc/%_congestion.png: $(BUILD)/%/groute.hash flow/congestion_image.py | $(BUILD)/%/groute.odb
+	klayout -zz -r flow/congestion_image.py -rd placed=$(BUILD)/$*/groute.def \
+	  -rd lefs="$(foreach sram,$($*_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(filter %.lef,$($*_VIEWS))" \
+	  -rd congestion=$(BUILD)/$*/reports/groute.congestion.rpt -rd out=$@ -rd width=800
+
 # Level targets
-.PHONY: shard-synth top-synth shard-abstract shard-image top-image
+.PHONY: shard-synth top-synth shard-abstract shard-image top-image top-congestion-image
 shard-synth: $(BUILD)/lli_shard/synth.v
 top-synth: $(BUILD)/lli_top/synth.v
 shard-abstract: $(foreach corner,SS TT FF,$(BUILD)/lli_shard/lli_shard_$(corner).lib) $(BUILD)/lli_shard/lli_shard.lef
 shard-image: doc/lli_shard.png
 top-image: doc/lli_top.png
+top-congestion-image: doc/lli_top_congestion.png
 define level_targets
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(BUILD)/$(3)/$(2).odb
