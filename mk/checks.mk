@@ -86,14 +86,18 @@ $(CHECKS)/placed/%.v $(CHECKS)/placed/%.spef: $(BUILD)/%/placed.def $(CHECK_SCRI
 # Flat timing, one session for each mode and corner
 TIMING_INPUTS = $(lli_shard_CHECK_NETLIST) $(lli_top_CHECK_NETLIST) \
   $(foreach corner,SS FF,$(lli_shard_CHECK_SPEF_$(corner)) $(lli_top_CHECK_SPEF_$(corner)))
-check-timing: $(TIMING_INPUTS) $(CHECK_SCRIPTS)/flat_timing.tcl constraints/lli_top.func.sdc constraints/lli_top.shift.sdc
+# Behind the clock tree the top's delivered SDC of each mode is read, as integration reads it.
+TIMING_SDC_DIR := $(if $(filter placed,$(CHECK_STAGE)),constraints,$(BUILD)/lli_top)
+TIMING_SRAMS := $(lli_shard_SRAMS) $(lli_top_SRAMS)
+check-timing: $(TIMING_INPUTS) $(CHECK_SCRIPTS)/flat_timing.tcl $(TIMING_SDC_DIR)/lli_top.func.sdc $(TIMING_SDC_DIR)/lli_top.shift.sdc
 	@mkdir -p $(CHECK_OUT)/timing
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  libs="$(call check_libs,SS)"; shard_spef=$(lli_shard_CHECK_SPEF_SS); top_spef=$(lli_top_CHECK_SPEF_SS); \
 	  if [ $$corner = FF ]; then \
 	    libs="$(call check_libs,FF)"; shard_spef=$(lli_shard_CHECK_SPEF_FF); top_spef=$(lli_top_CHECK_SPEF_FF); \
 	  fi; \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SDC=constraints/lli_top.$$mode.sdc \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SDC=$(TIMING_SDC_DIR)/lli_top.$$mode.sdc \
+	    CHECK_SRAMS="$(TIMING_SRAMS)" \
 	    CHECK_SHARD_NETLIST=$(lli_shard_CHECK_NETLIST) CHECK_TOP_NETLIST=$(lli_top_CHECK_NETLIST) \
 	    CHECK_SHARD_SPEF=$$shard_spef CHECK_TOP_SPEF=$$top_spef CHECK_CLOCKS=$(CHECK_CLOCK_MODE) \
 	    CHECK_NOTE="$(CHECK_NOTE)" CHECK_SKEW_LIMIT_PS=100 CHECK_REPORT=$(CHECK_OUT)/timing/$${mode}_$$corner.rpt \

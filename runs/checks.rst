@@ -16,13 +16,16 @@ The checks
 Target             What it does                               Input
 ================== ========================================== ===================================
 check-timing       links the top netlist with the shard       netlists and SPEF of both levels,
-                   netlist in ``u_shard0`` to ``u_shard3``,   top SDC per mode
-                   reads each shard's SPEF with ``-path``,
-                   one session per mode (func, shift) and
-                   corner (SS, FF); setup and hold WNS and
+                   netlist in ``u_shard0`` to ``u_shard3``,   the top's delivered SDC per mode
+                   reads each shard's SPEF with ``-path``,    (``build/lli_top/lli_top.MODE.sdc``;
+                   one session per mode (func, shift) and     the committed one with
+                   corner (SS, FF); setup and hold WNS and    ``CHECK_STAGE=placed``)
                    TNS, and the spread of ``core_clk``
                    arrival over every register and SRAM
-                   clock pin of both levels
+                   clock pin of both levels; derates every
+                   SRAM and register file of both levels by
+                   10%, and fails if the output delays count
+                   from a register inside a shard
 check-reset        simulates ``lli_top`` RTL in four states   ``designs/lli_top.json``, the
                    from X with both resets at their 40 ns     SRAM models, the kit's ICG model
                    minimum, then a line, a lookup and a
@@ -176,6 +179,10 @@ flat timing     the same SPEF cut inside a net                   fail, the sessi
                                                                  syntax error
 flat timing     placed netlists with clocks propagated           fail, skew 19624.6 ps
                 through the unbuffered clock nets
+flat timing     the committed top SDC instead of the delivered   fail, output delays count from
+                one (``TIMING_SDC_DIR=constraints``, run r11)    ``u_shard0/...address[20]$_DFF_P_/CLK``
+flat timing     an SRAM name that the design lacks               fail, no ``fakeram_256x256`` to
+                (``TIMING_SRAMS=...fakeram_256x256``, run r11)   derate
 reset           RTL copy in which ``rsp_valid`` keeps its        fail, ``rsp_valid`` unknown for two
                 value in reset                                   cycles
 scan shift      shard netlist with one flop's SI tied to 0       fail in the trace and in the

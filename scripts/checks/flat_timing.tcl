@@ -53,21 +53,37 @@ proc read_parasitics {} {
 }
 
 # Before the clock tree the clocks stay ideal, and skew cannot be measured. Behind a tree
-# the SDC counts port delays from the mean clock arrival, which it can find only with the
-# clocks propagated and the parasitics read. So the SDC is read again then, and the
-# parasitics after it, because loads set after them are not timed until they are read again.
+# the SDC is the level's delivered one, whose port delays count from the top register that
+# the hand-off chose, so that the flat check counts them as integration will. The
+# committed SDC, read flat, would count from the mean over the shards' registers too. The
+# parasitics are read after the SDC, because loads set after them are not timed until they
+# are read again.
 set propagated [expr {$::env(CHECK_CLOCKS) eq "propagated"}]
 if {$propagated} {
   set ::clock_tree_built 1
 }
+say "flat_timing: constraints $::env(CHECK_SDC)"
 read_sdc $::env(CHECK_SDC)
 if {$propagated} {
   set_propagated_clock [all_clocks]
-  read_parasitics
-  read_sdc $::env(CHECK_SDC)
-  set_propagated_clock [all_clocks]
 } else {
   say "flat_timing: note: ideal clocks"
+}
+
+# SRAM derates
+# Each level's constraints give its own SRAMs and register files 10% more derate, because
+# their views exist only at the typical corner. The top's SDC names only its own, and the
+# delivered SDC none, so every one of both levels is derated here as in its own level.
+foreach master $::env(CHECK_SRAMS) {
+  set lib_cells [get_lib_cells -quiet */$master]
+  set instances [get_cells -quiet -hierarchical -filter "ref_name == $master"]
+  if {![llength $lib_cells] || ![llength $instances]} {
+    lappend failures "no $master to derate"
+    continue
+  }
+  set_timing_derate -cell_delay -early 0.90 $lib_cells
+  set_timing_derate -cell_delay -late 1.10 $lib_cells
+  say "flat_timing: $master derated by 10% on [llength $instances] instances"
 }
 read_parasitics
 
@@ -125,6 +141,25 @@ foreach {name value} [list "setup WNS" $setup_wns "hold WNS" $hold_wns] {
 }
 with_output_to_variable paths { report_checks -path_delay min_max -format full_clock_expanded -digits 1 }
 puts $report $paths
+
+# Reference of the port budgets
+# The capture side of the worst output path ends at the clock pin that the output delays
+# count from. It must be a register of the top, not one inside a shard.
+if {$propagated} {
+  with_output_to_variable text { report_checks -to [all_outputs] -path_delay max -format full_clock_expanded }
+  set reference ""
+  foreach line [split $text \n] {
+    if {[regexp {[\^v] (\S+/CLK) } $line -> pin]} { set reference $pin }
+    if {[string match "*output external delay*" $line]} break
+  }
+  if {$reference eq ""} {
+    lappend failures "no clock pin found that the output delays count from"
+  } elseif {[regexp {^u_shard[0-3]/} $reference]} {
+    lappend failures "output delays count from $reference, inside a shard"
+  } else {
+    say "flat_timing: output delays count from $reference"
+  }
+}
 
 # Skew of core_clk through the hierarchy
 # The spread is taken over the late rising arrival at every clock pin of a register or macro
