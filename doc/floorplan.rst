@@ -210,8 +210,21 @@ Page buffer and logic column
 The page buffer is one row of eight ``fakeram_256x128`` (16.72 x 84.0 um) on
 the south core edge. The row is cut into eight equal slots of 32.68 um, and
 each SRAM sits at the east end of its slot, so a channel of about 16 um west
-of it takes its pins and their buffers. The append and drain logic is placed
-in the 80.7 um between the SRAM row and the cluster.
+of it takes its pins and their buffers. The SRAMs are mirrored about the x
+axis (``MX``), which puts their read ports in the upper half of the row. The
+read mux and the skid registers then sit just north of the row, where every
+layer is free for the read data of all eight SRAMs, instead of along the
+south edge, where the read data could cross the macros only on M6. The append
+and drain logic is placed in the 80.7 um between the SRAM row and the cluster.
+
+Every register that drives an output port or takes its D from an input port,
+through buffers and inverters only, is placed on the free sites nearest its
+pin after the first global placement and held there through the
+timing-driven placement (``flow/lli_top/port_registers.tcl``). The 256
+``drain_data`` registers so stand beside their pins on the west edge, and the
+long wire from the page buffer is on their input side, which has the whole
+cycle. The four shard reset registers are left out, because their other side
+ends at a shard pin.
 
 The distributor, response merge, segment controller and register block form
 the west column, at the spine's height. Nothing fences them there. The pins
