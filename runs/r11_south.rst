@@ -53,7 +53,7 @@ Where the port budgets count from
 ---------------------------------
 
 All three analyses take the output and input delays from
-``at_mean_arrival`` in the sign-off's SDC helper, which adds a reference pin
+``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``, which adds a reference pin
 behind the clock tree. They differ in which registers the mean is taken over.
 
 =============== ============================================ ================================================ ============
