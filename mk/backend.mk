@@ -89,7 +89,8 @@ top-eco: $(BUILD)/lli_top/eco.odb
 # release bars.
 SIGNOFF_FLAGS ?=
 # The top's sign-off reads the shard's LEF, GDS and timing view of every corner.
-signoff: $(BUILD)/lli_shard/final.gds $(BUILD)/lli_top/final.gds shard-abstract
+signoff: $(BUILD)/lli_shard/final.gds $(BUILD)/lli_top/final.gds shard-abstract \
+  $(foreach mode,$(MODES),$(BUILD)/lli_top/lli_top.$(mode).sdc)
 	status=0; \
 	signoff run signoff/lli_shard.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lli_top.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \

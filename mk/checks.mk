@@ -92,8 +92,12 @@ TIMING_INPUTS = $(lli_shard_CHECK_NETLIST) $(lli_top_CHECK_NETLIST) \
 # Behind the clock tree the top's delivered SDC of each mode is read, as integration reads it.
 TIMING_SDC_DIR := $(if $(filter placed,$(CHECK_STAGE)),constraints,$(BUILD)/lli_top)
 TIMING_SRAMS := $(lli_shard_SRAMS) $(lli_top_SRAMS)
-check-timing: $(TIMING_INPUTS) $(CHECK_SCRIPTS)/flat_timing.tcl $(TIMING_SDC_DIR)/lli_top.func.sdc $(TIMING_SDC_DIR)/lli_top.shift.sdc
+# The delivered SDC files are named in the recipe, not as prerequisites, so that a check never
+# rebuilds a stage (make signoff writes them first).
+check-timing: $(TIMING_INPUTS) $(CHECK_SCRIPTS)/flat_timing.tcl
 	@mkdir -p $(CHECK_OUT)/timing
+	@for mode in func shift; do [ -s $(TIMING_SDC_DIR)/lli_top.$$mode.sdc ] \
+	  || { echo "flat_timing: FAIL: no $(TIMING_SDC_DIR)/lli_top.$$mode.sdc"; exit 1; }; done
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  libs="$(call check_libs,SS)"; shard_spef=$(lli_shard_CHECK_SPEF_SS); top_spef=$(lli_top_CHECK_SPEF_SS); \
 	  if [ $$corner = FF ]; then \
