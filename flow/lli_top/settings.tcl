@@ -36,7 +36,7 @@ set scan_chains {core_clk 8 reg_clk 1}
 # shards and the top branch are built by flow/lli_top/clock_trunk.tcl, and the tree builder
 # makes the rest. Skew among the top's own registers and SRAMs is budgeted at 35 ps.
 set clock_wire_layer M6
-set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -50,9 +50,12 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_lift 1
 set sram_parent_buffer BUFx16f_ASAP7_75t_L
 set clock_ports {core_clk reg_clk}
-# The four ways to the shards and the top's trunk are routed to one length within 2 um.
-set matched_clock_nets {clock_shard_0_out clock_shard_1_out clock_shard_2_out clock_shard_3_out clock_top_out}
-set matched_clock_tolerance 2.0
+# Width and spacing of the trunk by layer (um)
+set clock_trunk_rule {M6 {0.288 0.072} M7 {0.032 0.032}}
+# Two ways in one band of M6 keep this gap, and a way whose last track lies this near the
+# shard edge goes into the pin on M5 (um).
+set clock_way_gap 0.288
+set clock_pin_reach 0.4
 
 # Repair
 set hold_margin 10
