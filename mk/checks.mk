@@ -7,6 +7,8 @@
 #   make check-compliance           manufacturability rules of both levels
 #   make check-targets              Vt mix, starting utilization, outlines and channels
 #   make check-handoff              the hand-off views of build/handoff read as integration reads them
+#   make check-trunk-width          drawn width of the top's clock trunk against its rule and the kit
+#   make check-trunk-slew           slew and arrival at the shards' clock pins at SS, TT and FF
 #
 # CHECK_STAGE=placed runs them on the placed levels before the final files exist: netlists
 # and estimated parasitics are written from the placed DEFs, and clocks stay ideal.
@@ -62,7 +64,7 @@ endef
 
 .SECONDEXPANSION:
 LEVEL_CHECKS := $(foreach check,scan compliance targets,$(foreach level,$(CHECK_LEVELS),check-$(check)-$(level)))
-OWN_CHECKS := check-timing check-reset check-scan check-compliance check-targets
+OWN_CHECKS := check-timing check-reset check-scan check-compliance check-targets check-trunk-width check-trunk-slew
 .PHONY: own-checks $(OWN_CHECKS) $(LEVEL_CHECKS)
 own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) $(CHECKS)/placed/%.v: THREADS = 4
 
@@ -181,6 +183,34 @@ check-handoff: $(CHECK_SCRIPTS)/handoff_timing.tcl $(CHECK_SCRIPTS)/handoff_layo
 	done; done; \
 	$(PYTHON_EXE) $(CHECK_SCRIPTS)/handoff_layout.py $(HANDOFF_VIEWS) $(CHECK_OUT)/handoff/layout.rpt || status=1; \
 	exit $$status
+
+# Clock trunk of the top
+# The width check reads the routed DEF and the kit's own technology LEF, not the flow's copy.
+TRUNK_NETS := clock_shard_0_out clock_shard_1_out clock_shard_2_out clock_shard_3_out
+TRUNK_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TRUNK_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(lli_top_CHECK_LEFS)
+.PHONY: check-trunk-width check-trunk-slew
+check-trunk-width: $(CHECK_SCRIPTS)/trunk_width.py $(lli_top_CHECK_DEF)
+	@mkdir -p $(CHECK_OUT)/trunk
+	@$(PYTHON_EXE) $(CHECK_SCRIPTS)/trunk_width.py --def $(lli_top_CHECK_DEF) --tech $(TRUNK_TECH_LEF) \
+	  $(foreach lef,$(TRUNK_CELL_LEFS),--lef $(lef)) --rule clock_trunk --layers M6 M7 --nets $(TRUNK_NETS) \
+	  --report $(CHECK_OUT)/trunk/width.rpt
+
+lli_top_CHECK_SPEF_TT ?= $(lli_top_CHECK_SPEF_SS)
+TRUNK_SHARD_VIEW ?= $(BUILD)/lli_shard/lli_shard
+check-trunk-slew: $(CHECK_SCRIPTS)/trunk_slew.tcl $(lli_top_CHECK_NETLIST) $(lli_top_CHECK_SPEF_TT) constraints/lli_top.func.sdc
+	@mkdir -p $(CHECK_OUT)/trunk
+	@status=0; for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(call check_libs,SS)" ;; TT) libs="$(call check_libs,TT)" ;; FF) libs="$(call check_libs,FF)" ;; esac; \
+	  CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SHARD_LIB=$(TRUNK_SHARD_VIEW)_$$corner.lib \
+	    CHECK_NETLIST=$(lli_top_CHECK_NETLIST) CHECK_SPEF=$(lli_top_CHECK_SPEF_TT) CHECK_SDC=constraints/lli_top.func.sdc \
+	    CHECK_SLEW_LIMIT_PS=60 CHECK_SLEW_CORNER=TT CHECK_REPORT=$(CHECK_OUT)/trunk/slew_$$corner.rpt \
+	    $(PNR_RUN) $(CHECK_SCRIPTS)/trunk_slew.tcl > $(CHECK_OUT)/trunk/slew_$$corner.log 2>&1; \
+	  result=$$?; grep -h '^trunk_slew' $(CHECK_OUT)/trunk/slew_$$corner.log; \
+	  grep -q '^trunk_slew: PASS' $(CHECK_OUT)/trunk/slew_$$corner.log && [ $$result = 0 ] \
+	    || { status=1; grep -q '^trunk_slew: FAIL (' $(CHECK_OUT)/trunk/slew_$$corner.log \
+	      || { echo "trunk_slew: FAIL ($$corner): the session stopped"; tail -5 $(CHECK_OUT)/trunk/slew_$$corner.log; }; }; \
+	done; exit $$status
 
 # Targets
 targets_lli_shard := vt square
