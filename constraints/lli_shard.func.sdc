@@ -20,15 +20,16 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # Every input comes from a top launch register and every output drives a spine wire on M4
 # and M6 (0.18 fF/um) into one top register in the west column. The worst case is an east
 # shard, about 235 um from that column, which we round to 42 fF.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 42 [all_outputs]
 
 # Clock port
-# The top reaches core_clk over 180 um of wide M6 from one driver, and the routed top
-# delivers at most 67 ps at SS there (doc/floorplan.rst, Clock distribution). That slew is
-# given here as a transition, not as a driving cell, so that the timing views, which are
-# written without the driving cells, keep it.
-set_input_transition 67 [get_ports core_clk]
+# The top drives core_clk over 180 um of wide M6 from a BUFx24 and delivers 64 to 66 ps at
+# SS there (run record r11). Sign-off holds every port, the clock included, to the BUFx4 of
+# the specification, so that slew is given as 10 fF more load on the BUFx4, which makes
+# 68 ps at SS. Its slew falls faster with the corner than the top's (45 against 54 ps at
+# TT). The timing views, written without the driving cells, do not change with the load.
+set_load 10 [get_ports core_clk]
 
 # Port budgets
 # Each port has 60% of the period outside the shard (667 ps), counted from the mean clock

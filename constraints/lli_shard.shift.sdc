@@ -17,9 +17,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
 # Partition ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 # core_clk comes over the same trunk as in functional mode.
-set_input_transition 67 [get_ports core_clk]
+set_load 10 [get_ports core_clk]
 # The spine wires are the same in both modes, so the outputs see the same 42 fF.
 set_load 42 [all_outputs]
 
