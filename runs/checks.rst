@@ -48,6 +48,15 @@ check-handoff      reads the top's delivered netlist with     ``build/handoff`` 
                    reader, counts the shard copies and fails
                    if a reserved M7 track is closed in the
                    top's LEF
+check-trunk-width  compares the drawn width of every M6 and   routed DEF of the top, the kit's
+                   M7 segment of the four clock ways with     technology LEF, cell, SRAM and
+                   their rule, and the rule with the kit's    shard LEFs for the pin shapes
+                   width table and spacing table
+check-trunk-slew   times the routed top with the shard's      top netlist and SPEF, shard
+                   timing view at SS, TT and FF, one session  timing view per corner, top
+                   a corner, and reports slew, arrival and    functional SDC
+                   the way's own delay at each shard clock
+                   pin; fails above 60 ps at TT
 ================== ========================================== ===================================
 
 ``make own-checks`` runs all of them on the final files and fails if any
@@ -84,6 +93,23 @@ a listed cell counts as padded when both gaps are at least one site (54 nm).
 shape that overlaps a track (wires, via landings, special wires and via
 arrays of the grid, pins, and blocks' pins and obstructions), sorted by track
 index modulo 4. One of the four quarters must hold no shape.
+
+*Clock trunk width.* A way is a net that carries the trunk's rule
+(``clock_trunk``). A segment drawn with ``TAPER`` has the layer's default
+width, any other segment the rule's width on that layer. Every segment on M6
+and M7 must have the rule's width unless both its ends lie within 0.5 um of a
+pin shape of the net, which leaves room for pin access at the driver and at
+the shard. The rule's width on each layer must be one of the kit's table
+widths (``LEF58_WIDTHTABLE``, 0.032 to 0.544 um), and its spacing at least
+what the spacing table asks beside that width (0.072 um beside anything wider
+than 0.033 um). A way missing from the DEF, one without the rule, an unrouted
+one, or a token of the DEF that the parser does not know fails.
+
+*Clock trunk slew.* The slew is the worst rising or falling slew at
+``u_shardN/core_clk`` with the shard's Liberty view as the load and the top's
+SPEF on every trunk net from the port. The way's own delay runs from its
+driver's input to the pin. A trunk net without parasitics, a shard pin with no
+clock arrival, or a session that stops fails.
 
 *Starting utilization.* Standard cells with a signal pin and macros, over the
 core area, read from ``build/lli_shard/scan_swap.def``. That stage comes after
@@ -164,7 +190,13 @@ Each check fails on a bad input
 -------------------------------
 
 Each bad copy lies under ``build/checks/bad``, and each check was run on it
-with ``CHECK_STAGE=bad`` and the input variable pointed at the copy.
+with ``CHECK_STAGE=bad`` and the input variable pointed at the copy. The
+release 1.0 layout was read in place with ``CHECK_STAGE=release``, for example::
+
+  C=/var/cache/lli-clean
+  make THREADS=4 check-trunk-width CHECK_STAGE=release lli_top_CHECK_DEF=$C/lli_top/final.def
+  make THREADS=4 check-trunk-slew CHECK_STAGE=release lli_top_CHECK_NETLIST=$C/lli_top/final.v \
+    lli_top_CHECK_SPEF_SS=$C/lli_top/lli_top.spef TRUNK_SHARD_VIEW=$C/lli_shard/lli_shard
 
 =============== ================================================ =====================================
 Check           Bad input                                        Outcome
@@ -191,6 +223,14 @@ hand-off        top SPEF with one loaded driver's net removed    fail, 1 loaded 
 timing          (run r08, ``build/bad_views``)                   parasitics
 hand-off        top LEF with M7 closed over the whole block      fail, 1056 reserved M7 tracks
 layout          (run r08, ``build/bad_views``)                   closed
+trunk width     release 1.0 layout                               fail, rule 0.064 um on M6 and M7 not
+                (``/var/cache/lli-clean/lli_top/final.def``)     in the table and under 0.072 um
+                                                                 spacing, all four ways tapered
+                                                                 (187.7 to 189.0 um each)
+trunk width     routed top of run r11 with the way to            fail, 2 segments (178.4 um) off the
+                ``u_shard1`` marked ``TAPER``                    rule's width
+                (``lli_top.taper.def``)
+trunk slew      release 1.0 netlist, SPEF and shard views        fail, 132.8 ps at ``u_shard1`` at TT
 =============== ================================================ =====================================
 
 Some of the lines printed::
@@ -208,6 +248,10 @@ Some of the lines printed::
   targets: FAIL no scan flop, so the DEF is not from after scan insertion
   handoff_timing: FAIL 1 loaded drivers without parasitics
   handoff_layout: FAIL 1056 reserved M7 tracks are closed in lli_top.lef
+  trunk_width: FAIL rule width 0.064 um on M6 is not in the kit's width table
+  trunk_width: FAIL net clock_shard_0_out: 3 segments (187.7 um) off the rule's width away from its pins
+  trunk_width: FAIL net clock_shard_1_out: 2 segments (178.4 um) off the rule's width away from its pins
+  trunk_slew: FAIL slew 132.8 ps at u_shard1/core_clk over 60 ps at TT
 
 The simulation also fails alone on the broken shard netlist when it is given
 the chain table of the intact one, because the chain then fills early::

@@ -69,7 +69,7 @@ proc figure {pin property} {
   if {$value eq "" || $value eq "INF" || $value eq "-INF" || ![string is double $value]} { return "" }
   return $value
 }
-say [format "trunk_slew: %-18s %-18s %10s %13s" pin net "slew (ps)" "arrival (ps)"]
+say [format "trunk_slew: %-18s %-18s %10s %13s %14s" pin net "slew (ps)" "arrival (ps)" "way (ps)"]
 set worst ""
 foreach shard $shards {
   set pin [get_pins -quiet $shard/core_clk]
@@ -87,7 +87,17 @@ foreach shard $shards {
   if {![llength $net] || [get_full_name $net] ni $trunk_nets} {
     lappend failures "$shard/core_clk is not on the trunk from the port"
   }
-  say [format "trunk_slew: %-18s %-18s %10.1f %13.1f" $shard/core_clk [get_full_name $net] $slew $arrival]
+  # Delay of the way alone, from its driver's input
+  set way ""
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set input [get_pins -quiet [get_full_name [get_property $driver instance]]/A]
+    if {[llength $input]} { set way [expr {$arrival - [figure $input arrival_max_rise]}] }
+  }
+  if {$way eq ""} {
+    lappend failures "$shard/core_clk has no driver with an input A on its net"
+    continue
+  }
+  say [format "trunk_slew: %-18s %-18s %10.1f %13.1f %14.1f" $shard/core_clk [get_full_name $net] $slew $arrival $way]
   if {$worst eq "" || $slew > [lindex $worst 0]} { set worst [list $slew $shard] }
 }
 if {$worst ne ""} {
