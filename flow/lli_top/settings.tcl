@@ -32,9 +32,10 @@ set place_density 0.45
 set scan_chains {core_clk 8 reg_clk 1}
 
 # Clock tree
-# The trunk (every clock net that reaches no register) stays on M6 and M7. The H to the
-# shards and the top branch are built by flow/lli_top/clock_trunk.tcl, and the tree builder
-# makes the rest. Skew among the top's own registers and SRAMs is budgeted at 35 ps.
+# The trunk (every clock net that reaches no register) stays on M6 and M7. The ways to the
+# shards and the head of the top's branch are built by flow/lli_top/clock_trunk.tcl, and
+# the tree builder makes the rest. Skew among the top's own registers and SRAMs is
+# budgeted at 45 ps.
 set clock_wire_layer M6
 set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
