@@ -187,15 +187,17 @@ Status, ``st_*`` (15 per shard)                     60
 Core reset, one register per shard                  4
 Scan, ``scan_en`` and two in, two out per shard     17
 Signals in all                                      246
-Clock (the H)                                       1
+Clock ways, one per shard                           4
 =================================================== ========
 
 In the 11.88 um spine there are 247 M4 tracks (0.048 um pitch) and 186 M6
 tracks (0.064 um pitch). The top's M6 straps (two VDD and VSS pairs and one
-more strap cross the spine) close 30 of the M6 tracks, and the clock takes one,
-which leaves 402. The 246 signals fill 61% of them. Global routing keeps a
-quarter of each layer in hand, so against the capacity the router works with
-the spine is about 82% full at its west end. M2 also runs horizontally and is
+more strap cross the spine) close 30 of the M6 tracks, and the four clock ways
+take about 50 (25 in the band beside each row of shards), which leaves 353. The
+246 signals fill 70% of them. Global routing keeps a quarter of each layer in
+hand, so against the capacity the router works with the spine is about 93%
+full at its west end. The routed top of run r11 closed there with no
+violation. M2 also runs horizontally and is
 not counted here. The M5 straps stop at the spine's edges, so they do not
 crowd the vertical drops to the shards' M5 pins.
 
@@ -333,28 +335,83 @@ Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
 ``core_clk`` enters on the west edge at the spine's height, on M6. At the
-spine's west mouth the port drives a splitter, which drives one buffer for
-each shard and one for the top's own tree. The east shards' drivers stand at
-the mouth and the west shards' drivers about 128 um further south, so each of
-the four ways to a shard clock pin is about 189 um of wire by construction.
-These ways run on M6 and M7 at double width and spacing, and the router is
-asked to keep them matched in length, because left alone it draws the nets
-as a comb (west pins 78 to 84 ps, east pins 110 to 117 ps at SS in the first
-routed top). The channels hold no cells, so each way is plain wire.
+spine's west mouth the port drives a splitter, which drives one BUFx24 for
+each shard, and a BUFx24 that starts the top's own tree. Cells can stand only
+in the logic column and south of the cluster, because both channels are
+placement blockages. The four drivers therefore stand in a column against the
+spine's blockage, and the way to an east shard is at least 178 um of wire that
+no repeater can break.
+
+The ways are drawn by the clock tree stage (``flow/lli_top/clock_trunk.tcl``)
+as fixed wire, and the router only joins each one to its driver. They are
+0.288 um wide on M6 with 0.072 um spacing, one of the kit's table widths and
+the spacing its table asks beside it. On M7 they keep the minimum width,
+because a wider M7 wire cannot keep its spacing between a reserved track and
+the power strap beside it, so M7 carries only short jogs. The ways of one row
+of shards keep to the band of M6 between the shard edge and the nearest M6
+strap, on three tracks 0.576 um apart, the first as near the edge as the
+straps allow, so that no signal wire runs between the ways and the shards:
+
+=========== ==================== ===================== ===================
+Row         Edge track (y, um)   East way out on (y)   West way out on (y)
+=========== ==================== ===================== ===================
+North       290.128              289.552               288.976
+South       279.440              280.016               280.592
+=========== ==================== ===================== ===================
+
+The east way runs out on its track and jogs onto the edge track just past the
+column channel. The west way runs out to the column channel, where the clock
+pins of the west and east shards lie symmetric about x = 150.13 um, jogs onto
+the edge track and runs back west to its pin. Its jog (x = 149.840 um) makes
+it as long as the east way, 179.8 um to the north row and 179.0 um to the
+south row. In the north row the edge track lies 0.93 um from the pins, so
+there the ways climb on M7 to a minimum-width M6 track 0.1 um from the edge
+before they drop into the pin. Each way then has 352 to 382 ohm and 53 to
+55 fF (run r11, the flow's extraction). Sign-off extracts the layout afresh
+with the kit's rules, which hold only the minimum width of each layer, and
+gives the ways the resistance of minimum-width wire (about 2.2 kohm, run
+record r11).
+
+The rule of release 1.0, twice the width and spacing, asked for 0.064 um,
+which is not in the width table. The router drew all of it as tapers at the
+minimum width, so each way was 189 um of 0.032 um wire from a BUFx16f, with
+123 to 133 ps at the shard pins at TT. Its load also depended on the signals
+beside it (run record r11). The routed top of run r11 gives, from
+``make check-trunk-slew``:
+
+======== ================ ================= =======================
+Corner   Slew (ps)        Arrival (ps)      Way alone (ps)
+======== ================ ================= =======================
+SS       62.7 to 65.0     119.5 to 120.5    52.5 to 53.6
+TT       52.0 to 54.0     90.4 to 91.2      40.6 to 41.4
+FF       47.0 to 48.9     74.5 to 75.2      34.2 to 34.9
+======== ================ ================= =======================
+
+The arrival counts from the clock port, and the way's own delay from its
+driver's input. Sign-off holds every register clock pin to 60 ps at TT, and
+the slew at the shard pins is held to the same bound. The shard is built and
+signed off with its clock port at that slew. Sign-off asks for the BUFx4 of
+the specification on every port, so the shard's SDC gives the BUFx4 10 fF
+more load on ``core_clk``, which makes 68 ps at SS. The shard's timing views
+are written without driving cells, and their clock tree path tables are
+indexed by the slew at the pin, so the top reads them at the slew it
+delivers.
 
 The top's registers and SRAMs hang on a separate branch, which must be
 balanced to the shards' insertion delay, because a shard register is clocked
-through the H and then through the shard's own tree. That branch starts with a
-length of unbuffered trunk routed to the H's length (188 um), and a short
-delay chain then brings the top's registers to the shards' insertion delay,
-read from the shard's timing view. The page-buffer SRAMs hang one level up
-the top's tree, on a strong driver, so they are not clocked late. The reason is that wire delay
-does not scale with the corner while cell delay does. The H wire is as slow
-at FF as at SS, while a branch built of cells runs about 40% faster
-at FF. Balanced at SS alone, the shards' registers would arrive about 28 ps
-late at FF (Design review, DR-11). With the same wire at the head of both
-branches, what remains to balance is cells against cells, and those move
-together across corners.
+through its way and then through the shard's own tree. The page-buffer SRAMs
+hang one level up the top's tree, on a strong driver, so they are not clocked
+late. The top's branch is routed by the router on M6 and M7 and is not
+matched to the ways. The balance reads each shard's insertion from the
+middle of its view's earliest and latest clock tree path at the slew at the
+shard pin, with the ways extracted as drawn, and compares it with the centre
+of the top's registers at SS. It then puts delay buffers (BUFx12f) ahead of
+the splitter or at the head of the top's tree until the two agree within
+half a buffer, which in run r11 took one buffer ahead of the splitter. Wire
+delay does not scale with the corner while cell delay does, so a balance made
+at SS moves at FF by about 40% of the cell delay that one branch has more than
+the other (Design review, DR-11). In run r11 the top's centre moved by 9.5 ps against the shards'
+between SS and FF (table below).
 
 Skew through the hierarchy is limited to 100 ps. We first split it as four
 shares that add up (35 ps inside a shard, 35 ps among the top's registers and
@@ -374,7 +431,7 @@ whichever is larger. The shares are:
 Share                                               Budget   Counts as
 =================================================== ======== ==============
 Inside one shard (tree target 30 ps)                35 ps
-All four shards (one shard plus the H's mismatch)   40 ps    half, 20 ps
+All four shards (one shard plus the ways' spread)   40 ps    half, 20 ps
 Among the top's registers and SRAMs                 45 ps    half, 22.5 ps
 Between the centres of the two ranges               20 ps    20 ps
 Held back                                                    37.5 ps
@@ -386,15 +443,19 @@ With every share used up, the skew is 20 + 20 + 22.5 = 62.5 ps, which leaves
 every register and SRAM clock pin of both levels at SS and at FF, and prints
 each range and the distance between the centres:
 
-================================ ========== ==========
-Figure (flat timing, run r09)    SS         FF
-================================ ========== ==========
-Inside one shard                 32.7 ps    16.7 ps
-All four shards                  37.1 ps    20.0 ps
-Top registers and SRAMs          41.5 ps    28.1 ps
-Between the centres              13.5 ps    5.9 ps
-Skew through the hierarchy       52.7 ps    30.0 ps
-================================ ========== ==========
+================================ ========== ========== ========== ==========
+Figure (flat timing)             r09, SS    r09, FF    r11, SS    r11, FF
+================================ ========== ========== ========== ==========
+Inside one shard                 32.7 ps    16.7 ps    25.4 ps    22.7 ps
+All four shards                  37.1 ps    20.0 ps    26.8 ps    23.6 ps
+Top registers and SRAMs          41.5 ps    28.1 ps    31.7 ps    21.3 ps
+Between the centres              13.5 ps    5.9 ps     18.2 ps    8.7 ps
+Skew through the hierarchy       52.7 ps    30.0 ps    47.4 ps    31.2 ps
+================================ ========== ========== ========== ==========
+
+In run r11 the top's centre lies 18.2 ps before the shards' at SS, because
+the balance's estimates put the shards' registers earlier than flat timing
+finds them (run record r11).
 
 Manufacturability rules
 -----------------------
