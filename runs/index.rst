@@ -27,6 +27,8 @@ r09     lli_shard    clean, PASS       +40.4   0     +13.5 0          0     6,02
 r09     lli_top      clean, PASS       +78.9   0     +13.0 281        0     61,668       ``r09_clean_signoff``
 r10     lli_shard    release, PASS     +40.4   0     +13.5 0          0     6,027        ``r10_release``
 r10     lli_top      release, PASS     +78.9   0     +13.0 281        0     61,668       ``r10_release``
+r11     lli_shard    routed            +36.2   0     +12.7 0          n/a   n/a          ``r11_trunk``
+r11     lli_top      routed            +51.0   0     +12.5 663        n/a   n/a          ``r11_trunk``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
