@@ -36,3 +36,8 @@ proc route_nets_matched {nets tolerance} {
 proc even_clock_tree {max_skew} {
   repair_clock_tree -no_timing -judge_by skew -max_skew $max_skew
 }
+
+# Extraction of the wires drawn so far, while the other nets have no wire yet
+proc extract_drawn_wires {rules} {
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+}
