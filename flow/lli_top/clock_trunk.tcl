@@ -422,7 +422,7 @@ proc extract_ways {} {
     odb::dbWire_destroy [$net getWire]
     draw_way $net [dict get $::way_paths $net] [lindex $::shard_pins [lsearch $ways $net]] 1
   }
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
+  extract_drawn_wires $::platform/rcx_patterns.rules
   set ::way_parasitics $::build/ways.spef
   write_spef -nets [get_nets [lmap net $ways { $net getName }]] $::way_parasitics
   foreach net $ways {
