@@ -18,6 +18,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 
 # Partition ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# core_clk comes over the same trunk as in functional mode.
+set_load 10 [get_ports core_clk]
 # The spine wires are the same in both modes, so the outputs see the same 42 fF.
 set_load 42 [all_outputs]
 

@@ -30,6 +30,8 @@ r10     lli_top      release, PASS     +78.9   0     +13.0 281        0     61,6
 r11     lli_top      routed            +122.5  0     +13.8 493        0     61,651       ``r11_pin_order``
 r11     lli_top      timing sign-off,  +72.9   0     +13.0 0          n/a   61,861       ``r11_south``
                      FAIL (slew)
+r11     lli_shard    routed            +36.2   0     +12.7 0          n/a   n/a          ``r11_trunk``
+r11     lli_top      routed            +51.0   0     +12.5 663        n/a   n/a          ``r11_trunk``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
