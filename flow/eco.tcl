@@ -90,6 +90,10 @@ if {$violations > 0} {
   puts "eco: $violations violations left around the old wires, so every signal net is routed again"
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
+    # The top's clock ways are drawn by the clock tree stage, and the router would lay them
+    # again at their straight length.
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
