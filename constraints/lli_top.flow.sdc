@@ -8,3 +8,8 @@ source constraints/lli_top.func.sdc
 # held, so its own paths to the flops carry no setup requirement.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# Slew margin for repair
+# Long shard outputs cross the spine unbuffered, and the flow's estimate read one of them
+# 20 ps under the kit's 320 ps limit where sign-off read it over. Repair works to 280 ps.
+set_max_transition 280 [current_design]
