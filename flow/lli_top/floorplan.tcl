@@ -105,12 +105,33 @@ puts [format "floorplan: channels %.3f um across and %.3f um high, spine at y %.
 # the macro as drawn) face north, where the read mux and the skid registers have every
 # layer free. Unmirrored, the read data of all eight SRAMs ran along the south edge and over
 # the macros on M6 alone, which overflowed the global route there.
-set slot [expr {$core_width / [llength $rams]}]
+# The slots start east of the west column, whose port registers at the drain and append
+# pins would otherwise share the first SRAM's pin channel.
+set row_west [expr {$core_margin + $west_column}]
+set slot [expr {($core_right - $row_west) / [llength $rams]}]
 set index 0
 foreach inst $rams {
-  set x [expr {floor(($core_margin + ($index + 1) * $slot - $ram_width) / $site_width) * $site_width}]
+  set x [expr {floor(($row_west + ($index + 1) * $slot - $ram_width) / $site_width) * $site_width}]
   place_macro -macro_name [$inst getName] -location [list $x $core_margin] -orientation MX
   incr index
+}
+
+# Below the read ports the channels between the SRAMs take buffers, not logic. Global
+# placement had put read muxes low in them, beside the write pins, and their read data then
+# crossed the next SRAM on M6, the only east-west layer over the macros. Soft blockages keep
+# the placer out there and let repair and the legalizer in.
+set pin_channel_west [expr {round($row_west * $dbu)}]
+foreach inst $rams {
+  set box [$inst getBBox]
+  set read_bottom [$box yMax]
+  foreach iterm [$inst getITerms] {
+    if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+      set read_bottom [expr {min($read_bottom, [[$iterm getBBox] yMin])}]
+    }
+  }
+  set blockage [odb::dbBlockage_create $block $pin_channel_west [$box yMin] [$box xMin] $read_bottom]
+  $blockage setSoft
+  set pin_channel_west [$box xMax]
 }
 
 # Keep-outs

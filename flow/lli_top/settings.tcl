@@ -62,7 +62,10 @@ set hold_margin 10
 
 # Routing
 # M8 and M9 carry power only.
-set routing_adjustments {M2-M7 0.25}
+# M6 is the only east-west layer over the page-buffer SRAMs, and the drain's read data runs
+# west on it over and just above the row. At a quarter off, single M6 edges stayed a track
+# short where its power straps cross.
+set routing_adjustments {M2-M5 0.25 M6 0.15 M7 0.25}
 set filler_cells {}
 foreach flavour {L R SL} {
   foreach filler {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
