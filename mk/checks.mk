@@ -66,7 +66,7 @@ endef
 .SECONDEXPANSION:
 LEVEL_CHECKS := $(foreach check,scan compliance targets,$(foreach level,$(CHECK_LEVELS),check-$(check)-$(level)))
 OWN_CHECKS := check-timing check-reset check-scan check-compliance check-targets check-pin-order \
-  check-trunk-width check-trunk-slew
+  check-trunk-width check-trunk-slew check-coupling
 .PHONY: own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) check-coupling
 own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) check-coupling $(CHECKS)/placed/%.v: THREADS = 4
 

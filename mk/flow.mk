@@ -165,6 +165,8 @@ ci-equiv: ci-flow
 	  $(SS_LIBS) $(foreach sram,$(lli_shard_SRAMS),$(NLDM)/$(sram).lib))
 
 # The floorplan check is our own script, run in the open tool on the DEF.
+# It also holds the top's pin order list to the interface document's port tables.
 ci-floorplan: $(BUILD)/lli_shard/placed.odb
 	CHECK_LEVEL=lli_shard CHECK_DEF=$(BUILD)/lli_shard/placed.def openroad -no_splash -exit scripts/check_floorplan.tcl
+	python3 flow/lli_top/west_pins.py --check --output flow/lli_top/west_pins.txt
 include mk/backend.mk

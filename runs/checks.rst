@@ -68,6 +68,13 @@ check-trunk-slew   times the routed top with the shard's      top netlist and SP
                    a corner, and reports slew, arrival and    functional SDC
                    the way's own delay at each shard clock
                    pin; fails above 60 ps at TT
+check-coupling     extracts each routed level as built and    final databases of both levels,
+                   again with grounded minimum-width M7       the extraction rules, then the
+                   wires (every reserved track of the top,    flat check's inputs with the
+                   every M7 track over the shard), times      filled parasitics
+                   both at SS and FF, then runs the flat
+                   check on the filled parasitics; fails on
+                   negative slack with the wires
 ================== ========================================== ===================================
 
 ``make own-checks`` runs all of them on the final files and fails if any
@@ -288,6 +295,9 @@ trunk width     routed top of run r11 with the way to            fail, 2 segment
                 ``u_shard1`` marked ``TAPER``                    rule's width
                 (``lli_top.taper.def``)
 trunk slew      release 1.0 netlist, SPEF and shard views        fail, 132.8 ps at ``u_shard1`` at TT
+coupling        release 1.0 layouts of both levels, rebuilt      fail, flat setup -8.4 ps at SS with
+                identically before these changes                 the wires (+0.7 ps as built); each
+                                                                 level alone passed
 =============== ================================================ =====================================
 
 The pin order check ran on the bad DEFs with ``make check-pin-order
