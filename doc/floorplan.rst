@@ -196,7 +196,7 @@ more strap cross the spine) close 30 of the M6 tracks, and the four clock ways
 take about 50 (25 in the band beside each row of shards), which leaves 353. The
 246 signals fill 70% of them. Global routing keeps a quarter of each layer in
 hand, so against the capacity the router works with the spine is about 93%
-full at its west end. The routed top of run r11 closed there with no
+full at its west end. The routed top of run r14 closed there with no
 violation. M2 also runs horizontally and is
 not counted here. The M5 straps stop at the spine's edges, so they do not
 crowd the vertical drops to the shards' M5 pins.
@@ -393,7 +393,7 @@ VSS      3.30% (23.1 mV)                1.63% (11.4 mV)
 In both cases the worst point is a shard's centre. The minimum-width M7
 straps left the drop where it was (0.97% on VDD and 1.63% on VSS with the
 earlier bumps), and with the bumps fitted to the block it is 1.00% on VDD and
-1.62% on VSS, both at the centre of ``u_shard0`` (run r11).
+1.62% on VSS, both at the centre of ``u_shard0`` (run r12).
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -431,16 +431,16 @@ it as long as the east way, 179.8 um to the north row and 179.0 um to the
 south row. In the north row the edge track lies 0.93 um from the pins, so
 there the ways climb on M7 to a minimum-width M6 track 0.1 um from the edge
 before they drop into the pin. Each way then has 352 to 382 ohm and 53 to
-55 fF (run r11, the flow's extraction). Sign-off extracts the layout afresh
+55 fF (run r14, the flow's extraction). Sign-off extracts the layout afresh
 with the kit's rules, which hold only the minimum width of each layer, and
 gives the ways the resistance of minimum-width wire (about 2.2 kohm, run
-record r11).
+record r14).
 
 The rule of release 1.0, twice the width and spacing, asked for 0.064 um,
 which is not in the width table. The router drew all of it as tapers at the
 minimum width, so each way was 189 um of 0.032 um wire from a BUFx16f, with
 123 to 133 ps at the shard pins at TT. Its load also depended on the signals
-beside it (run record r11). The routed top of run r11 gives, from
+beside it (run record r14). The routed top of run r14 gives, from
 ``make check-trunk-slew``:
 
 ======== ================ ================= =======================
@@ -471,10 +471,10 @@ middle of its view's earliest and latest clock tree path at the slew at the
 shard pin, with the ways extracted as drawn, and compares it with the centre
 of the top's registers at SS. It then puts delay buffers (BUFx12f) ahead of
 the splitter or at the head of the top's tree until the two agree within
-half a buffer, which in run r11 took one buffer ahead of the splitter. Wire
+half a buffer, which in run r14 took one buffer ahead of the splitter. Wire
 delay does not scale with the corner while cell delay does, so a balance made
 at SS moves at FF by about 40% of the cell delay that one branch has more than
-the other (Design review, DR-11). In run r11 the top's centre moved by 9.5 ps against the shards'
+the other (Design review, DR-11). In run r14 the top's centre moved by 9.5 ps against the shards'
 between SS and FF (table below).
 
 Skew through the hierarchy is limited to 100 ps. We first split it as four
@@ -508,7 +508,7 @@ every register and SRAM clock pin of both levels at SS and at FF, and prints
 each range and the distance between the centres:
 
 ================================ ========== ========== ========== ==========
-Figure (flat timing)             r09, SS    r09, FF    r11, SS    r11, FF
+Figure (flat timing)             r09, SS    r09, FF    r14, SS    r14, FF
 ================================ ========== ========== ========== ==========
 Inside one shard                 32.7 ps    16.7 ps    25.4 ps    22.7 ps
 All four shards                  37.1 ps    20.0 ps    26.8 ps    23.6 ps
@@ -517,9 +517,9 @@ Between the centres              13.5 ps    5.9 ps     18.2 ps    8.7 ps
 Skew through the hierarchy       52.7 ps    30.0 ps    47.4 ps    31.2 ps
 ================================ ========== ========== ========== ==========
 
-In run r11 the top's centre lies 18.2 ps before the shards' at SS, because
+In run r14 the top's centre lies 18.2 ps before the shards' at SS, because
 the balance's estimates put the shards' registers earlier than flat timing
-finds them (run record r11).
+finds them (run record r14).
 
 Manufacturability rules
 -----------------------

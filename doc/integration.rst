@@ -235,7 +235,7 @@ bumps to the shards' M6 pins and 0.6% inside a shard (Line log index:
 floorplan, IR drop). M8 and M9 over the block belong to its power mesh, so the
 chip must route no signal over the block on them.
 
-The drop figures are from the IR analysis of run r11, static, with the
+The drop figures are from the IR analysis of run r12, static, with the
 supplies at the bump points above and each shard drawing the 42.0 mW of its
 own power analysis:
 

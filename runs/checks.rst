@@ -245,20 +245,20 @@ flat timing     the same SPEF cut inside a net                   fail, the sessi
 flat timing     placed netlists with clocks propagated           fail, skew 19624.6 ps
                 through the unbuffered clock nets
 flat timing     the committed top SDC instead of the delivered   fail, output delays count from
-                one (``TIMING_SDC_DIR=constraints``, run r11)    ``u_shard0/...address[20]$_DFF_P_/CLK``
+                one (``TIMING_SDC_DIR=constraints``, run r13)    ``u_shard0/...address[20]$_DFF_P_/CLK``
 flat timing     an SRAM name that the design lacks               fail, no ``fakeram_256x256`` to
-                (``TIMING_SRAMS=...fakeram_256x256``, run r11)   derate
+                (``TIMING_SRAMS=...fakeram_256x256``, run r13)   derate
 reset           RTL copy in which ``rsp_valid`` keeps its        fail, ``rsp_valid`` unknown for two
                 value in reset                                   cycles
 scan shift      shard netlist with one flop's SI tied to 0       fail in the trace and in the
                 (``lli_shard.broken.v``)                         simulation
 compliance      top DEF with a 20 um M7 wire on x = 102.416 um   fail, 1 reserved track short: the wire
                 (``lli_top.reserved.def``, from the top of run    lies on it (-0.032 um)
-                r11)
+                r13)
 compliance      release 1.0 top, ``final.def`` and               fail, 309 tracks short of spacing to a
                 ``lli_top.lef`` from the release build,          strap (0.032 um, 0.072 asked) and all
                 ``CHECK_STAGE=r10``                              1056 LEF openings short
-compliance      run r11's top with ``lli_top_CHECK_ABSTRACT``    fail, openings not measured
+compliance      run r12's top with ``lli_top_CHECK_ABSTRACT``    fail, openings not measured
                 empty
 compliance      tracks declared at x = 0.020 + 0.256k um         fail, 1056 tracks off the DEF's grid
 targets         shard DEF with every RVT cell made SLVT          fail, SLVT 94.5%
@@ -291,7 +291,7 @@ trunk width     release 1.0 layout                               fail, rule 0.06
                 (``/var/cache/lli-clean/lli_top/final.def``)     in the table and under 0.072 um
                                                                  spacing, all four ways tapered
                                                                  (187.7 to 189.0 um each)
-trunk width     routed top of run r11 with the way to            fail, 2 segments (178.4 um) off the
+trunk width     routed top of run r14 with the way to            fail, 2 segments (178.4 um) off the
                 ``u_shard1`` marked ``TAPER``                    rule's width
                 (``lli_top.taper.def``)
 trunk slew      release 1.0 netlist, SPEF and shard views        fail, 132.8 ps at ``u_shard1`` at TT

@@ -28,10 +28,11 @@ r09     lli_top      clean, PASS       +78.9   0     +13.0 281        0     61,6
 r10     lli_shard    release, PASS     +40.4   0     +13.5 0          0     6,027        ``r10_release``
 r10     lli_top      release, PASS     +78.9   0     +13.0 281        0     61,668       ``r10_release``
 r11     lli_top      routed            +122.5  0     +13.8 493        0     61,651       ``r11_pin_order``
-r11     lli_top      timing sign-off,  +72.9   0     +13.0 0          n/a   61,861       ``r11_south``
+r12     lli_top      routed            +91.1   0     +12.8 903        0     n/a          ``r12_m7_grid``
+r13     lli_top      timing sign-off,  +72.9   0     +13.0 0          n/a   61,861       ``r13_south``
                      FAIL (slew)
-r11     lli_shard    routed            +36.2   0     +12.7 0          n/a   n/a          ``r11_trunk``
-r11     lli_top      routed            +51.0   0     +12.5 663        n/a   n/a          ``r11_trunk``
+r14     lli_shard    routed            +36.2   0     +12.7 0          n/a   n/a          ``r14_trunk``
+r14     lli_top      routed            +51.0   0     +12.5 663        n/a   n/a          ``r14_trunk``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as

@@ -1,4 +1,4 @@
-Run r11: drain outputs at their pins, the page buffer's global route, flat derates
+Run r13: drain outputs at their pins, the page buffer's global route, flat derates
 =================================================================================
 
 This run changes the top only. The shard was rebuilt with ``THREADS=4`` and

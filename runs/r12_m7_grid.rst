@@ -1,4 +1,4 @@
-r11: reserved M7 tracks that take a wire, and bumps fitted to the block
+r12: reserved M7 tracks that take a wire, and bumps fitted to the block
 =======================================================================
 
 Commits a44f67d to 06455b8. Both levels were rebuilt from synthesis with four
@@ -65,7 +65,7 @@ release figures are from the release build's ``final.def`` and
 ``lli_top.lef``.
 
 ==================== ============================== ==============================
-Neighbour            Release 1.0                    r11
+Neighbour            Release 1.0                    r12
 ==================== ============================== ==============================
 Signal wires, vias   0.032 um (0.032 asked), 0      0.032 um (0.032 asked), 0
                      short of 622 tracks in reach   short of 695 tracks in reach
@@ -105,7 +105,7 @@ the top ran from a copy of its configuration in the build folder with
 nothing, and an earlier run read 0.539% and 0.671%, which we discarded.
 
 ========= ====== ================== ======================== =======================
-Level     Rail   Release 1.0        r11 grid, earlier bumps  r11 grid, fitted bumps
+Level     Rail   Release 1.0        r12 grid, earlier bumps  r12 grid, fitted bumps
 ========= ====== ================== ======================== =======================
 Top       VDD    0.978%             0.967% (6.77 mV)         1.002% (7.01 mV)
 Top       VSS    1.628%             1.635% (11.4 mV)         1.615% (11.3 mV)
@@ -122,7 +122,7 @@ in both runs.
 Layout figures of the top:
 
 ============================== ==================== ====================
-Figure                         Release 1.0          r11
+Figure                         Release 1.0          r12
 ============================== ==================== ====================
 Route check (final.drc.rpt)    412 markers          0
 Setup WNS at final             +65.3 ps             +91.1 ps

@@ -1,4 +1,4 @@
-r11: the top's clock ways drawn wide
+r14: the top's clock ways drawn wide
 ====================================
 
 The trunk rule of release 1.0 asked for twice the width and spacing on M6 and
@@ -76,7 +76,7 @@ FF       slew (ps)    121.9 / 48.5        131.5 / 48.9        126.5 / 48.5      
 FF       arrival (ps) 107.8 / 75.0        110.6 / 75.2        109.8 / 75.2        107.7 / 74.5
 ======== ============ =================== =================== =================== ===================
 
-Each cell gives release 1.0, then run r11. The four arrivals now lie within
+Each cell gives release 1.0, then run r14. The four arrivals now lie within
 1.0 ps of each other at every corner (3.2 ps at SS before).
 
 Pin order
@@ -94,8 +94,8 @@ Build, TT     ``u_shard0``              ``u_shard1``              ``u_shard2``  
 ============= ========================= ========================= ========================= =========================
 1.0, as now   123.0 ps, 63.6 ps         132.8 ps, 67.0 ps         127.5 ps, 65.1 ps         124.0 ps, 64.0 ps
 1.0, index    124.6 ps, 63.6 ps         129.9 ps, 65.8 ps         124.6 ps, 63.8 ps         168.8 ps, 78.8 ps
-r11, as now   53.5 ps, 41.2 ps          54.0 ps, 41.4 ps          53.7 ps, 41.4 ps          52.0 ps, 40.6 ps
-r11, index    51.5 ps, 40.2 ps          52.6 ps, 40.8 ps          53.3 ps, 41.1 ps          52.8 ps, 40.8 ps
+r14, as now   53.5 ps, 41.2 ps          54.0 ps, 41.4 ps          53.7 ps, 41.4 ps          52.0 ps, 40.6 ps
+r14, index    51.5 ps, 40.2 ps          52.6 ps, 40.8 ps          53.3 ps, 41.1 ps          52.8 ps, 40.8 ps
 ============= ========================= ========================= ========================= =========================
 
 Each cell gives the slew, then the way's own delay. The 1.0 rows are release
@@ -106,7 +106,7 @@ Sign-off figures
 ----------------
 
 =========================================== ================= =================
-Figure                                      Before (1.0)      r11
+Figure                                      Before (1.0)      r14
 =========================================== ================= =================
 Top, final setup WNS (``final.summary``)    +65.3 ps          +51.0 ps
 Top, final hold WNS                         +12.8 ps          +12.5 ps
