@@ -210,14 +210,27 @@ Page buffer and logic column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The page buffer is one row of eight ``fakeram_256x128`` (16.72 x 84.0 um) on
-the south core edge. The row is cut into eight equal slots of 32.68 um, and
-each SRAM sits at the east end of its slot, so a channel of about 16 um west
-of it takes its pins and their buffers. The SRAMs are mirrored about the x
+the south core edge. The row starts east of the 30 um logic column, whose port
+registers at the drain and append pins would otherwise crowd the first SRAM's
+pins, and is cut into eight equal slots of 28.95 um. Each SRAM sits at the
+east end of its slot, so a channel of about 12.2 um west of it takes its pins
+and their buffers. The SRAMs are mirrored about the x
 axis (``MX``), which puts their read ports in the upper half of the row. The
 read mux and the skid registers then sit just north of the row, where every
 layer is free for the read data of all eight SRAMs, instead of along the
 south edge, where the read data could cross the macros only on M6. The append
 and drain logic is placed in the 80.7 um between the SRAM row and the cluster.
+
+Below the read ports the channels take no logic. Soft placement blockages
+cover each channel from the core edge up to the lowest read pin of the SRAM
+east of it, so the placer keeps out, while repair and the legalizer may still
+put buffers there. Without them the placer put read muxes low in the channels
+beside the write pins, and their read data crossed the next SRAM on M6, the
+only east-west layer over the macros. For the same reason global routing
+keeps only 15% of M6 in hand, against 25% on the other layers: the drain's
+read data runs west on M6 over and just above the row, and at a quarter off
+single edges stayed a track short where the M6 straps cross. With both, the
+top's global route ends with no overflow (run r15).
 
 Every register that drives an output port or takes its D from an input port,
 through buffers and inverters only, is placed on the free sites nearest its
@@ -520,6 +533,41 @@ Skew through the hierarchy       52.7 ps    30.0 ps    47.4 ps    31.2 ps
 In run r14 the top's centre lies 18.2 ps before the shards' at SS, because
 the balance's estimates put the shards' registers earlier than flat timing
 finds them (run record r14).
+
+Metal over the blocks
+~~~~~~~~~~~~~~~~~~~~~
+
+Neither level's own extraction holds the metal above it. A shard is extracted
+with nothing over M6, while the top draws its M7 straps and routes M7 signals
+over it, next to the shard's M5 and M6 clock trunks. At the top the chip may
+put a wire on every reserved M7 track. We bound both once with grounded
+minimum-width M7 wires (``make check-coupling``). The top gets a wire on each
+of its 1,056 reserved tracks. The shard gets one on every M7 track over its
+die (1,715), which covers any pattern of straps, top wires and chip wires
+above it. Each level is extracted and timed alone at SS and FF, as built and
+with the wires, and the flat check then runs on the filled parasitics of both
+(run r15):
+
+============== ===================== ================== =====================
+Level, corner  Setup (ps)            Hold (ps)          Latest clock sink (ps)
+============== ===================== ================== =====================
+Top, SS        +62.1 to +32.4        +40.9 to +41.1     +29.9
+Top, FF        +415.0 to +412.3      +11.6 to +11.6     +18.7
+Shard, SS      +36.2 to +29.5        +29.0 to +28.9     +5.8
+Shard, FF      +220.7 to +218.6      +12.7 to +12.7     +2.5
+Flat, SS       +36.2 to +29.5        +29.0 to +28.9     skew 38.1 to 51.4
+Flat, FF       +414.1 to +413.1      +10.1 to +10.2     skew 45.2 to 57.1
+============== ===================== ================== =====================
+
+The wires are grounded, so this bounds the added capacitance and not
+crosstalk from switching neighbours. Every margin holds. What moves most is
+the top's own clock tree, whose nets run on M6 and M7 beside the reserved
+tracks: with a wire on every reserved track its registers are clocked up to
+30 ps later at SS, while the drawn ways to the shards, wide on M6, move by
+2 ps. Paths from the top's registers into the shards lose that time, which
+takes the top's setup from +62.1 ps to +32.4 ps. Inside a shard the M7 wires
+cost 6.7 ps of setup at most and nothing of hold. Since the bound keeps every
+margin, the top's M7 signals are not kept off the shards' trunks.
 
 Manufacturability rules
 -----------------------
