@@ -24,21 +24,21 @@ netlist with the shard's Liberty view, its parasitics and each mode's SDC,
 one session per mode and corner, and both levels' GDS and LEF in a layout
 reader.
 
-======================== ================================= =====================================
-View                     File                              Notes
-======================== ================================= =====================================
-GDS                      ``LEVEL.gds``                     The top's holds the shard's layout
-LEF abstract             ``LEVEL.lef``                     Pins, supply straps, obstructions
-Liberty per corner       ``LEVEL_SS.lib``,                 From the extracted parasitics
+======================== ==================================== =====================================
+View                     File                                 Notes
+======================== ==================================== =====================================
+GDS                      ``LEVEL.gds``                        The top's holds the shard's layout
+LEF abstract             ``LEVEL.lef``                        Pins, supply straps, obstructions
+Liberty per corner       ``LEVEL_SS.lib``,                    From the extracted parasitics
                          ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-Netlist                  ``LEVEL.v``                       Final netlist, scan stitched
-SPEF                     ``LEVEL.spef``                    One file for all corners, because
-                                                           ASAP7 has one set of extraction rules
-SDC per mode             ``LEVEL.func.sdc``,               Budgets resolved against the block's
-                         ``LEVEL.shift.sdc``               own clock arrival
-Compliance report        ``LEVEL.compliance.rpt``          Trunk layers, padding, reserved tracks
-Checksums                ``SHA256SUMS``                    Of every file above
-======================== ================================= =====================================
+Netlist                  ``LEVEL.v``                          Final netlist, scan stitched
+SPEF                     ``LEVEL.spef``                       One file for all corners, because
+                                                              ASAP7 has one set of extraction rules
+SDC per mode             ``LEVEL.func.sdc``,                  Budgets resolved against the block's
+                         ``LEVEL.shift.sdc``                  own clock arrival
+Compliance report        ``LEVEL.compliance.rpt``             Trunk layers, padding, reserved tracks
+Checksums                ``SHA256SUMS``                       Of every file above
+======================== ==================================== =====================================
 
 Use the written SDC files rather than the sources in ``constraints/``. The
 sources find their reference clock pins with a procedure of the sign-off
@@ -208,10 +208,10 @@ timed again with the Liberty views.
 
 .. include:: generated/output_loads.rst
 
- Every output comes from a register next to its pin,
-and every input goes to a register next to its pin through at most that
-register's enable logic. The exception is ``drain_ready``, which drives the
-load enable of the drain output registers directly.
+Every output comes from a register next to its pin, and every input goes to a
+register next to its pin through at most that register's enable logic. The
+exception is ``drain_ready``, which drives the load enable of the drain output
+registers directly.
 
 Power
 -----

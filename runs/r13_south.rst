@@ -1,5 +1,5 @@
 Run r13: drain outputs at their pins, the page buffer's global route, flat derates
-=================================================================================
+==================================================================================
 
 This run changes the top only. The shard was rebuilt with ``THREADS=4`` and
 came out identical to release 1.0. The layout is at commit ``81645ea``
