@@ -71,6 +71,52 @@ foreach net [$block getNets] {
   dict lappend leaves [buffered_root $net] [list [$driver getInst] $x $y]
 }
 
+# Supply strap pairs of the lowest strap layer
+# An SRAM clock buffer draws as much current as a row of registers. Beside the halo, where
+# the rows begin, the first strap pair has no via down to the rails, since a rail that ends
+# under a strap leaves the via no enclosure (the shard's VDD drop of 0.94% at two of these
+# buffers, run r15). So each buffer is centred under the nearest strap pair that lies wholly
+# over its rails, and both rails are fed from right above it.
+proc strap_pairs {block layer_name} {
+  set layer [[[$block getDataBase] getTech] findLayer $layer_name]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} continue
+        if {[$sbox getDY] <= [$sbox getDX]} continue
+        lappend straps [list $net_name [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
+      }
+    }
+  }
+  set pairs {}
+  foreach power $straps {
+    lassign $power name x0 x1 y0 y1
+    if {$name ne "VDD"} continue
+    foreach ground $straps {
+      lassign $ground ground_name gx0 gx1 gy0 gy1
+      if {$ground_name ne "VSS" || abs(($gx0 + $gx1) - ($x0 + $x1)) > 2 * ($x1 - $x0 + $gx1 - $gx0)} continue
+      lappend pairs [list [expr {min($x0, $gx0)}] [expr {max($x1, $gx1)}] [expr {max($y0, $gy0)}] [expr {min($y1, $gy1)}]]
+    }
+  }
+  return [lsort -integer -index 0 $pairs]
+}
+proc site_x {block x y} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} continue
+    set site_width [[$row getSite] getWidth]
+    set origin [$box xMin]
+    return [expr {$origin + round(double($x - $origin) / $site_width) * $site_width}]
+  }
+  return $x
+}
+set pairs [strap_pairs $block M5]
+set rail_margin [expr {round(0.2 * $dbu)}]
+set pair_reach [expr {round(6.0 * $dbu)}]
+
 set db [ord::get_db]
 set buffer_master [$db findMaster $sram_clock_buffer]
 if {![info exists sram_clock_lift]} { set sram_clock_lift 0 }
@@ -103,10 +149,30 @@ foreach {iterm old_net} $sram_clocks {
   }
 
   set macro_box [[$iterm getInst] getBBox]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set x [expr {[$macro_box xMin] - $halo - [$buffer_master getWidth]}]
+  set width [$buffer_master getWidth]
+  set west [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x}]
+  if {$west} {
+    set edge [expr {[$macro_box xMin] - $halo}]
+    set x [expr {$edge - $width}]
   } else {
-    set x [expr {[$macro_box xMax] + $halo}]
+    set edge [expr {[$macro_box xMax] + $halo}]
+    set x $edge
+  }
+  set chosen ""
+  foreach pair $pairs {
+    lassign $pair x0 x1 y0 y1
+    if {$pin_y < $y0 || $pin_y > $y1} continue
+    if {$west} {
+      if {$x1 <= $edge - $rail_margin && $x1 >= $edge - $pair_reach} { set chosen $pair }
+    } elseif {$x0 >= $edge + $rail_margin && $x0 <= $edge + $pair_reach && $chosen eq ""} {
+      set chosen $pair
+    }
+  }
+  if {$chosen ne ""} {
+    lassign $chosen x0 x1
+    set x [site_x $block [expr {($x0 + $x1 - $width) / 2}] $pin_y]
+  } else {
+    puts "cts: no strap pair within reach of [[$iterm getInst] getName]/[[$iterm getMTerm] getName], buffer at the halo"
   }
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
   $buffer setLocation $x $pin_y
