@@ -207,6 +207,26 @@ if {[info procs build_clock_trunk] ne ""} {
   balance_clock_branch
 }
 
+# Branch rule
+# A level may give the trunk nets that the tree builder made a rule of their own.
+if {[info exists clock_branch_rule]} {
+  set widths {}
+  set spacings {}
+  foreach {layer rule} $clock_branch_rule {
+    lappend widths $layer [lindex $rule 0]
+    lappend spacings $layer [lindex $rule 1]
+  }
+  create_ndr -name clock_branch -width $widths -spacing $spacings
+  set branch_nets 0
+  foreach net [clock_trunk_nets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} continue
+    assign_ndr -ndr clock_branch -net [$net getName]
+    incr branch_nets
+  }
+  puts "cts: $branch_nets branch nets of the trunk take the rule clock_branch"
+}
+
 # The tree is frozen, so that repair spends no clock skew on data paths.
 set clock_cells {}
 foreach net [clock_trunk_nets] {

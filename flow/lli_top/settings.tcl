@@ -52,6 +52,12 @@ set sram_parent_buffer BUFx16f_ASAP7_75t_L
 set clock_ports {core_clk reg_clk}
 # Width and spacing of the trunk by layer (um)
 set clock_trunk_rule {M6 {0.288 0.072} M7 {0.032 0.032}}
+# The tree builder's trunk nets keep two tracks from each reserved M7 track, which leaves
+# them the tracks halfway between, where no strap stands. At the minimum spacing they ran
+# on the tracks beside the reserved ones, and a wire on every reserved track made the top's
+# registers up to 29 ps later at SS (check-coupling), more than the margin of the paths
+# from them into the shards.
+set clock_branch_rule {M6 {0.032 0.032} M7 {0.032 0.096}}
 # Two ways in one band of M6 keep this gap, and a way whose last track lies this near the
 # shard edge goes into the pin on M5 (um).
 set clock_way_gap 0.288
@@ -64,8 +70,9 @@ set hold_margin 10
 # M8 and M9 carry power only.
 # M6 is the only east-west layer over the page-buffer SRAMs, and the drain's read data runs
 # west on it over and just above the row. At a quarter off, single M6 edges stayed a track
-# short where its power straps cross.
-set routing_adjustments {M2-M5 0.25 M6 0.15 M7 0.25}
+# short where its power straps cross, and at 15% one edge at an SRAM's west side, where
+# read data of the SRAMs further east crossed to a read-mux gate in the channel.
+set routing_adjustments {M2-M5 0.25 M6 0.10 M7 0.25}
 set filler_cells {}
 foreach flavour {L R SL} {
   foreach filler {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
