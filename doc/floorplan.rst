@@ -227,10 +227,12 @@ east of it, so the placer keeps out, while repair and the legalizer may still
 put buffers there. Without them the placer put read muxes low in the channels
 beside the write pins, and their read data crossed the next SRAM on M6, the
 only east-west layer over the macros. For the same reason global routing
-keeps only 15% of M6 in hand, against 25% on the other layers: the drain's
-read data runs west on M6 over and just above the row, and at a quarter off
-single edges stayed a track short where the M6 straps cross. With both, the
-top's global route ends with no overflow (run r15).
+keeps only 10% of M6 in hand, against 25% on the other layers: the drain's
+read data runs west on M6 over and just above the row. At a quarter off,
+single edges stayed a track short where the M6 straps cross, and at 15% one
+edge on an SRAM's west side, which read data of the SRAMs further east
+crossed to a read-mux gate in the channel (run r15). With both, the top's
+global route ends with no overflow (run r16).
 
 Every register that drives an output port or takes its D from an input port,
 through buffers and inverters only, is placed on the free sites nearest its
@@ -479,7 +481,10 @@ balanced to the shards' insertion delay, because a shard register is clocked
 through its way and then through the shard's own tree. The page-buffer SRAMs
 hang one level up the top's tree, on a strong driver, so they are not clocked
 late. The top's branch is routed by the router on M6 and M7 and is not
-matched to the ways. The balance reads each shard's insertion from the
+matched to the ways. The nets of the branch above its leaf buffers take a
+rule of their own with 0.096 um of M7 spacing, which leaves them only the M7
+track halfway between two reserved tracks (see Metal over the blocks). The
+balance reads each shard's insertion from the
 middle of its view's earliest and latest clock tree path at the slew at the
 shard pin, with the ways extracted as drawn, and compares it with the centre
 of the top's registers at SS. It then puts delay buffers (BUFx12f) ahead of
@@ -487,8 +492,8 @@ the splitter or at the head of the top's tree until the two agree within
 half a buffer, which in run r14 took one buffer ahead of the splitter. Wire
 delay does not scale with the corner while cell delay does, so a balance made
 at SS moves at FF by about 40% of the cell delay that one branch has more than
-the other (Design review, DR-11). In run r14 the top's centre moved by 9.5 ps against the shards'
-between SS and FF (table below).
+the other (Design review, DR-11). In run r16 the top's centre moved by 35.7 ps against the shards'
+between SS and FF, from 28.1 ps before them to 7.6 ps after (table below).
 
 Skew through the hierarchy is limited to 100 ps. We first split it as four
 shares that add up (35 ps inside a shard, 35 ps among the top's registers and
@@ -521,18 +526,23 @@ every register and SRAM clock pin of both levels at SS and at FF, and prints
 each range and the distance between the centres:
 
 ================================ ========== ========== ========== ==========
-Figure (flat timing)             r09, SS    r09, FF    r14, SS    r14, FF
+Figure (flat timing)             r09, SS    r09, FF    r16, SS    r16, FF
 ================================ ========== ========== ========== ==========
-Inside one shard                 32.7 ps    16.7 ps    25.4 ps    22.7 ps
-All four shards                  37.1 ps    20.0 ps    26.8 ps    23.6 ps
-Top registers and SRAMs          41.5 ps    28.1 ps    31.7 ps    21.3 ps
-Between the centres              13.5 ps    5.9 ps     18.2 ps    8.7 ps
-Skew through the hierarchy       52.7 ps    30.0 ps    47.4 ps    31.2 ps
+Inside one shard                 32.7 ps    16.7 ps    28.0 ps    22.5 ps
+All four shards                  37.1 ps    20.0 ps    29.5 ps    23.5 ps
+Top registers and SRAMs          41.5 ps    28.1 ps    53.8 ps    62.0 ps
+Between the centres              13.5 ps    5.9 ps     28.1 ps    7.6 ps
+Skew through the hierarchy       52.7 ps    30.0 ps    69.8 ps    62.0 ps
 ================================ ========== ========== ========== ==========
 
-In run r14 the top's centre lies 18.2 ps before the shards' at SS, because
-the balance's estimates put the shards' registers earlier than flat timing
-finds them (run record r14).
+In run r16 two shares are overrun, and the skew stays within the limit on the
+37.5 ps held back. The top's registers and SRAMs spread over 53.8 ps at SS and
+62.0 ps at FF against their 45 ps, with the page-buffer SRAMs at both ends of
+the range (``u_ram0`` earliest at both corners, ``u_ram7`` latest at FF). The
+top's centre lies 28.1 ps before the shards' at SS against the 20 ps share,
+because the balance's estimates put the shards' registers earlier than flat
+timing finds them (run record r14, where the distance was 18.2 ps). Neither
+was traced further for this release.
 
 Metal over the blocks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -540,34 +550,43 @@ Metal over the blocks
 Neither level's own extraction holds the metal above it. A shard is extracted
 with nothing over M6, while the top draws its M7 straps and routes M7 signals
 over it, next to the shard's M5 and M6 clock trunks. At the top the chip may
-put a wire on every reserved M7 track. We bound both once with grounded
-minimum-width M7 wires (``make check-coupling``). The top gets a wire on each
-of its 1,056 reserved tracks. The shard gets one on every M7 track over its
-die (1,715), which covers any pattern of straps, top wires and chip wires
-above it. Each level is extracted and timed alone at SS and FF, as built and
-with the wires, and the flat check then runs on the filled parasitics of both
-(run r15):
+put a wire on every reserved M7 track. We bound both with grounded
+minimum-width M7 wires (``make check-coupling``, part of the own checks). The
+top gets a wire on each of its 1,056 reserved tracks. The shard gets one on
+every M7 track over its die (1,715), which covers any pattern of straps, top
+wires and chip wires above it. Each level is extracted and timed alone at SS
+and FF, as built and with the wires, and the flat check then runs on the
+filled parasitics of both. The check fails where setup or hold falls below
+zero with the wires.
+
+Every M7 track of the top that is neither reserved nor a strap lies next to a
+reserved track, so a top wire on M7 has a chip wire 0.032 um away. In run r15
+the tree builder's trunk nets ran there, and the wires made the top's
+registers up to 29 ps later at SS while the shard pins moved by 2 ps: the
+paths from the top's registers into the shards lost 40.8 ps, and the bound
+failed at -8.5 ps. Those nets now take a rule with 0.096 um of M7 spacing
+(``clock_branch`` in ``flow/lli_top/settings.tcl``), which leaves them only
+the track halfway between two reserved tracks, 0.096 um from each. The drawn
+ways to the shards run on M6. With the rule the bound reads (run r16):
 
 ============== ===================== ================== =====================
 Level, corner  Setup (ps)            Hold (ps)          Latest clock sink (ps)
 ============== ===================== ================== =====================
-Top, SS        +62.1 to +32.4        +40.9 to +41.1     +29.9
-Top, FF        +415.0 to +412.3      +11.6 to +11.6     +18.7
-Shard, SS      +36.2 to +29.5        +29.0 to +28.9     +5.8
-Shard, FF      +220.7 to +218.6      +12.7 to +12.7     +2.5
-Flat, SS       +36.2 to +29.5        +29.0 to +28.9     skew 38.1 to 51.4
-Flat, FF       +414.1 to +413.1      +10.1 to +10.2     skew 45.2 to 57.1
+Top, SS        +71.6 to +48.0        +39.9 to +40.0     +17.1
+Top, FF        +406.3 to +398.2      +11.6 to +11.6     +12.6
+Shard, SS      +44.2 to +38.6        +31.2 to +31.3     +5.1
+Shard, FF      +208.7 to +206.4      +12.3 to +12.4     +2.4
+Flat, SS       +44.2 to +38.6        +31.2 to +31.3     skew 69.8 to 63.1
+Flat, FF       +407.3 to +399.4      +10.4 to +10.4     skew 62.0 to 65.2
 ============== ===================== ================== =====================
 
 The wires are grounded, so this bounds the added capacitance and not
-crosstalk from switching neighbours. Every margin holds. What moves most is
-the top's own clock tree, whose nets run on M6 and M7 beside the reserved
-tracks: with a wire on every reserved track its registers are clocked up to
-30 ps later at SS, while the drawn ways to the shards, wide on M6, move by
-2 ps. Paths from the top's registers into the shards lose that time, which
-takes the top's setup from +62.1 ps to +32.4 ps. Inside a shard the M7 wires
-cost 6.7 ps of setup at most and nothing of hold. Since the bound keeps every
-margin, the top's M7 signals are not kept off the shards' trunks.
+crosstalk from switching neighbours. Every margin holds. The top's own clock
+tree still moves most: its registers come up to 17 ps later at SS, and the
+paths from them into the shards lose that time, which takes the top's setup
+from +71.6 ps to +48.0 ps. Inside a shard the M7 wires cost 5.6 ps of setup
+at most and nothing of hold. Since the bound keeps every margin, the top's M7
+signals are not kept off the shards' trunks.
 
 Manufacturability rules
 -----------------------

@@ -271,6 +271,16 @@ further out, 0.072 um from a wire on the reserved track. Generated from
 
 .. include:: generated/reserved_tracks.rst
 
+What a wire on the reserved tracks does to the block's timing was bounded,
+not analysed in full. Each level was extracted with a grounded minimum-width
+M7 wire on every reserved track (the top) or on every M7 track over the die
+(a shard), and timed alone and flat at SS and FF. Every setup and hold margin
+held, the top's setup at SS falling from +71.6 ps to +48.0 ps as its clock
+tree slowed by up to 17 ps (run r16; Line log index: floorplan, Metal over
+the blocks). Not analysed: crosstalk from chip wires that switch, chip wires
+wider than the minimum, and any metal on M8 and M9, which the chip must leave
+to the block's power mesh.
+
 Scan
 ----
 

@@ -2,6 +2,7 @@
 #   klayout -zz -r flow/congestion_image.py -rd placed=DEF -rd lefs="..." \
 #     -rd congestion=REPORT -rd out=PNG -rd width=PIXELS
 
+import os
 import re
 import pya
 
@@ -37,14 +38,19 @@ for master, x, y, orient in re.findall(r"^\s*- \S+ (\S+) .*?\+ (?:FIXED|PLACED) 
     macros += 1
 
 # Overflow
-# The flow's router lists each gcell edge over its adjusted capacity with its box in microns.
+# The flow's router lists each gcell edge over its adjusted capacity with its box in microns,
+# and writes no report where no edge is over. A report left by an earlier route in the same
+# build folder would be drawn as if it were this one's, so draw from a fresh build.
 edges = 0
-with open(congestion) as report:
-    for line in report:
-        found = re.search(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)", line)
-        if found:
-            top.shapes(marker_layer).insert(pya.DBox(*(float(value) for value in found.groups())))
-            edges += 1
+if os.path.exists(congestion):
+    with open(congestion) as report:
+        for line in report:
+            found = re.search(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)", line)
+            if found:
+                top.shapes(marker_layer).insert(pya.DBox(*(float(value) for value in found.groups())))
+                edges += 1
+else:
+    print("congestion image: no report %s, so the global route left no overflowing edge" % congestion)
 print("congestion image: %d macros, %d overflowing edges" % (macros, edges))
 
 # Picture
