@@ -260,6 +260,8 @@ check-handoff-liberty: $(CHECK_SCRIPTS)/handoff_liberty.tcl
 	  grep -q '^handoff_liberty: PASS' $(CHECK_OUT)/handoff/liberty_$$corner.log || status=1; \
 	  warnings=$$(grep -c -i 'warning' $(CHECK_OUT)/handoff/liberty_$$corner.log); \
 	  if [ $$warnings != 0 ]; then echo "handoff_liberty: FAIL ($$corner): $$warnings warnings"; status=1; fi; \
+	done; exit $$status
+
 # Clock trunk of the top
 # The width check reads the routed DEF and the kit's own technology LEF, not the flow's copy.
 TRUNK_NETS := clock_shard_0_out clock_shard_1_out clock_shard_2_out clock_shard_3_out
