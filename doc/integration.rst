@@ -102,8 +102,8 @@ each corner. Generated from ``lli_top_SS.lib`` and ``lli_top_FF.lib``:
 
 .. include:: generated/clocks.rst
 
-The flat check of the release build (run r09) measured a ``core_clk`` spread of
-52.7 ps at SS and 30.0 ps at FF, narrower than the Liberty's. The two figures
+The flat check of the release build (run r16) measured a ``core_clk`` spread of
+69.8 ps at SS and 62.0 ps at FF, narrower than the Liberty's. The two figures
 count different things. The Liberty's minimum and maximum
 clock tree paths run from the pin to every ``core_clk`` sink of the block, the
 shards' registers included through the shard's own view at the slew that
@@ -235,17 +235,17 @@ bumps to the shards' M6 pins and 0.6% inside a shard (Line log index:
 floorplan, IR drop). M8 and M9 over the block belong to its power mesh, so the
 chip must route no signal over the block on them.
 
-The drop figures are from the IR analysis of run r12, static, with the
+The drop figures are from the IR analysis of run r16, static, with the
 supplies at the bump points above and each shard drawing the 42.0 mW of its
 own power analysis:
 
 ======== ====== =========== ================= ===================================
 Level    Rail   Limit       Static drop       Worst point
 ======== ====== =========== ================= ===================================
-Top      VDD    1.9%        1.002% (7.01 mV)  over ``u_shard0`` (89.5, 346.5 um)
-Top      VSS    1.9%        1.615% (11.3 mV)  over ``u_shard0`` (89.5, 346.1 um)
-Shard    VDD    0.6%        0.539% (3.77 mV)  near the shard's centre
-Shard    VSS    0.6%        0.459% (3.22 mV)  near the shard's centre
+Top      VDD    1.9%        1.001% (7.01 mV)  over ``u_shard0`` (89.5, 346.5 um)
+Top      VSS    1.9%        1.614% (11.3 mV)  over ``u_shard0`` (89.5, 346.1 um)
+Shard    VDD    0.6%        0.294% (2.06 mV)  at a register file (67.2, 33.2 um)
+Shard    VSS    0.6%        0.293% (2.05 mV)  at a register file (67.2, 32.8 um)
 ======== ====== =========== ================= ===================================
 
 Reserved M7 tracks

@@ -33,6 +33,12 @@ r13     lli_top      timing sign-off,  +72.9   0     +13.0 0          n/a   61,8
                      FAIL (slew)
 r14     lli_shard    routed            +36.2   0     +12.7 0          n/a   n/a          ``r14_trunk``
 r14     lli_top      routed            +51.0   0     +12.5 663        n/a   n/a          ``r14_trunk``
+r15     lli_shard    sign-off, FAIL    n/a     n/a   n/a   0          0     n/a          ``r15_integration``
+                     (ir)
+r15     lli_top      sign-off, FAIL    +91.8   0     +11.1 0          0     n/a          ``r15_integration``
+                     (levels)
+r16     lli_shard    clean, PASS       +54.9   0     +11.7 0          0     6,007        ``r16_clean_signoff``
+r16     lli_top      clean, PASS       +100.6  0     +11.1 0          0     61,516       ``r16_clean_signoff``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
