@@ -39,6 +39,8 @@ r15     lli_top      sign-off, FAIL    +91.8   0     +11.1 0          0     n/a 
                      (levels)
 r16     lli_shard    clean, PASS       +54.9   0     +11.7 0          0     6,007        ``r16_clean_signoff``
 r16     lli_top      clean, PASS       +100.6  0     +11.1 0          0     61,516       ``r16_clean_signoff``
+r17     lli_shard    release, PASS     +54.9   0     +11.7 0          0     6,007        ``r17_release``
+r17     lli_top      release, PASS     +100.6  0     +11.1 0          0     61,516       ``r17_release``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
