@@ -6,6 +6,7 @@ LEVELS := lli_shard lli_top
 
 include tools/tools.mk
 include mk/flow.mk
+include mk/eco.mk
 include mk/model.mk
 include mk/checks.mk
 
