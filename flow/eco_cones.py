@@ -327,6 +327,48 @@ class Design:
         return result
 
 
+def tcl_list(items):
+    words = []
+    for item in items:
+        if isinstance(item, (list, tuple)):
+            words.append("{" + tcl_list(item) + "}")
+        else:
+            text = str(item)
+            if "{" in text or "}" in text or "\\" in text:
+                raise SystemExit("eco_cones: cannot quote %s for Tcl" % text)
+            words.append("{" + text + "}")
+    return " ".join(words)
+
+
+def write_tcl(result, path):
+    """eco_nets: {net kind first second}, eco_cells and eco_registers: {name master {pin net
+    ...}}, eco_endpoints: {instance pin net}, eco_removed: names."""
+    nets = []
+    for net, source in sorted(result["nets"].items()):
+        if "new" in source:
+            nets.append((net, "new", source["new"], source["pin"]))
+        elif "register" in source:
+            nets.append((net, "register", source["register"], source["pin"]))
+        elif "instance" in source:
+            nets.append((net, "instance", source["instance"], source["pin"]))
+        elif "port" in source:
+            nets.append((net, "port", source["port"], ""))
+        else:
+            nets.append((net, "tie", source["tie"], ""))
+    cells = [(cell["name"], cell["master"], [x for pin in sorted(cell["pins"]) for x in (pin, cell["pins"][pin])])
+             for cell in result["cells"]]
+    registers = [(cell["name"], cell["master"], [x for pin in sorted(cell["pins"]) for x in (pin, cell["pins"][pin])])
+                 for cell in result["registers"]]
+    endpoints = [(e["instance"], e["pin"], e["net"]) for e in result["endpoints"]]
+    with open(path, "w") as stream:
+        stream.write("# Written by flow/eco_cones.py\n")
+        stream.write("set eco_nets {%s}\n" % tcl_list(nets))
+        stream.write("set eco_cells {%s}\n" % tcl_list(cells))
+        stream.write("set eco_registers {%s}\n" % tcl_list(registers))
+        stream.write("set eco_endpoints {%s}\n" % tcl_list(endpoints))
+        stream.write("set eco_removed {%s}\n" % tcl_list(result["removed"]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--old", required=True, help="synthesized netlist of the routed design")
@@ -335,7 +377,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro")
     parser.add_argument("--liberty", action="append", default=[], help="Liberty of standard cells")
     parser.add_argument("--prefix", default="eco_", help="prefix of new cell and net names")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", required=True, help="JSON result")
+    parser.add_argument("--tcl", help="the same as Tcl lists, for the layout session")
     args = parser.parse_args()
 
     directions = macro_directions(args.lef)
@@ -419,7 +462,7 @@ def main():
 
     result = {
         "prefix": args.prefix,
-        "cells": [{"name": args.prefix + name.strip("_"), "source_name": name, **cells[name]}
+        "cells": [{"name": args.prefix + name.strip("_"), **cells[name]}
                   for name in sorted(cells)],
         "nets": nets,
         "endpoints": [{"instance": i, "pin": p, "net": new_endpoints[(i, p)]} for i, p in changed
@@ -431,6 +474,8 @@ def main():
     }
     with open(args.out, "w") as stream:
         json.dump(result, stream, indent=1, sort_keys=True)
+    if args.tcl:
+        write_tcl(result, args.tcl)
     print("eco_cones: %d endpoints changed (%d on new registers), %d new registers, %d new cells, "
           "%d registers or macros removed" % (
               len(changed), sum(1 for i, _ in changed if i in new_registers), len(new_registers),

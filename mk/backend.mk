@@ -5,7 +5,7 @@
 #                                     per corner, netlist, SPEF, SDC per mode, compliance report
 #   make shard-handoff top-handoff    the same for one level
 #   make shard-eco top-eco            the ECO round on the routed database
-#   make signoff                      both levels from a clean checkout, then the sign-off runs
+#   make signoff                      both levels and the ECO from a clean checkout, then the sign-off runs
 
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -55,20 +55,23 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call mode_sdc,$(level
 
 # Hand-off
 # One folder per level under build/handoff, with the compliance report of the same layout.
+# The top handed off is release 1.2's, the ECO of mk/eco.mk.
 HANDOFF := $(BUILD)/handoff
-handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
-  $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/final.odb \
-  $(foreach mode,$(MODES),$(BUILD)/$(1)/$(1).$(mode).sdc)
+handoff_build_lli_shard = $(BUILD)/lli_shard
+handoff_build_lli_top = $(ECO)
+handoff_files = $(handoff_build_$(1))/final.gds $(handoff_build_$(1))/$(1).lef \
+  $(foreach corner,$(CORNERS),$(handoff_build_$(1))/$(1)_$(corner).lib) $(handoff_build_$(1))/final.odb \
+  $(foreach mode,$(MODES),$(handoff_build_$(1))/$(1).$(mode).sdc)
 
 define level_handoff
 .PHONY: handoff-$(1)
 handoff-$(1): $(call handoff_files,$(1)) check-compliance-$(1)
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(BUILD)/$(1)/$(1).spef $(BUILD)/$(1)/$(1).lef $(HANDOFF)/$(1)/
-	cp $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	cp $(foreach mode,$(MODES),$(BUILD)/$(1)/$(1).$(mode).sdc) $(HANDOFF)/$(1)/
+	cp $(handoff_build_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(handoff_build_$(1))/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(handoff_build_$(1))/$(1).spef $(handoff_build_$(1))/$(1).lef $(HANDOFF)/$(1)/
+	cp $(foreach corner,$(CORNERS),$(handoff_build_$(1))/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp $(foreach mode,$(MODES),$(handoff_build_$(1))/$(1).$(mode).sdc) $(HANDOFF)/$(1)/
 	cp $(BUILD)/checks/final/compliance/$(1).rpt $(HANDOFF)/$(1)/$(1).compliance.rpt
 	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
 endef
@@ -84,15 +87,17 @@ shard-eco: $(BUILD)/lli_shard/eco.odb
 top-eco: $(BUILD)/lli_top/eco.odb
 
 # Sign-off
-# One level at a time, since a whole run takes most of the machine's memory.
+# One level at a time, since a whole run takes most of the machine's memory. The shard and
+# the top of release 1.2 (the ECO on release 1.1's routed top) are signed off; the top of
+# release 1.1 was signed off at its own commit.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the
 # release bars.
 SIGNOFF_FLAGS ?=
 # The top's sign-off reads the shard's LEF, GDS and timing view of every corner.
-signoff: $(BUILD)/lli_shard/final.gds $(BUILD)/lli_top/final.gds shard-abstract \
-  $(foreach mode,$(MODES),$(BUILD)/lli_top/lli_top.$(mode).sdc)
+signoff: $(BUILD)/lli_shard/final.gds $(ECO)/final.gds $(ECO)/frozen.toml shard-abstract \
+  $(foreach mode,$(MODES),$(ECO)/lli_top.$(mode).sdc)
 	status=0; \
 	signoff run signoff/lli_shard.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/lli_top.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lli_top_eco.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECK_MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

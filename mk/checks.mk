@@ -13,6 +13,8 @@
 #
 # CHECK_STAGE=placed runs them on the placed levels before the final files exist: netlists
 # and estimated parasitics are written from the placed DEFs, and clocks stay ideal.
+# The final checks read the top of release 1.2, the ECO's; CHECK_TOP_BUILD=build/lli_top
+# points them at the top of release 1.1.
 
 ifndef checks_loaded
 checks_loaded := 1
@@ -22,6 +24,9 @@ CHECK_STAGE ?= final
 CHECK_OUT := $(CHECKS)/$(CHECK_STAGE)
 CHECK_LEVELS := lli_shard lli_top
 CHECK_SCRIPTS := scripts/checks
+CHECK_TOP_BUILD ?= $(ECO)
+check_build_lli_shard = $(BUILD)/lli_shard
+check_build_lli_top = $(CHECK_TOP_BUILD)
 
 # Inputs per level
 ifeq ($(CHECK_STAGE),placed)
@@ -34,10 +39,10 @@ $(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,\
 else
 CHECK_CLOCK_MODE := propagated
 CHECK_NOTE :=
-$(foreach level,$(CHECK_LEVELS),$(eval $(level)_CHECK_DEF ?= $(BUILD)/$(level)/final.def))
-$(foreach level,$(CHECK_LEVELS),$(eval $(level)_CHECK_NETLIST ?= $(BUILD)/$(level)/final.v))
+$(foreach level,$(CHECK_LEVELS),$(eval $(level)_CHECK_DEF ?= $(check_build_$(level))/final.def))
+$(foreach level,$(CHECK_LEVELS),$(eval $(level)_CHECK_NETLIST ?= $(check_build_$(level))/final.v))
 $(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,\
-  $(eval $(level)_CHECK_SPEF_$(corner) ?= $(BUILD)/$(level)/$(level).spef)))
+  $(eval $(level)_CHECK_SPEF_$(corner) ?= $(check_build_$(level))/$(level).spef)))
 endif
 lli_shard_CHECK_START_DEF ?= $(BUILD)/lli_shard/scan_swap.def
 
@@ -93,7 +98,7 @@ $(CHECKS)/placed/%.v $(CHECKS)/placed/%.spef: $(BUILD)/%/placed.def $(CHECK_SCRI
 TIMING_INPUTS = $(lli_shard_CHECK_NETLIST) $(lli_top_CHECK_NETLIST) \
   $(foreach corner,SS FF,$(lli_shard_CHECK_SPEF_$(corner)) $(lli_top_CHECK_SPEF_$(corner)))
 # Behind the clock tree the top's delivered SDC of each mode is read, as integration reads it.
-TIMING_SDC_DIR := $(if $(filter placed,$(CHECK_STAGE)),constraints,$(BUILD)/lli_top)
+TIMING_SDC_DIR := $(if $(filter placed,$(CHECK_STAGE)),constraints,$(CHECK_TOP_BUILD))
 TIMING_SRAMS := $(lli_shard_SRAMS) $(lli_top_SRAMS)
 # The delivered SDC files are named in the recipe, not as prerequisites, so that a check never
 # rebuilds a stage (make signoff writes them first).
@@ -166,7 +171,7 @@ compliance_trunk_lli_shard := M5 M6
 compliance_trunk_lli_top := M6 M7
 compliance_reserved_lli_top := M7
 compliance_tracks_lli_top := 0.016 0.256
-lli_top_CHECK_ABSTRACT ?= $(BUILD)/lli_top/lli_top.lef
+lli_top_CHECK_ABSTRACT ?= $(CHECK_TOP_BUILD)/lli_top.lef
 
 check-compliance: check-compliance-lli_shard check-compliance-lli_top
 
@@ -223,7 +228,8 @@ COUPLING := $(CHECK_OUT)/coupling
 check-coupling: $(CHECK_SCRIPTS)/coupling.tcl $(foreach level,$(CHECK_LEVELS),$($(level)_CHECK_DEF))
 	@mkdir -p $(COUPLING)
 	@status=0; for level in $(CHECK_LEVELS); do for corner in SS FF; do \
-	  FLOW_LEVEL=$$level FLOW_BUILD=$(BUILD)/$$level FLOW_BLOCK_VIEWS=$(BUILD)/lli_shard FLOW_CORNER=$$corner \
+	  build=$(BUILD)/lli_shard; [ $$level = lli_top ] && build=$(CHECK_TOP_BUILD); \
+	  FLOW_LEVEL=$$level FLOW_BUILD=$$build FLOW_BLOCK_VIEWS=$(BUILD)/lli_shard FLOW_CORNER=$$corner \
 	    CHECK_WORK=$(COUPLING) CHECK_REPORT=$(COUPLING)/$${level}_$$corner.rpt \
 	    $(PNR_RUN) $(CHECK_SCRIPTS)/coupling.tcl > $(COUPLING)/$${level}_$$corner.log 2>&1 || status=1; \
 	  grep -h '^coupling' $(COUPLING)/$${level}_$$corner.log; \

@@ -38,3 +38,83 @@ $(ECO)/synth.v: $(ECO)/synth.hash | $(ECO_SRC)/patched
 .PHONY: eco-src eco-synth
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO)/synth.v
+
+# Cones to copy, from the two netlists and the routed top of release 1.1
+ECO_START := $(BUILD)/lli_top/final.odb
+ECO_MACRO_LEFS = $(foreach sram,$(lli_top_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(BUILD)/lli_shard/lli_shard.lef
+ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
+
+$(ECO)/cones.hash: $(ECO)/synth.hash $(BUILD)/lli_top/final.hash FORCE
+	$(call hash_inputs,$(ECO)/synth.hash $(BUILD)/lli_top/final.hash flow/eco_cones.py,)
+
+$(ECO)/cones.tcl: $(ECO)/cones.hash | $(ECO)/synth.v $(ECO_START)
+	set -o pipefail; $(PYTHON_EXE) flow/eco_cones.py --old $(BUILD)/lli_top/synth.v --new $(ECO)/synth.v \
+	  --routed $(BUILD)/lli_top/final.v $(foreach lef,$(ECO_MACRO_LEFS),--lef $(lef)) \
+	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --out $(ECO)/cones.json --tcl $@ \
+	  2>&1 | tee $(ECO)/logs/cones.log
+
+# The ECO stage and the final files
+# FLOW_LEVEL stays lli_top, so that the stage reads the top's settings and constraints.
+define eco_stage
+@mkdir -p $(ECO)/logs
+set -o pipefail; FLOW_LEVEL=lli_top FLOW_BUILD=$(ECO) FLOW_BLOCK_VIEWS=$(BUILD)/lli_shard $(2) \
+  $(PNR_RUN) $(1) 2>&1 | tee $(ECO)/logs/$(3).log
+endef
+
+$(ECO)/eco.hash: $(ECO)/cones.hash $(lli_top_VIEWS) FORCE
+	$(call hash_inputs,$(ECO)/cones.hash flow/eco_patch.tcl $(FLOW_COMMON) flow/lli_top/settings.tcl \
+	  constraints/lli_top.func.sdc constraints/lli_top.flow.sdc $(lli_top_VIEWS),$(THREADS))
+
+$(ECO)/eco.odb: $(ECO)/eco.hash | $(ECO)/cones.tcl
+	$(call eco_stage,flow/eco_patch.tcl,ECO_START=$(ECO_START) ECO_CONES=$(ECO)/cones.tcl,eco)
+
+$(ECO)/final.hash: $(ECO)/eco.hash FORCE
+	$(call hash_inputs,$(ECO)/eco.hash flow/final.tcl $(FLOW_COMMON),$(THREADS))
+
+$(ECO)/final.odb: $(ECO)/final.hash | $(ECO)/eco.odb
+	$(call eco_stage,flow/final.tcl,,final)
+
+# GDS, views and constraints of the ECO's top, as mk/backend.mk makes them for release 1.1
+$(ECO)/gds.hash: $(ECO)/final.hash $(BUILD)/lli_shard/gds.hash FORCE
+	$(call hash_inputs,$(ECO)/final.hash flow/gds.py $(BUILD)/lli_shard/gds.hash,)
+
+$(ECO)/final.gds: $(ECO)/gds.hash | $(ECO)/final.odb $(BUILD)/lli_shard/final.gds
+	set -o pipefail; klayout -zz -r flow/gds.py -rd tech=$(KLAYOUT_TECH) -rd routed=$(ECO)/final.def \
+	  -rd lefs="$(CELL_LEFS) $(ECO_MACRO_LEFS)" -rd cells="$(CELL_GDS) $(BUILD)/lli_shard/final.gds" \
+	  -rd empty='fake(ram|regfile)_.*' -rd out=$@ 2>&1 | tee $(ECO)/logs/gds.log
+
+$(ECO)/abstract.sdc: FORCE
+	$(call driverless_sdc,constraints/lli_top.func.sdc)
+
+$(ECO)/abstract.hash: $(ECO)/final.hash FORCE
+	$(call hash_inputs,$< flow/abstract.tcl $(FLOW_COMMON) constraints/lli_top.func.sdc,$(THREADS))
+
+$(ECO)/lli_top_%.lib: $(ECO)/abstract.hash $(ECO)/abstract.sdc | $(ECO)/final.odb
+	$(call eco_stage,flow/abstract.tcl,FLOW_CORNER=$*,abstract_$*)
+
+$(ECO)/lli_top.lef: $(ECO)/lli_top_SS.lib
+
+define eco_mode_sdc
+$(ECO)/sdc_$(1).hash: $(ECO)/final.hash FORCE
+	$$(call hash_inputs,$(ECO)/final.hash constraints/lli_top.$(1).sdc flow/write_sdc.tcl,)
+
+$(ECO)/lli_top.$(1).sdc: $(ECO)/sdc_$(1).hash | $(ECO)/final.odb
+	$$(call eco_stage,flow/write_sdc.tcl,FLOW_MODE=$(1),sdc_$(1))
+endef
+$(foreach mode,$(MODES),$(eval $(call eco_mode_sdc,$(mode))))
+
+.PHONY: top-eco-patch top-eco-final eco-gds eco-abstract
+top-eco-patch: $(ECO)/eco.odb
+top-eco-final: $(ECO)/final.odb
+eco-gds: $(ECO)/final.gds
+eco-abstract: $(foreach corner,$(CORNERS),$(ECO)/lli_top_$(corner).lib) $(ECO)/lli_top.lef
+
+# Frozen table of the ECO's sign-off, from the ECO stage's report
+# make frozen-table copies the built one over the committed file.
+$(ECO)/frozen.toml: $(ECO)/eco.hash scripts/frozen_except.py | $(ECO)/eco.odb
+	$(PYTHON_EXE) scripts/frozen_except.py $(ECO)/reports/eco_patch.rpt $@
+
+.PHONY: frozen-table
+frozen-table: $(ECO)/frozen.toml
+	cp $< signoff/lli_top_eco.frozen.toml

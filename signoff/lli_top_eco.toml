@@ -1,7 +1,7 @@
 # Top level of release 1.2: the DRAIN_STALLS counter as an ECO on the routed top of
 # release 1.1, with the top's limits. The design is the patched copy of the sources
 # (make eco-src), the netlist its synthesis, and the layout the ECO stage's.
-include = "signoff/lli_top.limits.toml"
+include = ["signoff/lli_top.limits.toml", "signoff/lli_top_eco.frozen.toml"]
 design = "designs/lli_top_eco.json"
 
 [files]
@@ -286,3 +286,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+
+# The frozen table's except list is generated from the ECO stage's report, and must be the
+# one this build gives.
+[[rebuilt]]
+committed = "signoff/lli_top_eco.frozen.toml"
+built = "build/lli_top_eco/frozen.toml"
+
+# Size of the ECO, from the change: 287 cells of copied cones, 33 registers and one clock
+# buffer, with a quarter more for repair; at most the old cones it replaces removed; no
+# unchanged cell resized or moved; the changed nets and the neighbours that the router
+# rips up with them rerouted.
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 250
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3500
