@@ -317,3 +317,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 3500
+
+# DRAIN_STALLS counter with bit 8 stuck at 0, planted in the patched copy of the
+# sources: the bench's DRAIN_STALLS checks must fail
+[[fault]]
+patch = "tests/faults/stall_counter.patch"
+build = "make eco-src"
+fails = "bench"
