@@ -132,7 +132,9 @@ foreach entry $eco_registers {
   if {![regsub {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$} $master {SDFH\1} scan_master]} {
     error "eco_patch: register $name is a $master, which has no scan twin here"
   }
-  set cell [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+  # Bus bits keep the escaped brackets that the routed design's register names have.
+  set cell [odb::dbInst_create $block [$db findMaster $scan_master] [string map {[ \\[ ] \\]} $name]]
+  if {$cell eq "NULL"} { error "eco_patch: cannot create register $name" }
   dict for {pin net} $pins {
     if {$pin eq "CLK"} continue
     [$cell findITerm $pin] connect [dict get $nets $net]

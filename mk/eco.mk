@@ -25,8 +25,10 @@ $(ECO_SRC)/patched: $(ECO)/src.hash
 	touch $@
 
 # Synthesis of the patched copy, with the script and constraints of release 1.1
-$(ECO)/synth.hash: $(ECO)/src.hash $(SHARD_VIEWS) FORCE
-	$(call hash_inputs,$(ECO)/src.hash constraints/lli_top.func.sdc tools/synth.tcl $(BUILD)/lli_shard/lli_shard_SS.lib,$(THREADS))
+# Its digest reads the patched RTL alone, so that a change to the bench redoes no layout.
+$(ECO)/synth.hash: $(ECO_SRC)/patched $(SHARD_VIEWS) FORCE
+	$(call hash_inputs,$(lli_top_eco_RTL) $(wildcard $(ECO_SRC)/$(RTL_INCLUDE)/*.vh) constraints/lli_top.func.sdc \
+	  tools/synth.tcl $(BUILD)/lli_shard/lli_shard_SS.lib,$(THREADS))
 
 $(ECO)/synth.v: $(ECO)/synth.hash | $(ECO_SRC)/patched
 	@mkdir -p $(@D)/logs
@@ -118,3 +120,20 @@ $(ECO)/frozen.toml: $(ECO)/eco.hash scripts/frozen_except.py | $(ECO)/eco.odb
 .PHONY: frozen-table
 frozen-table: $(ECO)/frozen.toml
 	cp $< signoff/lli_top_eco.frozen.toml
+
+# Proof of the ECO's routed netlist against the patched RTL, scan shift held off
+# The scan outputs come off a copy of the netlist, as they come off the reference. Both
+# designs start from the two resets, and with two clocks the crossings are left to
+# sign-off's own check.
+comma := ,
+ECO_EQUIV_RESET := reset: {core_rst_n: 0$(comma) reg_rst_n: 0}
+.PHONY: eco-equiv
+eco-equiv: $(ECO)/final.odb
+	$(PYTHON_EXE) -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r',\s*scan_out\)', ')', text, count=1); \
+	  text = re.sub(r'output \[8:0\] scan_out;', 'wire [8:0] scan_out;', text, count=1); \
+	  open(sys.argv[2], 'w').write(text)" $(ECO)/final.v $(ECO)/final.noscan.v
+	$(call equivalence_check,lli_top,$(realpath $(BUILD))/lli_top_eco/equivalence,$(ECO)/final.noscan.v,\
+	  $(ECO)/stages,$(lli_top_eco_RTL),$(ECO_SRC)/$(RTL_INCLUDE),$(lli_top_CLOCKS),\
+	  $(SS_LIBS) $(foreach sram,$(lli_top_SRAMS),$(NLDM)/$(sram).lib) $(BUILD)/lli_shard/lli_shard_SS.lib,\
+	  $(ECO_EQUIV_RESET),control_rule: off)

@@ -29,6 +29,8 @@ def main():
     names = {kind: [] for kind, _ in GROUPS}
     for line in open(args.report):
         words = line.split()
+        # names as sign-off prints them, without the escapes of the database
+        words = [word.replace("\\", "") for word in words]
         if line.startswith("removed "):
             names["removed"].append(words[1])
         elif line.startswith("sink "):
