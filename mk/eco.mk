@@ -8,7 +8,6 @@
 # copy of rtl/, tb/ and tests/, and the ECO reads that copy. The stages below are redone when
 # the content of their inputs changes, like those of mk/flow.mk.
 
-ECO := $(BUILD)/lli_top_eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*.vh rtl/*/*.v tb/* tests/cases/*))
