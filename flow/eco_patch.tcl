@@ -254,7 +254,9 @@ foreach name [lsort $removed] {
 # Placement
 # Each new cell starts at the mean of the cells it connects to, the unchanged ones fixed,
 # and the legalizer then takes it to the nearest free sites. Nets of more than 16 pins
-# (scan enable, clocks) do not pull.
+# (scan enable, clocks) do not pull. A new register follows its D input alone, so that the
+# drain's stall register stays beside the drain pins whose gate it takes, however far its
+# counter is.
 set added [concat $new_cells $new_registers]
 set position {}
 set fixed {}
@@ -267,9 +269,11 @@ proc centre {inst} {
 }
 foreach cell $added {
   set neighbours {}
+  set register [expr {$cell in $new_registers}]
   foreach iterm [$cell getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    if {$register && [[$iterm getMTerm] getName] ne "D"} continue
     set pins [concat [$net getITerms]]
     if {[llength $pins] > 16} continue
     foreach other $pins {
