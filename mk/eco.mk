@@ -136,3 +136,11 @@ eco-equiv: $(ECO)/final.odb
 	  $(ECO)/stages,$(lli_top_eco_RTL),$(ECO_SRC)/$(RTL_INCLUDE),$(lli_top_CLOCKS),\
 	  $(SS_LIBS) $(foreach sram,$(lli_top_SRAMS),$(NLDM)/$(sram).lib) $(BUILD)/lli_shard/lli_shard_SS.lib,\
 	  $(ECO_EQUIV_RESET),control_rule: off)
+
+# Picture of the ECO's top
+doc/lli_top_eco.png: $(ECO)/final.hash flow/image.tcl | $(ECO)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
+	  IMAGE_LEFS="$(ECO_MACRO_LEFS)" openroad -no_splash -exit flow/image.tcl
+
+.PHONY: eco-image
+eco-image: doc/lli_top_eco.png
