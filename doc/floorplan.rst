@@ -525,24 +525,28 @@ With every share used up, the skew is 20 + 20 + 22.5 = 62.5 ps, which leaves
 every register and SRAM clock pin of both levels at SS and at FF, and prints
 each range and the distance between the centres:
 
-================================ ========== ========== ========== ==========
-Figure (flat timing)             r09, SS    r09, FF    r16, SS    r16, FF
-================================ ========== ========== ========== ==========
-Inside one shard                 32.7 ps    16.7 ps    28.0 ps    22.5 ps
-All four shards                  37.1 ps    20.0 ps    29.5 ps    23.5 ps
-Top registers and SRAMs          41.5 ps    28.1 ps    53.8 ps    62.0 ps
-Between the centres              13.5 ps    5.9 ps     28.1 ps    7.6 ps
-Skew through the hierarchy       52.7 ps    30.0 ps    69.8 ps    62.0 ps
-================================ ========== ========== ========== ==========
+================================ ========== ========== ========== ========== ========== ==========
+Figure (flat timing)             r09, SS    r09, FF    r16, SS    r16, FF    r18, SS    r18, FF
+================================ ========== ========== ========== ========== ========== ==========
+Inside one shard                 32.7 ps    16.7 ps    28.0 ps    22.5 ps    28.0 ps    22.5 ps
+All four shards                  37.1 ps    20.0 ps    29.5 ps    23.5 ps    29.5 ps    23.5 ps
+Top registers and SRAMs          41.5 ps    28.1 ps    53.8 ps    62.0 ps    28.8 ps    38.1 ps
+Between the centres              13.5 ps    5.9 ps     28.1 ps    7.6 ps     5.5 ps     9.2 ps
+Skew through the hierarchy       52.7 ps    30.0 ps    69.8 ps    62.0 ps    34.7 ps    40.0 ps
+================================ ========== ========== ========== ========== ========== ==========
 
-In run r16 two shares are overrun, and the skew stays within the limit on the
-37.5 ps held back. The top's registers and SRAMs spread over 53.8 ps at SS and
-62.0 ps at FF against their 45 ps, with the page-buffer SRAMs at both ends of
-the range (``u_ram0`` earliest at both corners, ``u_ram7`` latest at FF). The
-top's centre lies 28.1 ps before the shards' at SS against the 20 ps share,
-because the balance's estimates put the shards' registers earlier than flat
-timing finds them (run record r14, where the distance was 18.2 ps). Neither
-was traced further for this release.
+In release 1.1 (run r16) two shares were overrun, and the skew stayed within
+the limit on the 37.5 ps held back. Seven of the eight page-buffer SRAM clock
+buffers hung on one 329 um minimum-width net, a drop from the lifted parent
+and then the length of the row, which made them up to 80 ps late in wire
+delay alone, while ``u_ram0`` took a short net of another branch. Wire delay
+does not scale with the corner, so the range grew at FF. The top's centre lay
+28.1 ps before the shards' at SS mostly because the balance had put a delay
+buffer ahead of the shards' splitter on estimated parasitics. Release 1.2
+(run r18) mends both by ECO: a BUFx16f in the row's middle gap drives all
+eight SRAM clock buffers, and the delay buffer is gone. The full build's
+clock tree stage still does neither, so a new tree needs the same two
+changes.
 
 Metal over the blocks
 ~~~~~~~~~~~~~~~~~~~~~

@@ -222,7 +222,20 @@ Index Name             Type Contents
 0x0E  ``ERRORS``       W1C  Sticky, a 1 written clears: [0] misframed beat,
                             [1] dropped entry, [2] parity error, [3] early
                             retirement.
+0x0F  ``DRAIN_STALLS`` RO   ``core_clk`` cycles with ``drain_valid`` 1 and
+                            ``drain_ready`` 0. New in release 1.2; in release
+                            1.1 the index is unlisted and reads 0.
 ===== ================ ==== ==================================================
+
+The counters count events two ``core_clk`` cycles after they happen at the
+ports, and a read returns the count of the ``core_clk`` cycle in which the
+register block performs the access, after ``cfg_req`` has passed its
+synchronizer. So a read is exact once the counted condition has been quiet
+for a few cycles before ``cfg_req`` rises, and otherwise it may miss the last
+cycles of it. The testbench reads a count exactly after 16 quiet cycles. ``DRAIN_STALLS`` goes the same way as the others: the drain
+registers the stall beside its pins, and the register block counts it a cycle
+later. With it, a slow append rate on a running system can be told apart from
+a flash back end that holds ``drain_ready`` low.
 
 Scan
 ----

@@ -239,6 +239,44 @@ by hand in ``u_shard0`` pass them too, and the probes named above were
 and at 24 and runs the workload. At 24 both rates hold. At 8 the append rate is
 0.4998, one line short, which is an open item (see the run records).
 
+Release 1.2: DRAIN_STALLS
+-------------------------
+
+Release 1.2 adds the ``DRAIN_STALLS`` counter as an ECO, so its bench is a
+patch too: ``eco/tb.patch`` goes onto the copy of the sources that ``make
+eco-src`` makes, after ``eco/rtl.patch``, and ``signoff/lli_top_eco.toml``
+runs that copy. The bench counts, from the ports, every ``core_clk`` edge with
+``drain_valid`` 1 and ``drain_ready`` 0 since the last core reset, and holds
+register 0x0F to that count. A read is compared exactly once ``drain_ready``
+has been high for 16 cycles (the settle it already uses before the other
+counters), and while the drain stalls it must lie between the counts at the
+start and the end of the access.
+
+================== ==================================================================
+Run                DRAIN_STALLS checks
+================== ==================================================================
+``drain_stall``    during and after the 1,000-cycle stall (999 cycles counted), under
+                   the 50% pattern, and after a second stall that takes the count
+                   past 2^14
+``random_traffic`` under the 10% pattern, and exactly with the drain held ready
+``core_reset``     reads 0 after every reset in traffic that followed counted stalls
+``registers``      reads 0 after reset, ignores writes at 0 and at a non-zero count,
+                   unlisted indexes start at 0x10
+every run          exact in each register check
+================== ==================================================================
+
+Eight wrong counters put in by hand each failed the bench (bit 8 or bit 12
+stuck at 0, counting ``drain_valid & drain_ready``, ``drain_valid`` or
+``!drain_ready``, no core reset, 0x0F reading ``RD_STALLS``, writes loading the
+counter). Bit 8 stuck at 0 stands in the sign-off configuration as a planted
+fault (``tests/faults/stall_counter.patch``), which ``random_traffic`` catches
+(``DRAIN_STALLS reads 00000079, expected 00000379``). None of the 50 drawn
+mutants of the patched design falls in the new counter or in the drain's stall
+register, so the planted fault is the mutant in the new logic. The 32-bit wrap
+is not reached (the highest count is 16,619), so bits 15 to 31 stuck at 0
+would pass, as for every other counter. A count one cycle early or late lies
+within the documented precision and is not told apart.
+
 Other checks
 ------------
 

@@ -94,7 +94,7 @@ top-eco: $(BUILD)/lli_top/eco.odb
 # release bars.
 SIGNOFF_FLAGS ?=
 # The top's sign-off reads the shard's LEF, GDS and timing view of every corner.
-signoff: $(BUILD)/lli_shard/final.gds $(ECO)/final.gds $(ECO)/frozen.toml shard-abstract \
+signoff: $(BUILD)/lli_shard/final.gds $(ECO)/final.gds $(ECO)/frozen.toml $(ECO)/lli_top.lef shard-abstract \
   $(foreach mode,$(MODES),$(ECO)/lli_top.$(mode).sdc)
 	status=0; \
 	signoff run signoff/lli_shard.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \

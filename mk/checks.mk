@@ -175,8 +175,11 @@ lli_top_CHECK_ABSTRACT ?= $(CHECK_TOP_BUILD)/lli_top.lef
 
 check-compliance: check-compliance-lli_shard check-compliance-lli_top
 
-$(filter check-compliance-%,$(LEVEL_CHECKS)): check-compliance-%: $(CHECK_SCRIPTS)/compliance.tcl $$($$*_CHECK_DEF) $$($$*_CHECK_ABSTRACT)
+# The abstract is named in the recipe, not as a prerequisite: its rule reads the stage
+# digests, which hold the thread count, and the checks' own count would rebuild every stage.
+$(filter check-compliance-%,$(LEVEL_CHECKS)): check-compliance-%: $(CHECK_SCRIPTS)/compliance.tcl $$($$*_CHECK_DEF)
 	@mkdir -p $(CHECK_OUT)/compliance
+	@$(if $($*_CHECK_ABSTRACT),[ -s $($*_CHECK_ABSTRACT) ] || { echo "compliance: FAIL ($*): no $($*_CHECK_ABSTRACT)"; exit 1; })
 	@set -o pipefail; CHECK_LEVEL=$* CHECK_DEF=$($*_CHECK_DEF) CHECK_LEFS="$($*_CHECK_LEFS)" \
 	  CHECK_CLOCKS="$($*_CHECK_CLOCKS)" CHECK_TRUNK_LAYERS="$(compliance_trunk_$*)" \
 	  CHECK_RESERVED_LAYER="$(compliance_reserved_$*)" CHECK_RESERVED_TRACKS="$(compliance_tracks_$*)" \
