@@ -17,7 +17,7 @@ SIM_RUN = poppy sim
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
 
 # Equivalence of a level's stitched netlist with its RTL, scan shift held off
-#   $(call equivalence_check,LEVEL,WORK,NETLIST,STAGES,RTL,INCLUDE,CLOCKS,LIBERTY[,JOB LINE[,JOB LINE]])
+#   $(call equivalence_check,LEVEL,WORK,NETLIST,STAGES,RTL,INCLUDE,CLOCKS,LIBERTY[,JOB LINE[,JOB LINE[,JOB LINE]]])
 # The checker refuses inputs in its working folder and paths through links, so the inputs
 # are copied one folder down and the folder is named by its real path.
 define equivalence_check
@@ -42,7 +42,7 @@ $(SYNTH_REF) --top $(1) $(foreach lib,$(8),--lib $(2)/in/$(notdir $(lib:.gz=))) 
   echo "report_json: report.json"; \
   echo "log_file: eqcheck.log"; \
   echo "budget_wall_s: 1200"; \
-  $(if $(9),echo "$(9)";) $(if $(10),echo "$(10)";) } > $(2)/job.yaml
+  $(if $(9),echo "$(9)";) $(if $(10),echo "$(10)";) $(if $(11),echo "$(11)";) } > $(2)/job.yaml
 cd $(2) && eqcheck --config job.yaml
 endef
 
