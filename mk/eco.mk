@@ -134,8 +134,8 @@ eco-equiv: $(ECO)/final.odb
 	  open(sys.argv[2], 'w').write(text)" $(ECO)/final.v $(ECO)/final.noscan.v
 	$(call equivalence_check,lli_top,$(realpath $(BUILD))/lli_top_eco/equivalence,$(ECO)/final.noscan.v,\
 	  $(ECO)/stages,$(lli_top_eco_RTL),$(ECO_SRC)/$(RTL_INCLUDE),$(lli_top_CLOCKS),\
-	  $(SS_LIBS) $(foreach sram,$(lli_top_SRAMS),$(NLDM)/$(sram).lib) $(BUILD)/lli_shard/lli_shard_SS.lib,\
-	  $(ECO_EQUIV_RESET),reset_cycles: 3,control_rule: off)
+	  $(SS_LIBS) $(foreach sram,$(lli_top_SRAMS),$(NLDM)/$(sram).lib) $(BUILD)/lli_shard/lli_shard_SS.lib,$(strip \
+	  )$(ECO_EQUIV_RESET),reset_cycles: 3,control_rule: off)
 
 # Picture of the ECO's top
 doc/lli_top_eco.png: $(ECO)/final.hash flow/image.tcl | $(ECO)/final.odb
