@@ -260,9 +260,11 @@ What was not run
   so that the own checks no longer rebuild anything.
 - The equivalence checker's own proof of the ECO's netlist
   (``make eco-equiv``) ended without an answer on a first try without the
-  resets; with them named it was not run again before this record. The
-  sign-off's ``equiv`` (against the patched synthesis) and ``rtl`` (against
-  the patched RTL, by proof, with no random runs needed) checks passed.
+  resets. After this run the job got both resets, held for three cycles, and
+  the checker proved the netlist of this build (SHA-256 of ``final.v``
+  beginning ``db9267644f72dac7``) equal to the patched RTL (exit 0, mode
+  replace, ``scan_en`` held at 0, 12 boxes compared at their pins). The
+  sign-off's ``equiv`` and ``rtl`` checks had passed in the run itself.
 - None of the drawn mutants falls in the new logic, so the planted fault in
   ``signoff/lli_top_eco.toml`` stands for it (``faults`` passed, 208 s).
 - The skew trace and the two ECO changes to the clock were estimated before
