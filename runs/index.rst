@@ -43,6 +43,8 @@ r17     lli_shard    release, PASS     +54.9   0     +11.7 0          0     6,00
 r17     lli_top      release, PASS     +100.6  0     +11.1 0          0     61,516       ``r17_release``
 r18     lli_shard    clean, PASS       +54.9   0     +11.7 0          0     6,007        ``r18_release_1_2``
 r18     lli_top_eco  clean, PASS       +84.1   0     +10.0 0          0     61,542       ``r18_release_1_2``
+r19     lli_shard    release, PASS     +54.9   0     +11.7 0          0     6,007        ``r19_release``
+r19     lli_top_eco  release, PASS     +84.1   0     +10.0 0          0     61,542       ``r19_release``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
