@@ -16,8 +16,6 @@ THREADS := 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM_DIR)/lib/NLDM
 BUILD := build
-# Release 1.2's top, the ECO of mk/eco.mk on the routed top of release 1.1
-ECO := $(BUILD)/lli_top_eco
 export PLATFORM_DIR THREADS
 
 # Sources

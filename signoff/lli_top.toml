@@ -284,3 +284,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# DRAIN_STALLS counter with bit 8 stuck at 0: the bench's DRAIN_STALLS checks must fail
+[[fault]]
+patch = "tests/faults/stall_counter.patch"
+fails = "bench"

@@ -17,6 +17,11 @@ module lli_tb;
   localparam int FOLLOW_LINES = 1000;
   localparam int REG_TIMEOUT = 60;
   localparam int ERROR_LIMIT = 20;
+  // DRAIN_STALLS is exact once the drain has been steady this many cycles
+  // before a read: the event register and the counter take two core_clk
+  // edges, and the bench settles as long after traffic as before its other
+  // counter reads (LATENCY_LIMIT + 2).
+  localparam int DRAIN_QUIET = LATENCY_LIMIT + 2;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
   localparam logic [31:0] ID_VALUE = 32'h4C4C4931;
@@ -35,6 +40,7 @@ module lli_tb;
   localparam logic [7:0] REG_RD_STALLS = 8'h0C;
   localparam logic [7:0] REG_SCRATCH = 8'h0D;
   localparam logic [7:0] REG_ERRORS = 8'h0E;
+  localparam logic [7:0] REG_DRAIN_STALLS = 8'h0F;
 
   localparam int HIT = 0;
   localparam int EITHER = 1;
@@ -310,6 +316,9 @@ module lli_tb;
   int model_hits = 0;
   int model_misframed = 0;
   int model_stalls = 0;
+  // core_clk edges with drain_valid 1 and drain_ready 0, and the latest of them
+  int model_drain_stalls = 0;
+  longint last_drain_stall = -1;
   int inferred_early = 0;
   int inferred_drops = 0;
   int injected_misses = 0;
@@ -377,6 +386,7 @@ module lli_tb;
     model_hits = 0;
     model_misframed = 0;
     model_stalls = 0;
+    model_drain_stalls = 0;
     inferred_early = 0;
     inferred_drops = 0;
     injected_misses = 0;
@@ -660,7 +670,11 @@ module lli_tb;
       void'(pending_tag.pop_front());
     end
 
-    // drain
+    // drain; a beat offered and not taken is a stall cycle
+    if (drain_valid === 1'b1 && drain_ready === 1'b0) begin
+      model_drain_stalls++;
+      last_drain_stall = accepted;
+    end
     if (drain_valid === 1'b1) begin
       if (!drainable()) begin
         error("drain beat offered with no sealed segment waiting");
@@ -1001,9 +1015,10 @@ module lli_tb;
   realtime core_reset_time;
   longint watchdog_limit = 400000;
 
-  localparam logic [7:0] checked_index [7] = '{REG_ID, REG_SEGMENTS, REG_LINES, REG_LOOKUPS,
-                                               REG_HITS, REG_MISFRAMED, REG_RD_STALLS};
-  localparam string checked_name [7] = '{"ID", "SEGMENTS", "LINES", "LOOKUPS", "HITS", "MISFRAMED", "RD_STALLS"};
+  localparam logic [7:0] checked_index [8] = '{REG_ID, REG_SEGMENTS, REG_LINES, REG_LOOKUPS,
+                                               REG_HITS, REG_MISFRAMED, REG_RD_STALLS, REG_DRAIN_STALLS};
+  localparam string checked_name [8] = '{"ID", "SEGMENTS", "LINES", "LOOKUPS", "HITS", "MISFRAMED", "RD_STALLS",
+                                         "DRAIN_STALLS"};
 
   // The sequences live in a class because Verilator builds class methods
   // once, where it would copy a module task into every place that calls it.
@@ -1174,7 +1189,7 @@ module lli_tb;
       logic [31:0] dropped;
       logic [31:0] parity;
       logic [7:0] candidates;
-      logic [31:0] expected [7];
+      logic [31:0] expected [8];
       string label;
       int segments;
       stop_traffic();
@@ -1205,6 +1220,8 @@ module lli_tb;
       expected[4] = 32'(model_hits);
       expected[5] = 32'(model_misframed);
       expected[6] = 32'(model_stalls);
+      // drain_sealed above holds drain_ready high, so the drain is steady
+      expected[7] = 32'(model_drain_stalls);
       // Labels are built in a variable first, because a string temporary
       // passed to a task that waits is freed too early in Verilator.
       foreach (expected[item]) begin
@@ -1227,15 +1244,57 @@ module lli_tb;
         error($sformatf("%s: PARITY_ERR %0d with no injection", where, parity));
       if (parity < injected_misses)
         error($sformatf("%s: PARITY_ERR %0d below %0d misses of injected lines", where, parity, injected_misses));
-      $display("%s: %0d lines, %0d lookups, %0d hits, %0d segments, early retirements %0d (seen %0d), dropped %0d (seen %0d), parity errors %0d, stalls %0d",
+      $display("%s: %0d lines, %0d lookups, %0d hits, %0d segments, early retirements %0d (seen %0d), dropped %0d (seen %0d), parity errors %0d, stalls %0d, drain stalls %0d",
                where, model_lines, model_lookups, model_hits, segments, early, inferred_early,
-               dropped, inferred_drops, parity, model_stalls);
+               dropped, inferred_drops, parity, model_stalls, model_drain_stalls);
     endtask
 
     static task check_errors(input logic [3:0] expected, input string where);
       string label;
       label = {where, ": ERRORS"};
       expect_register(REG_ERRORS, {28'b0, expected}, label);
+    endtask
+
+    // drain_ready high from the next edge on, until DRAIN_QUIET edges have
+    // passed with no stall
+    static task hold_drain_ready();
+      drain_mode = 0;
+      @(negedge core_clk);
+      while (last_drain_stall >= 0 && cycle - last_drain_stall < DRAIN_QUIET)
+        @(negedge core_clk);
+    endtask
+
+    // DRAIN_STALLS at a point where the run has held the drain steady
+    // (drain_ready high, or no beat offered) for DRAIN_QUIET cycles and keeps
+    // it so during the read: the value must equal the bench's count. A read
+    // whose precondition does not hold fails, and checks nothing.
+    static task check_drain_stalls(input string where);
+      logic [31:0] value;
+      int count_before;
+      count_before = model_drain_stalls;
+      if (last_drain_stall >= 0 && cycle - last_drain_stall < DRAIN_QUIET) begin
+        error($sformatf("%s: DRAIN_STALLS read only %0d cycles after a stall", where, cycle - last_drain_stall));
+        return;
+      end
+      reg_read(REG_DRAIN_STALLS, value);
+      if (model_drain_stalls != count_before)
+        error($sformatf("%s: the drain stalled during the read of DRAIN_STALLS", where));
+      else if (reg_done && value !== 32'(count_before))
+        error($sformatf("%s: DRAIN_STALLS reads %0d (%h), expected %0d", where, value, value, count_before));
+    endtask
+
+    // DRAIN_STALLS while the drain may stall: the access is performed in
+    // core_clk after it starts and before it ends, and counts the stalls up
+    // to a couple of cycles before that, so the value lies between the
+    // bench's counts at the start and at the end of the read.
+    static task check_drain_stalls_between(input string where);
+      logic [31:0] value;
+      int count_before;
+      count_before = model_drain_stalls;
+      reg_read(REG_DRAIN_STALLS, value);
+      if (reg_done && ($isunknown(value) || value < 32'(count_before) || value > 32'(model_drain_stalls)))
+        error($sformatf("%s: DRAIN_STALLS reads %0d (%h) during stalls, expected %0d to %0d",
+                        where, value, value, count_before, model_drain_stalls));
     endtask
 
     `include "lli_tb_runs.svh"

@@ -104,6 +104,13 @@
       rd_old_percent = 10;
       set_traffic(60, 75, 10);
       wait_lines(1300, 20000);
+      if (model_drain_stalls == 0)
+        error("random traffic: no drain stall in 1,300 lines with drain_ready low 10% of cycles");
+      check_drain_stalls_between("random traffic, drain_ready low 10%");
+
+      // the drain held ready for a while in traffic: DRAIN_STALLS exact
+      hold_drain_ready();
+      check_drain_stalls("random traffic, drain_ready held high");
       set_traffic(100, 100, 10);
       wait_lines(3000, 20000);
       check_registers("random traffic");
@@ -116,6 +123,7 @@
     static task run_drain_stall();
       longint start_lines;
       longint stall_start;
+      int stalls_before;
       logic [31:0] status;
       watchdog_limit = 60000;
       power_on();
@@ -127,10 +135,12 @@
       drain_mode = 2;
       stall_start = cycle;
       start_lines = total_lines;
+      stalls_before = model_drain_stalls;
       wait_cycles(300);
       reg_read(REG_STATUS, status);
       if (status[12] !== 1'b1)
         error($sformatf("STATUS %h not drain busy with a sealed segment waiting", status));
+      check_drain_stalls_between("drain_ready low");
       while (cycle < stall_start + 1000)
         @(negedge core_clk);
 
@@ -141,11 +151,27 @@
         error($sformatf("%0d lines accepted while the drain was stopped", total_lines - start_lines));
       if (req_wr_ready !== 1'b0)
         error("req_wr_ready high with both buffers full");
-      drain_mode = 0;
+      // a sealed segment waited through the stall, so nearly every cycle of it
+      // offered a beat that was not taken
+      $display("drain_ready low for 1000 cycles: %0d stall cycles", model_drain_stalls - stalls_before);
+      if (model_drain_stalls - stalls_before < 990)
+        error($sformatf("only %0d stall cycles in 1,000 cycles of drain_ready low", model_drain_stalls - stalls_before));
+      hold_drain_ready();
+      check_drain_stalls("after 1,000 cycles of drain_ready low");
       wait_lines(800, 4000);
       drain_mode = 1;
       drain_low_percent = 50;
       wait_lines(300, 4000);
+      check_drain_stalls_between("drain_ready low 50%");
+
+      // drain_ready low again until the count passes 2^14, so that every
+      // bit of DRAIN_STALLS up to bit 14 has been set
+      drain_mode = 2;
+      while (model_drain_stalls < 32'h4000 + 64)
+        @(negedge core_clk);
+      check_drain_stalls_between("drain_ready low past 16,384 stall cycles");
+      hold_drain_ready();
+      check_drain_stalls("after drain_ready low past 16,384 stall cycles");
       check_registers("drain stall");
       check_errors(4'b0000, "drain stall");
     endtask
@@ -867,6 +893,9 @@
       for (int round = 0; round < 3; round++) begin
         set_traffic(90, 95, 10);
         wait_cycles(600 + random_below(1200));
+        // DRAIN_STALLS has counted before the reset, so that its clearing shows
+        while (model_drain_stalls == 0 && cycle < watchdog_limit)
+          @(negedge core_clk);
         wr_percent = 100;
         rd_percent = 100;
         core_reset_pulse(RESET_CYCLES);
@@ -885,6 +914,8 @@
           end
         join
         wait_ready();
+        // no segment sealed yet, so no beat offered: DRAIN_STALLS is 0 again
+        check_drain_stalls("after a core reset in traffic");
         wait_cycles(400);
       end
       check_registers("after resets in traffic");
@@ -1110,7 +1141,8 @@
       end
       expect_register(REG_SCRATCH, 32'h0, "SCRATCH");
       expect_register(REG_ERRORS, 32'h0, "ERRORS");
-      for (int index = 8'h0F; index <= 8'hFF; index++) begin
+      expect_register(REG_DRAIN_STALLS, 32'h0, "DRAIN_STALLS after reset");
+      for (int index = 8'h10; index <= 8'hFF; index++) begin
         label = $sformatf("unlisted register %h", index);
         expect_register(8'(index), 32'h0, label);
       end
@@ -1119,7 +1151,7 @@
       for (logic [7:0] index = REG_ID; index <= REG_RD_STALLS; index++)
         if (index != REG_CTRL)
           reg_write(index, 32'hFFFF_FFFF);
-      reg_write(8'h0F, 32'hFFFF_FFFF);
+      reg_write(REG_DRAIN_STALLS, 32'hFFFF_FFFF);
       reg_write(8'h10, 32'hFFFF_FFFF);
       reg_write(8'h80, 32'hFFFF_FFFF);
       reg_write(8'hFF, 32'hFFFF_FFFF);
@@ -1129,7 +1161,7 @@
         label = $sformatf("read-only register %h after a write", index);
         expect_register(index, 32'h0, label);
       end
-      expect_register(8'h0F, 32'h0, "unlisted register 0F after a write");
+      expect_register(REG_DRAIN_STALLS, 32'h0, "DRAIN_STALLS after a write");
       expect_register(8'h10, 32'h0, "unlisted register 10 after a write");
       expect_register(8'h80, 32'h0, "unlisted register 80 after a write");
       expect_register(8'hFF, 32'h0, "unlisted register FF after a write");
@@ -1237,6 +1269,20 @@
       wait_lines(400, 2000);
       check_registers("registers");
       check_errors(4'b0100, "registers");
+
+      // DRAIN_STALLS over a drained segment with drain_ready low 30% of
+      // cycles; writes to it change nothing
+      set_traffic(100, 100, 30);
+      wait_lines(600, 4000);
+      check_registers("registers with drain stalls");
+      if (model_drain_stalls == 0)
+        error("registers: no drain stall with drain_ready low 30% of cycles");
+      value = 32'(model_drain_stalls);
+      reg_write(REG_DRAIN_STALLS, 32'h0);
+      reg_write(REG_DRAIN_STALLS, ~value);
+      reg_write(REG_DRAIN_STALLS, 32'hFFFF_FFFF);
+      check_drain_stalls("registers, after writes to DRAIN_STALLS");
+      check_errors(4'b0100, "registers with drain stalls");
     endtask
 
     // -----------------------------------------------------------------------

@@ -105,6 +105,7 @@ module lli_top (
   wire [1:0]   next_dirty_first;
   wire [1:0]   next_dirty_second;
   wire         drain_busy;
+  wire         drain_stall;
 
   wire         merged_hit;
 
@@ -219,7 +220,8 @@ module lli_top (
     .read_data         (read_data),
     .next_dirty_first  (next_dirty_first),
     .next_dirty_second (next_dirty_second),
-    .busy              (drain_busy)
+    .busy              (drain_busy),
+    .stall             (drain_stall)
   );
 
   // response merge
@@ -282,6 +284,7 @@ module lli_top (
     .position          (position),
     .indexed           (indexed),
     .drain_busy        (drain_busy),
+    .drain_stall       (drain_stall),
     .segment_opened    (segment_opened),
     .line_done         (line_done),
     .lookup_accepted   (lookup_valid),

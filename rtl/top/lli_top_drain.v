@@ -6,6 +6,8 @@
 // output registers. drain_ready only enables the output registers; the rest
 // of the drain learns what they took from the beat count they carry, so a
 // read is issued only while at most one beat waits behind the output.
+// stall is 1 in the cycle after one in which a beat was offered and
+// drain_ready was 0.
 module lli_top_drain (
   input              clk,
   input              rst_n,
@@ -29,7 +31,8 @@ module lli_top_drain (
 
   output     [1:0]   next_dirty_first,
   output     [1:0]   next_dirty_second,
-  output             busy
+  output             busy,
+  output reg         stall
 );
 
   reg  [1:0]   remaining;
@@ -189,5 +192,14 @@ module lli_top_drain (
   end
 
   assign busy = (remaining != 2'd0) | drain_valid | available;
+
+  // Stall of the back end: a beat offered and not taken. It is registered here,
+  // beside the drain pins, and counted in the register block a cycle later.
+  always @(posedge clk) begin
+    if (!rst_n)
+      stall <= 1'b0;
+    else
+      stall <= drain_valid & ~drain_ready;
+  end
 
 endmodule

@@ -28,6 +28,7 @@ module lli_top_registers (
   input      [2:0]  position,
   input      [7:0]  indexed,
   input             drain_busy,
+  input             drain_stall,
 
   input             segment_opened,
   input             line_done,
@@ -56,6 +57,7 @@ module lli_top_registers (
   reg  [1:0]  drop_shard;
   reg  [31:0] parity_errors;
   reg  [31:0] read_stalls;
+  reg  [31:0] drain_stalls;
   reg  [6:0]  count_event;
   reg  [3:0]  drop;
   reg  [3:0]  parity;
@@ -130,6 +132,7 @@ module lli_top_registers (
       8'h0C:   read_value = read_stalls;
       8'h0D:   read_value = scratch;
       8'h0E:   read_value = {28'd0, errors};
+      8'h0F:   read_value = drain_stalls;
       default: read_value = 32'd0;
     endcase
   end
@@ -205,6 +208,7 @@ module lli_top_registers (
       drop_shard <= 2'd0;
       parity_errors <= 32'd0;
       read_stalls <= 32'd0;
+      drain_stalls <= 32'd0;
       errors <= 4'd0;
     end else begin
       segments <= segments + {31'd0, count_event[0]};
@@ -216,6 +220,8 @@ module lli_top_registers (
       dropped <= dropped + {29'd0, drop_count};
       parity_errors <= parity_errors + {29'd0, parity_count};
       read_stalls <= read_stalls + {31'd0, count_event[6]};
+      // the drain registers its stall beside its pins, one cycle like count_event
+      drain_stalls <= drain_stalls + {31'd0, drain_stall};
       errors <= (errors & ~error_clear) | error_set;
       if (drop[3])
         drop_shard <= 2'd3;
