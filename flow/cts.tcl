@@ -122,14 +122,12 @@ set buffer_master [$db findMaster $sram_clock_buffer]
 if {![info exists sram_clock_lift]} { set sram_clock_lift 0 }
 if {![info exists sram_parent_buffer]} { set sram_parent_buffer "" }
 set halo [expr {round($macro_halo * $dbu)}]
-set index 0
-foreach {iterm old_net} $sram_clocks {
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+# Parent of the leaf nearest to a point, lifted by the given number of buffers
+proc sram_parent {old_net pin_x pin_y lift} {
   set best ""
   set best_distance inf
-  foreach leaf [dict get $leaves $old_net] {
+  foreach leaf [dict get $::leaves $old_net] {
     lassign $leaf leaf_buffer x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
@@ -138,14 +136,74 @@ foreach {iterm old_net} $sram_clocks {
     }
   }
   set parent [[$best findITerm A] getNet]
-  for {set level 0} {$level < $sram_clock_lift} {incr level} {
+  for {set level 0} {$level < $lift} {incr level} {
     set driver [net_driver $parent]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set parent [[[$driver getInst] findITerm A] getNet]
   }
-  set driver [net_driver $parent]
-  if {$sram_parent_buffer ne "" && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    [$driver getInst] swapMaster [$db findMaster $sram_parent_buffer]
+  puts [format "cts: SRAM clock parent %s, %d above leaf %s" [$parent getName] $lift [$best getName]]
+  return $parent
+}
+
+# Row driver
+# Where the SRAMs stand in one row, the row gets a driver of its own in its middle gap and
+# every SRAM buffer hangs on it. With each buffer on the parent of its nearest leaf, seven
+# of the top's eight shared one 329 um branch and came up to 80 ps late at SS (release 1.1).
+# The row takes a branch of its own from higher up, through a feed buffer halfway: hung on
+# a branch net that also feeds registers, its long drop made that whole branch 30 to 40 ps
+# late.
+set row_net ""
+if {[info exists sram_row_driver]} {
+  lassign $sram_row_feed feed_master row_lift
+  lassign $sram_row_driver row_master row_x row_y
+  set row_x [expr {round($row_x * $dbu)}]
+  set row_y [expr {round($row_y * $dbu)}]
+  set nearest ""
+  set nearest_distance inf
+  foreach {iterm old_net} $sram_clocks {
+    set box [$iterm getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $row_x) + abs(([$box yMin] + [$box yMax]) / 2 - $row_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest [list $iterm $old_net]
+      set nearest_distance $distance
+    }
+  }
+  set row_parent [sram_parent [lindex $nearest 1] $row_x $row_y $row_lift]
+  lassign [[[net_driver $row_parent] getInst] getLocation] parent_x parent_y
+  set feed_x [expr {($parent_x + $row_x) / 2}]
+  set feed_y [expr {($parent_y + $row_y) / 2}]
+  set feed_buffer [odb::dbInst_create $block [$db findMaster $feed_master] clkbuf_sram_feed]
+  $feed_buffer setLocation [site_x $block $feed_x $feed_y] $feed_y
+  $feed_buffer setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block clknet_sram_feed]
+  $feed_net setSigType CLOCK
+  [$feed_buffer findITerm A] connect $row_parent
+  [$feed_buffer findITerm Y] connect $feed_net
+  set row_buffer [odb::dbInst_create $block [$db findMaster $row_master] clkbuf_sram_row]
+  $row_buffer setLocation [site_x $block $row_x $row_y] $row_y
+  $row_buffer setPlacementStatus PLACED
+  set row_net [odb::dbNet_create $block clknet_sram_row]
+  $row_net setSigType CLOCK
+  [$row_buffer findITerm A] connect $feed_net
+  [$row_buffer findITerm Y] connect $row_net
+  puts [format "cts: %s on %s through %s at (%.1f, %.1f) um drives the SRAM row" [$row_buffer getName] \
+    [$row_parent getName] [$feed_buffer getName] [expr {double($feed_x) / $dbu}] [expr {double($feed_y) / $dbu}]]
+}
+
+# One buffer beside each SRAM clock pin
+set index 0
+foreach {iterm old_net} $sram_clocks {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$row_net ne ""} {
+    set parent $row_net
+  } else {
+    set parent [sram_parent $old_net $pin_x $pin_y $sram_clock_lift]
+    set driver [net_driver $parent]
+    if {$sram_parent_buffer ne "" && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      [$driver getInst] swapMaster [$db findMaster $sram_parent_buffer]
+    }
   }
 
   set macro_box [[$iterm getInst] getBBox]
@@ -182,8 +240,8 @@ foreach {iterm old_net} $sram_clocks {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts [format "cts: %s/%s on %s beside leaf %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$buffer getName] [$best getName]]
+  puts [format "cts: %s/%s on %s, fed by %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$buffer getName] [$parent getName]]
   incr index
 }
 global_connect

@@ -98,6 +98,9 @@ TIMING_INPUTS = $(lli_shard_CHECK_NETLIST) $(lli_top_CHECK_NETLIST) \
 # Behind the clock tree the top's delivered SDC of each mode is read, as integration reads it.
 TIMING_SDC_DIR := $(if $(filter placed,$(CHECK_STAGE)),constraints,$(CHECK_TOP_BUILD))
 TIMING_SRAMS := $(lli_shard_SRAMS) $(lli_top_SRAMS)
+# Skew shares of core_clk (Line log index: floorplan, Clock distribution): inside one shard,
+# over all four, the top's registers and SRAMs, and between the two levels' centres
+SKEW_SHARES_PS := shard 35 shards 40 top 45 centres 20
 # The delivered SDC files are named in the recipe, not as prerequisites, so that a check never
 # rebuilds a stage (make signoff writes them first).
 check-timing: $(TIMING_INPUTS) $(CHECK_SCRIPTS)/flat_timing.tcl
@@ -113,7 +116,7 @@ check-timing: $(TIMING_INPUTS) $(CHECK_SCRIPTS)/flat_timing.tcl
 	    CHECK_SRAMS="$(TIMING_SRAMS)" \
 	    CHECK_SHARD_NETLIST=$(lli_shard_CHECK_NETLIST) CHECK_TOP_NETLIST=$(lli_top_CHECK_NETLIST) \
 	    CHECK_SHARD_SPEF=$$shard_spef CHECK_TOP_SPEF=$$top_spef CHECK_CLOCKS=$(CHECK_CLOCK_MODE) \
-	    CHECK_NOTE="$(CHECK_NOTE)" CHECK_SKEW_LIMIT_PS=100 CHECK_REPORT=$(CHECK_OUT)/timing/$${mode}_$$corner.rpt \
+	    CHECK_NOTE="$(CHECK_NOTE)" CHECK_SKEW_LIMIT_PS=100 CHECK_SHARE_LIMITS_PS='$(SKEW_SHARES_PS)' CHECK_REPORT=$(CHECK_OUT)/timing/$${mode}_$$corner.rpt \
 	    $(PNR_RUN) $(CHECK_SCRIPTS)/flat_timing.tcl > $(CHECK_OUT)/timing/$${mode}_$$corner.log 2>&1; \
 	  result=$$?; grep -h '^flat_timing' $(CHECK_OUT)/timing/$${mode}_$$corner.log; \
 	  if [ $$result != 0 ]; then \

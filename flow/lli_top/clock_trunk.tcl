@@ -455,50 +455,44 @@ proc delay_buffer {name iterms} {
   return $inst
 }
 
-proc remove_delay_buffer {inst iterms} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
 # Branches balanced
 # A shard's registers sit the shard's own insertion delay behind its clock pin, and the
-# mean of the top's registers must meet them. Whichever branch is early gets delay
-# buffers in a chain: the top's at the root of its tree, where its trunk ends, and the
-# shards' ahead of their splitter, so that the four ways stay plain wire and alike. The
-# chain grows until the two agree within half a buffer.
+# centre of the top's registers must meet them. The number of delay buffers on each branch
+# is a setting, read off the flat check of the routed build: placement estimates put the
+# top's branch about 20 ps later than routed timing did, and a buffer chosen on them
+# (release 1.1's clock_delay_0) moved the centres 23 ps apart at SS. The estimate is only
+# reported here. The top's buffers stand at the root of its tree, where its trunk ends, and
+# the shards' ahead of their splitter, so that the four ways stay plain wire and alike.
 proc balance_clock_branch {} {
   extract_ways
+  estimate_clock_parasitics
+  puts [format "clock_trunk: estimated before balance, top registers %.1f ps after the shards'" \
+    [expr {[top_register_centre] - [shard_register_arrival]}]]
+
   set top_heads [lmap iterm [$::top_trunk_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
   set shard_heads [list [[$::block findInst clock_split] findITerm A]]
-  set previous ""
-  for {set count 0} {$count < 24} {incr count} {
-    estimate_clock_parasitics
-    set difference [expr {[top_register_centre] - [shard_register_arrival]}]
-    puts [format "clock_trunk: top registers %.1f ps after the shards' with %d delay buffers" $difference $count]
-    if {$previous ne "" && abs($difference) >= abs($previous)} {
-      remove_delay_buffer $last $last_heads
-      puts "clock_trunk: the last delay buffer taken out again"
-      break
-    }
-    if {abs($difference) < 2} break
-    set previous $difference
-    if {$difference < 0} {
-      set last_heads $top_heads
-      set last [delay_buffer clock_delay_$count $top_heads]
-      set top_heads [list [$last findITerm A]]
-    } else {
-      set last_heads $shard_heads
-      set last [delay_buffer clock_delay_$count $shard_heads]
-      set shard_heads [list [$last findITerm A]]
+  set count 0
+  foreach {branch buffers} $::clock_branch_delays {
+    for {set index 0} {$index < $buffers} {incr index} {
+      if {$branch eq "top"} {
+        set last [delay_buffer clock_delay_$count $top_heads]
+        set top_heads [list [$last findITerm A]]
+      } else {
+        set last [delay_buffer clock_delay_$count $shard_heads]
+        set shard_heads [list [$last findITerm A]]
+      }
+      puts "clock_trunk: [$last getName] ahead of the $branch branch"
+      incr count
     }
   }
+  estimate_clock_parasitics
+  puts [format "clock_trunk: estimated after balance, top registers %.1f ps after the shards' with %d delay buffers" \
+    [expr {[top_register_centre] - [shard_register_arrival]}] $count]
 
-  set_dont_touch [get_cells {clock_split clock_shard_* clock_top clock_delay_*}]
-  set_dont_touch [get_nets {clock_split_out clock_shard_*_out clock_top_out clock_delay_*_out}]
+  set_dont_touch [get_cells {clock_split clock_shard_* clock_top}]
+  set_dont_touch [get_nets {clock_split_out clock_shard_*_out clock_top_out}]
+  if {$count} {
+    set_dont_touch [get_cells clock_delay_*]
+    set_dont_touch [get_nets clock_delay_*_out]
+  }
 }

@@ -37,18 +37,23 @@ set scan_chains {core_clk 8 reg_clk 1}
 # budgeted at 45 ps.
 set clock_wire_layer M6
 set clock_trunk_buffer BUFx24_ASAP7_75t_L
-set clock_delay_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx6f_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 20
 set clock_max_slew 50
 set sram_clock_pins {clk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-# The top's SRAMs stand apart from its registers, so their buffers hang one level above the
-# parent of the nearest leaf, whose driver is made strong enough for the long wire to them.
-# With a BUFx4 there, its SRAMs and its other leaves came 40 to 60 ps late.
-set sram_clock_lift 1
-set sram_parent_buffer BUFx16f_ASAP7_75t_L
+# The page-buffer row's driver (cell, x and y in um) stands in the gap west of u_ram3, near
+# the middle of the row.
+set sram_row_driver {BUFx16f_ASAP7_75t_L 124.0 4.86}
+# The row's feed buffer (cell, and buffers above the nearest leaf whose net it takes)
+set sram_row_feed {BUFx16f_ASAP7_75t_L 2}
+# Delay buffers of each branch, read off the flat check of the routed build (budget 20 ps
+# between the centres). With none, the top's centre lay 1.9 ps after the shards' at SS and
+# 19.3 ps after at FF, where the top's longer wires count more. One BUFx6f ahead of the
+# splitter moved the shards 15.8 ps later at SS and 9.3 ps at FF.
+set clock_branch_delays {top 0 shards 1}
 set clock_ports {core_clk reg_clk}
 # Width and spacing of the trunk by layer (um)
 set clock_trunk_rule {M6 {0.288 0.072} M7 {0.032 0.032}}

@@ -4,6 +4,10 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set report_file $::env(CHECK_REPORT)
 set skew_limit $::env(CHECK_SKEW_LIMIT_PS)
+set share_limits $::env(CHECK_SHARE_LIMITS_PS)
+foreach share {shard shards top centres} {
+  if {![dict exists $share_limits $share]} { error "flat_timing: no limit for the $share share" }
+}
 set shards {u_shard0 u_shard1 u_shard2 u_shard3}
 set failures {}
 
@@ -225,13 +229,21 @@ if {$mode eq "func" && !$propagated} {
   foreach shard $shards {
     set pins [lsearch -all -inline -glob [lmap pin $shard_pins { get_full_name $pin }] $shard/*]
     set spread [arrival_spread [get_pins $pins]]
-    if {$spread ne ""} {
-      say [format "flat_timing:   inside %s %.1f ps, mean %.1f ps" $shard [lindex $spread 0] [mean_arrival [get_pins $pins]]]
+    if {$spread eq ""} {
+      lappend failures "no core_clk arrival inside $shard"
+      continue
+    }
+    say [format "flat_timing:   inside %s %.1f ps, mean %.1f ps" $shard [lindex $spread 0] [mean_arrival [get_pins $pins]]]
+    if {[lindex $spread 0] > [dict get $share_limits shard]} {
+      lappend failures [format "skew inside %s %.1f ps over %s ps" $shard [lindex $spread 0] [dict get $share_limits shard]]
     }
   }
   set spread [arrival_spread $top_pins]
   if {$spread ne ""} {
     say [format "flat_timing:   top registers and SRAMs %.1f ps, mean %.1f ps" [lindex $spread 0] [mean_arrival $top_pins]]
+    if {[lindex $spread 0] > [dict get $share_limits top]} {
+      lappend failures [format "skew of the top's registers and SRAMs %.1f ps over %s ps" [lindex $spread 0] [dict get $share_limits top]]
+    }
   }
 
   # Centres of the two levels' ranges, whose distance is the boundary's share
@@ -240,8 +252,15 @@ if {$mode eq "func" && !$propagated} {
   if {$shard_spread ne "" && $top_spread ne ""} {
     set shard_centre [expr {([lindex $shard_spread 1 0] + [lindex $shard_spread 2 0]) / 2}]
     set top_centre [expr {([lindex $top_spread 1 0] + [lindex $top_spread 2 0]) / 2}]
+    set distance [expr {$top_centre - $shard_centre}]
     say [format "flat_timing:   all shards %.1f ps, centre %.1f ps; top centre %.1f ps, %.1f ps from the shards'" \
-      [lindex $shard_spread 0] $shard_centre $top_centre [expr {$top_centre - $shard_centre}]]
+      [lindex $shard_spread 0] $shard_centre $top_centre $distance]
+    if {[lindex $shard_spread 0] > [dict get $share_limits shards]} {
+      lappend failures [format "skew over all shards %.1f ps over %s ps" [lindex $shard_spread 0] [dict get $share_limits shards]]
+    }
+    if {abs($distance) > [dict get $share_limits centres]} {
+      lappend failures [format "centres %.1f ps apart, over %s ps" [expr {abs($distance)}] [dict get $share_limits centres]]
+    }
   }
 
   # Registers at the top's ports
