@@ -59,7 +59,9 @@ group the ports come in the order of their table rows, and every bus runs by
 bit index with bit 0 at its south end, so a chip can join each bus to its own
 bit by bit without crossing it. The column "Bit order" reads "index" for such
 a bus. ``flow/lli_top/west_pins.txt`` lists every pin from north to south,
-and ``make check-handoff`` checks the delivered LEF against it.
+and ``make check-handoff`` checks the delivered LEF against it. The same
+target fails if the outline or any pin of the delivered LEF differs from
+release 1.2's, listed shape by shape in ``doc/generated/lli_top_pins.txt``.
 
 .. include:: generated/pins.rst
 

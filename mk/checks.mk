@@ -204,10 +204,13 @@ check-pin-order: $(CHECK_SCRIPTS)/pin_order.py $(PIN_LIST_SCRIPT) $(PIN_LIST) do
 # Hand-off views as integration reads them
 # The top's netlist with the shard's timing view, parasitics and each mode's SDC, one mode
 # and corner a session, and both levels' GDS and LEF in the layout viewer's reader.
+# The top's outline and pins must stay exactly those of the listing written from release 1.2's
+# delivered LEF.
 HANDOFF_VIEWS ?= $(BUILD)/handoff
 PYTHON_EXE ?= python3
+TOP_PINS := doc/generated/lli_top_pins.txt
 check-handoff: check-handoff-liberty $(CHECK_SCRIPTS)/handoff_timing.tcl $(CHECK_SCRIPTS)/handoff_layout.py \
-  $(CHECK_SCRIPTS)/pin_order.py $(PIN_LIST)
+  $(CHECK_SCRIPTS)/pin_order.py $(PIN_LIST) scripts/top_pins.py $(TOP_PINS)
 	@mkdir -p $(CHECK_OUT)/handoff
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  libs="$(call check_libs,SS)"; if [ $$corner = FF ]; then libs="$(call check_libs,FF)"; fi; \
@@ -221,6 +224,7 @@ check-handoff: check-handoff-liberty $(CHECK_SCRIPTS)/handoff_timing.tcl $(CHECK
 	$(PYTHON_EXE) $(CHECK_SCRIPTS)/handoff_layout.py $(HANDOFF_VIEWS) $(CHECK_OUT)/handoff/layout.rpt || status=1; \
 	$(PYTHON_EXE) $(CHECK_SCRIPTS)/pin_order.py $(PIN_LIST) $(HANDOFF_VIEWS)/lli_top/lli_top.lef \
 	  --report $(CHECK_OUT)/handoff/pin_order.rpt || status=1; \
+	$(PYTHON_EXE) scripts/top_pins.py --check --listing $(TOP_PINS) $(HANDOFF_VIEWS)/lli_top/lli_top.lef || status=1; \
 	exit $$status
 
 # Coupling from metal above each level, bounded with grounded M7 wires: each level alone at
