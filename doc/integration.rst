@@ -291,9 +291,11 @@ from ``scan_in[k]`` through chain *k* mod 2 of shard *k*/2 (rounded down),
 then through its share of the top's ``core_clk`` flops, to ``scan_out[k]``.
 Chain 8 holds the top's ``reg_clk`` flops. The lengths are counted in the
 delivered netlists, by following each chain from its ``scan_in`` through the
-scan inputs of the flops and the shards' chains to its ``scan_out``, and agree
-with the chain reports of the scan stitching at both levels. Generated from
-``lli_top.v`` and ``lli_shard.v``:
+scan inputs of the flops and the shards' chains to its ``scan_out``, so they
+include flops stitched in after the scan stage, such as those of an ECO. The
+table is not written if a chain runs otherwise than described here, if a chain
+with an odd number of flops does not invert, or if a scan flop is on no chain.
+Generated from ``lli_top.v`` and ``lli_shard.v``:
 
 .. include:: generated/scan_chains.rst
 

@@ -16,6 +16,9 @@ CORNERS = ["SS", "FF"]
 MODES = ["func", "shift"]
 CLOCK_TRANSITION_PS = 20.0
 OUTPUT_PINS = {"Y", "QN", "GCLK", "SN", "CON", "L", "H", "rd_out"}
+SCAN_FLOP = re.compile(r"SDF[HL]x")
+NUMBER_WORDS = {"one": 1, "two": 2, "three": 3, "four": 4, "five": 5, "six": 6, "seven": 7, "eight": 8,
+                "nine": 9, "ten": 10, "eleven": 11, "twelve": 12}
 
 
 class ReadError(Exception):
@@ -549,7 +552,7 @@ class Netlist:
                 targets.append(("port", current, None, inversions))
             for name, pin, bit in self.loads.get(current, []):
                 cell = self.cells[name][0]
-                if cell.startswith("SDFH") and pin == "SI":
+                if SCAN_FLOP.match(cell) and pin == "SI":
                     targets.append(("flop", name, None, inversions))
                 elif cell in self.submodules and pin == "scan_in":
                     targets.append(("block", name, bit, inversions))
@@ -606,8 +609,8 @@ class Netlist:
                 inversions += 1
                 clocks.add(self.clock_of(pins["CLK"], cache))
                 if not segments or segments[-1][0] != "top":
-                    segments.append(["top", 0])
-                segments[-1][1] += 1
+                    segments.append(["top", None, 0])
+                segments[-1][2] += 1
                 net = pins["QN"]
             else:
                 chain = blocks[(cell, bit)]
@@ -615,94 +618,176 @@ class Netlist:
                 clocks.add(self.clock_of(clock_net, cache))
                 flops += chain["flops"]
                 inversions += chain["inversions"]
-                segments.append([f"{name} chain {bit}", chain["flops"]])
+                segments.append([name, bit, chain["flops"]])
                 outputs = pins["scan_out"]
                 net = outputs[len(outputs) - 1 - bit]
-        return {"flops": flops, "inversions": inversions % 2, "clocks": clocks, "segments": segments}
+        return {"flops": flops, "inversions": inversions % 2, "clocks": clocks, "segments": segments,
+                "members": visited}
 
 
-def chain_report(path):
-    lengths = {}
-    for chain, length in re.findall(r"^chain (\d+) (\d+) ", read(path), re.M):
-        lengths[int(chain)] = int(length)
-    if not lengths:
-        fail(f"{path}: no chain lines")
-    return lengths
+# Scan chains as the notes describe them
+
+def section(path, title):
+    text = read(path)
+    match = need(rf"^{re.escape(title)}\n-+\n(.*?)(?=^\S[^\n]*\n-+\n|\Z)", text, f"{path}, section {title}",
+                 re.M | re.S)
+    return " ".join(match.group(1).split())
 
 
-def scan_table(handoff, build):
+def count_word(word, where):
+    value = NUMBER_WORDS.get(word.lower()) if not word.isdigit() else int(word)
+    if value is None:
+        fail(f"{where}: cannot read {word!r} as a number of chains")
+    return value
+
+
+def scan_rules(integration, interface, ports):
+    where = f"{integration}, Scan"
+    text = section(integration, "Scan")
+    chains = count_word(need(r"There are (\w+) chains, each on one clock\.", text, where).group(1), where)
+    shared = need(r"Chain \*k\*, for \*k\* = 0 to (\d+), runs from ``scan_in\[k\]`` through chain \*k\* mod (\d+) "
+                  r"of shard \*k\*/(\d+) \(rounded down\), then through its share of the top's ``(\w+)`` flops, "
+                  r"to ``scan_out\[k\]``\.", text, where)
+    own = need(r"Chain (\d+) holds the top's ``(\w+)`` flops\.", text, where)
+    rules = {"chains": chains, "shared_last": int(shared.group(1)), "shard_chains": int(shared.group(2)),
+             "per_shard": int(shared.group(3)), "shared_clock": shared.group(4),
+             "top_chain": int(own.group(1)), "top_clock": own.group(2),
+             "odd_inverts": "a chain with an odd number of flops inverts as a whole" in text}
+
+    where = f"{interface}, Scan"
+    text = section(interface, "Scan")
+    summary = need(r"(\w+) chains\. Chains 0 to (\d+) pass first through one chain of a shard and then through "
+                   r"top flops of ``(\w+)``\. Chain (\d+) holds the top's ``(\w+)`` flops", text, where)
+    told = [("chains", count_word(summary.group(1), where), chains),
+            ("last chain through a shard", int(summary.group(2)), rules["shared_last"]),
+            ("clock of those chains", summary.group(3), rules["shared_clock"]),
+            ("chain of the top alone", int(summary.group(4)), rules["top_chain"]),
+            ("clock of that chain", summary.group(5), rules["top_clock"])]
+    for item, first, second in told:
+        if first != second:
+            fail(f"the Scan sections disagree on the {item}: {first} in {interface}, {second} in {integration}")
+    for name in ("scan_in", "scan_out"):
+        bits = next((bits for port, _, bits, _ in ports if port == name), None)
+        if bits is None or len(bits) != chains:
+            fail(f"{interface}: {name} has {0 if bits is None else len(bits)} bits for {chains} chains")
+    if sorted(list(range(rules["shared_last"] + 1)) + [rules["top_chain"]]) != list(range(chains)):
+        fail(f"{integration}, Scan: chains 0 to {rules['shared_last']} and chain {rules['top_chain']} "
+             f"are not the {chains} chains")
+    return rules
+
+
+def scan_table(handoff, rules):
     shard = Netlist(os.path.join(handoff, SHARD, f"{SHARD}.v"), SHARD)
     width = shard.directions["scan_in"][1] + 1
+    if width != rules["shard_chains"]:
+        fail(f"{SHARD}.v has {width} chains, the notes give the shard {rules['shard_chains']}")
     blocks = {}
-    shard_report = chain_report(os.path.join(build, SHARD, "reports", "scan_chains.rpt"))
+    stitched = {SHARD: set(), TOP: set()}
     for chain in range(width):
         result = shard.trace(f"scan_in[{chain}]", f"scan_out[{chain}]")
+        stitched[SHARD] |= result["members"]
         if len(result["clocks"]) != 1:
             fail(f"{SHARD} chain {chain}: clocks {sorted(result['clocks'])}")
-        if shard_report.get(chain) != result["flops"]:
-            fail(f"{SHARD} chain {chain}: {result['flops']} flops in the netlist, "
-                 f"{shard_report.get(chain)} in scan_chains.rpt")
         blocks[(SHARD, chain)] = {"flops": result["flops"], "inversions": result["inversions"],
                                   "clock": result["clocks"].pop()}
+
     top = Netlist(os.path.join(handoff, TOP, f"{TOP}.v"), TOP, {SHARD: shard})
-    top_report = chain_report(os.path.join(build, TOP, "reports", "scan_chains.rpt"))
-    rows = []
     chains = top.directions["scan_in"][1] + 1
+    if chains != rules["chains"]:
+        fail(f"{TOP}.v has {chains} chains, the notes {rules['chains']}")
+    rows = []
     total = 0
     for chain in range(chains):
         result = top.trace(f"scan_in[{chain}]", f"scan_out[{chain}]", blocks)
+        stitched[TOP] |= result["members"]
         if len(result["clocks"]) != 1:
             fail(f"{TOP} chain {chain}: flops on {sorted(result['clocks'])}")
-        own = sum(count for name, count in result["segments"] if name == "top")
-        if top_report.get(chain) != own:
-            fail(f"{TOP} chain {chain}: {own} top flops in the netlist, {top_report.get(chain)} in scan_chains.rpt")
+        clock = result["clocks"].pop()
+        segments = result["segments"]
+        path = ", then ".join(f"``{name}`` chain {bit}" if name != "top" else "top" for name, bit, _ in segments)
+
+        # against the notes
+        if chain == rules["top_chain"]:
+            shape, expected_clock = [("top", None)], rules["top_clock"]
+        else:
+            shape = [(f"u_shard{chain // rules['per_shard']}", chain % rules["shard_chains"]), ("top", None)]
+            expected_clock = rules["shared_clock"]
+        if [(name, bit) for name, bit, _ in segments] != shape:
+            told = ", then ".join(f"{name} chain {bit}" if name != "top" else "top" for name, bit in shape)
+            fail(f"{TOP} chain {chain} runs through {path.replace('``', '') or 'no flops'} in the netlist, "
+                 f"the notes give {told}")
+        if clock != expected_clock:
+            fail(f"{TOP} chain {chain} is on {clock} in the netlist, on {expected_clock} in the notes")
+        if rules["odd_inverts"] and result["inversions"] != result["flops"] % 2:
+            fail(f"{TOP} chain {chain}: {result['flops']} flops, yet it "
+                 f"{'inverts' if result['inversions'] else 'does not invert'}")
+
+        own = sum(count for name, _, count in segments if name == "top")
         shard_flops = result["flops"] - own
-        path = ", then ".join(f"``{name.split(' ')[0]}`` chain {name.split(' ')[-1]}" if name != "top"
-                              else "top" for name, _ in result["segments"])
         total += result["flops"]
-        rows.append([str(chain), f"``{result['clocks'].pop()}``", path, f"{shard_flops:,}" if shard_flops else "none",
+        rows.append([str(chain), f"``{clock}``", path, f"{shard_flops:,}" if shard_flops else "none",
                      f"{own:,}", f"{result['flops']:,}", "yes" if result["inversions"] else "no"])
     header = ["Chain", "Clock", "Path from ``scan_in``", "Shard flops", "Top flops", "Length", "Inverts"]
     text = table(header, rows)
-    scan_flops = sum(1 for cell, _ in top.cells.values() if cell.startswith("SDFH"))
-    shard_scan = sum(1 for cell, _ in shard.cells.values() if cell.startswith("SDFH"))
+
+    scan_flops = sum(1 for cell, _ in top.cells.values() if SCAN_FLOP.match(cell))
+    shard_scan = sum(1 for cell, _ in shard.cells.values() if SCAN_FLOP.match(cell))
     instances = sum(1 for cell, _ in top.cells.values() if cell == SHARD)
+    loose = sorted(name for level, netlist in ((SHARD, shard), (TOP, top))
+                   for name, (cell, _) in netlist.cells.items()
+                   if SCAN_FLOP.match(cell) and name not in stitched[level])
+    if loose or total != scan_flops + instances * shard_scan:
+        fail(f"the chains hold {total:,} flops of the netlists' {scan_flops + instances * shard_scan:,} scan flops, "
+             f"{len(loose)} on no chain, such as {', '.join(loose[:3])}")
     text += (f"\nThe chains hold {total:,} flops. The netlists have {scan_flops:,} scan flops at the top "
              f"and {shard_scan:,} in each of the {instances} shards.\n")
     return text
 
 
 def main():
+    views = {
+        "pins": [f"{TOP}.lef"],
+        "clocks": [f"{TOP}_{corner}.lib" for corner in CORNERS],
+        "budgets": [f"{TOP}.{mode}.sdc" for mode in MODES],
+        "supply_pins": [f"{TOP}.lef"],
+        "bumps": [f"{TOP}.lef"],
+        "reserved_tracks": [f"{TOP}.lef", f"{TOP}.compliance.rpt"],
+        "scan_chains": [f"{TOP}.v"],
+    }
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--build", default="build", help="build folder (default build)")
+    parser.add_argument("--handoff", default="build/handoff", help="hand-off folder (default build/handoff)")
     parser.add_argument("--interface", default="doc/interface.rst")
+    parser.add_argument("--integration", default="doc/integration.rst")
     parser.add_argument("--signoff", default="signoff/lli_top.toml")
     parser.add_argument("--bumps", default="scripts/bump_sources.py")
     parser.add_argument("--output", default="doc/generated", help="folder for the include files")
+    parser.add_argument("--tables", nargs="+", choices=list(views), default=list(views),
+                        help="write only these tables (default all)")
     options = parser.parse_args()
 
-    handoff = os.path.join(options.build, "handoff")
+    handoff = options.handoff
     top_views = os.path.join(handoff, TOP)
     shard_views = os.path.join(handoff, SHARD)
     try:
-        digest = check_sums(top_views, [f"{TOP}.lef", f"{TOP}.v", f"{TOP}.compliance.rpt"]
-                            + [f"{TOP}_{corner}.lib" for corner in CORNERS]
-                            + [f"{TOP}.{mode}.sdc" for mode in MODES])
-        check_sums(shard_views, [f"{SHARD}.v"])
+        digest = check_sums(top_views, sorted({view for name in options.tables for view in views[name]}))
+        if "scan_chains" in options.tables:
+            check_sums(shard_views, [f"{SHARD}.v"])
         ports = interface_ports(options.interface)
-        width, height, pins, blocked = lef_macro(os.path.join(top_views, f"{TOP}.lef"), TOP)
-        compliance = read(os.path.join(top_views, f"{TOP}.compliance.rpt"))
-        tables = {
-            "pins": f"Block {number(width)} x {number(height)} um, origin at the south-west corner.\n\n"
-                    + pin_table(ports, width, height, pins),
-            "clocks": f"Rising edge, {number(CLOCK_TRANSITION_PS)} ps transition at the clock pin.\n\n"
-                      + clock_table(top_views),
-            "budgets": budget_table(top_views, ports),
-            "supply_pins": power_table(width, height, pins),
-            "bumps": bump_table(options.signoff, options.bumps, width, height),
-            "reserved_tracks": reserved_tracks(width, height, blocked, compliance),
-            "scan_chains": scan_table(handoff, options.build),
+        if any(f"{TOP}.lef" in views[name] for name in options.tables):
+            width, height, pins, blocked = lef_macro(os.path.join(top_views, f"{TOP}.lef"), TOP)
+        builders = {
+            "pins": lambda: f"Block {number(width)} x {number(height)} um, origin at the south-west corner.\n\n"
+                            + pin_table(ports, width, height, pins),
+            "clocks": lambda: f"Rising edge, {number(CLOCK_TRANSITION_PS)} ps transition at the clock pin.\n\n"
+                              + clock_table(top_views),
+            "budgets": lambda: budget_table(top_views, ports),
+            "supply_pins": lambda: power_table(width, height, pins),
+            "bumps": lambda: bump_table(options.signoff, options.bumps, width, height),
+            "reserved_tracks": lambda: reserved_tracks(width, height, blocked,
+                                                       read(os.path.join(top_views, f"{TOP}.compliance.rpt"))),
+            "scan_chains": lambda: scan_table(handoff, scan_rules(options.integration, options.interface, ports)),
         }
+        tables = {name: builders[name]() for name in options.tables}
     except (ReadError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         sys.exit(f"integration_tables: {error}")
 
@@ -711,6 +796,7 @@ def main():
         with open(os.path.join(options.output, f"{name}.rst"), "w") as handle:
             handle.write(f".. Generated by scripts/integration_tables.py from the hand-off views in {handoff}"
                          f" (SHA256SUMS of {TOP} {digest[:16]}). Do not edit.\n\n{body}")
+        print(f"integration_tables: wrote {os.path.join(options.output, name + '.rst')}")
 
 
 if __name__ == "__main__":
