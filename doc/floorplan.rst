@@ -478,22 +478,35 @@ delivers.
 
 The top's registers and SRAMs hang on a separate branch, which must be
 balanced to the shards' insertion delay, because a shard register is clocked
-through its way and then through the shard's own tree. The page-buffer SRAMs
-hang one level up the top's tree, on a strong driver, so they are not clocked
-late. The top's branch is routed by the router on M6 and M7 and is not
-matched to the ways. The nets of the branch above its leaf buffers take a
-rule of their own with 0.096 um of M7 spacing, which leaves them only the M7
-track halfway between two reserved tracks (see Metal over the blocks). The
-balance reads each shard's insertion from the
-middle of its view's earliest and latest clock tree path at the slew at the
-shard pin, with the ways extracted as drawn, and compares it with the centre
-of the top's registers at SS. It then puts delay buffers (BUFx12f) ahead of
-the splitter or at the head of the top's tree until the two agree within
-half a buffer, which in run r14 took one buffer ahead of the splitter. Wire
-delay does not scale with the corner while cell delay does, so a balance made
-at SS moves at FF by about 40% of the cell delay that one branch has more than
-the other (Design review, DR-11). In run r16 the top's centre moved by 35.7 ps against the shards'
-between SS and FF, from 28.1 ps before them to 7.6 ps after (table below).
+through its way and then through the shard's own tree. The top's branch is
+routed by the router on M6 and M7 and is not matched to the ways. The nets of
+the branch above its leaf buffers take a rule of their own with 0.096 um of
+M7 spacing, which leaves them only the M7 track halfway between two reserved
+tracks (see Metal over the blocks).
+
+The eight page-buffer SRAMs come off the tree builder's input and get a
+BUFx12f each beside their clock pin once the tree stands. The row has a
+driver of its own, a BUFx16f in the gap west of ``u_ram3`` (124.0, 4.86 um),
+which drives all eight. It takes a branch of its own from two buffers above
+the leaf nearest to it, through a BUFx16f feed buffer placed halfway, so that
+its long drop from the logic column loads no branch that also clocks
+registers. In release 1.1 seven of the SRAM buffers hung on one 329 um branch
+and came up to 80 ps late at SS. A first try of the row driver on a register
+branch made that branch and the SRAMs 30 to 40 ps late (top share 46.3 ps at
+SS and 50.9 ps at FF).
+
+The balance between the branches is read off the flat timing check of the
+routed build, not off placement estimates, since estimates put the top's
+branch about 20 ps later than the routed timing did, and the delay buffer
+that release 1.1 chose on them moved the centres 23 ps apart. Wire delay does
+not scale with the corner while cell delay does, so a balance made at one
+corner moves at the other by about 40% of the cell delay that one branch has
+more than the other (Design review, DR-11). With no delay buffer the top's
+centre lay 1.9 ps after the shards' at SS and 19.3 ps after at FF. One BUFx6f
+ahead of the splitter (``clock_branch_delays`` in the top's settings) moves
+the shards 15.8 ps later at SS and 9.3 ps at FF, which leaves both corners
+inside the budget with room on either side (table below). The clock tree
+stage still prints its estimate of the two centres for comparison.
 
 Skew through the hierarchy is limited to 100 ps. We first split it as four
 shares that add up (35 ps inside a shard, 35 ps among the top's registers and

@@ -223,8 +223,8 @@ Index Name             Type Contents
                             [1] dropped entry, [2] parity error, [3] early
                             retirement.
 0x0F  ``DRAIN_STALLS`` RO   ``core_clk`` cycles with ``drain_valid`` 1 and
-                            ``drain_ready`` 0. New in release 1.2; in release
-                            1.1 the index is unlisted and reads 0.
+                            ``drain_ready`` 0. Present from release 1.2 on; in
+                            release 1.1 the index is unlisted and reads 0.
 ===== ================ ==== ==================================================
 
 The counters count events two ``core_clk`` cycles after they happen at the

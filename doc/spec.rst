@@ -323,5 +323,12 @@ RTL freeze
 
 The RTL was frozen at commit febcac6, once the testbench, the protocol models
 and both levels' layouts had run on it. A later change to the RTL needs a
-reason from a report, a review or a failing test, and is made as a patch that
-the flow applies to a copy, so the frozen database still rebuilds.
+reason from a report, a review or a failing test.
+
+Release 1.2 made one such change, the ``DRAIN_STALLS`` counter, as a patch on
+a copy of the sources and an ECO on release 1.1's routed top, so that release
+1.1's database still rebuilt. For release 2.0, a full build from the RTL, the
+freeze was lifted for that change alone: the patch went into ``rtl/``, ``tb/``
+and ``tests/``, and nothing else in the RTL changed. The RTL is frozen again
+at the release 2.0 commit, and the next change is planned as a metal-only ECO
+on the spare cells (see the floorplan document, section Spare cells).

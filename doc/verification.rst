@@ -242,10 +242,9 @@ and at 24 and runs the workload. At 24 both rates hold. At 8 the append rate is
 Release 1.2: DRAIN_STALLS
 -------------------------
 
-Release 1.2 adds the ``DRAIN_STALLS`` counter as an ECO, so its bench is a
-patch too: ``eco/tb.patch`` goes onto the copy of the sources that ``make
-eco-src`` makes, after ``eco/rtl.patch``, and ``signoff/lli_top_eco.toml``
-runs that copy. The bench counts, from the ports, every ``core_clk`` edge with
+Release 1.2 added the ``DRAIN_STALLS`` counter as an ECO, with the RTL and
+the bench as patches on a copy of the sources. From release 2.0 on both are
+in ``rtl/`` and ``tb/``, and ``signoff/lli_top.toml`` runs them. The bench counts, from the ports, every ``core_clk`` edge with
 ``drain_valid`` 1 and ``drain_ready`` 0 since the last core reset, and holds
 register 0x0F to that count. A read is compared exactly once ``drain_ready``
 has been high for 16 cycles (the settle it already uses before the other
@@ -271,7 +270,7 @@ stuck at 0, counting ``drain_valid & drain_ready``, ``drain_valid`` or
 counter). Bit 8 stuck at 0 stands in the sign-off configuration as a planted
 fault (``tests/faults/stall_counter.patch``), which ``random_traffic`` catches
 (``DRAIN_STALLS reads 00000079, expected 00000379``). None of the 50 drawn
-mutants of the patched design falls in the new counter or in the drain's stall
+mutants of release 1.2's patched design fell in the new counter or in the drain's stall
 register, so the planted fault is the mutant in the new logic. The 32-bit wrap
 is not reached (the highest count is 16,619), so bits 15 to 31 stuck at 0
 would pass, as for every other counter. A count one cycle early or late lies
