@@ -206,6 +206,27 @@ wire, about 235 um (0.18 fF/um on M4 and M6) from a port at the east end of
 ``u_shard1`` or ``u_shard3`` to one register in the logic column. Flat timing
 of the top checks the real wires.
 
+Wires over u_shard3
+~~~~~~~~~~~~~~~~~~~
+
+The full top's global route fills four M7 columns over ``u_shard3`` (x 185.8
+to 191.5 um, 768 gcells above 90%), right over the east shards' ``lk_addr``
+pins. They carry 31 bits of ``lk_addr`` and ``ins_addr`` to ``u_shard3`` and
+``u_shard1``, and in all 186 nets cross ``u_shard3`` on M7, 173 of them the
+east shards' part of the broadcast buses. These start at repair buffers
+just below the shard and climb its whole height to pins on the spine.
+Repair puts such a buffer at the spine's edge beside the column channel,
+where the channels leave no row. The nearest row is 110 um south, below
+``u_shard3``, so the legalizer moves it there, and later repairs chain more
+buffers along the field under the shard. The spine itself is not full.
+
+Two floorplan changes clear the columns (run r20). Rows under a soft
+blockage in the column channel leave 841 gcells above 90% over the top, but
+put cells in a channel. An M7 obstruction over each shard keeps the buses in
+the spine with no buffer at all and leaves 1,340, with the spine at 95%, but
+the top's abstract must then take only minimum-width M7 obstructions for
+reserved tracks. The floorplan stays as it is until one of them is chosen.
+
 Page buffer and logic column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
