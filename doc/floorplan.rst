@@ -522,14 +522,11 @@ branch about 20 ps later than the routed timing did, and the delay buffer
 that release 1.1 chose on them moved the centres 23 ps apart. Wire delay does
 not scale with the corner while cell delay does, so a balance made at one
 corner moves at the other by about 40% of the cell delay that one branch has
-more than the other (Design review, DR-11). The top's branch moves with the
-top's placement too. Before M7 was closed over the shards, the top's centre
-lay 1.9 ps after the shards' at SS and 19.3 ps after at FF with no delay
-buffer, and one BUFx6f ahead of the splitter moved the shards 15.8 ps later at
-SS and 9.3 ps at FF. With M7 closed the same buffer left the top 20.2 ps
-early at SS, so the branches now take none (``clock_branch_delays`` in the
-top's settings), and the centres lie 1.5 ps apart at SS and 3.6 ps at FF in
-the development build. The clock tree
+more than the other (Design review, DR-11). With no delay buffer the top's
+centre lay 1.9 ps after the shards' at SS and 19.3 ps after at FF. One BUFx6f
+ahead of the splitter (``clock_branch_delays`` in the top's settings) moves
+the shards 15.8 ps later at SS and 9.3 ps at FF, which leaves both corners
+inside the budget with room on either side (table below). The clock tree
 stage still prints its estimate of the two centres for comparison.
 
 Skew through the hierarchy is limited to 100 ps. We first split it as four

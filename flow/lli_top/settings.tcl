@@ -50,10 +50,10 @@ set sram_row_driver {BUFx16f_ASAP7_75t_L 124.0 4.86}
 # The row's feed buffer (cell, and buffers above the nearest leaf whose net it takes)
 set sram_row_feed {BUFx16f_ASAP7_75t_L 2}
 # Delay buffers of each branch, read off the flat check of the routed build (budget 20 ps
-# between the centres). One BUFx6f ahead of the splitter moves the shards 15.8 ps later at
-# SS and 9.3 ps at FF. With it and M7 closed over the shards, the top's centre lay 20.2 ps
-# before the shards' at SS and 7.3 ps before at FF, so the branches take none.
-set clock_branch_delays {top 0 shards 0}
+# between the centres). With none, the top's centre lay 1.9 ps after the shards' at SS and
+# 19.3 ps after at FF, where the top's longer wires count more. One BUFx6f ahead of the
+# splitter moved the shards 15.8 ps later at SS and 9.3 ps at FF.
+set clock_branch_delays {top 0 shards 1}
 set clock_ports {core_clk reg_clk}
 # Width and spacing of the trunk by layer (um)
 set clock_trunk_rule {M6 {0.288 0.072} M7 {0.032 0.032}}
