@@ -98,7 +98,7 @@ if {$corner eq "SS"} {
   set reserved_tracks 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box getTechLayer] ne $m7 || [$box getDX] != $min_width} continue
+    if {[$box getTechLayer] ne $m7} continue
     lappend openings(M7) [list [expr {[$box xMin] - $min_spacing}] $die_y0 [expr {[$box xMax] + $min_spacing}] $die_y1]
     if {$wide_spacing > $strip_end} {
       lappend openings(M7) [list [expr {[$box xMin] - $wide_spacing}] $die_y0 [expr {[$box xMin] - $strip_end}] $die_y1]

@@ -183,16 +183,6 @@ for {set x $track_offset} {$x < [expr {round($die_width * $dbu)}]} {incr x [expr
 }
 puts "floorplan: $reserved M7 tracks reserved"
 
-# No top signal on M7 over the shards
-# Repair's buffers on the east shards' buses cannot stand at the spine's edge, where the
-# channels leave no row, so they were legalized under u_shard3 and their wires climbed the
-# shard on M7 (768 gcells above 90% in four columns, run r20). With M7 closed over the
-# shards the buses stay in the spine. The power grid draws its M7 straps over them all the
-# same.
-foreach box $boxes {
-  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
 # Pins
 # West edge, in the order of the fabric's list from north to south. Each group keeps
 # pin_share of edge per pin, stacked out from the spine. Its pins are packed at the end of
