@@ -222,10 +222,18 @@ buffers along the field under the shard. The spine itself is not full.
 
 Two floorplan changes clear the columns (run r20). Rows under a soft
 blockage in the column channel leave 841 gcells above 90% over the top, but
-put cells in a channel. An M7 obstruction over each shard keeps the buses in
-the spine with no buffer at all and leaves 1,340, with the spine at 95%, but
-the top's abstract must then take only minimum-width M7 obstructions for
-reserved tracks. The floorplan stays as it is until one of them is chosen.
+put cells in a channel, which the channel rule forbids. An M7 obstruction over
+each shard keeps the buses in the spine and leaves 1,340, with the spine at
+95%. We built it in full with the release 2.0 clock tree, and it fails
+electrically. With no row along the spine, the buses to the east shards and
+their outputs to the logic column run up to 230 um with no buffer. Sign-off
+read 334 ps at ``u_shard1/ins_slot[2]`` in one build and, after the ECO stage
+gave such drivers a BUFx24, 326 ps at the spine buffer behind
+``u_shard1/res_hit`` in the next, against 320 ps. The M7 wire over
+``u_shard3`` is the repeater path that the spine lacks. So the floorplan keeps
+the crossing: it has no overflow, and the columns stay full (an open item of
+release 2.0). A lasting fix needs rows for repeaters beside the spine, which
+means a wider column channel and a new top outline.
 
 Page buffer and logic column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

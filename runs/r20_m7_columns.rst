@@ -141,3 +141,29 @@ Not checked
   ``u_shard3`` touching another net's metal. The way was drawn as in the
   release build, and detailed routing found no short. It was not traced
   further.
+
+Full build with M7 closed
+-------------------------
+
+``M7 closed`` then went into main and was built in full with the new clock
+tree stage (commit 97e18ec and the next). Flat timing passed with room
+(top-to-shard setup +233.9 ps at SS, centres 1.5 and 3.6 ps apart at SS and
+FF with no clock delay buffer), but sign-off's electrical check failed::
+
+  fail slew/func/SS: 2 pins over; worst u_shard1/ins_slot[2] 0.334 ns (at most 0.3198)
+
+The bus bit runs from a BUFx12f at the spine's west mouth (28.0, 279.7 um)
+along the whole spine to all four shards, and no row lies along the spine for
+a repeater. The ECO stage was then made to give such drivers a BUFx24. The
+BUFx24s moved their neighbours, the ECO's routing fell back to a full route,
+and the next build failed on the other direction: ``u_shard1/res_hit`` reaches
+its buffer at the spine's west mouth (30.2, 280.3 um) at 326 ps. That is a
+shard output, whose driver the top cannot change. With M7 open these wires
+climb ``u_shard3`` on M7 from repair buffers below it, which is the only
+repeater path the floorplan offers east of the logic column.
+
+So ``M7 closed`` was reverted (commit cdab7e5), and release 2.0 keeps the
+release 1.2 floorplan with the crossing over ``u_shard3``. The columns stay
+full but have no overflow. A lasting fix needs rows for repeaters beside the
+spine, which means a wider column channel and a new top outline, outside what
+release 2.0 may change.
