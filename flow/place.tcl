@@ -30,4 +30,6 @@ estimate_parasitics -placement
 report_worst_slack -max > $build/reports/place.rpt
 report_tns >> $build/reports/place.rpt
 
+source $flow_dir/spares.tcl
+
 write_checkpoint_files place

@@ -18,6 +18,26 @@ set signal_layers M2-M6
 set clock_layers M5-M6
 set place_density 0.62
 
+# Spare cells
+# Groups on a grid of tiles, so that every logic cell lies within the reach of one, and
+# beside the logic that a late change is most likely to touch: the displacement engine
+# and the table's control (the bank scanner and each way's port select), found by the
+# names of their registers. Reach in um, along x plus along y.
+set spare_pitch {18.0 18.0}
+set spare_reach 22.0
+set spare_margin 4.0
+set spare_sample 2.0
+set spare_function_count 5
+set spare_cells {INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 SDFHx1_ASAP7_75t_R 2}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+# The limits set no fanout bound. Eight inputs a tie cell keep each tie net within a group.
+set spare_tie_fanout 8
+set spare_cluster_width 4.0
+set spare_anchors {
+  engine {u_engine.}
+  table {u_scanner. g_way[}
+}
+
 # Scan
 set scan_chains {core_clk 2}
 

@@ -25,6 +25,31 @@ set signal_layers M2-M7
 set clock_layers M6-M7
 set place_density 0.45
 
+# Spare cells
+# Groups on a grid of tiles, so that every logic cell lies within the reach of one, and
+# beside the logic that a late change is most likely to touch, found by the names of its
+# registers. The tiles are as wide as the logic column. Reach in um, along x plus along y.
+set spare_pitch {30.0 84.0}
+set spare_reach 61.0
+set spare_margin 4.0
+set spare_sample 4.0
+set spare_function_count 5
+set spare_cells {INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 SDFHx1_ASAP7_75t_R 2}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+# The limits set no fanout bound. Eight inputs a tie cell keep each tie net within a group.
+set spare_tie_fanout 8
+set spare_cluster_width 4.0
+set spare_anchors {
+  registers {u_registers.}
+  counters {u_registers.lookups u_registers.hits u_registers.lines u_registers.segments
+    u_registers.dropped u_registers.early_retirements u_registers.read_stalls
+    u_registers.drain_stalls u_registers.parity_errors u_registers.misframed_beats
+    u_registers.count_event}
+  drain {u_drain.}
+  distributor {u_distributor.}
+  page_buffer {u_page_buffer.}
+}
+
 # Scan
 # Chains 0 to 7 continue the shards' chains on core_clk, and chain 8 takes the register
 # port's reg_clk flops.
