@@ -10,6 +10,7 @@
 #   make check-handoff              the hand-off views of build/handoff read as integration reads them
 #   make check-trunk-width          drawn width of the top's clock trunk against its rule and the kit
 #   make check-trunk-slew           slew and arrival at the shards' clock pins at SS, TT and FF
+#   make check-spares               spare cell groups of both levels and their reach
 #
 # CHECK_STAGE=placed runs them on the placed levels before the final files exist: netlists
 # and estimated parasitics are written from the placed DEFs, and clocks stay ideal.
@@ -69,7 +70,7 @@ endef
 .SECONDEXPANSION:
 LEVEL_CHECKS := $(foreach check,scan compliance targets,$(foreach level,$(CHECK_LEVELS),check-$(check)-$(level)))
 OWN_CHECKS := check-timing check-reset check-scan check-compliance check-targets check-pin-order \
-  check-trunk-width check-trunk-slew check-coupling
+  check-trunk-width check-trunk-slew check-coupling check-spares
 .PHONY: own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) check-coupling
 own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) check-coupling $(CHECKS)/placed/%.v: THREADS = 4
 
@@ -296,6 +297,20 @@ check-trunk-slew: $(CHECK_SCRIPTS)/trunk_slew.tcl $(lli_top_CHECK_NETLIST) $(lli
 	    || { status=1; grep -q '^trunk_slew: FAIL (' $(CHECK_OUT)/trunk/slew_$$corner.log \
 	      || { echo "trunk_slew: FAIL ($$corner): the session stopped"; tail -5 $(CHECK_OUT)/trunk/slew_$$corner.log; }; }; \
 	done; exit $$status
+
+# Spare cells
+# Every group complete, and every logic cell within the level's spare_reach of one. Each
+# level runs and prints its line even when the other fails. The DEFs are named in the
+# recipe, so that a missing one fails in the check and not in make.
+SPARE_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: check-spares
+check-spares: $(CHECK_SCRIPTS)/spares.py $(foreach level,$(CHECK_LEVELS),flow/$(level)/settings.tcl)
+	@mkdir -p $(CHECK_OUT)/spares
+	@status=0; $(foreach level,$(CHECK_LEVELS),\
+	  $(PYTHON_EXE) $(CHECK_SCRIPTS)/spares.py --level $(level) --def $($(level)_CHECK_DEF) \
+	    --settings flow/$(level)/settings.tcl $(foreach lef,$(SPARE_CELL_LEFS),--lef $(lef)) \
+	    $(foreach lib,$(call check_libs,TT),--liberty $(lib)) --report $(CHECK_OUT)/spares/$(level).rpt || status=1;) \
+	exit $$status
 
 # Targets
 targets_lli_shard := vt square

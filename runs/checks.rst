@@ -75,6 +75,13 @@ check-coupling     extracts each routed level as built and    final databases of
                    both at SS and FF, then runs the flat
                    check on the filled parasitics; fails on
                    negative slack with the wires
+check-spares       lists the spare groups of each level and   routed DEF of each level, the cell
+                   whether each is complete, and the largest  LEFs, the kit's TT Liberty and the
+                   distance from a logic cell to a complete   level's ``spare_reach`` in its
+                   group; fails over the level's reach, on    ``settings.tcl``
+                   an incomplete group or none, and on a
+                   file it cannot read; counts the spares'
+                   cells, area and leakage apart
 ================== ========================================== ===================================
 
 ``make own-checks`` runs all of them on the final files and fails if any

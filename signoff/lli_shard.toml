@@ -51,3 +51,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# one spare group taken out of the routed shard
+[[fault]]
+name = "spare_group_removed"
+build = "python3 tests/faults/drop_spare_group.py build/lli_shard/final.def spare_2"
+command = "make check-spares CHECK_LEVELS=lli_shard"
+says = "spares: FAIL (lli_shard)"
+needs = ["build/lli_shard/final.def"]
