@@ -592,6 +592,172 @@ from +71.6 ps to +48.0 ps. Inside a shard the M7 wires cost 5.6 ps of setup
 at most and nothing of hold. Since the bound keeps every margin, the top's M7
 signals are not kept off the shards' trunks.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in groups, so that a late logic change can be
+made on metal alone. Such a change rewires the nearest group and leaves the
+base layers and every other cell as they are. ``flow/spares.tcl`` creates them at the end
+of the placement stage, after the last global placement, so that the scan
+stitch finds their flops and the legalizer places them with the rest. The
+numbers are in the "Spare cells" block of each level's ``settings.tcl``.
+
+Content
+~~~~~~~
+
+A group holds one cell of each of the five combinational functions that the
+level's synthesized netlist uses most, two inverters (INVx2), two buffers
+(BUFx2) and two scan flops (SDFHx1, the flop of the scan swap). The flow
+counts the functions when it runs, every drive and threshold of a function
+together, and leaves out flops, clock gates, ties, buffers and inverters,
+since every group holds the last three anyway. Each function takes its most
+used drive that repair may also use, because the fractional drives are kept
+out of the layout. From the netlists of the current build:
+
+====== =============== =========== ============= ===========
+Rank   Shard (cells)   Spare       Top (cells)   Spare
+====== =============== =========== ============= ===========
+1      AO32 (3,587)    AO32x1      AO32 (380)    AO32x1
+2      AO221 (1,056)   AO221x1     OA332 (371)   OA332x1
+3      AO33 (653)      AO33x2      AO221 (277)   AO221x1
+4      OA332 (556)     OA332x1     NOR2 (232)    NOR2x1
+5      AND2 (545)      AND2x2      AND2 (169)    AND2x2
+====== =============== =========== ============= ===========
+
+Every spare is RVT, the threshold of most of the netlist. Each input is tied
+low through a TIELOx1 of the group, with at most eight inputs to one tie cell,
+and each output is left open. A group has 9 gates, 2 flops and 4 ties, 15
+cells and 1.82 um2. The gates, their ties and the tie nets are dont_touch, so
+repair neither sizes nor removes them. Every spare is named
+``spare_G_KIND_N``, for group G, and the tie nets ``spare_G_tie_N``.
+
+A spare flop takes its clock pin from the level's ``core_clk`` root net when
+it is created, its SE from ``scan_en`` and its D from a tie cell. The tree
+builder then hangs it on a balanced leaf like any register, and the scan
+stitch puts it into a ``core_clk`` chain by location. We chose this because a
+spare flop is then tested by scan like every other flop and clocked by a
+balanced leaf, so a later change only rewires D and QN on metal and never has
+to hook a new branch onto the tree. The flops are not dont_touch, because the
+tree builder cannot connect a dont_touch flop (ODB-0370). They add 52 clock
+pins to the shard and 50 to the top, and the chains grow to 1,335 and 1,336
+flops in the shard and to 240 or 241 on ``core_clk`` at the top.
+
+Placement
+~~~~~~~~~
+
+Groups stand on a grid of tiles over the core, and beside the logic that a
+late change is most likely to touch. The flow first places one group at the
+centre of the registers of each of these modules (combinational cells carry
+no module name after synthesis):
+
+========= ==================================================================
+Level     Modules
+========= ==================================================================
+Shard     displacement engine (``u_engine``), the table's control: bank
+          scanner and way port selects (``u_scanner``, ``g_way[N]``)
+Top       register block (``u_registers``), its counters, drain
+          (``u_drain``), distributor (``u_distributor``), page buffer
+          control (``u_page_buffer``)
+========= ==================================================================
+
+It then covers the rows. Every free point of a fine grid (2 um in the shard,
+4 um at the top) and every logic cell must lie within the reach less 4 um of
+a group, so that the buffers which repair adds later, anywhere on the rows,
+find a group too, and legalization has 4 um to move a group. Free means inside
+the core and off macros, blocks with their halos and hard blockages. The
+soft blockages of the top's SRAM channels count as free, since repair places
+there. Tiles are taken fullest first. A tile gets a group at its centre unless
+all it holds is covered already, and where the centre is not free the
+uncovered point nearest to it takes the group. The shard's tiles are 18 um
+square. The top's are 30 x 84 um, as wide as the logic column and as tall as
+the page-buffer row, so that a tile of the column reaches across it and a
+tile of the row holds one SRAM channel.
+
+Reach
+~~~~~
+
+Every logic cell must lie within the reach of a complete group, measured
+along x plus along y from the cell's centre to the centre of the group. The
+reach is 22 um in the shard and 61 um at the top.
+
+A change that uses a spare at distance D adds at most two wires of length D,
+one from the driver of the changed net to the spare's input and one from its
+output back. A leg of length L driven through a resistance R costs about
+R c L + r c L^2 / 2 (Elmore). With the signal wire of the platform's
+``setRC.tcl`` (r = 0.032 kohm/um and c = 0.173 fF/um, between the M3 and M4
+values the flow routes on) and R = 6.8 kohm for an x1 gate at SS (the slope of
+AO32x1's delay table), a leg costs:
+
+======= ========== ============ ============ ========= ================
+Level   Reach      R c L        r c L^2 / 2  Two legs  Share of 1,111 ps
+======= ========== ============ ============ ========= ================
+Shard   22 um      25.9 ps      1.4 ps       55 ps     5%
+Top     61 um      71.9 ps      10.4 ps      165 ps    15%
+======= ========== ============ ============ ========= ================
+
+In the routed levels with spares (flow extraction, SS), 2.2% of the shard's
+``core_clk`` endpoints have less than 55 ps of setup slack and 0.5% of the
+top's less than 165 ps. The median slack is 857 ps in the shard and 506 ps at
+the top. A change on one of the few tighter paths takes a nearer group, or
+drives the long leg from a spare BUFx2 (3.3 kohm, 45 ps for 61 um). The top's
+reach is the larger because its 2,290 um2 of cells are spread thinly over the
+column and the south of the die. With 30 x 60 um tiles and 49 um it took 35
+groups, 2.7% of its cell area.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change takes the nearest complete group (``make check-spares``
+lists them with their positions). In its ECO session it does the following:
+
+- It lifts dont_touch from the spare gate and the nets it touches.
+- It disconnects each input it uses from the tie net and connects the inputs
+  and the output to the changed nets. Unused inputs stay tied, and the tie
+  cell stays for the rest of the group.
+- For a flop, it disconnects D from its tie, connects the new logic there and
+  takes the output from QN, which is inverted. QN stays the SI of the next
+  flop, and SI, SE and CLK stay as they are, so the flop keeps its place in
+  its chain and on its leaf.
+- It reroutes only the touched nets: incremental global route, the old wire
+  of each touched net removed, then detailed route.
+
+Check
+~~~~~
+
+``make check-spares`` reads each level's routed DEF with the cell LEFs and
+lists every group with its position, members and whether it is complete. A
+group is complete when it holds every kind of cell as often as the fullest
+group does, and at least two scan flops, an inverter, a buffer and four other
+functions, when every gate input is on a tie net and no gate output is
+connected, and when each flop has D tied and CLK, SE and SI connected. Logic
+cells are the standard cells of LEF class CORE (taps, fillers, decaps and ties
+have classes of their own) without the spares and without the buffers and
+inverters on clock nets. The check fails when the largest distance from a
+logic cell to a complete group exceeds the level's ``spare_reach``, when a
+group is incomplete or none is found, and when the DEF or a LEF cannot be
+read. It also counts the spares apart from the logic, in
+``build/checks/final/spares/LEVEL.rpt``:
+
+================================== ============ ============
+Figure                             Shard        Top
+================================== ============ ============
+Groups, all complete               26           25
+Spare cells                        390          375
+Spare area                         47.38 um2    44.10 um2
+Share of the other cells' area     1.75%        1.93%
+Leakage at TT                      34.6 nW      32.4 nW
+Largest distance                   18.00 um     56.96 um
+Reach                              22 um        61 um
+================================== ============ ============
+
+The other cells' area counts every standard cell but fillers and decaps. The
+kit's TT Liberty gives leakage by state only, so the check takes the state
+with every input low for a gate and the mean over states for a flop. With
+group ``spare_2`` taken out of the routed shard
+(``tests/faults/drop_spare_group.py``, the fault ``spare_group_removed`` of the
+shard's sign-off configuration) the check fails, because cells that it served
+then lie 24.67 um from the nearest group.
+
 Manufacturability rules
 -----------------------
 

@@ -45,6 +45,8 @@ r18     lli_shard    clean, PASS       +54.9   0     +11.7 0          0     6,00
 r18     lli_top_eco  clean, PASS       +84.1   0     +10.0 0          0     61,542       ``r18_release_1_2``
 r19     lli_shard    release, PASS     +54.9   0     +11.7 0          0     6,007        ``r19_release``
 r19     lli_top_eco  release, PASS     +84.1   0     +10.0 0          0     61,542       ``r19_release``
+r20     lli_shard    routed            +24.9   0     +12.3 2          n/a   6,118        ``r20_spares``
+r20     lli_top      routed            +69.7   0     +13.9 0          n/a   61,822       ``r20_spares``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
