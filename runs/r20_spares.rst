@@ -76,7 +76,8 @@ structure,equiv,placement,crossings`` passed (4 of 4, the equivalence with
 ``scan_en`` at 0), and so did ``--only slack,electrical,clocks``, with setup
 at +39.2 ps and hold at +11.7 ps in sign-off's own extraction. Sign-off notes
 that neither Liberty nor the SDC limits fanout. On the top, ``--only
-structure,placement,equiv`` passed (3 of 3). The die areas are those of
+structure,placement,equiv`` passed (3 of 3), and so did ``--only
+slack,electrical,clocks``, with setup at +126.4 ps and hold at +14.9 ps. The die areas are those of
 release 1.2 (12,064 and 109,510 um2).
 
 The scan shift of ``make check-scan`` passed on both levels, through the
@@ -113,7 +114,7 @@ Not checked
 -----------
 
 The whole sign-off of either level and the own checks other than
-``check-spares`` and ``check-scan`` were not run on these layouts. The top's
-slack, electrical and clock checks were not run. The ECO's top
+``check-spares``, ``check-scan`` and the shard's ``check-compliance`` (padded
+cells 10,619 of 10,619) were not run on these layouts. The ECO's top
 (``lli_top_eco``) was not built from the new top, and no metal-only change
 was tried on a spare.
