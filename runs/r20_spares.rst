@@ -77,8 +77,11 @@ structure,equiv,placement,crossings`` passed (4 of 4, the equivalence with
 at +39.2 ps and hold at +11.7 ps in sign-off's own extraction. Sign-off notes
 that neither Liberty nor the SDC limits fanout. On the top, ``--only
 structure,placement,equiv`` passed (3 of 3), and so did ``--only
-slack,electrical,clocks``, with setup at +126.4 ps and hold at +14.9 ps. The die areas are those of
-release 1.2 (12,064 and 109,510 um2).
+slack,electrical,clocks``, with setup at +126.4 ps and hold at +14.9 ps.
+Release 1.2's sign-off, without spares, gave the shard +54.9 ps and +11.7 ps
+(run r18), so the shard's setup is 15.7 ps lower here, as in the stage
+reports above. The die areas are those of release 1.2 (12,064 and
+109,510 um2).
 
 The scan shift of ``make check-scan`` passed on both levels, through the
 spare flops:
