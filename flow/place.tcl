@@ -10,7 +10,7 @@ pad_listed_cells
 # Pins follow a first placement
 global_placement -skip_io -density $place_density
 if {$level eq "lli_shard"} {
-  place_pins -hor_layers M4 -ver_layers $pin_layer
+  place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $pin_min_distance
 }
 
 # Registers far from their pins are moved to them and held there through the timing-driven

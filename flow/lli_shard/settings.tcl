@@ -12,6 +12,9 @@ set bank_gap 1.08
 set regfile_lift 14.04
 set regfile_gap 16.2
 set pin_layer M5
+# Pins stand at least this far apart (um). Packed at the pin layer's pitch, the 42 lk_addr
+# pins took 8 um of edge, and the top's wires to them filled four M7 columns over u_shard3.
+set pin_min_distance 0.5
 
 # Placement
 set signal_layers M2-M6
