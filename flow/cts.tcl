@@ -124,7 +124,7 @@ if {![info exists sram_parent_buffer]} { set sram_parent_buffer "" }
 set halo [expr {round($macro_halo * $dbu)}]
 
 # Parent of the leaf nearest to a point, lifted by the given number of buffers
-proc sram_parent {old_net pin_x pin_y lift} {
+proc nearest_leaf {old_net pin_x pin_y} {
   set best ""
   set best_distance inf
   foreach leaf [dict get $::leaves $old_net] {
@@ -135,6 +135,11 @@ proc sram_parent {old_net pin_x pin_y lift} {
       set best_distance $distance
     }
   }
+  return $best
+}
+
+proc sram_parent {old_net pin_x pin_y lift} {
+  set best [nearest_leaf $old_net $pin_x $pin_y]
   set parent [[$best findITerm A] getNet]
   for {set level 0} {$level < $lift} {incr level} {
     set driver [net_driver $parent]
@@ -143,6 +148,22 @@ proc sram_parent {old_net pin_x pin_y lift} {
   }
   puts [format "cts: SRAM clock parent %s, %d above leaf %s" [$parent getName] $lift [$best getName]]
   return $parent
+}
+
+# Net of the tree at a given number of buffers below its root, on the way to the leaf
+# nearest to a point
+proc sram_tree_net {old_net x y depth} {
+  set leaf [nearest_leaf $old_net $x $y]
+  set path [list [[$leaf findITerm A] getNet]]
+  while {1} {
+    set driver [net_driver [lindex $path 0]]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set path [linsert $path 0 [[[$driver getInst] findITerm A] getNet]]
+  }
+  set net [lindex $path [expr {min($depth, [llength $path] - 1)}]]
+  puts [format "cts: SRAM row branch %s, %d buffers below the root on the way to leaf %s" [$net getName] \
+    [lsearch $path $net] [$leaf getName]]
+  return $net
 }
 
 # Row driver
@@ -154,7 +175,7 @@ proc sram_parent {old_net pin_x pin_y lift} {
 # late.
 set row_net ""
 if {[info exists sram_row_driver]} {
-  lassign $sram_row_feed feed_master row_lift
+  lassign $sram_row_feed feed_master row_depth
   lassign $sram_row_driver row_master row_x row_y
   set row_x [expr {round($row_x * $dbu)}]
   set row_y [expr {round($row_y * $dbu)}]
@@ -168,7 +189,7 @@ if {[info exists sram_row_driver]} {
       set nearest_distance $distance
     }
   }
-  set row_parent [sram_parent [lindex $nearest 1] $row_x $row_y $row_lift]
+  set row_parent [sram_tree_net [lindex $nearest 1] $row_x $row_y $row_depth]
   lassign [[[net_driver $row_parent] getInst] getLocation] parent_x parent_y
   set feed_x [expr {($parent_x + $row_x) / 2}]
   set feed_y [expr {($parent_y + $row_y) / 2}]

@@ -72,13 +72,14 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # The page-buffer row's driver (cell, x and y in um) stands in the gap west of u_ram3, near
 # the middle of the row.
 set sram_row_driver {BUFx16f_ASAP7_75t_L 124.0 4.86}
-# The row's feed buffer (cell, and buffers above the nearest leaf whose net it takes)
+# The row's feed buffer (cell, and how many buffers below the tree's root the net lies that
+# it takes)
 set sram_row_feed {BUFx16f_ASAP7_75t_L 2}
 # Delay buffers of each branch, read off the flat check of the routed build (budget 20 ps
-# between the centres). With none, the top's centre lay 1.9 ps after the shards' at SS and
-# 19.3 ps after at FF, where the top's longer wires count more. One BUFx6f ahead of the
-# splitter moved the shards 15.8 ps later at SS and 9.3 ps at FF.
-set clock_branch_delays {top 0 shards 1}
+# between the centres). One BUFx6f ahead of the splitter moves the shards about 16 ps later
+# at SS and 9 ps at FF. With it, and the shard's pins spread, the top's centre lay 33.8 ps
+# before the shards' at SS and 4.0 ps before at FF, so the branches take none.
+set clock_branch_delays {top 0 shards 0}
 set clock_ports {core_clk reg_clk}
 # Width and spacing of the trunk by layer (um)
 set clock_trunk_rule {M6 {0.288 0.072} M7 {0.032 0.032}}
