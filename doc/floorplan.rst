@@ -92,9 +92,11 @@ Pins
 
 All 141 signal ports are on the south edge, on M5, because that edge faces
 the spine once the shard sits in the top. They are placed again after the
-first global placement, so that each lands near its register. ``core_clk``
-is placed apart from them, on the M5 track nearest the middle of the south
-edge.
+first global placement, so that each lands near its register, and stand at
+least 0.5 um apart. Packed at the layer's pitch, the 42 ``lk_addr`` pins took
+8 um of edge, and the top's wires to them filled four M7 columns over
+``u_shard3`` (see Wires over u_shard3). ``core_clk`` is placed apart from
+them, on the M5 track nearest the middle of the south edge.
 
 Power
 ~~~~~
@@ -220,20 +222,23 @@ where the channels leave no row. The nearest row is 110 um south, below
 ``u_shard3``, so the legalizer moves it there, and later repairs chain more
 buffers along the field under the shard. The spine itself is not full.
 
-Two floorplan changes clear the columns (run r20). Rows under a soft
-blockage in the column channel leave 841 gcells above 90% over the top, but
-put cells in a channel, which the channel rule forbids. An M7 obstruction over
-each shard keeps the buses in the spine and leaves 1,340, with the spine at
-95%. We built it in full with the release 2.0 clock tree, and it fails
-electrically. With no row along the spine, the buses to the east shards and
-their outputs to the logic column run up to 230 um with no buffer. Sign-off
-read 334 ps at ``u_shard1/ins_slot[2]`` in one build and, after the ECO stage
-gave such drivers a BUFx24, 326 ps at the spine buffer behind
-``u_shard1/res_hit`` in the next, against 320 ps. The M7 wire over
-``u_shard3`` is the repeater path that the spine lacks. So the floorplan keeps
-the crossing: it has no overflow, and the columns stay full (an open item of
-release 2.0). A lasting fix needs rows for repeaters beside the spine, which
-means a wider column channel and a new top outline.
+The cause lies in the floorplan, which leaves no row for repeaters along the
+spine, and in the shard's pins, which gather the wires into a few columns. We
+tried two floorplan changes first (run r20). Rows under a soft blockage in the
+column channel put cells in a channel, which the channel rule forbids. An M7
+obstruction over each shard kept the buses in the spine, but then the buses to
+the east shards and their outputs ran up to 230 um with no buffer, and
+sign-off read 334 ps and then 326 ps of slew at a shard pin and at its spine
+buffer, against 320 ps. The M7 wire over ``u_shard3`` is the repeater path
+that the spine lacks, so the floorplan keeps it.
+
+What changed is the shard's pins. They now stand at least 0.5 um apart, so
+the 42 ``lk_addr`` pins spread over about 21 um instead of 8 um, and their
+wires over ``u_shard3`` spread with them. In the development build of the
+release 2.0 sources, the gcells above 90% over ``u_shard3`` fell from 1,347 to
+none, those in the four columns from 578 to none, and those over the whole
+top from 2,195 to 669, with the spine at 78% at most. The figures of the
+release build are in its run record.
 
 Page buffer and logic column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -167,3 +167,26 @@ release 1.2 floorplan with the crossing over ``u_shard3``. The columns stay
 full but have no overflow. A lasting fix needs rows for repeaters beside the
 spine, which means a wider column channel and a new top outline, outside what
 release 2.0 may change.
+
+The shard's pins spread
+-----------------------
+
+The four columns sit over the east shards' ``lk_addr`` pins, which the pin
+placer packed into 8 um of the shard's edge. With the shard's pins at least
+0.5 um apart (``pin_min_distance`` in the shard's settings, commit 5866658)
+the top's global route, with spares and the release 2.0 clock tree, reads
+(``flow/route_usage.tcl``, counted as above):
+
+==================================== ============== ==============
+Gcells above 90%                     Pins packed    Pins spread
+==================================== ============== ==============
+Four columns over ``u_shard3``       578            0
+All of ``u_shard3``                  1,347          0
+Whole top                            2,195          669
+Spine, highest usage                 82%            78%
+==================================== ============== ==============
+
+The wires still climb ``u_shard3`` on M7 from repeaters below it, but spread
+over the width of the pins. Inside the shard the skew of its own tree rose
+from 29.0 to 34.0 ps at SS (budget 35 ps), and its flat setup from the top's
+view fell from +24.9 to +14.1 ps.
