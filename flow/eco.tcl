@@ -12,6 +12,7 @@ foreach {layers share} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
 keep_trunk_layers
+keep_block_output_layers
 
 set block [ord::get_db_block]
 

@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route
 keep_trunk_layers
+keep_block_output_layers
 foreach {layers share} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }

@@ -153,6 +153,24 @@ proc clock_trunk_nets {} {
   return $trunk
 }
 
+# Nets that a hardened block drives
+# A shard's output runs the spine to the logic column with no row for a repeater. On M2 a
+# 180 um run from u_shard1 reached its load at 354 ps against 320, so a level may keep
+# these nets on its thicker layers.
+proc keep_block_output_layers {} {
+  if {![info exists ::block_output_layers]} return
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      lappend nets [get_nets [string map {[ \\[ ] \\]} [[$iterm getNet] getName]]]
+    }
+  }
+  puts "block outputs: [llength $nets] nets kept on $::block_output_layers"
+  route_nets_on_layers $nets $::block_output_layers
+}
+
 proc keep_trunk_layers {} {
   set nets [lmap net [clock_trunk_nets] { get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]] }]
   set nets [lsearch -all -inline -not $nets {}]

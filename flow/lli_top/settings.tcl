@@ -99,6 +99,8 @@ set hold_margin 10
 
 # Routing
 # M8 and M9 carry power only.
+# The shards' outputs stay off M2 and M3, whose resistance made a spine run too slow.
+set block_output_layers M4-M7
 # M6 is the only east-west layer over the page-buffer SRAMs, and the drain's read data runs
 # west on it over and just above the row. At a quarter off, single M6 edges stayed a track
 # short where its power straps cross, and at 15% one edge at an SRAM's west side, where
