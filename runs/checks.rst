@@ -357,6 +357,46 @@ the chain table of the intact one, because the chain then fills early::
 
   ERROR: scripts/checks/scan_shift_tb.sv:87: scan_shift: chain 0 is shorter than 1309 flops
 
+Checks added for release 2.0
+----------------------------
+
+Release 2.0 holds the flat check to every share of the skew budget, adds the
+spare cell check and the listing of release 1.2's top pins, and writes the
+integration tables' scan chains from the delivered netlists. Each was seen to
+fail on a bad input:
+
+=============== ================================================ =====================================
+Check           Bad input                                        Outcome
+=============== ================================================ =====================================
+flat timing     development build of the release 2.0 sources,    fail at SS and FF, the top's
+(skew shares)   limits tightened to top 25 ps and centres 12 ps  registers and SRAMs 27.5 and 37.3 ps,
+                (``SKEW_SHARES_PS``)                             centres 13.9 ps apart at SS
+flat timing     development build with the SRAM row driver on a  (not enforced yet) top share 46.3 ps
+(skew shares)   register branch                                  at SS and 50.9 ps at FF, over 45
+spares          routed shard with group ``spare_2`` taken out    fail, ``_24853_`` lies 24.67 um from
+                (``tests/faults/drop_spare_group.py``)           the nearest complete group, over 22
+spares          routed shard without one spare flop, with a cut  fail in each case
+                tie, truncated, with a garbled component line,
+                and missing
+top pins        release 1.2's delivered LEF with ``cfg_ack``     fail, port moved from y 316.32 to
+                moved one M4 track south                         316.272 um; the pin order check
+                                                                 passed on the same LEF
+top pins        LEF missing, truncated, with a POLYGON port,     fail in each case
+                other size, a pin removed or added, a VDD strap
+                removed, a direction changed; listing missing
+                or with an unreadable line
+integration     release 1.2's hand-off netlist with chain 6 cut  fail, chain 6 runs through
+tables          right after ``u_shard3``'s chain                 ``u_shard3`` chain 0, the notes give
+                                                                 ``u_shard3`` chain 0, then top
+integration     the same with chain 6 one flop short             fail, 1 scan flop on no chain
+tables
+=============== ================================================ =====================================
+
+The row with the row driver on a register branch is the build that made us
+enforce the shares: the check then printed them and passed on the 100 ps
+limit alone. The spare check's fault is also the shard's ``[[fault]]``
+``spare_group_removed``, which sign-off plants in a copy of the build.
+
 Notes on the simulations
 ------------------------
 
