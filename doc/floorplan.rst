@@ -234,11 +234,13 @@ that the spine lacks, so the floorplan keeps it.
 
 What changed is the shard's pins. They now stand at least 0.5 um apart, so
 the 42 ``lk_addr`` pins spread over about 21 um instead of 8 um, and their
-wires over ``u_shard3`` spread with them. In the development build of the
-release 2.0 sources, the gcells above 90% over ``u_shard3`` fell from 1,347 to
-none, those in the four columns from 578 to none, and those over the whole
-top from 2,195 to 669, with the spine at 78% at most. The figures of the
-release build are in its run record.
+wires over ``u_shard3`` spread with them. In the development build the gcells
+above 90% over ``u_shard3`` fell from 1,347 to none and those in the four
+columns from 578 to none. In release 2.0 (run r22) no gcell over
+``u_shard3`` is above 90%, 851 are over the whole top, and the spine reaches
+67%. With the pins spread, one output of ``u_shard1`` took 180 um of the
+spine on M2 and reached its load at 354 ps, so the shards' outputs are kept on
+M4 to M7 at the top (``block_output_layers`` in the top's settings).
 
 Page buffer and logic column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -535,12 +537,15 @@ branch about 20 ps later than the routed timing did, and the delay buffer
 that release 1.1 chose on them moved the centres 23 ps apart. Wire delay does
 not scale with the corner while cell delay does, so a balance made at one
 corner moves at the other by about 40% of the cell delay that one branch has
-more than the other (Design review, DR-11). With no delay buffer the top's
-centre lay 1.9 ps after the shards' at SS and 19.3 ps after at FF. One BUFx6f
-ahead of the splitter (``clock_branch_delays`` in the top's settings) moves
-the shards 15.8 ps later at SS and 9.3 ps at FF, which leaves both corners
-inside the budget with room on either side (table below). The clock tree
-stage still prints its estimate of the two centres for comparison.
+more than the other (Design review, DR-11). The top's branch also moves with
+every change to the top's placement, so the setting (``clock_branch_delays``
+in the top's settings) is read again off the flat check whenever the
+placement changes. One BUFx6f ahead of the splitter moves the shards about
+16 ps later at SS and 9 ps at FF. With the spares and the shard's spread
+pins, one such buffer left the top's centre 33.8 ps before the shards' at SS,
+so release 2.0 has none, and its centres lie 17.5 ps apart at SS and 5.0 ps
+at FF (table below). The clock tree stage still prints its estimate of the
+two centres for comparison.
 
 Skew through the hierarchy is limited to 100 ps. We first split it as four
 shares that add up (35 ps inside a shard, 35 ps among the top's registers and
@@ -573,13 +578,13 @@ every register and SRAM clock pin of both levels at SS and at FF, and prints
 each range and the distance between the centres:
 
 ================================ ========== ========== ========== ========== ========== ==========
-Figure (flat timing)             r09, SS    r09, FF    r16, SS    r16, FF    r18, SS    r18, FF
+Figure (flat timing)             r16, SS    r16, FF    r18, SS    r18, FF    r22, SS    r22, FF
 ================================ ========== ========== ========== ========== ========== ==========
-Inside one shard                 32.7 ps    16.7 ps    28.0 ps    22.5 ps    28.0 ps    22.5 ps
-All four shards                  37.1 ps    20.0 ps    29.5 ps    23.5 ps    29.5 ps    23.5 ps
-Top registers and SRAMs          41.5 ps    28.1 ps    53.8 ps    62.0 ps    28.8 ps    38.1 ps
-Between the centres              13.5 ps    5.9 ps     28.1 ps    7.6 ps     5.5 ps     9.2 ps
-Skew through the hierarchy       52.7 ps    30.0 ps    69.8 ps    62.0 ps    34.7 ps    40.0 ps
+Inside one shard                 28.0 ps    22.5 ps    28.0 ps    22.5 ps    34.0 ps    21.0 ps
+All four shards                  29.5 ps    23.5 ps    29.5 ps    23.5 ps    36.3 ps    22.5 ps
+Top registers and SRAMs          53.8 ps    62.0 ps    28.8 ps    38.1 ps    33.4 ps    37.1 ps
+Between the centres              28.1 ps    7.6 ps     5.5 ps     9.2 ps     17.5 ps    5.0 ps
+Skew through the hierarchy       69.8 ps    62.0 ps    34.7 ps    40.0 ps    52.4 ps    37.1 ps
 ================================ ========== ========== ========== ========== ========== ==========
 
 In release 1.1 (run r16) two shares were overrun, and the skew stayed within
@@ -590,10 +595,12 @@ delay alone, while ``u_ram0`` took a short net of another branch. Wire delay
 does not scale with the corner, so the range grew at FF. The top's centre lay
 28.1 ps before the shards' at SS mostly because the balance had put a delay
 buffer ahead of the shards' splitter on estimated parasitics. Release 1.2
-(run r18) mends both by ECO: a BUFx16f in the row's middle gap drives all
-eight SRAM clock buffers, and the delay buffer is gone. The full build's
-clock tree stage still does neither, so a new tree needs the same two
-changes.
+(run r18) mended both by ECO: a BUFx16f in the row's middle gap drives all
+eight SRAM clock buffers, and the delay buffer is gone. Release 2.0 (run r22)
+builds both into the clock tree stage, and every share holds at SS and FF
+with no clock ECO. Its top centre lies 17.5 ps before the shards' at SS and
+5.0 ps after at FF. Inside one shard the tree uses 34.0 of its 35 ps at SS,
+since the shard's spread pins changed its placement.
 
 Metal over the blocks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -659,16 +666,16 @@ counts the functions when it runs, every drive and threshold of a function
 together, and leaves out flops, clock gates, ties, buffers and inverters,
 since every group holds the last three anyway. Each function takes its most
 used drive that repair may also use, because the fractional drives are kept
-out of the layout. From the netlists of the current build:
+out of the layout. From the netlists of release 2.0 (run r22):
 
 ====== =============== =========== ============= ===========
 Rank   Shard (cells)   Spare       Top (cells)   Spare
 ====== =============== =========== ============= ===========
-1      AO32 (3,587)    AO32x1      AO32 (380)    AO32x1
-2      AO221 (1,056)   AO221x1     OA332 (371)   OA332x1
-3      AO33 (653)      AO33x2      AO221 (277)   AO221x1
-4      OA332 (556)     OA332x1     NOR2 (232)    NOR2x1
-5      AND2 (545)      AND2x2      AND2 (169)    AND2x2
+1      AO32 (3,587)    AO32x1      AO32 (375)    AO32x1
+2      AO221 (1,056)   AO221x1     OA332 (352)   OA332x1
+3      AO33 (653)      AO33x2      AO221 (276)   AO221x1
+4      OA332 (556)     OA332x1     NOR2 (223)    NOR2x1
+5      AND2 (545)      AND2x2      AND2 (185)    AND2x2
 ====== =============== =========== ============= ===========
 
 Every spare is RVT, the threshold of most of the netlist. Each input is tied
@@ -685,9 +692,9 @@ stitch puts it into a ``core_clk`` chain by location. We chose this because a
 spare flop is then tested by scan like every other flop and clocked by a
 balanced leaf, so a later change only rewires D and QN on metal and never has
 to hook a new branch onto the tree. The flops are not dont_touch, because the
-tree builder cannot connect a dont_touch flop (ODB-0370). They add 52 clock
-pins to the shard and 50 to the top, and the chains grow to 1,335 and 1,336
-flops in the shard and to 240 or 241 on ``core_clk`` at the top.
+tree builder cannot connect a dont_touch flop (ODB-0370). In release 2.0
+they add 50 clock pins to the shard and 54 to the top, and the shard's chains
+grow to 1,334 and 1,335 flops.
 
 Placement
 ~~~~~~~~~
@@ -742,7 +749,7 @@ Shard   22 um      25.9 ps      1.4 ps       55 ps     5%
 Top     61 um      71.9 ps      10.4 ps      165 ps    15%
 ======= ========== ============ ============ ========= ================
 
-In the routed levels with spares (flow extraction, SS), 2.2% of the shard's
+In the routed levels of run r21 (flow extraction, SS), 2.2% of the shard's
 ``core_clk`` endpoints have less than 55 ps of setup slack and 0.5% of the
 top's less than 165 ps. The median slack is 857 ps in the shard and 506 ps at
 the top. A change on one of the few tighter paths takes a nearer group, or
@@ -788,22 +795,23 @@ read. It also counts the spares apart from the logic, in
 ================================== ============ ============
 Figure                             Shard        Top
 ================================== ============ ============
-Groups, all complete               26           25
-Spare cells                        390          375
-Spare area                         47.38 um2    44.10 um2
-Share of the other cells' area     1.75%        1.93%
-Leakage at TT                      34.6 nW      32.4 nW
-Largest distance                   18.00 um     56.96 um
+Groups, all complete               25           27
+Spare cells                        375          405
+Spare area                         45.56 um2    47.63 um2
+Share of the cells' area           1.69%        2.06%
+Leakage at TT                      33.3 nW      35.0 nW
+Largest distance                   18.13 um     54.45 um
 Reach                              22 um        61 um
 ================================== ============ ============
 
-The other cells' area counts every standard cell but fillers and decaps. The
+The figures are release 2.0's (run r22). The cells' area counts every
+standard cell but fillers and decaps, spares included. The
 kit's TT Liberty gives leakage by state only, so the check takes the state
 with every input low for a gate and the mean over states for a flop. With
 group ``spare_2`` taken out of the routed shard
 (``tests/faults/drop_spare_group.py``, the fault ``spare_group_removed`` of the
 shard's sign-off configuration) the check fails, because cells that it served
-then lie 24.67 um from the nearest group.
+then lie 24.67 um from the nearest group (run r21).
 
 Manufacturability rules
 -----------------------

@@ -158,6 +158,12 @@ Shard mutants, all      27 of 30                       26
 Shard mutants, control  18 of 20                       14
 ======================= ============================== ===================
 
+On the sources of release 2.0, with ``DRAIN_STALLS`` in the RTL, the whole
+sign-off of run r22 gave 98.8% of lines and 98.6% of branches at the top
+(97.8% and 97.5% in the shard), 26 of 30 and 17 of 20 of the top's draw and
+27 of 30 and 18 of 20 of the shard's. The top's draw changed with the RTL and
+lost one catch of each kind against the table above; both bars hold.
+
 The longest run is now 183,388 cycles (``core_reset``), and ``early_retire``
 went from about 105,000 to 168,000 cycles with the cascades in shards 1 to 3.
 The same 12 runs also pass in the four-state simulator.

@@ -48,6 +48,8 @@ r19     lli_top_eco  release, PASS     +84.1   0     +10.0 0          0     61,5
 r20     lli_top      global route      +37.5   0     +10.6 0          n/a   61,757       ``r20_m7_columns``
 r21     lli_shard    routed            +24.9   0     +12.3 2          n/a   6,118        ``r21_spares``
 r21     lli_top      routed            +69.7   0     +13.9 0          n/a   61,822       ``r21_spares``
+r22     lli_shard    clean, PASS       +23.7   0     +11.5 3          0     6,058        ``r22_release_2_0``
+r22     lli_top      clean, PASS       +123.8  0     +10.4 8          0     61,574       ``r22_release_2_0``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
