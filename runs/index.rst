@@ -50,6 +50,8 @@ r21     lli_shard    routed            +24.9   0     +12.3 2          n/a   6,11
 r21     lli_top      routed            +69.7   0     +13.9 0          n/a   61,822       ``r21_spares``
 r22     lli_shard    clean, PASS       +23.7   0     +11.5 3          0     6,058        ``r22_release_2_0``
 r22     lli_top      clean, PASS       +123.8  0     +10.4 8          0     61,574       ``r22_release_2_0``
+r23     lli_shard    release, PASS     +23.7   0     +11.5 3          0     6,058        ``r23_release``
+r23     lli_top      release, PASS     +123.8  0     +10.4 8          0     61,574       ``r23_release``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
