@@ -10,7 +10,8 @@
 #   make check-handoff              the hand-off views of build/handoff read as integration reads them
 #   make check-trunk-width          drawn width of the top's clock trunk against its rule and the kit
 #   make check-trunk-slew           slew and arrival at the shards' clock pins at SS, TT and FF
-#   make check-spares               spare cell groups of both levels and their reach
+#   make check-spares               spare cell groups of both levels and their reach, with the
+#                                   spares that metal-only changes took (eco/spares_used.txt)
 #
 # CHECK_STAGE=placed runs them on the placed levels before the final files exist: netlists
 # and estimated parasitics are written from the placed DEFs, and clocks stay ideal.
@@ -310,11 +311,18 @@ check-trunk-slew: $(CHECK_SCRIPTS)/trunk_slew.tcl $(lli_top_CHECK_NETLIST) $(lli
 # level runs and prints its line even when the other fails. The DEFs are named in the
 # recipe, so that a missing one fails in the check and not in make.
 SPARE_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Spares taken by metal-only changes
+# The committed list is passed only once it exists. A list named on the command line or in
+# the environment is always passed, so that a wrong path fails instead of reading as no list.
+SPARES_USED ?= eco/spares_used.txt
+spares_used_option = $(if $(or $(filter-out file,$(origin SPARES_USED)),$(wildcard $(SPARES_USED))),--used $(SPARES_USED))
+
 .PHONY: check-spares
 check-spares: $(CHECK_SCRIPTS)/spares.py $(foreach level,$(CHECK_LEVELS),flow/$(level)/settings.tcl)
 	@mkdir -p $(CHECK_OUT)/spares
 	@status=0; $(foreach level,$(CHECK_LEVELS),\
-	  $(PYTHON_EXE) $(CHECK_SCRIPTS)/spares.py --level $(level) --def $($(level)_CHECK_DEF) \
+	  $(PYTHON_EXE) $(CHECK_SCRIPTS)/spares.py --level $(level) --def $($(level)_CHECK_DEF) $(spares_used_option) \
 	    --settings flow/$(level)/settings.tcl $(foreach lef,$(SPARE_CELL_LEFS),--lef $(lef)) \
 	    $(foreach lib,$(call check_libs,TT),--liberty $(lib)) --report $(CHECK_OUT)/spares/$(level).rpt || status=1;) \
 	exit $$status

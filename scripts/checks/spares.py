@@ -1,7 +1,9 @@
-"""Spare cell groups of a routed level: each group complete, and every logic cell within reach of one."""
+"""Spare cell groups of a routed level: each group complete but for the spares that metal-only changes
+took, and every logic cell within reach of one."""
 
 import argparse
 import gzip
+import os
 import re
 import sys
 from collections import Counter
@@ -199,6 +201,87 @@ def read_reach(path):
     return float(match.group(1))
 
 
+def read_used(path, level, flow_dir):
+    """Spares of this level that metal-only changes took, each with the change that took it."""
+    try:
+        source = open(path)
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+    used = {}
+    with source:
+        for number, line in enumerate(source, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 3:
+                raise CheckError(f"{path}:{number}: unparsed line, level, instance and change expected")
+            owner, name, change = words
+            if not os.path.isdir(os.path.join(flow_dir, owner)):
+                raise CheckError(f"{path}:{number}: no level {owner} in {flow_dir}")
+            if not SPARE_NAME.match(name):
+                raise CheckError(f"{path}:{number}: {name} is not a spare name (spare_G_KIND_N)")
+            if owner != level:
+                continue
+            if name in used:
+                raise CheckError(f"{path}:{number}: {name} listed twice")
+            used[name] = change
+    return used
+
+
+def spare_faults(name, kind, macro, net_of, tie_nets, taken):
+    """What keeps a spare from being free or, when a change took it, from being in use."""
+    faults = []
+    loose = []
+    for pin, direction in macro["pins"].items():
+        if direction != "INPUT":
+            continue
+        net = net_of.get((name, pin))
+        if net is None:
+            faults.append(f"{name}/{pin} open")
+        elif net["name"] not in tie_nets:
+            loose.append(pin)
+    loaded = [pin for pin, direction in macro["pins"].items() if direction == "OUTPUT"
+              and (name, pin) in net_of and len(net_of[(name, pin)]["pins"]) > 1]
+
+    # Free
+    if not taken:
+        for pin in loose:
+            if kind != "SDFH" or pin == "D":
+                faults.append(f"{name}/{pin} not tied")
+        if kind != "SDFH":
+            faults.extend(f"{name}/{pin} connected" for pin in loaded)
+        return faults
+
+    # Taken by a change
+    if kind != "SDFH":
+        if not loose:
+            faults.append(f"{name} listed as used but still spare (every input tied)")
+        if not loaded:
+            faults.append(f"{name} listed as used but still spare (output not connected)")
+        return faults
+    if "D" not in loose and (name, "D") in net_of:
+        faults.append(f"{name} listed as used but still spare (D tied)")
+    for pin in ("SI", "SE", "CLK"):
+        if (name, pin) in net_of and pin not in loose:
+            faults.append(f"{name}/{pin} tied")
+    clock = net_of.get((name, "CLK"))
+    if clock is not None and clock["use"] != "CLOCK":
+        faults.append(f"{name}/CLK off the clock tree")
+    if "QN" not in loaded:
+        faults.append(f"{name} listed as used but QN not connected")
+    return faults
+
+
+def distances_to(cells, centres):
+    """Each cell's distance to the nearest centre (x plus y), largest first."""
+    distances = []
+    for name, x, y in cells:
+        distance, number = min((abs(x - gx) + abs(y - gy), number) for number, (gx, gy) in centres.items())
+        distances.append((distance, name, x, y, number))
+    distances.sort(reverse=True)
+    return distances
+
+
 def centre(placement, size, units):
     x, y, orient = placement
     width, height = size
@@ -214,11 +297,13 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--used", help="spares taken by metal-only changes; none when not given")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     lines = []
     failures = []
+    after = ""
 
     def say(line=""):
         lines.append(line)
@@ -226,6 +311,10 @@ def main():
     try:
         reach = read_reach(arguments.settings)
         macros = read_macros(arguments.lef)
+        used = {}
+        if arguments.used is not None:
+            flow_dir = os.path.dirname(os.path.dirname(os.path.abspath(arguments.settings)))
+            used = read_used(arguments.used, arguments.level, flow_dir)
         units, components, nets = read_def(arguments.def_file)
 
         # Pins to nets, and the nets that a tie cell drives
@@ -277,30 +366,34 @@ def main():
             f"with every input tied and no output connected (scan flops: D tied, CLK, SE, SI and QN connected)")
         say()
         say(f"{'Group':<10} {'x (um)':>9} {'y (um)':>9} {'Cells':>6}  {'Complete':<9} Members or faults")
+        for name in sorted(set(used) - set(components)):
+            failures.append(f"{name} listed as used but missing")
         complete = {}
         spare_area = 0.0
         spare_masters = Counter()
+        free = {}
+        taken = []
         for number in sorted(groups):
             members = groups[number]
             faults = []
             positions = []
+            free[number] = Counter()
             for name, kind, master, placement in members:
                 macro = macros[master]
                 spare_area += macro["size"][0] * macro["size"][1]
                 spare_masters[master] += 1
-                positions.append(centre(placement, macro["size"], units))
+                position = centre(placement, macro["size"], units)
+                positions.append(position)
                 if macro["class"] in TIE_CLASSES:
+                    if name in used:
+                        failures.append(f"{name} listed as used but is a tie cell")
                     continue
-                for pin, direction in macro["pins"].items():
-                    net = net_of.get((name, pin))
-                    if direction == "INPUT":
-                        tied_pin = kind != "SDFH" or pin == "D"
-                        if net is None:
-                            faults.append(f"{name}/{pin} open")
-                        elif tied_pin and net["name"] not in tie_nets:
-                            faults.append(f"{name}/{pin} not tied")
-                    elif direction == "OUTPUT" and kind != "SDFH" and net is not None and len(net["pins"]) > 1:
-                        faults.append(f"{name}/{pin} connected")
+                if name in used:
+                    taken.append((name, kind, number, position))
+                    failures.extend(spare_faults(name, kind, macro, net_of, tie_nets, True))
+                else:
+                    free[number][kind] += 1
+                    faults.extend(spare_faults(name, kind, macro, net_of, tie_nets, False))
             if counts[number] != expected:
                 short = expected - counts[number]
                 faults.append("missing " + " ".join(f"{kind} x{count}" for kind, count in sorted(short.items())))
@@ -309,6 +402,9 @@ def main():
             if not faults:
                 complete[number] = (x, y)
             summary = " ".join(f"{kind} x{count}" for kind, count in sorted(counts[number].items()))
+            taken_here = [name for name, _, group, _ in taken if group == number]
+            if taken_here:
+                summary += ", used " + " ".join(name.split("_", 2)[2] for name in taken_here)
             say(f"spare_{number:<4} {x:9.2f} {y:9.2f} {len(members):6d}  {'yes' if not faults else 'no':<9} "
                 f"{summary if not faults else '; '.join(faults[:4])}")
             if faults:
@@ -319,7 +415,7 @@ def main():
         # Logic cells and their distance to the nearest complete group
         # Logic is every standard cell of class CORE: taps, fillers, decaps and ties have
         # classes of their own. Spares and the clock tree's buffers and inverters are left out.
-        distances = []
+        logic = []
         cell_area = 0.0
         cell_count = 0
         for name, (master, placement) in components.items():
@@ -331,13 +427,30 @@ def main():
                 cell_count += 1
             if macro["class"] not in LOGIC_CLASSES or SPARE_NAME.match(name) or name in clock_cells:
                 continue
-            x, y = centre(placement, macro["size"], units)
-            distance, nearest = min((abs(x - gx) + abs(y - gy), number) for number, (gx, gy) in complete.items())
-            distances.append((distance, name, x, y, nearest))
-        if not distances:
+            logic.append((name, *centre(placement, macro["size"], units)))
+        if not logic:
             raise CheckError("no logic cells")
-        distances.sort(reverse=True)
+        distances = distances_to(logic, complete)
         largest = distances[0][0]
+
+        # After the listed changes
+        # A group still serves when it was complete as built and keeps one free spare of
+        # every kind. The spares that changes took are logic from then on.
+        holding = {number: complete[number] for number in complete
+                   if all(free[number][kind] for kind in expected)}
+        free_kinds = sum(free.values(), Counter())
+        built_kinds = sum(counts.values(), Counter())
+        if holding:
+            distances_after = distances_to(logic + [(name, x, y) for name, _, _, (x, y) in taken], holding)
+            largest_after = f"{distances_after[0][0]:.2f} um"
+        else:
+            distances_after = []
+            largest_after = "none"
+            failures.append("no group holds every kind after the listed changes")
+        after = (f"{len(taken)} used, {sum(free_kinds.values())} of {sum(built_kinds.values())} free "
+                 f"({', '.join(f'{kind} {count}' for kind, count in sorted(free_kinds.items()))}), "
+                 f"{len(holding)} of {len(complete)} complete groups hold every kind, "
+                 f"largest distance {largest_after}")
 
         low_inputs = {master: None if master.startswith("SDF") else
                       [pin for pin, direction in macros[master]["pins"].items() if direction == "INPUT"]
@@ -351,8 +464,8 @@ def main():
             f"{len(clock_cells)} buffers and inverters)")
         say(f"Largest distance to a complete group: {largest:.2f} um (x plus y), reach {reach:.1f} um")
         say(f"{'Cell':<60} {'x (um)':>9} {'y (um)':>9} {'Distance':>9} Group")
-        for distance, name, x, y, nearest in distances[:10]:
-            say(f"{name:<60} {x:9.2f} {y:9.2f} {distance:9.2f} spare_{nearest}")
+        for distance, name, x, y, number in distances[:10]:
+            say(f"{name:<60} {x:9.2f} {y:9.2f} {distance:9.2f} spare_{number}")
         say()
         say(f"{'Figure':<44} Value")
         say(f"{'Groups, complete of all':<44} {len(complete)} of {len(groups)}")
@@ -367,6 +480,26 @@ def main():
         for master, count in sorted(spare_masters.items()):
             say(f"{master:<28} {count:6d} {leakage[master]:18.3f}")
 
+        say()
+        say(f"After the changes listed in {arguments.used}" if arguments.used else "After changes (no list of used spares given)")
+        say(f"{'Spare':<24} {'Group':<10} {'x (um)':>9} {'y (um)':>9} Change")
+        for name, kind, number, (x, y) in taken:
+            say(f"{name:<24} spare_{number:<4} {x:9.2f} {y:9.2f} {used[name]}")
+        if not taken:
+            say("(none)")
+        say()
+        say(f"{'Kind':<8} {'Built':>6} {'Free':>6}")
+        for kind in sorted(built_kinds):
+            say(f"{kind:<8} {built_kinds[kind]:6d} {free_kinds[kind]:6d}")
+        say()
+        say(f"{'Figure':<44} Value")
+        say(f"{'Spares used, ties aside':<44} {len(taken)}")
+        say(f"{'Spares left free, ties aside':<44} {sum(free_kinds.values())} of {sum(built_kinds.values())}")
+        say(f"{'Groups still holding every kind':<44} {len(holding)} of {len(complete)}")
+        say(f"{'Largest distance to such a group':<44} {largest_after} (reported, not judged)")
+        for distance, name, x, y, number in distances_after[:5]:
+            say(f"  {name:<58} {x:9.2f} {y:9.2f} {distance:9.2f} spare_{number}")
+
         if largest > reach:
             failures.insert(0, f"{distances[0][1]} lies {largest:.2f} um from the nearest complete group, "
                                f"over the reach of {reach:.1f} um")
@@ -378,7 +511,10 @@ def main():
 
     verdict = f"spares: PASS ({arguments.level}: {result})" if not failures else \
         f"spares: FAIL ({arguments.level}): {failures[0]}" + (f", and {len(failures) - 1} more" if len(failures) > 1 else "")
+    summary = f"spares after changes ({arguments.level}): {after}" if after else ""
     lines.extend(f"fault: {failure}" for failure in failures)
+    if summary:
+        lines.append(summary)
     lines.append(verdict)
     try:
         with open(arguments.report, "w") as report:
@@ -386,6 +522,8 @@ def main():
     except OSError as error:
         print(f"spares: FAIL ({arguments.level}): cannot write {arguments.report}: {error.strerror}")
         return 1
+    if summary:
+        print(summary)
     print(verdict)
     return 0 if not failures else 1
 
