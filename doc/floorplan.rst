@@ -813,6 +813,40 @@ group ``spare_2`` taken out of the routed shard
 shard's sign-off configuration) the check fails, because cells that it served
 then lie 24.67 um from the nearest group (run r21).
 
+A metal-only change leaves the spares it takes in the DEF, rewired, and its
+ECO stage lists them in ``eco/spares_used.txt``, one line per spare with its
+level and the change that took it::
+
+  # level    instance             change
+  lli_top    spare_0_AO221_1      errors_drain_stalled
+  lli_top    spare_0_SDFH_1       errors_drain_stalled
+
+The check reads the list when it exists, or the one named by ``SPARES_USED``,
+which must then exist. A listed gate must drive a net with a load and have at
+least one input off the tie nets. A listed flop must have D off its tie, QN on
+a net with a load and SI, SE and CLK still connected, with CLK on a clock net.
+A listed spare that is still free or is missing from the DEF fails, and so
+does a name that is not a spare's. A spare that is not listed must be free
+exactly as before, so a rewiring that no change claims still makes its group
+incomplete. The listed spares count as present, and the reach is judged on the
+groups as built.
+
+The report then gives the level after the changes: the spares left free, in
+all and by kind, the groups that still hold a free spare of every kind, and
+the largest distance from a logic cell to such a group, with the used spares
+counted as logic. These figures are printed on a line of their own above the
+verdict. With ``spare_0_AO221_1`` and ``spare_0_SDFH_1`` rewired and listed in
+a copy of release 2.0's top, for example::
+
+  spares after changes (lli_top): 2 used, 295 of 297 free (AND2 27, AO221 26, AO32 27,
+    BUF 54, INV 54, NOR2 27, OA332 27, SDFH 53), 26 of 27 complete groups hold every kind,
+    largest distance 54.45 um
+  spares: PASS (lli_top: 27 groups, 405 cells, 47.63 um2, largest distance 54.45 um of 61.0)
+
+The figures after the changes are reported and not judged, because a group
+that has given up one kind still serves changes that need the others. The
+check fails only when no group holds every kind.
+
 Manufacturability rules
 -----------------------
 

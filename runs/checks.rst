@@ -390,6 +390,11 @@ tables          right after ``u_shard3``'s chain                 ``u_shard3`` ch
                                                                  ``u_shard3`` chain 0, then top
 integration     the same with chain 6 one flop short             fail, 1 scan flop on no chain
 tables
+spares          routed top of release 2.0 with ``spare_0``'s     fail in each case, for example
+(used spares)   AO221 and a scan flop rewired and not listed, a  ``spare_0`` incomplete or
+                listed spare still tied, a listed spare deleted, ``spare_7_AO221_1`` listed as used
+                every group's AO221 taken, a list missing or     but still spare, and pass with the
+                with a bad line                                  rewiring listed
 =============== ================================================ =====================================
 
 The row with the row driver on a register branch is the build that made us
