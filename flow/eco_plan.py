@@ -421,6 +421,8 @@ def main():
             plan.write(f"eco_new_net {net}\n")
         for instance, pin, net in connections:
             plan.write(f"eco_connect {{{instance}}} {pin} {{{net}}}\n")
+        for instance in (spare["SDFH_1"], read_register):
+            plan.write(f"# endpoint {{{instance}}} D\n")
     with open(arguments.nets, "w") as listing:
         listing.write("".join(net + "\n" for net in touched))
     with open(arguments.used, "w") as listing:

@@ -8,7 +8,6 @@
 # tb/ and tests/, and the ECO level reads that copy. The stages below are redone when the
 # content of their inputs changes, like those of mk/flow.mk.
 
-ECO := $(BUILD)/lli_top_eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*.vh rtl/*/*.v tb/* tests/cases/*))
@@ -146,3 +145,14 @@ doc/lli_top_eco.png: $(ECO)/final.hash flow/image.tcl | $(ECO)/final.odb
 
 .PHONY: eco-image
 eco-image: doc/lli_top_eco.png
+
+# Setup and hold of the change's new paths at SS and FF, for the stage's record
+.PHONY: eco-paths
+eco-paths: $(ECO)/final.odb
+	@mkdir -p $(ECO)/logs
+	@for corner in SS FF; do \
+	  FLOW_LEVEL=lli_top FLOW_BUILD=$(ECO) FLOW_BLOCK_VIEWS=$(BUILD)/lli_shard FLOW_CORNER=$$corner \
+	    $(PNR_RUN) flow/eco_paths.tcl > $(ECO)/logs/paths_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO)/logs/paths_$$corner.log; exit 1; }; \
+	  grep '^eco_paths' $(ECO)/logs/paths_$$corner.log || exit 1; \
+	done
