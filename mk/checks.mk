@@ -15,6 +15,8 @@
 #
 # CHECK_STAGE=placed runs them on the placed levels before the final files exist: netlists
 # and estimated parasitics are written from the placed DEFs, and clocks stay ideal.
+# The final checks read the top of release 2.1, the ECO's; CHECK_TOP_BUILD=build/lli_top
+# points them at the top of release 2.0.
 
 ifndef checks_loaded
 checks_loaded := 1
@@ -24,7 +26,7 @@ CHECK_STAGE ?= final
 CHECK_OUT := $(CHECKS)/$(CHECK_STAGE)
 CHECK_LEVELS := lli_shard lli_top
 CHECK_SCRIPTS := scripts/checks
-CHECK_TOP_BUILD ?= $(BUILD)/lli_top
+CHECK_TOP_BUILD ?= $(ECO)
 check_build_lli_shard = $(BUILD)/lli_shard
 check_build_lli_top = $(CHECK_TOP_BUILD)
 

@@ -1,7 +1,7 @@
 # Top level of release 2.1: ERRORS bit 4 as a metal-only ECO on the spare cells of release
 # 2.0's routed top, with the top's limits. The design is the patched copy of the sources
 # (make eco-src), the netlist its synthesis, and the layout the ECO stage's.
-include = "signoff/lli_top.limits.toml"
+include = ["signoff/lli_top.limits.toml", "signoff/lli_top_eco.frozen.toml"]
 design = "designs/lli_top_eco.json"
 
 [files]
@@ -286,6 +286,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# The frozen table and the list of used spares are written by the ECO stage's plan, and
+# must be the ones this build gives.
+[[rebuilt]]
+committed = "signoff/lli_top_eco.frozen.toml"
+built = "build/lli_top_eco/frozen.toml"
+
+[[rebuilt]]
+committed = "eco/spares_used.txt"
+built = "build/lli_top_eco/spares_used.txt"
 
 # DRAIN_STALLS counter with bit 8 stuck at 0: the bench's DRAIN_STALLS checks must fail
 [[fault]]
