@@ -292,3 +292,9 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 patch = "tests/faults/stall_counter.patch"
 build = "make eco-src"
 fails = "bench"
+
+# ERRORS bit 4 not cleared by its write: the bench's bit 4 checks must fail
+[[fault]]
+patch = "tests/faults/errors_bit4_clear.patch"
+build = "make eco-src"
+fails = "bench"
