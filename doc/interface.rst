@@ -221,7 +221,11 @@ Index Name             Type Contents
 0x0D  ``SCRATCH``      RW   32 bits, reset 0.
 0x0E  ``ERRORS``       W1C  Sticky, a 1 written clears: [0] misframed beat,
                             [1] dropped entry, [2] parity error, [3] early
-                            retirement.
+                            retirement, [4] drain stalled, set in every
+                            cycle that ``DRAIN_STALLS`` counts. Bit 4 is
+                            present from release 2.1 on and reads 0 before.
+                            An error in the cycle of its clearing write stays
+                            logged. A core reset clears every bit.
 0x0F  ``DRAIN_STALLS`` RO   ``core_clk`` cycles with ``drain_valid`` 1 and
                             ``drain_ready`` 0. Present from release 1.2 on; in
                             release 1.1 the index is unlisted and reads 0.
