@@ -50,6 +50,13 @@ the error log. The **register front end** (in ``reg_clk``) runs the four-phase
 handshake of the ``cfg_*`` port and passes each access to the register block
 through two-flop synchronizers.
 
+The error log (``ERRORS``) keeps one sticky bit for each kind of event, and a
+write of 1 clears a bit unless its event comes again in the same cycle. From
+release 2.1 on it has bit 4, drain stalled, which the drain's registered stall
+sets in every cycle that ``DRAIN_STALLS`` counts. We added it because software
+that polls ``ERRORS`` for faults then sees a stall too. With the counter alone
+it has to keep the last value it read and compare, and the counter wraps.
+
 Host fabric ports
 ~~~~~~~~~~~~~~~~~
 
@@ -332,3 +339,8 @@ freeze was lifted for that change alone: the patch went into ``rtl/``, ``tb/``
 and ``tests/``, and nothing else in the RTL changed. The RTL is frozen again
 at the release 2.0 commit, and the next change is planned as a metal-only ECO
 on the spare cells (see the floorplan document, section Spare cells).
+
+For release 2.1 the freeze is lifted for one change alone, bit 4 of
+``ERRORS``. It is made as a patch, and ``eco/rtl.patch`` and ``eco/tb.patch``
+are applied to a copy of the sources by ``make eco-src``. So ``rtl/`` stays
+release 2.0's source, and release 2.0 still builds from main.
