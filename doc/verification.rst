@@ -282,6 +282,91 @@ is not reached (the highest count is 16,619), so bits 15 to 31 stuck at 0
 would pass, as for every other counter. A count one cycle early or late lies
 within the documented precision and is not told apart.
 
+Release 2.1: ERRORS bit 4
+-------------------------
+
+Release 2.1 adds bit 4 of ``ERRORS`` (drain stalled). Like the RTL, the bench
+change is a patch (``eco/tb.patch``) on a copy of the sources, so ``tb/``
+stays release 2.0's bench and ``signoff/lli_top.toml`` still runs it.
+``signoff/lli_top_eco.toml`` runs the patched bench on the patched RTL.
+
+Every ``ERRORS`` check now compares five bits. The run gives bits 3:0 as
+before, and bit 4 comes from the bench's own stall count. The bench expects
+it set from the first edge with ``drain_valid`` 1 and ``drain_ready`` 0 after
+the last core reset or clearing write. The write lands in a ``core_clk``
+cycle that the bench cannot see, so a write of 1 to bit 4 clears the
+expectation only when the drain did not stall during the access, and keeps
+it when the drain still stalls at the end of the access. A clearing write
+between those two cases has no expected value and fails the run. A first
+stall while ``ERRORS`` is being read may be seen either way, as with the
+counters. ``random_traffic``, ``drain_stall``, ``core_reset`` and
+``registers`` stall the drain and so expect bit 4 set at their checks, and
+the other runs expect it clear.
+
+The ``drain_stall`` run checks bit 4 on its own before its long stall. For
+exactly one stall cycle, ``drain_ready`` falls while the drain is idle and
+rises at the edge where the next sealed segment offers its first beat.
+
+====================================================== ===========
+Step in ``drain_stall``                                ``ERRORS``
+====================================================== ===========
+two segments drained with ``drain_ready`` high         0x00
+one stall cycle (``DRAIN_STALLS`` reads 1)             0x10
+300 cycles later                                       0x10
+write 0x0                                              0x10
+write 0xF                                              0x10
+write 0x10                                             0x00
+write 0x10 in the 1,000-cycle stall, every cycle       0x10
+carrying a stall event
+after the stall                                        0x10
+write 0x10                                             0x00
+after the 50% pattern and the stall past 2^14          0x10
+core reset                                             0x00
+====================================================== ===========
+
+The run grew from 24,054 to 27,421 cycles. The 12 runs of the patched bench
+also pass in the four-state simulator.
+
+The planted fault ``tests/faults/errors_bit4_clear.patch`` edits
+``eco/rtl.patch`` so that the clear takes bits 3:0 of the written data only,
+and bit 4 is never cleared. It stands in the ECO level's configuration as a
+fault that the bench must fail. In a copy of the project with the fault
+applied, ``drain_stall`` failed and the other 11 runs passed::
+
+    BENCH FAIL: 2 errors in run drain_stall, first: ERRORS after writing 1 to bit 4 reads 00000010, expected 00000000
+
+The second error was ``ERRORS cleared after the stall``. The clean copy passed
+all 12 runs.
+
+``signoff run signoff/lli_top_eco.toml`` with ``--only
+lock,design,bench,coverage,mutants -j 6`` gave these results.
+
+======================= ============================== ===================
+Check                   Result                         Bar
+======================= ============================== ===================
+Bench, 12 runs          all pass                       every run passes
+Line coverage           98.8% (768 of 777)             90%
+Branch coverage         98.6% (362 of 367)             90%
+Mutants, all modules    26 of 30                       26
+Mutants, control        17 of 20                       14
+======================= ============================== ===================
+
+No drawn mutant fell in the new logic, so the planted fault is the mutant
+there. The draw and its seven survivors are the same as those of release
+2.0's sources and bench (``signoff/lli_top.toml``, run the same way). They
+lie in the shard: the indexed-mask term of the live test (window entry 3 of
+shard 0, entry 20 of shard 3), the write enable of bloom regfile 1, the
+engine's load condition for its origin register, the merge term of window
+entry 12 in shard 1 with ``arrival_valid`` stuck at 0, and two terms of the
+scanner's invalidate cancel (the row compare of way 1 in shard 3 inverted,
+and the engine's write of way 2 in shard 2 stuck at 1).
+
+The set-over-clear rule of bit 4 is not told apart from clear-over-set.
+When every cycle carries a stall event the bit is set again in the cycle
+after the write whichever rule holds, and from the ports the bench cannot
+place a single stall in the cycle of the write itself. A copy of the patched
+RTL in which the clear of bit 4 wins passed all 12 runs.
+
 Other checks
 ------------
 
