@@ -336,7 +336,9 @@ applied, ``drain_stall`` failed and the other 11 runs passed::
     BENCH FAIL: 2 errors in run drain_stall, first: ERRORS after writing 1 to bit 4 reads 00000010, expected 00000000
 
 The second error was ``ERRORS cleared after the stall``. The clean copy passed
-all 12 runs.
+all 12 runs. The sign-off's fault check (``--only lock,design,bench,faults``)
+gave the same message, and the ECO level's other fault, the ``DRAIN_STALLS``
+counter with bit 8 stuck at 0, still fails ``random_traffic``.
 
 ``signoff run signoff/lli_top_eco.toml`` with ``--only
 lock,design,bench,coverage,mutants -j 6`` gave these results.
