@@ -302,3 +302,9 @@ built = "build/lli_top_eco/spares_used.txt"
 patch = "tests/faults/stall_counter.patch"
 build = "make eco-src"
 fails = "bench"
+
+# ERRORS bit 4 not cleared by its write: the bench's bit 4 checks must fail
+[[fault]]
+patch = "tests/faults/errors_bit4_clear.patch"
+build = "make eco-src"
+fails = "bench"
