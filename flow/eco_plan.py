@@ -454,23 +454,34 @@ max = {most}
 """)
 
     # Report
-    joined = collections.defaultdict(set)
-    for instance, pin, net in connections:
-        if not instance.startswith("spare_"):
-            continue
-        for cell, _ in [driver.get(net, (None, None))] + loads[net]:
-            if cell and not cell.startswith("spare_"):
-                joined[instance].add(cell)
+    # Logic that a spare joins: the other cells on its functional nets in the patched netlist,
+    # or for a spare that meets only spares there (the flop), the logic of those spares
+    pins_on = collections.defaultdict(set)
+    for name, (cell, pins) in patched.items():
+        for pin, net in pins.items():
+            if pin not in ("CLK", "SE", "SI"):
+                pins_on[net].add(name)
+    direct = {}
+    for name in spare.values():
+        nets_of = [net for pin, net in patched[name][1].items()
+                   if pin not in ("CLK", "SE", "SI") and not re.match(r"spare_\d+_tie_\d+$", net)]
+        direct[name] = {other for net in nets_of for other in pins_on[net] if other != name}
+    joined = {}
+    for name in spare.values():
+        logic = {cell for cell in direct[name] if not cell.startswith("spare_")}
+        if not logic:
+            for neighbour in direct[name] & set(direct):
+                logic |= {cell for cell in direct[neighbour] if not cell.startswith("spare_")}
+        joined[name] = logic
     lines = [f"change {CHANGE}", f"spare group {group}, reach {reach:g} um"]
     lines.append(f"{'spare':<20} {'cell':<22} {'x um':>8} {'y um':>8} {'farthest logic':>15}  cell")
     worst = 0.0
     for name in sorted(spare.values()):
         x, y = centre(name)
-        if joined[name]:
-            far = max(joined[name], key=lambda cell: distance(name, cell))
-            far_distance = distance(name, far)
-        else:
-            far, far_distance = "(spares only)", 0.0
+        if not joined[name]:
+            sys.exit(f"eco_plan: {name} joins no logic")
+        far = max(joined[name], key=lambda cell: distance(name, cell))
+        far_distance = distance(name, far)
         worst = max(worst, far_distance)
         lines.append(f"{name:<20} {instances[name][0]:<22} {x:8.2f} {y:8.2f} {far_distance:12.2f} um  {far}")
     lines.append(f"largest distance {worst:.2f} um of {reach:g} um")
