@@ -93,8 +93,9 @@ top-eco: $(BUILD)/lli_top/eco.odb
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the
 # release bars.
 SIGNOFF_FLAGS ?=
-# The top's sign-off reads the shard's LEF, GDS and timing view of every corner.
-signoff: $(BUILD)/lli_shard/final.gds $(ECO)/final.gds $(ECO)/plan.tcl $(ECO)/lli_top.lef shard-abstract \
+# The top's sign-off reads the shard's LEF, GDS and timing view of every corner, and the
+# patched copy of the sources with its synthesis.
+signoff: $(BUILD)/lli_shard/final.gds $(ECO)/final.gds $(ECO)/plan.tcl $(ECO)/lli_top.lef $(ECO)/synth.v shard-abstract \
   $(foreach mode,$(MODES),$(ECO)/lli_top.$(mode).sdc)
 	status=0; \
 	signoff run signoff/lli_shard.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
