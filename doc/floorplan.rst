@@ -772,8 +772,37 @@ lists them with their positions). In its ECO session it does the following:
   takes the output from QN, which is inverted. QN stays the SI of the next
   flop, and SI, SE and CLK stay as they are, so the flop keeps its place in
   its chain and on its leaf.
-- It reroutes only the touched nets: incremental global route, the old wire
-  of each touched net removed, then detailed route.
+- It reroutes only the touched nets. The router rips up neighbours and clock
+  trunks when it runs on a routed database, so the route runs in a session of
+  its own from the DEF, with every other net made special and its wiring
+  turned into special wiring. The touched nets are routed there on M1 to M4
+  and their wiring is spliced into the patched DEF, whose other text stays
+  as it was.
+
+Release 2.1 made the first such change (``mk/eco.mk``). ``flow/eco_plan.py``
+finds the nets that it joins by simulating the routed netlist on random
+patterns and comparing each net with the change's signals, written from the
+registers, so no net name is copied by hand. It then takes the group whose
+spares lie nearest that logic, group ``spare_0`` beside the register block,
+and checks the patched logic in the same simulation before it writes the
+rewiring. Five spares were used:
+
+=================== ================================== ==============
+Spare               Function in the change             Farthest logic
+=================== ================================== ==============
+``spare_0_AND2_1``  clearing write of bit 4            20.95 um
+``spare_0_NOR2_1``  bit 4 held unless cleared          21.65 um
+``spare_0_AO221_1`` next state with the core reset     20.55 um
+``spare_0_SDFH_1``  the bit (QN, inverted)             21.22 um
+``spare_0_OA332_1`` bit 4 gated into the read data     20.90 um
+=================== ================================== ==============
+
+The farthest logic is the farthest logic cell on the spare's own nets, or on
+those of the spares it drives or is driven by where it meets only spares, as
+for the flop. The reach of the top is 61 um. The read data register of bit 4 takes its D
+from an inverter, so the change gates that inverter's input instead of the
+register's D net, which runs on M5. Fifteen nets are touched, all of them
+routed on M1 to M4 before and after. Run r24 gives the figures.
 
 Check
 ~~~~~
@@ -811,7 +840,8 @@ with every input low for a gate and the mean over states for a flop. With
 group ``spare_2`` taken out of the routed shard
 (``tests/faults/drop_spare_group.py``, the fault ``spare_group_removed`` of the
 shard's sign-off configuration) the check fails, because cells that it served
-then lie 24.67 um from the nearest group (run r21).
+then lie 24.67 um from the nearest group (run r21; 25.16 um on release 2.0's
+shard).
 
 A metal-only change leaves the spares it takes in the DEF, rewired, and its
 ECO stage lists them in ``eco/spares_used.txt``, one line per spare with its

@@ -390,17 +390,46 @@ tables          right after ``u_shard3``'s chain                 ``u_shard3`` ch
                                                                  ``u_shard3`` chain 0, then top
 integration     the same with chain 6 one flop short             fail, 1 scan flop on no chain
 tables
-spares          routed top of release 2.0 with ``spare_0``'s     fail in each case, for example
-(used spares)   AO221 and a scan flop rewired and not listed, a  ``spare_0`` incomplete or
-                listed spare still tied, a listed spare deleted, ``spare_7_AO221_1`` listed as used
-                every group's AO221 taken, a list missing or     but still spare, and pass with the
-                with a bad line                                  rewiring listed
 =============== ================================================ =====================================
 
 The row with the row driver on a register branch is the build that made us
 enforce the shares: the check then printed them and passed on the 100 ps
 limit alone. The spare check's fault is also the shard's ``[[fault]]``
 ``spare_group_removed``, which sign-off plants in a copy of the build.
+
+Checks added for release 2.1
+----------------------------
+
+Release 2.1 makes its change on spare cells, so the spare check tells used
+spares from missing ones, and the ECO stage checks its own plan and route.
+Each was seen to fail on a bad input:
+
+=============== ================================================ =====================================
+Check           Bad input                                        Outcome
+=============== ================================================ =====================================
+spares          routed top of release 2.0 with ``spare_0``'s     fail in each case, for example
+(used spares)   AO221 and a scan flop rewired and not listed, a  ``spare_0`` incomplete or
+                listed spare still tied, a listed spare deleted, ``spare_7_AO221_1`` listed as used
+                every group's AO221 taken, a list missing or     but still spare, and pass with the
+                with a bad line                                  rewiring listed
+ECO plan        ``flow/eco_plan.py`` with the NOR2's B on        fail, the patched D of ERRORS bit 4
+(patched logic) ``write_errors`` in place of the clearing write  differs from the change
+ECO plan        the OA332's B2 on the reset in place of the      fail, the patched read data bit 4
+(patched logic) negated ERRORS select                            differs from the change
+ECO route       touched net list with a name not in the design   fail, the net is named, no output
+ECO route       held net's wiring altered in the output DEF      fail, "held net _00001_: wiring
+                                                                 differs"
+ECO route       held metal laid over a touched pin               fail, 7 router violations (shorts)
+ECO route       copy of the script that drops a held box, adds   fail with four errors: cells
+                a cell and deletes a touched wire                changed, held wiring changed, net
+                                                                 not routed, one open
+ECO route       a touched net on a shard pin (M5) with the top   fail, the router finds no pin shape
+                layer at M4                                      below M4; with M5 it routes
+=============== ================================================ =====================================
+
+The plan's two bad copies were run on release 2.0's routed top. The route's
+bad inputs were made from a test case of fourteen nets near the register
+block, cut from release 2.0's routed top.
 
 Notes on the simulations
 ------------------------
