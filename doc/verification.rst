@@ -316,6 +316,9 @@ one stall cycle (``DRAIN_STALLS`` reads 1)             0x10
 write 0x0                                              0x10
 write 0xF                                              0x10
 write 0x10                                             0x00
+write 0x10 with one stall cycle at offset -1, 0        0x00
+write 0x10 with one stall cycle at offset 1 to 4       0x10
+write 0x10                                             0x00
 write 0x10 in the 1,000-cycle stall, every cycle       0x10
 carrying a stall event
 after the stall                                        0x10
@@ -324,8 +327,47 @@ after the 50% pattern and the stall past 2^14          0x10
 core reset                                             0x00
 ====================================================== ===========
 
-The run grew from 24,054 to 27,421 cycles. The 12 runs of the patched bench
-also pass in the four-state simulator.
+The set-over-clear rule is checked from the ports by a sweep after the
+first clearing write. The bench starts each access of the sweep at a falling
+edge of ``reg_clk``, and the port raises ``access_request`` at the second
+rising edge after it, 30 ns later. Offsets are counted in ``core_clk`` edges
+from the first edge after that rising edge (offset 0), afresh for every
+access, because the two clocks drift by 2 ps a ``reg_clk`` period. At each
+offset from -1 to 4 the bench reads ``DRAIN_STALLS`` with one stall cycle at
+that offset, then writes 0x10 to ``ERRORS`` with one stall cycle at the same
+offset and reads bit 4 back once the drain has been quiet.
+
+A read and a write take the same request path and are performed in one
+``core_clk`` cycle. A stall in that cycle is not yet counted by the read, so
+the first offset at which the read misses the stall is the one at which the
+stall falls in the cycle of the write. The run fails unless the reads count
+the stall up to some offset and miss it from the next one on, exactly once
+within the sweep, because without that offset the rule goes unchecked. Bit 4
+must then read 0 after the writes at earlier offsets and 1 after the writes
+at that offset and later ones. The neighbouring offsets show that the writes
+line up with the reads, and the offset itself shows that the set wins.
+
+=================================== ==== ==== ==== ==== ==== ====
+Offset                               -1    0    1    2    3    4
+=================================== ==== ==== ==== ==== ==== ====
+Stall counted by ``DRAIN_STALLS``   yes  yes  no   no   no   no
+Bit 4 after the write               0    0    1    1    1    1
+Bit 4 with the clear winning        0    0    0    1    1    1
+=================================== ==== ==== ==== ==== ==== ====
+
+The run prints the offset it found, which was 1 for seeds 1 to 13 (their
+``reg_clk`` phases differ)::
+
+    ERRORS bit 4: stall in the cycle of the access at offset 1 of -1 to 4 (stall counted 110000, bit 4 001111)
+
+A copy of the patched RTL in which the clear of bit 4 wins fails
+``drain_stall``::
+
+    BENCH FAIL: 1 errors in run drain_stall, first: ERRORS bit 4 is 0 after a write of 0x10 in the cycle of a stall event, expected 1
+
+The run grew from 24,054 to 30,499 cycles, 3,078 of them for the sweep. The
+12 runs of the patched bench also pass in the four-state simulator, which
+finds the same offset.
 
 The planted fault ``tests/faults/errors_bit4_clear.patch`` edits
 ``eco/rtl.patch`` so that the clear takes bits 3:0 of the written data only,
@@ -333,9 +375,10 @@ and bit 4 is never cleared. It stands in the ECO level's configuration as a
 fault that the bench must fail. In a copy of the project with the fault
 applied, ``drain_stall`` failed and the other 11 runs passed::
 
-    BENCH FAIL: 2 errors in run drain_stall, first: ERRORS after writing 1 to bit 4 reads 00000010, expected 00000000
+    BENCH FAIL: 5 errors in run drain_stall, first: ERRORS after writing 1 to bit 4 reads 00000010, expected 00000000
 
-The second error was ``ERRORS cleared after the stall``. The clean copy passed
+The other errors were the sweep's writes at offsets -1 and 0, ``ERRORS after
+the offsets`` and ``ERRORS cleared after the stall``. The clean copy passed
 all 12 runs. The sign-off's fault check (``--only lock,design,bench,faults``)
 gave the same message, and the ECO level's other fault, the ``DRAIN_STALLS``
 counter with bit 8 stuck at 0, still fails ``random_traffic``.
@@ -362,12 +405,6 @@ engine's load condition for its origin register, the merge term of window
 entry 12 in shard 1 with ``arrival_valid`` stuck at 0, and two terms of the
 scanner's invalidate cancel (the row compare of way 1 in shard 3 inverted,
 and the engine's write of way 2 in shard 2 stuck at 1).
-
-The set-over-clear rule of bit 4 is not told apart from clear-over-set.
-When every cycle carries a stall event the bit is set again in the cycle
-after the write whichever rule holds, and from the ports the bench cannot
-place a single stall in the cycle of the write itself. A copy of the patched
-RTL in which the clear of bit 4 wins passed all 12 runs.
 
 Other checks
 ------------
