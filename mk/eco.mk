@@ -143,8 +143,13 @@ doc/lli_top_eco.png: $(ECO)/final.hash flow/image.tcl | $(ECO)/final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
 	  IMAGE_LEFS="$(ECO_MACRO_LEFS)" openroad -no_splash -exit flow/image.tcl
 
+# The touched nets over the cells around them
+doc/lli_top_eco_change.png: $(ECO)/final.hash flow/eco_image.tcl | $(ECO)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.02 \
+	  IMAGE_NETS=$(ECO)/touched_nets.txt IMAGE_LEFS="$(ECO_MACRO_LEFS)" openroad -gui -no_splash -exit flow/eco_image.tcl
+
 .PHONY: eco-image
-eco-image: doc/lli_top_eco.png
+eco-image: doc/lli_top_eco.png doc/lli_top_eco_change.png
 
 # Setup and hold of the change's new paths at SS and FF, for the stage's record
 .PHONY: eco-paths
