@@ -10,7 +10,8 @@ index: interface. How the block is laid out is in Line log index: floorplan.
 
 The tables below marked as generated are written by
 ``scripts/integration_tables.py`` from the hand-off views of the release build
-(``python3 scripts/integration_tables.py`` from the top of the checkout). Run
+(``python3 scripts/integration_tables.py --signoff signoff/lli_top_eco.toml``
+from the top of the checkout, since the top handed off is release 2.1's). Run
 it again whenever the views are rebuilt. It stops with an error rather than
 write a table it could not fill from the views.
 

@@ -52,7 +52,11 @@ r22     lli_shard    clean, PASS       +23.7   0     +11.5 3          0     6,05
 r22     lli_top      clean, PASS       +123.8  0     +10.4 8          0     61,574       ``r22_release_2_0``
 r23     lli_shard    release, PASS     +23.7   0     +11.5 3          0     6,058        ``r23_release``
 r23     lli_top      release, PASS     +123.8  0     +10.4 8          0     61,574       ``r23_release``
+r24     lli_shard    clean, PASS       +23.7   0     +11.5 3          0     6,058        ``r24_release_2_1``
+r24     lli_top_eco  clean, PASS       +123.5  0     +10.7 8 (base)   0     61,574       ``r24_release_2_1``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
-macros. Each record names the commit it ran on.
+macros. Each record names the commit it ran on. For ``lli_top_eco`` of run r24 the
+overflow is that of release 2.0's global route, which the metal-only change
+starts from; its own route of the touched nets left no violation.
