@@ -365,7 +365,8 @@ A copy of the patched RTL in which the clear of bit 4 wins fails
 
     BENCH FAIL: 1 errors in run drain_stall, first: ERRORS bit 4 is 0 after a write of 0x10 in the cycle of a stall event, expected 1
 
-The run grew from 24,054 to 30,499 cycles, 3,078 of them for the sweep. The
+The run grew from 24,054 to 30,499 cycles, 3,367 of them for the first
+bit-4 checks and 3,078 for the sweep. The
 12 runs of the patched bench also pass in the four-state simulator, which
 finds the same offset.
 
