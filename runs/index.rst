@@ -54,6 +54,9 @@ r23     lli_shard    release, PASS     +23.7   0     +11.5 3          0     6,05
 r23     lli_top      release, PASS     +123.8  0     +10.4 8          0     61,574       ``r23_release``
 r24     lli_shard    clean, PASS       +23.7   0     +11.5 3          0     6,058        ``r24_release_2_1``
 r24     lli_top_eco  clean, PASS       +123.5  0     +10.7 8 (base)   0     61,574       ``r24_release_2_1``
+r25     lli_shard    release, PASS     +23.7   0     +11.5 3          0     6,058        ``r25_release``
+r25     lli_top_eco  release, PASS     +123.5  0     +10.7 8 (base)   0     61,574       ``r25_release``
+r25     lli_top      clean, PASS       +123.8  0     +10.4 8          0     61,574       ``r25_release``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
