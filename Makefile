@@ -6,7 +6,6 @@ LEVELS := lli_shard lli_top
 
 include tools/tools.mk
 include mk/flow.mk
-include mk/eco.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/pictures.mk
@@ -20,11 +19,10 @@ help:
 
 # Function checks of both levels. The top's bench holds every module, the
 # shard's included, so the mutants and coverage run on the top's
-# configuration. Release 2.1's design and bench, the patched copy of the sources, run too.
-ci-function: eco-src
+# configuration.
+ci-function:
 	signoff run signoff/lli_shard.toml --only lock,design,bench --out build/ci/lli_shard.function
 	signoff run signoff/lli_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/lli_top.function
-	signoff run signoff/lli_top_eco.toml --only lock,design,bench --out build/ci/lli_top_eco.function
 
 # Constraints and taps of every level before routing: the shard on the DEF that
 # ci-flow placed, the top on its synthesized netlist.

@@ -1,7 +1,7 @@
 # Shard partition, functional mode (ps, fF)
 
 # core_clk
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -32,12 +32,12 @@ set_load 42 [all_outputs]
 set_load 10 [get_ports core_clk]
 
 # Port budgets
-# Each port has 60% of the period outside the shard (667 ps), counted from the mean clock
+# Each port has 60% of the period outside the shard (600 ps), counted from the mean clock
 # arrival at the shard's registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 667 $inputs
+set_input_delay {*}$outside -max 600 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 667 [all_outputs]
+set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

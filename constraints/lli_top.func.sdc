@@ -1,7 +1,7 @@
 # Top level, functional mode (ps, fF)
 
 # core_clk
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -65,10 +65,10 @@ set_output_delay {*}$reg_outside -min 0 $register_outputs
 # The clocks are asynchronous. Every crossing is a request or acknowledge into a two-flop
 # synchronizer, or handshake data that stays still until the synchronized request or
 # acknowledge has arrived two cycles later, so one core_clk period bounds each path.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # No hold check across the asynchronous boundary, because the two edges have no fixed phase.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Read data and acknowledge back to reg_clk, bounded like the forward direction.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # No hold check across the asynchronous boundary, because the two edges have no fixed phase.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

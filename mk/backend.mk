@@ -5,7 +5,7 @@
 #                                     per corner, netlist, SPEF, SDC per mode, compliance report
 #   make shard-handoff top-handoff    the same for one level
 #   make shard-eco top-eco            the ECO round on the routed database
-#   make signoff                      both levels and the ECO from a clean checkout, then the sign-off runs
+#   make signoff                      both levels from a clean checkout, then the sign-off runs
 
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -57,8 +57,7 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call mode_sdc,$(level
 # One folder per level under build/handoff, with the compliance report of the same layout.
 HANDOFF := $(BUILD)/handoff
 handoff_build_lli_shard = $(BUILD)/lli_shard
-# The top handed off is release 2.1's, the ECO of mk/eco.mk.
-handoff_build_lli_top = $(ECO)
+handoff_build_lli_top = $(BUILD)/lli_top
 handoff_files = $(handoff_build_$(1))/final.gds $(handoff_build_$(1))/$(1).lef \
   $(foreach corner,$(CORNERS),$(handoff_build_$(1))/$(1)_$(corner).lib) $(handoff_build_$(1))/final.odb \
   $(foreach mode,$(MODES),$(handoff_build_$(1))/$(1).$(mode).sdc)
@@ -87,18 +86,15 @@ shard-eco: $(BUILD)/lli_shard/eco.odb
 top-eco: $(BUILD)/lli_top/eco.odb
 
 # Sign-off
-# One level at a time, since a whole run takes most of the machine's memory. The shard and
-# the top of release 2.1 (the metal-only change on release 2.0's routed top) are signed off;
-# the top of release 2.0 was signed off at its own commit.
+# One level at a time, since a whole run takes most of the machine's memory.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the
 # release bars.
 SIGNOFF_FLAGS ?=
-# The top's sign-off reads the shard's LEF, GDS and timing view of every corner, and the
-# patched copy of the sources with its synthesis.
-signoff: $(BUILD)/lli_shard/final.gds $(ECO)/final.gds $(ECO)/plan.tcl $(ECO)/lli_top.lef $(ECO)/synth.v shard-abstract \
-  $(foreach mode,$(MODES),$(ECO)/lli_top.$(mode).sdc)
+# The top's sign-off reads the shard's LEF, GDS and timing view of every corner.
+signoff: $(BUILD)/lli_shard/final.gds $(BUILD)/lli_top/final.gds $(BUILD)/lli_top/lli_top.lef shard-abstract \
+  $(foreach mode,$(MODES),$(BUILD)/lli_top/lli_top.$(mode).sdc)
 	status=0; \
 	signoff run signoff/lli_shard.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/lli_top_eco.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lli_top.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECK_MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -11,12 +11,11 @@
 #   make check-trunk-width          drawn width of the top's clock trunk against its rule and the kit
 #   make check-trunk-slew           slew and arrival at the shards' clock pins at SS, TT and FF
 #   make check-spares               spare cell groups of both levels and their reach, with the
-#                                   spares that metal-only changes took (eco/spares_used.txt)
+#                                   spares that a metal-only change took (eco/spares_used.txt,
+#                                   written by such a change; on a base built from RTL there is none)
 #
 # CHECK_STAGE=placed runs them on the placed levels before the final files exist: netlists
 # and estimated parasitics are written from the placed DEFs, and clocks stay ideal.
-# The final checks read the top of release 2.1, the ECO's; CHECK_TOP_BUILD=build/lli_top
-# points them at the top of release 2.0.
 
 ifndef checks_loaded
 checks_loaded := 1
@@ -26,7 +25,7 @@ CHECK_STAGE ?= final
 CHECK_OUT := $(CHECKS)/$(CHECK_STAGE)
 CHECK_LEVELS := lli_shard lli_top
 CHECK_SCRIPTS := scripts/checks
-CHECK_TOP_BUILD ?= $(ECO)
+CHECK_TOP_BUILD ?= $(BUILD)/lli_top
 check_build_lli_shard = $(BUILD)/lli_shard
 check_build_lli_top = $(CHECK_TOP_BUILD)
 
@@ -314,7 +313,7 @@ check-trunk-slew: $(CHECK_SCRIPTS)/trunk_slew.tcl $(lli_top_CHECK_NETLIST) $(lli
 # recipe, so that a missing one fails in the check and not in make.
 SPARE_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# Spares taken by metal-only changes
+# Spares taken by a metal-only change
 # The committed list is passed only once it exists. A list named on the command line or in
 # the environment is always passed, so that a wrong path fails instead of reading as no list.
 SPARES_USED ?= eco/spares_used.txt

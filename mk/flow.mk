@@ -16,8 +16,6 @@ THREADS := 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM_DIR)/lib/NLDM
 BUILD := build
-# Release 2.1's top, the metal-only change of mk/eco.mk on release 2.0's routed top
-ECO := $(BUILD)/lli_top_eco
 export PLATFORM_DIR THREADS
 
 # Sources

@@ -32,20 +32,3 @@ lli_top,setup_slack_ns,0.123815
 lli_top,synth_cells,6141
 lli_top,timed_endpoints,11712
 lli_top,wire_length_um,364773
-lli_top_eco,bench_append_rate,0.5
-lli_top_eco,bench_cycles,15630
-lli_top_eco,bench_lookup_latency,10
-lli_top_eco,bench_lookup_rate,1
-lli_top_eco,cell_area_um2,2082.13
-lli_top_eco,core_area_um2,103749
-lli_top_eco,die_area_um2,109510
-lli_top_eco,excepted_endpoints,440
-lli_top_eco,exceptions,10
-lli_top_eco,hold_slack_ns,0.010719
-lli_top_eco,max_delays_ns,11.111
-lli_top_eco,period_ns,1.111
-lli_top_eco,power_mw,238.058
-lli_top_eco,setup_slack_ns,0.123537
-lli_top_eco,synth_cells,6131
-lli_top_eco,timed_endpoints,11714
-lli_top_eco,wire_length_um,364860

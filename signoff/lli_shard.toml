@@ -32,8 +32,8 @@ model = ["models/fakeram_256x128.v"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.667]
-output_ns = [0.0, 0.667]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 42.0
 
@@ -59,3 +59,8 @@ build = "python3 tests/faults/drop_spare_group.py build/lli_shard/final.def spar
 command = "make check-spares CHECK_LEVELS=lli_shard"
 says = "spares: FAIL (lli_shard)"
 needs = ["build/lli_shard/final.def"]
+
+# Release 3.0's speed grade: core_clk at 1 GHz or faster
+[[goal]]
+figure = "period_ns"
+max = 1.0

@@ -289,3 +289,13 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 [[fault]]
 patch = "tests/faults/stall_counter.patch"
 fails = "bench"
+
+# ERRORS bit 4 not cleared by its write: the bench's bit 4 checks must fail
+[[fault]]
+patch = "tests/faults/errors_bit4_clear.patch"
+fails = "bench"
+
+# Release 3.0's speed grade: core_clk at 1 GHz or faster
+[[goal]]
+figure = "period_ns"
+max = 1.0

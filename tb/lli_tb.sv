@@ -319,6 +319,8 @@ module lli_tb;
   // core_clk edges with drain_valid 1 and drain_ready 0, and the latest of them
   int model_drain_stalls = 0;
   longint last_drain_stall = -1;
+  // ERRORS bit 4 as the bench expects it
+  bit model_drain_stalled = 1'b0;
   int inferred_early = 0;
   int inferred_drops = 0;
   int injected_misses = 0;
@@ -387,6 +389,7 @@ module lli_tb;
     model_misframed = 0;
     model_stalls = 0;
     model_drain_stalls = 0;
+    model_drain_stalled = 1'b0;
     inferred_early = 0;
     inferred_drops = 0;
     injected_misses = 0;
@@ -673,6 +676,7 @@ module lli_tb;
     // drain; a beat offered and not taken is a stall cycle
     if (drain_valid === 1'b1 && drain_ready === 1'b0) begin
       model_drain_stalls++;
+      model_drain_stalled = 1'b1;
       last_drain_stall = accepted;
     end
     if (drain_valid === 1'b1) begin
@@ -957,6 +961,14 @@ module lli_tb;
   bit reg_start_now = 1'b0;
   realtime reg_ack_time;
 
+  // Time in whole picoseconds. $realtime goes through a variable, because
+  // the simulator takes whole nanoseconds where it stands in an expression.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
   // The master runs as one process, so that its body is built once.
   // A register reset abandons the access: the master drops its request as
   // well, because it sits in the same reset domain.
@@ -1040,10 +1052,26 @@ module lli_tb;
     endtask
 
     static task reg_write(input logic [7:0] index, input logic [31:0] value);
+      int stalls_before;
+      stalls_before = model_drain_stalls;
       reg_access(1'b1, index, value);
       if (!reg_done)
         error($sformatf("write of register %h not completed", index));
+      else if (index == REG_ERRORS && value[4])
+        drain_stalled_cleared(stalls_before);
     endtask
+
+    // The write to ERRORS takes effect in a core_clk cycle well inside the
+    // access, and a stall in that cycle stays logged. Bit 4 is therefore
+    // known to be clear when the drain did not stall during the access, and
+    // known to be set when it still stalls at the end of it. Any other case
+    // has no expectation, so it fails.
+    static function void drain_stalled_cleared(input int stalls_before);
+      if (model_drain_stalls == stalls_before)
+        model_drain_stalled = 1'b0;
+      else if (cycle - last_drain_stall > 2)
+        error("ERRORS bit 4 cleared while the drain stalled and then ran again: no expected value");
+    endfunction
 
     static task expect_register(input logic [7:0] index, input logic [31:0] expected, input string name);
       logic [31:0] value;
@@ -1249,10 +1277,15 @@ module lli_tb;
                dropped, inferred_drops, parity, model_stalls, model_drain_stalls);
     endtask
 
+    // Bits 3:0 as the run gives them, bit 4 from the bench's own stall count.
+    // A first stall during the read may or may not be logged by then.
     static task check_errors(input logic [3:0] expected, input string where);
-      string label;
-      label = {where, ": ERRORS"};
-      expect_register(REG_ERRORS, {28'b0, expected}, label);
+      logic [31:0] value;
+      logic [31:0] at_start;
+      at_start = {27'b0, model_drain_stalled, expected};
+      reg_read(REG_ERRORS, value);
+      if (value !== {27'b0, model_drain_stalled, expected} && value !== at_start)
+        error($sformatf("%s: ERRORS reads %h, expected %h", where, value, {27'b0, model_drain_stalled, expected}));
     endtask
 
     // drain_ready high from the next edge on, until DRAIN_QUIET edges have

@@ -117,6 +117,142 @@
       check_errors(4'b0000, "random traffic");
     endtask
 
+    // Exactly one stall cycle: drain_ready falls while the drain is idle and
+    // rises at the edge where the next sealed segment offers its first beat.
+    static task stall_drain_once();
+      int stalls_before;
+      stop_traffic();
+      drain_sealed();
+      stalls_before = model_drain_stalls;
+      set_traffic(100, 100, 0);
+      drain_mode = 2;
+      while (drain_valid !== 1'b1)
+        @(negedge core_clk);
+      drain_mode = 0;
+      hold_drain_ready();
+      if (model_drain_stalls - stalls_before != 1)
+        error($sformatf("%0d stall cycles where one was meant", model_drain_stalls - stalls_before));
+    endtask
+
+    // Offset of a core_clk edge from a register access, in core_clk edges.
+    // Offset 0 is the first edge after the reg_clk edge that raises
+    // access_request.
+    static function int edge_offset(input longint edge_ps, input longint raise_ps);
+      longint period_ps;
+      period_ps = longint'(core_period * 1000.0);
+      if (edge_ps > raise_ps)
+        return int'((edge_ps - raise_ps + period_ps - 1) / period_ps) - 1;
+      return -int'((raise_ps - edge_ps) / period_ps) - 1;
+    endfunction
+
+    // A register access with one stall cycle at the given offset. The access
+    // starts at a falling edge of reg_clk, and the port raises access_request
+    // at the second rising edge after it, 30 ns later. The offset is counted
+    // afresh for every access, because reg_clk drifts against core_clk by
+    // 2 ps a period.
+    static task access_with_stall(input bit write, input logic [7:0] index, input logic [31:0] value,
+                                  input int offset, output logic [31:0] data);
+      longint raise_ps;
+      longint edge_ps;
+      int stalls_before;
+      hold_drain_ready();
+      while (drain_valid !== 1'b1)
+        @(negedge core_clk);
+      @(negedge reg_clk);
+      stalls_before = model_drain_stalls;
+      raise_ps = now_ps() + 30000;
+      reg_start_now = 1'b1;
+      fork
+        reg_access(write, index, value);
+        // drain_ready at an edge is set by drive() at the edge before it
+        forever begin
+          @(negedge core_clk);
+          edge_ps = now_ps() + longint'((2.0 * core_period - core_high) * 1000.0);
+          if (edge_offset(edge_ps, raise_ps) > offset) begin
+            error($sformatf("offset %0d already passed at the start of the access", offset));
+            break;
+          end
+          if (edge_offset(edge_ps, raise_ps) == offset) begin
+            drain_mode = 2;
+            @(negedge core_clk);
+            drain_mode = 0;
+            break;
+          end
+        end
+      join
+      data = reg_data;
+      if (!reg_done)
+        error($sformatf("access to register %h not completed", index));
+      if (model_drain_stalls - stalls_before != 1)
+        error($sformatf("%0d stall cycles at offset %0d where one was meant", model_drain_stalls - stalls_before, offset));
+    endtask
+
+    // Set against clear of ERRORS bit 4. Reads of DRAIN_STALLS with a stall
+    // at each offset find the cycle of the access, in which a stall is not
+    // yet counted, and writes of 0x10 at the same offsets must leave bit 4
+    // clear before that cycle and set from it on.
+    static task errors_set_against_clear();
+      localparam int FIRST = -1;
+      localparam int LAST = 4;
+      bit counted [FIRST:LAST];
+      bit logged [FIRST:LAST];
+      logic [31:0] value;
+      int stalls_before;
+      int same_cycle;
+      int steps;
+      string counts;
+      string bits;
+
+      // sweep
+      for (int offset = FIRST; offset <= LAST; offset++) begin
+        stalls_before = model_drain_stalls;
+        access_with_stall(1'b0, REG_DRAIN_STALLS, '0, offset, value);
+        if (value !== 32'(stalls_before) && value !== 32'(stalls_before + 1))
+          error($sformatf("DRAIN_STALLS reads %0d with a stall at offset %0d, expected %0d or %0d",
+                          value, offset, stalls_before, stalls_before + 1));
+        counted[offset] = value === 32'(stalls_before + 1);
+        access_with_stall(1'b1, REG_ERRORS, 32'h10, offset, value);
+        hold_drain_ready();
+        reg_read(REG_ERRORS, value);
+        logged[offset] = value[4];
+      end
+
+      // the cycle of the access
+      same_cycle = LAST + 1;
+      steps = 0;
+      counts = "";
+      bits = "";
+      for (int offset = FIRST; offset <= LAST; offset++) begin
+        counts = {counts, counted[offset] ? "1" : "0"};
+        bits = {bits, logged[offset] ? "1" : "0"};
+        if (offset > FIRST && counted[offset] != counted[offset - 1])
+          steps++;
+        if (!counted[offset] && same_cycle > LAST)
+          same_cycle = offset;
+      end
+      if (steps != 1 || !counted[FIRST]) begin
+        error($sformatf("no single offset in %0d to %0d with the stall in the cycle of the access (stall counted %s)",
+                        FIRST, LAST, counts));
+        return;
+      end
+      $display("ERRORS bit 4: stall in the cycle of the access at offset %0d of %0d to %0d (stall counted %s, bit 4 %s)",
+               same_cycle, FIRST, LAST, counts, bits);
+
+      // set wins
+      for (int offset = FIRST; offset <= LAST; offset++) begin
+        if (offset < same_cycle && logged[offset])
+          error($sformatf("ERRORS bit 4 is 1 after a write of 0x10 with the stall %0d cycles before it, expected 0",
+                          same_cycle - offset));
+        else if (offset == same_cycle && !logged[offset])
+          error("ERRORS bit 4 is 0 after a write of 0x10 in the cycle of a stall event, expected 1");
+        else if (offset > same_cycle && !logged[offset])
+          error($sformatf("ERRORS bit 4 is 0 after a write of 0x10 with the stall %0d cycles after it, expected 1",
+                          offset - same_cycle));
+      end
+      reg_write(REG_ERRORS, 32'h10);
+      expect_register(REG_ERRORS, 32'h0, "ERRORS after the offsets");
+    endtask
+
     // -----------------------------------------------------------------------
     // drain_ready low for 1,000 cycles after a seal, at the full append rate
 
@@ -124,6 +260,7 @@
       longint start_lines;
       longint stall_start;
       int stalls_before;
+      int segment;
       logic [31:0] status;
       watchdog_limit = 60000;
       power_on();
@@ -131,6 +268,28 @@
       rd_recent_percent = 60;
       set_traffic(100, 100, 0);
       while (open_segment - segment_base < 2)
+        @(negedge core_clk);
+
+      // ERRORS bit 4 over one stall cycle
+      if (model_drain_stalls != 0)
+        error("the drain stalled with drain_ready high");
+      expect_register(REG_ERRORS, 32'h0, "ERRORS with no drain stall");
+      stall_drain_once();
+      check_drain_stalls("after one stall cycle");
+      expect_register(REG_ERRORS, 32'h10, "ERRORS after one stall cycle");
+      wait_cycles(300);
+      expect_register(REG_ERRORS, 32'h10, "ERRORS 300 cycles after one stall cycle");
+      reg_write(REG_ERRORS, 32'h0);
+      expect_register(REG_ERRORS, 32'h10, "ERRORS after writing 0");
+      reg_write(REG_ERRORS, 32'hF);
+      expect_register(REG_ERRORS, 32'h10, "ERRORS after writing 1 to bits 3:0");
+      reg_write(REG_ERRORS, 32'h10);
+      expect_register(REG_ERRORS, 32'h0, "ERRORS after writing 1 to bit 4");
+      errors_set_against_clear();
+
+      // a fresh seal, so that a segment waits through the stall
+      segment = open_segment;
+      while (open_segment == segment)
         @(negedge core_clk);
       drain_mode = 2;
       stall_start = cycle;
@@ -141,6 +300,10 @@
       if (status[12] !== 1'b1)
         error($sformatf("STATUS %h not drain busy with a sealed segment waiting", status));
       check_drain_stalls_between("drain_ready low");
+
+      // a clearing write while every cycle carries a stall event
+      reg_write(REG_ERRORS, 32'h10);
+      expect_register(REG_ERRORS, 32'h10, "ERRORS after writing 1 to bit 4 during a stall");
       while (cycle < stall_start + 1000)
         @(negedge core_clk);
 
@@ -158,6 +321,9 @@
         error($sformatf("only %0d stall cycles in 1,000 cycles of drain_ready low", model_drain_stalls - stalls_before));
       hold_drain_ready();
       check_drain_stalls("after 1,000 cycles of drain_ready low");
+      expect_register(REG_ERRORS, 32'h10, "ERRORS after the stall");
+      reg_write(REG_ERRORS, 32'h10);
+      expect_register(REG_ERRORS, 32'h0, "ERRORS cleared after the stall");
       wait_lines(800, 4000);
       drain_mode = 1;
       drain_low_percent = 50;
@@ -174,6 +340,9 @@
       check_drain_stalls("after drain_ready low past 16,384 stall cycles");
       check_registers("drain stall");
       check_errors(4'b0000, "drain stall");
+      core_reset_pulse(RESET_CYCLES);
+      wait_ready();
+      expect_register(REG_ERRORS, 32'h0, "ERRORS after a core reset");
     endtask
 
     // -----------------------------------------------------------------------

@@ -56,7 +56,7 @@ link_design chip
 # so with the chip's clock propagated the early arrival must come first. With ideal clocks
 # the session takes the view's minimum and maximum clock tree path off each, which gives
 # the insertion delays back.
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name reg_clk -period 20000 [get_ports reg_clk]
 set outputs {core_clk drain_data[0] reg_clk cfg_ack}
 foreach {clock output} $outputs {

@@ -3,7 +3,7 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD = 1.111;
+  localparam real CORE_PERIOD = 1.0;
   localparam real REG_PERIOD = 20.0;
   localparam real RESET_LENGTH = 40.0;
   localparam int INIT_LIMIT = 300;
