@@ -41,8 +41,3 @@ proc even_clock_tree {max_skew} {
 proc extract_drawn_wires {rules} {
   extract_parasitics -ext_model_file $rules -allow_connection_faults
 }
-
-# Opens, dead ends and loops in the regular nets' wiring, by metal alone
-proc count_wiring_faults {} {
-  check_wiring -verbose
-}
