@@ -38,12 +38,16 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set side [expr {sqrt($area / $utilization)}]
 set core_width [expr {ceil($side / $site_width) * $site_width}]
 set core_height [expr {ceil($side / $row_height) * $row_height}]
+# A level whose outline is released keeps it, and the starting utilization follows.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 set die_width [expr {$core_right + $core_margin}]
 set die_height [expr {$core_top + $core_margin}]
-puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells and macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.2f%%" \
+  $area $core_width $core_height $die_width $die_height [expr {100 * $area / $core_width / $core_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -90,6 +94,27 @@ set centre [expr {$core_margin + $core_width / 2}]
 set regfile_y [expr {$core_margin + $regfile_lift}]
 set west_regfile_x [expr {floor(($centre - $regfile_gap / 2 - $regfile_width) / $site_width) * $site_width}]
 set east_regfile_x [expr {ceil(($centre + $regfile_gap / 2) / $site_width) * $site_width}]
+
+# The pins of a register file stand 0.024 um from its own M4 supply stripes, in line with
+# some of them. A via from M5 that lands beside a pin rather than on it puts its M4 on the
+# stripe, and the router could not close such a layout (run r26). The east file, whose pins
+# face west with the stripes behind them, moves east by sites until an M5 track runs
+# through its pin column. The west file's pins face east, where the track beyond the pin
+# column lies outside the macro.
+set m5 [[$db getTech] findLayer M5]
+set m5_tracks [lmap x [[$block findTrackGrid $m5] getGridX] { expr {double($x) / $dbu} }]
+set pin_box [[$regfile_master findMTerm {wdata_in[0]}] getBBox]
+set pin_column [expr {double([$pin_box xMax] - [$pin_box xMin]) / $dbu}]
+proc track_in {tracks low high} {
+  foreach x $tracks { if {$x >= $low - 1e-6 && $x <= $high + 1e-6} { return 1 } }
+  return 0
+}
+set shift 0
+while {![track_in $m5_tracks $east_regfile_x [expr {$east_regfile_x + $pin_column}]]} {
+  set east_regfile_x [expr {$east_regfile_x + $site_width}]
+  if {[incr shift] > 8} { error "floorplan: no M5 track through the east register file's pins" }
+}
+puts [format "floorplan: east register file at x %.3f um, %d sites east of the centre's place" $east_regfile_x $shift]
 place_macro -macro_name [[lindex $regfiles 0] getName] -location [list $west_regfile_x $regfile_y] -orientation MY
 place_macro -macro_name [[lindex $regfiles 1] getName] -location [list $east_regfile_x $regfile_y] -orientation R0
 

@@ -6,6 +6,10 @@ set flow_sdc constraints/lli_shard.flow.sdc
 
 # Floorplan
 set utilization 0.52
+# The outline of release 2.0, 2.1 and 3.0 (core, um). The top's floorplan, spine and pins
+# rest on it, so a later netlist keeps it and its starting utilization is checked instead
+# (check-targets, 52% within 0.5).
+set core_size {105.462 105.570}
 set core_margin 2.16
 set macro_halo 2.0
 set bank_gap 1.08
