@@ -28,12 +28,21 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
-# partition ports: 60% of the period outside the shard
+# partition ports in functional mode: the shard's constraints give the time outside it,
+# from the flat paths of the layouts at 1.0 ns; the scan ports keep 60% of the period
 [[timing.port]]
-name = "*"
+name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 42.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.78]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 42.0
 

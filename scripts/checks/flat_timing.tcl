@@ -187,6 +187,47 @@ proc mean_arrival {pins} {
   expr {[llength $pins] ? $sum / [llength $pins] : 0}
 }
 
+# Port budgets and setup uncertainty of the shard's own constraints (ps): the budgets as the
+# constraints set them in variables, input, output and scan
+proc shard_port_budget {} {
+  set sdc [open constraints/lli_shard.func.sdc]
+  set text [read $sdc]
+  close $sdc
+  set values {}
+  foreach name {input_budget output_budget scan_budget} {
+    if {![regexp -line "^set $name (\[0-9.\]+)\$" $text -> value]} {
+      error "flat_timing: $name not found in the shard's constraints"
+    }
+    lappend values $value
+  }
+  if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) } $text -> uncertainty]} {
+    error "flat_timing: the shard's setup uncertainty not found in its constraints"
+  }
+  lappend values $uncertainty
+}
+
+# Latest arrival or earliest required time at a pin over both edges, or "" if not timed
+proc pin_time {pin kind} {
+  set values {}
+  foreach edge {rise fall} {
+    if {$kind eq "arrival_max"} {
+      set value [get_property $pin arrival_max_$edge]
+    } else {
+      set arrival [get_property $pin arrival_max_$edge]
+      set slack [get_property $pin slack_max_$edge]
+      if {$arrival eq "" || $slack eq "" || [string is alpha -strict [string trimleft $slack -]]} continue
+      set value [expr {$arrival + $slack}]
+    }
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} continue
+    lappend values $value
+  }
+  if {![llength $values]} { return "" }
+  if {$kind eq "arrival_max"} {
+    return [tcl::mathfunc::max {*}$values]
+  }
+  tcl::mathfunc::min {*}$values
+}
+
 if {$mode eq "func" && !$propagated} {
   lappend failures "core_clk skew not measured, because the netlists have no clock tree"
 } elseif {$mode eq "func"} {
@@ -278,6 +319,52 @@ if {$mode eq "func" && !$propagated} {
       [llength $port_clock_pins] [lindex $spread 0] [mean_arrival $port_clock_pins]]
   } else {
     lappend failures "no port register found on core_clk"
+  }
+
+  # Shard port budgets
+  # The shard is signed off alone with its ports given a share of the period outside it,
+  # counted from the mean clock arrival at its registers (its constraints' input and output
+  # delays). Here that share is measured on the flat paths: for an input, the late arrival at
+  # the shard's pin less that mean; for an output, the period and the mean less the required
+  # time at the pin and the setup uncertainty, which the shard's own analysis takes apart.
+  lassign [shard_port_budget] input_budget output_budget scan_budget uncertainty
+  set period [get_property [get_clocks core_clk] period]
+  set worst {}
+  foreach shard $shards {
+    set mean [mean_arrival [get_pins [lsearch -all -inline -glob [lmap pin $shard_pins { get_full_name $pin }] $shard/*]]]
+    foreach pin [get_pins $shard/* -filter "direction == input"] {
+      set name [get_full_name $pin]
+      if {$name eq "$shard/core_clk"} continue
+      set arrival [pin_time $pin arrival_max]
+      if {$arrival eq ""} continue
+      set class [expr {[string match $shard/scan_* $name] ? "scan inputs" : "inputs"}]
+      set outside [expr {$arrival - $mean}]
+      if {![dict exists $worst $class] || $outside > [lindex [dict get $worst $class] 0]} { dict set worst $class [list $outside $name] }
+    }
+    foreach pin [get_pins $shard/* -filter "direction == output"] {
+      set name [get_full_name $pin]
+      set required [pin_time $pin required_max]
+      if {$required eq ""} continue
+      set class [expr {[string match $shard/scan_* $name] ? "scan outputs" : "outputs"}]
+      set outside [expr {$period + $mean - $required - $uncertainty}]
+      if {![dict exists $worst $class] || $outside > [lindex [dict get $worst $class] 0]} { dict set worst $class [list $outside $name] }
+    }
+  }
+  foreach {direction budget} [list inputs $input_budget outputs $output_budget "scan inputs" $scan_budget "scan outputs" $scan_budget] {
+    if {![dict exists $worst $direction]} {
+      lappend failures "no timed shard $direction"
+      continue
+    }
+    set found [dict get $worst $direction]
+    say [format "flat_timing:   shard %s use up to %.1f ps outside the shard at %s (budget %.1f ps)" \
+      $direction [lindex $found 0] [lindex $found 1] $budget]
+    with_output_to_variable path { report_checks -through [get_pins [lindex $found 1]] -path_delay max \
+      -format full_clock_expanded -digits 1 }
+    puts $report $path
+    if {[lindex $found 0] > $budget} {
+      lappend failures [format "shard %s take %.1f ps outside the shard, over the budget of %.1f ps" \
+        $direction [lindex $found 0] $budget]
+    }
   }
 }
 
