@@ -160,6 +160,7 @@ proc sram_tree_net {old_net x y depth} {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set path [linsert $path 0 [[[$driver getInst] findITerm A] getNet]]
   }
+  set ::sram_row_path $path
   set net [lindex $path [expr {min($depth, [llength $path] - 1)}]]
   puts [format "cts: SRAM row branch %s, %d buffers below the root on the way to leaf %s" [$net getName] \
     [lsearch $path $net] [$leaf getName]]
@@ -281,6 +282,52 @@ set_wire_rc -clock -layer $clock_wire_layer
 # the shards' insertion delay.
 estimate_parasitics -placement
 even_clock_tree $clock_max_skew
+
+# Row tap
+# The row's arrival follows the depth of the tree net that feeds it, and the tree's depth
+# follows the netlist: a tap two buffers below the root left the row 60 ps before the top's
+# registers in one build and inside them in another (run r26). The feed takes, of the nets
+# on the way from the root to the nearest leaf, the one that brings the mean arrival at the
+# SRAM clock pins nearest to the centre of the other registers', on placement estimates.
+proc clock_pin_arrivals {pins} {
+  lmap pin $pins { get_property $pin arrival_max_rise }
+}
+proc arrival_centre {arrivals} {
+  expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}
+}
+proc arrival_mean {arrivals} {
+  set sum 0.0
+  foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
+  expr {$sum / [llength $arrivals]}
+}
+if {$row_net ne ""} {
+  set sram_pins {}
+  set register_pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {$master in $srams} {
+      lappend sram_pins $pin
+    } elseif {$master ni $blocks} {
+      lappend register_pins $pin
+    }
+  }
+  set feed_input [[$block findInst clkbuf_sram_feed] findITerm A]
+  set best ""
+  foreach net [lrange $sram_row_path 1 end] {
+    $feed_input disconnect
+    $feed_input connect $net
+    estimate_parasitics -placement
+    set distance [expr {[arrival_centre [clock_pin_arrivals $register_pins]] - [arrival_mean [clock_pin_arrivals $sram_pins]]}]
+    puts [format "cts: SRAM row fed from %s (%d below the root), SRAMs %.1f ps before the registers' centre" \
+      [$net getName] [lsearch $sram_row_path $net] $distance]
+    if {$best eq "" || abs($distance) < abs([lindex $best 1])} { set best [list $net $distance] }
+  }
+  $feed_input disconnect
+  $feed_input connect [lindex $best 0]
+  estimate_parasitics -placement
+  puts [format "cts: SRAM row fed from %s, %.1f ps from the registers' centre" [[lindex $best 0] getName] [lindex $best 1]]
+}
+
 if {[info procs build_clock_trunk] ne ""} {
   build_clock_trunk
   balance_clock_branch

@@ -40,6 +40,12 @@ foreach inst [$block getInsts] {
 
 # Repair on extracted parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# A level with blocks brings its clock branches together on these parasitics first.
+if {[info exists clock_branch_tolerance]} {
+  source $flow_dir/$level/clock_balance.tcl
+  balance_routed_branches
+}
 remove_fillers
 global_route -start_incremental
 repair_design

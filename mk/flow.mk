@@ -55,10 +55,10 @@ script_scan_swap = flow/scan_swap.tcl
 script_place = flow/place.tcl flow/spares.tcl $(wildcard flow/$(1)/port_registers.tcl)
 script_scan_stitch = flow/scan_stitch.tcl
 script_placed = flow/repair.tcl
-script_cts = flow/cts.tcl $(wildcard flow/$(1)/clock_trunk.tcl)
+script_cts = flow/cts.tcl $(wildcard flow/$(1)/clock_trunk.tcl flow/$(1)/clock_balance.tcl)
 script_groute = flow/global_route.tcl
 script_route = flow/route.tcl
-script_eco = flow/eco.tcl
+script_eco = flow/eco.tcl $(wildcard flow/$(1)/clock_balance.tcl)
 script_final = flow/final.tcl
 output_stage = $(if $(filter synth,$(1)),synth.v,$(1).odb)
 

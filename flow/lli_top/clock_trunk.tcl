@@ -4,6 +4,7 @@
 
 set db [ord::get_db]
 set clock_net [[$block findBTerm core_clk] getNet]
+source [file dirname [info script]]/clock_balance.tcl
 proc um {value} { expr {double($value) / $::dbu} }
 
 # Shards and their clock pins
@@ -344,75 +345,6 @@ proc draw_way {net path pin {join 0}} {
   return $length
 }
 
-# Insertion delay of a shard from its timing view, at the slew at its clock pin: the middle
-# of its earliest and latest register, read from the rising clock tree path tables
-proc shard_insertion {slew} {
-  set view [open $::env(FLOW_BLOCK_VIEWS)/[lindex $::blocks 0]_SS.lib]
-  set templates {}
-  set template ""
-  set kind ""
-  set delays {}
-  while {[gets $view line] >= 0} {
-    if {[regexp {lu_table_template\((\S+)\)} $line -> template]} continue
-    if {$template ne "" && [regexp {index_1\("([^"]+)"\)} $line -> index]} {
-      dict set templates $template [split $index ,]
-      set template ""
-    } elseif {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> found]} {
-      set kind $found
-      set table ""
-    } elseif {$kind ne "" && [regexp {cell_rise\((\S+)\)} $line -> name]} {
-      set table $name
-    } elseif {$kind ne "" && $table ne "" && [regexp {values\("([^"]+)"\)} $line -> values]} {
-      dict set delays $kind [list [dict get $templates $table] [split $values ,]]
-      set kind ""
-    }
-  }
-  close $view
-  if {![dict exists $delays min] || ![dict exists $delays max]} {
-    error "clock_trunk: no clock tree path in the shard's view"
-  }
-  set insertion 0.0
-  foreach kind {min max} {
-    lassign [dict get $delays $kind] slews values
-    set last [expr {[llength $slews] - 1}]
-    if {$slew < [lindex $slews 0] || $slew > [lindex $slews $last]} {
-      error "clock_trunk: slew $slew ps lies outside the shard view's table"
-    }
-    for {set index 1} {$index < $last && [lindex $slews $index] < $slew} {incr index} {}
-    set low [lindex $slews [expr {$index - 1}]]
-    set high [lindex $slews $index]
-    set share [expr {($slew - $low) / ($high - $low)}]
-    set insertion [expr {$insertion + [lindex $values [expr {$index - 1}]] * (1 - $share) + [lindex $values $index] * $share}]
-  }
-  expr {$insertion / 2}
-}
-
-# Centre of the top's register and SRAM clock arrivals: the middle of the earliest and the
-# latest, as the skew budget counts it
-proc top_register_centre {} {
-  set arrivals {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {[get_property [get_property $pin instance] ref_name] ni $::blocks} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}
-}
-
-# Mean over the shards of the arrival at the clock pin and the insertion behind it
-proc shard_register_arrival {} {
-  set sum 0.0
-  foreach iterm $::shard_pins {
-    set pin [get_pins [[$iterm getInst] getName]/core_clk]
-    set slew [get_property $pin slew_max]
-    set insertion [shard_insertion $slew]
-    puts [format "clock_trunk: %s slew %.1f ps, arrival %.1f ps, insertion %.1f ps" [get_full_name $pin] $slew \
-      [get_property $pin arrival_max_rise] $insertion]
-    set sum [expr {$sum + [get_property $pin arrival_max_rise] + $insertion}]
-  }
-  expr {$sum / [llength $::shard_pins]}
-}
-
 # Parasitics of the drawn ways
 # Placement estimates know neither their width nor the turn of the west ways, so the ways
 # are extracted once they are drawn, and read again over every new estimate.
@@ -436,63 +368,16 @@ proc estimate_clock_parasitics {} {
   read_spef $::way_parasitics
 }
 
-# A delay buffer in front of the given input pins, beside the cell of the first of them
-proc delay_buffer {name iterms} {
-  set master [$::db findMaster $::clock_delay_buffer]
-  set input [[lindex $iterms 0] getNet]
-  lassign [[[lindex $iterms 0] getInst] getLocation] x y
-  set inst [odb::dbInst_create $::block $master $name]
-  $inst setLocation [expr {max(0, $x - [$master getWidth])}] $y
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block ${name}_out]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  return $inst
-}
-
-# Branches balanced
-# A shard's registers sit the shard's own insertion delay behind its clock pin, and the
-# centre of the top's registers must meet them. The number of delay buffers on each branch
-# is a setting, read off the flat check of the routed build: placement estimates put the
-# top's branch about 20 ps later than routed timing did, and a buffer chosen on them
-# (release 1.1's clock_delay_0) moved the centres 23 ps apart at SS. The estimate is only
-# reported here. The top's buffers stand at the root of its tree, where its trunk ends, and
-# the shards' ahead of their splitter, so that the four ways stay plain wire and alike.
+# Branch estimate at the clock tree stage
+# The branches are balanced after routing (flow/lli_top/clock_balance.tcl, run by the ECO
+# round), on extracted parasitics: placement estimates put the top's centre 20 to 40 ps
+# later against the shards than the routed layout. The estimate is only reported here.
 proc balance_clock_branch {} {
   extract_ways
   estimate_clock_parasitics
-  puts [format "clock_trunk: estimated before balance, top registers %.1f ps after the shards'" \
-    [expr {[top_register_centre] - [shard_register_arrival]}]]
-
-  set top_heads [lmap iterm [$::top_trunk_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-  set shard_heads [list [[$::block findInst clock_split] findITerm A]]
-  set count 0
-  foreach {branch buffers} $::clock_branch_delays {
-    for {set index 0} {$index < $buffers} {incr index} {
-      if {$branch eq "top"} {
-        set last [delay_buffer clock_delay_$count $top_heads]
-        set top_heads [list [$last findITerm A]]
-      } else {
-        set last [delay_buffer clock_delay_$count $shard_heads]
-        set shard_heads [list [$last findITerm A]]
-      }
-      puts "clock_trunk: [$last getName] ahead of the $branch branch"
-      incr count
-    }
-  }
-  estimate_clock_parasitics
-  puts [format "clock_trunk: estimated after balance, top registers %.1f ps after the shards' with %d delay buffers" \
-    [expr {[top_register_centre] - [shard_register_arrival]}] $count]
+  puts [format "clock_trunk: estimated at the clock tree stage, top registers %.1f ps after the shards'" \
+    [expr {[top_register_centre] - [shard_register_centre]}]]
 
   set_dont_touch [get_cells {clock_split clock_shard_* clock_top}]
   set_dont_touch [get_nets {clock_split_out clock_shard_*_out clock_top_out}]
-  if {$count} {
-    set_dont_touch [get_cells clock_delay_*]
-    set_dont_touch [get_nets clock_delay_*_out]
-  }
 }

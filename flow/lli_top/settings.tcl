@@ -73,13 +73,15 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # the middle of the row.
 set sram_row_driver {BUFx16f_ASAP7_75t_L 124.0 4.86}
 # The row's feed buffer (cell, and how many buffers below the tree's root the net lies that
-# it takes)
+# it first takes; the clock tree stage then moves it to the tree net that brings the row
+# nearest the registers' centre)
 set sram_row_feed {BUFx16f_ASAP7_75t_L 2}
-# Delay buffers of each branch, read off the flat check of the routed build (budget 20 ps
-# between the centres). One BUFx6f ahead of the splitter moves the shards about 16 ps later
-# at SS and 9 ps at FF. With it, and the shard's pins spread, the top's centre lay 33.8 ps
-# before the shards' at SS and 4.0 ps before at FF, so the branches take none.
-set clock_branch_delays {top 0 shards 0}
+# Branch balance (flow/lli_top/clock_balance.tcl): after routing, the centre of the top's
+# registers is brought within this distance (ps) of the shards' at SS, reckoned from the
+# shard view's clock latency, by delay buffers on the earlier branch. The budget between
+# the centres is 20 ps; the estimate lay within 6 ps of the flat check in run r26.
+set clock_branch_tolerance 10.0
+set clock_branch_max_delays 8
 set clock_ports {core_clk reg_clk}
 # Width and spacing of the trunk by layer (um)
 set clock_trunk_rule {M6 {0.288 0.072} M7 {0.032 0.032}}
