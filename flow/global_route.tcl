@@ -26,6 +26,13 @@ pad_listed_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute.congestion.rpt -allow_congestion
 
+# A level may end with a whole route: the incremental session routes again only the nets
+# that the repairs touched, in a few passes, and leaves what overflow they cannot move.
+if {[info exists final_route_iterations]} {
+  global_route -congestion_iterations $final_route_iterations \
+    -congestion_report_file $build/reports/groute.congestion.rpt -allow_congestion
+}
+
 # Reports
 estimate_parasitics -global_routing
 set report $build/reports/groute

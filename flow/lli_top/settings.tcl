@@ -100,6 +100,11 @@ set clock_pin_reach 0.4
 set hold_margin 10
 
 # Routing
+# The global route stage ends with a whole route of this many rounds at most (no early
+# end). After the repairs' incremental route, 15 gcell edges stood one track over the
+# adjusted capacity at the mouth of the page-buffer channel between u_ram1 and u_ram2; the
+# whole route left none (run r26).
+set final_route_iterations 150
 # M8 and M9 carry power only.
 # The shards' outputs stay off M2 and M3, whose resistance made a spine run too slow.
 set block_output_layers M4-M7
