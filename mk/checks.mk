@@ -324,6 +324,7 @@ check-spares: $(CHECK_SCRIPTS)/spares.py $(foreach level,$(CHECK_LEVELS),flow/$(
 	@mkdir -p $(CHECK_OUT)/spares
 	@status=0; $(foreach level,$(CHECK_LEVELS),\
 	  $(PYTHON_EXE) $(CHECK_SCRIPTS)/spares.py --level $(level) --def $($(level)_CHECK_DEF) $(spares_used_option) \
+	    --placed $(check_build_$(level))/reports/spares.rpt \
 	    --settings flow/$(level)/settings.tcl $(foreach lef,$(SPARE_CELL_LEFS),--lef $(lef)) \
 	    $(foreach lib,$(call check_libs,TT),--liberty $(lib)) --report $(CHECK_OUT)/spares/$(level).rpt || status=1;) \
 	exit $$status

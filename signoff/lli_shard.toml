@@ -67,7 +67,7 @@ name = "spare_group_removed"
 build = "python3 tests/faults/drop_spare_group.py build/lli_shard/final.def spare_2"
 command = "make check-spares CHECK_LEVELS=lli_shard"
 says = "spares: FAIL (lli_shard)"
-needs = ["build/lli_shard/final.def"]
+needs = ["build/lli_shard/final.def", "build/lli_shard/reports/spares.rpt"]
 
 # Release 3.0's speed grade: core_clk at 1 GHz or faster
 [[goal]]

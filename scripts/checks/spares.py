@@ -190,6 +190,21 @@ def read_def(path):
     return units, components, nets
 
 
+def read_placed(path):
+    """Groups of the placement stage's spare report: number to cell count."""
+    try:
+        with open(path) as report:
+            text = report.read()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+    placed = {}
+    for match in re.finditer(r"^\s*spare_(\d+)\s+.*\bat \([-0-9., ]+\) um, (\d+) cells\s*$", text, re.M):
+        placed[int(match.group(1))] = int(match.group(2))
+    if not placed:
+        raise CheckError(f"no spare group listed in {path}")
+    return placed
+
+
 def read_reach(path):
     try:
         text = open(path).read()
@@ -298,6 +313,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--used", help="spares taken by metal-only changes; none when not given")
+    parser.add_argument("--placed", required=True,
+                        help="the placement stage's report of the groups it made, each of which must be here")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -346,6 +363,16 @@ def main():
             groups.setdefault(int(match.group(1)), []).append((name, match.group(2), master, placement))
         if not groups:
             raise CheckError(f"no spare groups in {arguments.def_file}")
+
+        # Every group that the placement stage made must still be there, with its cells
+        placed = read_placed(arguments.placed)
+        for number, size in sorted(placed.items()):
+            if number not in groups:
+                failures.append(f"group spare_{number} placed by the flow ({size} cells) is missing")
+            elif len(groups[number]) != size:
+                failures.append(f"group spare_{number} has {len(groups[number])} of the {size} cells placed")
+        for number in sorted(set(groups) - set(placed)):
+            failures.append(f"group spare_{number} is not in the placement stage's list")
 
         # Content of a complete group: every kind at the largest count any group holds
         counts = {number: Counter(kind for _, kind, master, _ in members
