@@ -68,6 +68,14 @@ Die            109.782               109.890
 That is 5,781.1 over 11,133.6 um2, or 51.92%. These are the figures that the
 shard's floorplan log prints.
 
+This outline is the shard's from release 2.0 on, and the top's floorplan,
+spine and pins rest on it. The netlist of release 3.0, synthesized against
+the port budgets of 1.0 ns, counts 5,783.8 um2, which at 52% would round the
+square up by one site pair. So the core is now a setting of the shard
+(``core_size``), and the floorplan log prints the starting utilization
+instead: 51.95% for release 3.0, within the 0.5 that ``check-targets``
+allows around 52%.
+
 Macros
 ~~~~~~
 
@@ -86,6 +94,16 @@ the input registers, so they sit near the south edge where the ports are. They a
 above the core edge to leave room for the input registers under them, and
 stand either side of a 16.2 um gap at the centre with their pins facing each
 other (the west one mirrored). Each macro has a 2 um halo with no rows.
+
+A regfile's signal pins are 0.024 um squares on M4 at its edge, 0.024 um from
+its own M4 supply stripes, some of them in line with a stripe. When the pin
+column of the east regfile fell between two M5 tracks, the router reached its
+pins with vias on the track inside the macro, whose M4 landed on the stripes,
+and left 343 violations that did not close (run r26, with the outline one site
+pair wider). The floorplan therefore moves the east regfile east by sites
+until an M5 track runs through its pin column; at the held outline it stays
+where the centre puts it (x = 63.018 um). The west regfile's pins face east,
+and the track beyond them lies outside the macro.
 
 Pins
 ~~~~
@@ -121,6 +139,50 @@ puts it at the depth of the registers.
 
 At the clock tree stage (shard clock tree log, placement parasitics, SS) the
 tree reached 2,619 registers at 188.1 to 205.6 ps, a skew of 17.6 ps.
+
+Port budgets
+~~~~~~~~~~~~
+
+The shard is signed off alone, with a share of the period given to the top
+outside each port, counted from the mean clock arrival at the shard's
+registers (the shard's functional constraints). Every port meets a register
+at its pin, so the shard needs little of the period: about 100 ps for an input
+(its buffer, the wire and the setup) and about 190 ps for an output, which
+drives the spine's 42 fF from a flop clocked up to 15 ps after the mean. The
+top needs the rest, mostly for the spine. Up to release 2.1 each port had 60%
+outside (667 ps).
+
+For 1.0 ns the budgets were derived again from the flat paths. The flat
+timing check (``make check-timing``) measures, for every shard pin, the time
+the top takes outside: for an input, its latest arrival less the shard's mean
+clock arrival; for an output, the period and that mean less the pin's
+required time and the setup uncertainty. It fails where that exceeds the
+shard's budget. At SS, over the layouts of run r26:
+
+===================================== ============== ============== ===================================
+Layout of run r26 (budgets in, out)   Inputs (ps)    Outputs (ps)   Worst ports
+===================================== ============== ============== ===================================
+Trial (600, 600)                      701.1          623.4          ``ins_addr[29]``, ``st_clear_busy[2]``
+Trial shard, top's whole route        667.5          580.9          ``ins_addr[29]``, ``st_clear_busy[6]``
+720, 650; two branch delay buffers    694.1          733.7          ``lk_addr[39]``, ``res_hit``
+750, 770; five branch delay buffers   674.2          799.1          ``lk_addr[39]``, ``res_valid``
+720, 800                              660.7          722.8          ``ins_addr[9]``, ``res_slot[10]``
+720, 780                              722.7          404.0          ``lk_addr[39]``, ``res_hit``
+750, 780 (release 3.0)                701.6          657.2          ``ins_addr[12]``, ``res_valid``
+===================================== ============== ============== ===================================
+
+The top's side moves from layout to layout by up to 140 ps, because the top's
+repair works to the shard's timing view and spends any slack that the shard
+leaves at its pins: the longest were a lookup or insert address on the spine
+to an east shard (about ten repeaters from the distributor's register) and a
+result of ``u_shard3`` to the response merge in the west column. The budgets
+are therefore set as large as the shard can take: 750 ps before an input
+(leaving 220 ps, where the shard's input paths kept 3 ps at 750 in the flow's
+estimate) and 780 ps after an output (leaving 190 ps; at 800 ps the shard's
+``st_drop`` missed by 15 ps). The scan ports keep 600 ps, since in functional
+mode their paths only join the chains, and the top took up to 561 ps there.
+The budgets stand in the shard's constraints as variables, which the flat
+check reads, and the shard's sign-off configuration gives the same figures.
 
 Top
 ---
@@ -269,6 +331,24 @@ single edges stayed a track short where the M6 straps cross, and at 15% one
 edge on an SRAM's west side, which read data of the SRAMs further east
 crossed to a read-mux gate in the channel (run r15). With both, the top's
 global route ends with no overflow (run r16).
+
+Releases 2.0 and 2.1 left 8 gcell edges one track over the router's adjusted
+capacity at the top (3 in the shard). At 1.0 ns the first layout left 15 at
+the top, all at the mouth of the page-buffer channel between ``u_ram1`` and
+``u_ram2``, where the read mux (about 320 AO32 and AO221 cells in a 20 x
+24 um area) meets ``u_ram2``'s pins, and 7 in the shard, on M6 at the edges of
+the bloom regfiles, where M6 is the only east-west layer over their M1 to M4
+obstructions (Design review of release 2.0, RR-20). After the repairs the
+global route stage updates only the nets they touched, in a few passes. The
+top's stage now ends with a whole route of up to 150 rounds with no early end
+(``final_route_iterations``), which leaves none in release 3.0 and left none
+in the first layout it was tried on, though not in every layout of run r26. In
+the shard a whole route left 15 edges against 7, and taking the M6 straps off
+the regfiles left 36, so neither is used there. In release 3.0 the shard's
+global route also ends with none, with nothing changed at the regfiles: the
+netlist at 1.0 ns placed differently, and a later netlist may bring edges
+back there. The usage pictures (``doc/lli_top_usage.png``,
+``doc/lli_shard_usage.png``) are release 3.0's.
 
 Every register that drives an output port or takes its D from an input port,
 through buffers and inverters only, is placed on the free sites nearest its
@@ -523,29 +603,46 @@ tracks (see Metal over the blocks).
 The eight page-buffer SRAMs come off the tree builder's input and get a
 BUFx12f each beside their clock pin once the tree stands. The row has a
 driver of its own, a BUFx16f in the gap west of ``u_ram3`` (124.0, 4.86 um),
-which drives all eight. It takes a branch of its own from two buffers above
-the leaf nearest to it, through a BUFx16f feed buffer placed halfway, so that
-its long drop from the logic column loads no branch that also clocks
-registers. In release 1.1 seven of the SRAM buffers hung on one 329 um branch
+which drives all eight. It takes a branch of its own from the tree, through
+a BUFx16f feed buffer placed halfway, so that its long drop from the logic
+column loads no branch that also clocks registers. Which net of the tree
+feeds it follows the tree's depth, which follows the netlist: a fixed tap two
+buffers below the root left the row 60 ps before the top's registers in one
+layout of run r26 (top share 69.3 ps at SS, budget 45). The clock tree stage
+therefore tries each net on the way from the tree's root to the leaf nearest
+the row and keeps the one that brings the SRAMs' mean arrival nearest the
+centre of the top's other registers, on placement estimates, which err alike
+for both. In release 3.0 that is the net two buffers below the root, 10.5 ps
+from the centre (the clock tree log lists every try). In release 1.1 seven of the SRAM buffers hung on one 329 um branch
 and came up to 80 ps late at SS. A first try of the row driver on a register
 branch made that branch and the SRAMs 30 to 40 ps late (top share 46.3 ps at
 SS and 50.9 ps at FF).
 
-The balance between the branches is read off the flat timing check of the
-routed build, not off placement estimates, since estimates put the top's
-branch about 20 ps later than the routed timing did, and the delay buffer
-that release 1.1 chose on them moved the centres 23 ps apart. Wire delay does
-not scale with the corner while cell delay does, so a balance made at one
-corner moves at the other by about 40% of the cell delay that one branch has
-more than the other (Design review, DR-11). The top's branch also moves with
-every change to the top's placement, so the setting (``clock_branch_delays``
-in the top's settings) is read again off the flat check whenever the
-placement changes. One BUFx6f ahead of the splitter moves the shards about
-16 ps later at SS and 9 ps at FF. With the spares and the shard's spread
-pins, one such buffer left the top's centre 33.8 ps before the shards' at SS,
-so release 2.0 has none, and its centres lie 17.5 ps apart at SS and 5.0 ps
-at FF (table below). The clock tree stage still prints its estimate of the
-two centres for comparison.
+The balance between the branches is made after routing, on the extracted
+parasitics of the ECO round (``flow/lli_top/clock_balance.tcl``), and is
+derived there from the shard's timing view. A shard's registers sit behind
+its clock pin by the shard's insertion delay, which the view gives as its
+earliest and latest clock tree paths against the slew at the pin, without the
+constraints' late derate. So the stage takes the centre of the shards'
+registers as the late arrival at each shard's clock pin plus the view's
+insertion delay at that pin's slew times the late derate (1.05), and the
+centre of the top's registers and SRAMs from their own arrivals. Where the two
+lie more than 10 ps apart at SS, it puts BUFx6f delay buffers ahead of the
+earlier branch (the shards' splitter or the root of the top's tree, so that
+the four ways stay plain wire and alike), one at a time, until they lie
+within 10 ps, and fails if a buffer brings them no closer or eight do not
+suffice. Before release 3.0 the number of buffers was a setting read off the
+flat check of an earlier build (Design review of release 2.0, RR-19).
+
+The estimate on placement parasitics at the clock tree stage put the top's
+branch 20 to 40 ps later than the routed layout did, and is only printed. On
+the routed layout the estimate lay within 6 ps of the flat check: 5.5 ps
+(top after the shards) against 0.5 ps before at SS in release 3.0, which
+needed no buffer. Other layouts of run r26 took one, two and five buffers of
+about 16 ps each, and the flat check put their centres 2.2, 1.0 and 4.6 ps
+apart at SS. Wire delay does not scale with the corner while cell delay does,
+so the balance moves at FF by about 40% of the cell delay that one branch has
+more than the other (Design review, DR-11); the flat check holds both corners.
 
 Skew through the hierarchy is limited to 100 ps. We first split it as four
 shares that add up (35 ps inside a shard, 35 ps among the top's registers and
@@ -742,12 +839,16 @@ R c L + r c L^2 / 2 (Elmore). With the signal wire of the platform's
 values the flow routes on) and R = 6.8 kohm for an x1 gate at SS (the slope of
 AO32x1's delay table), a leg costs:
 
-======= ========== ============ ============ ========= ================
-Level   Reach      R c L        r c L^2 / 2  Two legs  Share of 1,111 ps
-======= ========== ============ ============ ========= ================
-Shard   22 um      25.9 ps      1.4 ps       55 ps     5%
-Top     61 um      71.9 ps      10.4 ps      165 ps    15%
-======= ========== ============ ============ ========= ================
+======= ========== ============ ============ ========= ========== ==========
+Level   Reach      R c L        r c L^2 / 2  Two legs  Of 1.111   Of 1.000
+                                                       ns         ns
+======= ========== ============ ============ ========= ========== ==========
+Shard   22 um      25.9 ps      1.4 ps       55 ps     5%         5.5%
+Top     61 um      71.9 ps      10.4 ps      165 ps    15%        16.5%
+======= ========== ============ ============ ========= ========== ==========
+
+The reaches were set at 900 MHz and are kept at 1 GHz, where the two legs
+take 5.5% and 16.5% of the period.
 
 In the routed levels of run r21 (flow extraction, SS), 2.2% of the shard's
 ``core_clk`` endpoints have less than 55 ps of setup slack and 0.5% of the
@@ -778,8 +879,19 @@ lists them with their positions). In its ECO session it does the following:
   turned into special wiring. The touched nets are routed there on M1 to M4
   and their wiring is spliced into the patched DEF, whose other text stays
   as it was.
+- A net that existed before the change and gains or loses a sink keeps its
+  wiring, and only the new branch is routed, from the nearest point of the
+  old wiring to the spare's pin. A net is routed whole again only where its
+  old wiring cannot be kept, and the change's record then says which net and
+  why. Release 2.1's route did not do this: it took the whole wiring off all
+  15 touched nets, also off the three that existed in release 2.0 (the core
+  reset branch, write data bit 4 and the ``ERRORS`` select), and routed them
+  whole, so 134 wire segments became 238, the other sinks of those nets got
+  new wires, and the top's hold slack moved from +10.4 to +10.7 ps with no
+  trace of why (Design review of release 2.1, RR-23).
 
-Release 2.1 made the first such change (``mk/eco.mk``). ``flow/eco_plan.py``
+Release 2.1 made the first such change (``mk/eco.mk`` at its commit,
+944bdad; the stage left main with release 3.0). ``flow/eco_plan.py``
 finds the nets that it joins by simulating the routed netlist on random
 patterns and comparing each net with the change's signals, written from the
 registers, so no net name is copied by hand. It then takes the group whose
@@ -817,35 +929,43 @@ cells are the standard cells of LEF class CORE (taps, fillers, decaps and ties
 have classes of their own) without the spares and without the buffers and
 inverters on clock nets. The check fails when the largest distance from a
 logic cell to a complete group exceeds the level's ``spare_reach``, when a
-group is incomplete or none is found, and when the DEF or a LEF cannot be
-read. It also counts the spares apart from the logic, in
+group is incomplete or none is found, when a group that the placement stage
+lists in its report (``reports/spares.rpt`` of the level's build) is missing
+or short of cells, and when the DEF, a LEF or that report cannot be read. It also counts the spares apart from the logic, in
 ``build/checks/final/spares/LEVEL.rpt``:
 
-================================== ============ ============
-Figure                             Shard        Top
-================================== ============ ============
-Groups, all complete               25           27
-Spare cells                        375          405
-Spare area                         45.56 um2    47.63 um2
-Share of the cells' area           1.69%        2.06%
-Leakage at TT                      33.3 nW      35.0 nW
-Largest distance                   18.13 um     54.45 um
-Reach                              22 um        61 um
-================================== ============ ============
+================================== ============ ============ ============ ============
+Figure                             Shard, 2.0   Top, 2.0     Shard, 3.0   Top, 3.0
+================================== ============ ============ ============ ============
+Groups, all complete               25           27           25           24
+Spare cells                        375          405          375          360
+Spare area                         45.56 um2    47.63 um2    45.56 um2    42.34 um2
+Share of the cells' area           1.69%        2.06%        1.67%        1.80%
+Leakage at TT                      33.3 nW      35.0 nW      33.3 nW      29.4 nW
+Largest distance                   18.13 um     54.45 um     18.05 um     56.19 um
+Reach                              22 um        61 um        22 um        61 um
+================================== ============ ============ ============ ============
 
-The figures are release 2.0's (run r22). The cells' area counts every
+The figures are release 2.0's (run r22) and release 3.0's (run r27). The top
+of release 3.0 holds NAND2 where release 2.0's held AND2, since its netlist
+ranks NAND2 fifth (155 cells), and its group grid needed 24 groups. The cells' area counts every
 standard cell but fillers and decaps, spares included. The
 kit's TT Liberty gives leakage by state only, so the check takes the state
 with every input low for a gate and the mean over states for a flop. With
 group ``spare_2`` taken out of the routed shard
 (``tests/faults/drop_spare_group.py``, the fault ``spare_group_removed`` of the
-shard's sign-off configuration) the check fails, because cells that it served
-then lie 24.67 um from the nearest group (run r21; 25.16 um on release 2.0's
-shard).
+shard's sign-off configuration) the check failed up to release 2.1 because
+cells that it served then lay beyond the reach (24.67 um in run r21, 25.16 um
+on release 2.0's shard). In the first layout at 1.0 ns every cell still lay
+within 22 um of another group and the check passed without ``spare_2``, so it
+now also holds the placement stage's list of groups, and fails on the missing
+group (run r26).
 
 A metal-only change leaves the spares it takes in the DEF, rewired, and its
 ECO stage lists them in ``eco/spares_used.txt``, one line per spare with its
-level and the change that took it::
+level and the change that took it. Release 3.0 is built from the RTL, so the
+list left main with release 2.1's ECO level, every group is whole, and the
+check passes with no list. Release 2.1's list read::
 
   # level    instance             change
   lli_top    spare_0_AO221_1      errors_drain_stalled

@@ -3,15 +3,14 @@ Line log index: integration
 
 The line log index is delivered as one hard block, ``lli_top``, of 270.216 x
 405.270 um with the four shards inside it. It takes two clocks (``core_clk``
-at 900 MHz and ``reg_clk`` at 50 MHz), has all its signal pins on the west
+at 1 GHz from release 3.0, 900 MHz before, and ``reg_clk`` at 50 MHz), has all its signal pins on the west
 edge and its supply pins on M9, and leaves one M7 track in four free over the
 whole block for the controller's own nets. What the ports do is in Line log
 index: interface. How the block is laid out is in Line log index: floorplan.
 
 The tables below marked as generated are written by
 ``scripts/integration_tables.py`` from the hand-off views of the release build
-(``python3 scripts/integration_tables.py --signoff signoff/lli_top_eco.toml``
-from the top of the checkout, since the top handed off is release 2.1's). Run
+(``python3 scripts/integration_tables.py`` from the top of the checkout). Run
 it again whenever the views are rebuilt. It stops with an error rather than
 write a table it could not fill from the views.
 
@@ -72,7 +71,7 @@ Modes
 ========== =========== ================= ================= =====================
 Mode       ``scan_en`` ``core_clk``      ``reg_clk``       Constraints
 ========== =========== ================= ================= =====================
-func       0           1.111 ns          20 ns             ``lli_top.func.sdc``
+func       0           1.000 ns          20 ns             ``lli_top.func.sdc``
 shift      1           10 ns             10 ns             ``lli_top.shift.sdc``
 ========== =========== ================= ================= =====================
 
@@ -132,12 +131,12 @@ Resets
 ============== ========================================================================
 Port           What the integrator must guarantee
 ============== ========================================================================
-``core_clk``   900 MHz with jitter inside the 30 ps setup uncertainty. It must run while
+``core_clk``   1 GHz with jitter inside the 30 ps setup uncertainty. It must run while
                ``core_rst_n`` is asserted.
 ``reg_clk``    50 MHz, of any phase against ``core_clk``. It must run while either
                reset is asserted.
 ``core_rst_n`` Asserted and released synchronously to ``core_clk``, within the request
-               port's 400 ps budget, and held low for at least 40 ns (36 cycles).
+               port's 400 ps budget, and held low for at least 40 ns (40 cycles).
 ``reg_rst_n``  Asserted and released synchronously to ``reg_clk``, within the register
                port's 8 ns budget, and held low for at least 40 ns (2 cycles).
 ============== ========================================================================
@@ -188,7 +187,7 @@ Port budgets
 A budget is the time a path may take outside the block. The functional
 budgets come from the top's locked sign-off limits: 400 ps for the append and
 lookup requests, 450 ps for the response and 500 ps for the drain, out of the
-1.111 ns period, and 8 ns of the 20 ns period for the register port. The core
+1.000 ns period of release 3.0 (1.111 ns before), and 8 ns of the 20 ns period for the register port. The core
 reset and the scan ports are timed like the requests in functional mode and
 the register reset like the register port. In shift every port has 40% of the
 10 ns period. Minimum delays are 0 throughout.

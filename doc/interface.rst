@@ -12,14 +12,15 @@ Clocks and resets
 ============== ===== ==========================================================
 Port           Dir   Meaning
 ============== ===== ==========================================================
-``core_clk``   in    900 MHz (1.111 ns). Clocks every port except ``cfg_*``.
+``core_clk``   in    1 GHz (1.000 ns) from release 3.0; 900 MHz (1.111 ns) in
+                     releases 1.0 to 2.1. Clocks every port except ``cfg_*``.
 ``core_rst_n`` in    Active low, synchronous to ``core_clk``.
 ``reg_clk``    in    50 MHz, asynchronous to ``core_clk``. Clocks ``cfg_*``.
 ``reg_rst_n``  in    Active low, synchronous to ``reg_clk``.
 ============== ===== ==========================================================
 
 Each reset must be held for at least 40 ns, which is two ``reg_clk`` periods
-and 36 ``core_clk`` periods. The derivation is in the specification.
+and 40 ``core_clk`` periods at 1 GHz. The derivation is in the specification.
 
 The ready outputs are registers, so they fall at the first edge that samples
 ``core_rst_n`` low. A beat or lookup taken at that same edge is lost to the

@@ -4,9 +4,11 @@ Line log index: specification
 The line log index sits behind the host fabric of a CXL.mem SSD controller.
 Every dirty 64-byte line that the host writes is appended to an on-die log, and
 the index remembers, for each line address, the log slot of its newest copy. A
-lookup returns hit and slot, or miss. There is one index per controller. It is
-built on ASAP7 at 900 MHz as a top level, ``lli_top``, holding four copies of
-one hardened shard, ``lli_shard`` (instances ``u_shard0`` to ``u_shard3``).
+lookup returns hit and slot, or miss. There is one index per controller. From
+release 3.0 ``core_clk`` runs at 1 GHz (1.000 ns); releases 1.0 to 2.1 ran at
+900 MHz (1.111 ns) with the same function, ports and outlines. It is
+built on ASAP7 as a top level, ``lli_top``, holding four copies of one
+hardened shard, ``lli_shard`` (instances ``u_shard0`` to ``u_shard3``).
 
 What the ports do is in the interface document (Line log index: interface).
 This document says how the block does it, and gives the partition interface
@@ -245,8 +247,9 @@ Both resets are synchronous and active low. Each must last at least 40 ns:
 two ``reg_clk`` periods, because a request that the front end held before both
 resets can take a ``reg_clk`` period to fall and two ``core_clk`` cycles to
 pass the synchronizer, and the core must not leave reset while it still sees
-that request. 40 ns is 36 ``core_clk`` cycles, which also covers every core
-pipeline (10 stages) and the three-stage handshake synchronizers.
+that request. 40 ns is 40 ``core_clk`` cycles at 1 GHz (36 at 900 MHz), which
+also covers every core pipeline (10 stages) and the three-stage handshake
+synchronizers.
 
 A core reset clears the core pipelines, the window, stash, credits, counters
 and the ring. Bank and bloom contents are then cleared by the scanner in 256
@@ -340,7 +343,16 @@ and ``tests/``, and nothing else in the RTL changed. The RTL is frozen again
 at the release 2.0 commit, and the next change is planned as a metal-only ECO
 on the spare cells (see the floorplan document, section Spare cells).
 
-For release 2.1 the freeze is lifted for one change alone, bit 4 of
-``ERRORS``. It is made as a patch, and ``eco/rtl.patch`` and ``eco/tb.patch``
-are applied to a copy of the sources by ``make eco-src``. So ``rtl/`` stays
-release 2.0's source, and release 2.0 still builds from main.
+For release 2.1 the freeze was lifted for one change alone, bit 4 of
+``ERRORS``. It was made as a patch: at release 2.1's commit ``eco/rtl.patch``
+and ``eco/tb.patch`` are applied to a copy of the sources by ``make
+eco-src``, so there ``rtl/`` stays release 2.0's source and release 2.0 builds
+too.
+
+Release 3.0, the 1 GHz grade, is the next base built from the RTL. The patches
+of release 2.1 went into the sources, ``eco/rtl.patch`` into ``rtl/`` and
+``eco/tb.patch`` into ``tb/``, and nothing else: the bench is release 2.1's
+with its patch applied, and it is held unchanged while the grade is closed.
+The planted fault of bit 4 patches ``rtl/`` and is a fault of the top. No RTL
+change was made for timing. The RTL is frozen again at the release 3.0 commit;
+release 2.1 builds from its own commit, 944bdad.

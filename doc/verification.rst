@@ -286,9 +286,10 @@ Release 2.1: ERRORS bit 4
 -------------------------
 
 Release 2.1 adds bit 4 of ``ERRORS`` (drain stalled). Like the RTL, the bench
-change is a patch (``eco/tb.patch``) on a copy of the sources, so ``tb/``
-stays release 2.0's bench and ``signoff/lli_top.toml`` still runs it.
-``signoff/lli_top_eco.toml`` runs the patched bench on the patched RTL.
+change was a patch (``eco/tb.patch``) on a copy of the sources, so ``tb/``
+stayed release 2.0's bench and ``signoff/lli_top.toml`` still ran it, while
+``signoff/lli_top_eco.toml`` ran the patched bench on the patched RTL. Release
+3.0 applied both patches to ``rtl/`` and ``tb/`` (see Release 3.0 below).
 
 Every ``ERRORS`` check now compares five bits. The run gives bits 3:0 as
 before, and bit 4 comes from the bench's own stall count. The bench expects
@@ -370,10 +371,11 @@ bit-4 checks and 3,078 for the sweep. The
 12 runs of the patched bench also pass in the four-state simulator, which
 finds the same offset.
 
-The planted fault ``tests/faults/errors_bit4_clear.patch`` edits
+The planted fault ``tests/faults/errors_bit4_clear.patch`` edited
 ``eco/rtl.patch`` so that the clear takes bits 3:0 of the written data only,
-and bit 4 is never cleared. It stands in the ECO level's configuration as a
-fault that the bench must fail. In a copy of the project with the fault
+and bit 4 is never cleared. It stood in the ECO level's configuration as a
+fault that the bench must fail; from release 3.0 it edits
+``rtl/top/lli_top_registers.v`` the same way and stands in the top's. In a copy of the project with the fault
 applied, ``drain_stall`` failed and the other 11 runs passed::
 
     BENCH FAIL: 5 errors in run drain_stall, first: ERRORS after writing 1 to bit 4 reads 00000010, expected 00000000
@@ -406,6 +408,32 @@ engine's load condition for its origin register, the merge term of window
 entry 12 in shard 1 with ``arrival_valid`` stuck at 0, and two terms of the
 scanner's invalidate cancel (the row compare of way 1 in shard 3 inverted,
 and the engine's write of way 2 in shard 2 stuck at 1).
+
+Release 3.0: the bench held
+---------------------------
+
+Release 3.0 is the 1 GHz grade, with the function of release 2.1. Its bench
+is release 2.1's with ``eco/tb.patch`` applied, and it is held unchanged
+while the grade is closed: the sign-off's ``lock`` check compares
+``tb/lli_tb.sv`` and ``tb/lli_tb_runs.svh`` with the held copies. No RTL
+change was made for timing, so the bench runs on the sources of release 2.1
+with both patches applied. The sign-off passes ``+period_ns=1`` to the bench
+(its own default is 1.111 ns), so the 12 runs clock ``core_clk`` at 1.0 ns; the
+bench checks cycles, and the period changes no result. A bench item that
+failed on this design would be listed in ``signoff/pending`` with its figure
+and cause; none did.
+
+With ``period_ns`` at 1.0 in both levels' design files, ``signoff run
+--only lock,design,bench`` passed at both levels on the held bench (15 of 15
+items in the shard, 16 of 16 at the top). The planted faults of the top, the
+``DRAIN_STALLS`` counter with bit 8 stuck and bit 4 of ``ERRORS`` not cleared
+by its write, both patch ``rtl/`` now and both fail the bench.
+
+Still unchecked from the ports (Design review of release 2.1, RR-22): the
+set-over-clear rule of ``ERRORS`` bits 3:0. A clear-wins fault confined to
+those bits would not be seen, although the five bits share one expression and
+the bit-4 sweep exercises it. The check needs a bench change, so it comes
+with the next functional change.
 
 Other checks
 ------------

@@ -57,6 +57,10 @@ r24     lli_top_eco  clean, PASS       +123.5  0     +10.7 8 (base)   0     61,5
 r25     lli_shard    release, PASS     +23.7   0     +11.5 3          0     6,058        ``r25_release``
 r25     lli_top_eco  release, PASS     +123.5  0     +10.7 8 (base)   0     61,574       ``r25_release``
 r25     lli_top      clean, PASS       +123.8  0     +10.4 8          0     61,574       ``r25_release``
+r26     lli_shard    sign-off, FAIL    +32.9   0     +12.4 7          0     6,056        ``r26_grade_1ghz``
+                     (faults), trial
+r26     lli_top      sign-off, FAIL    +55.3   0     +12.4 15         0     61,593       ``r26_grade_1ghz``
+                     (levels), trial
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
