@@ -38,7 +38,7 @@ set_load 10 [get_ports core_clk]
 # and up to 799 ps after an output pin (the shard needs 190 ps of its own there at 42 fF, so 780 ps), from u_shard3's result to the response merge in the
 # west column. Inside, every port meets a register at its pin. The scan ports keep 60% of
 # the period, since in functional mode their paths only join the chains.
-set input_budget 750
+set input_budget 730
 set output_budget 780
 set scan_budget 600
 source /opt/signoff/sdc.tcl

@@ -375,7 +375,7 @@ puts "cts: [llength $clock_cells] clock cells frozen"
 # Repair
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 pad_listed_cells
 detailed_placement

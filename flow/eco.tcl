@@ -44,12 +44,26 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 # A level with blocks brings its clock branches together on these parasitics first.
 if {[info exists clock_branch_tolerance]} {
   source $flow_dir/$level/clock_balance.tcl
+  balance_routed_sram_row
   balance_routed_branches
 }
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+
+# Setup is repaired with grounded wires on the M7 tracks that the chip may use over the
+# level, as check-coupling bounds them, where the level gives that pattern: the chip's
+# wires there cost the top 26 to 52 ps of setup at SS in run r26, more than a margin held
+# for them. They are taken away again before the hold repair and the route.
+if {[info exists coupling_fill]} {
+  set fill [coupling_fill_wires {*}$coupling_fill]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  repair_setup
+  odb::dbNet_destroy $fill
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  repair_setup
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move: the others are locked while they are legalized.
@@ -87,7 +101,7 @@ global_route -end_incremental -congestion_report_file $build/reports/eco.congest
 filler_placement [lsearch -all -inline $filler_cells FILLER*]
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build/reports/eco.drc.rpt -bottom_routing_layer M1 \
+detailed_route -output_drc $build/reports/eco.drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer [lindex [split $signal_layers -] end]
 
 # Where the patch does not route clean around the old wires, every signal net is routed
@@ -105,7 +119,7 @@ if {$violations > 0} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -congestion_report_file $build/reports/eco.congestion.rpt -allow_congestion
-  detailed_route -output_drc $build/reports/eco.drc.rpt -bottom_routing_layer M1 \
+  detailed_route -output_drc $build/reports/eco.drc.rpt -bottom_routing_layer M2 \
     -top_routing_layer [lindex [split $signal_layers -] end]
 }
 check_antennas

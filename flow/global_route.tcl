@@ -20,7 +20,7 @@ global_route -congestion_report_file $build/reports/groute.congestion.rpt -allow
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 pad_listed_cells
 detailed_placement

@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 buffer_ports -inputs
 repair_design
-repair_timing -setup -repair_tns 100
+repair_setup
 
 # Legal placement
 pad_listed_cells

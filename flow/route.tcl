@@ -7,7 +7,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $::env(THREADS)
 keep_trunk_layers
 keep_block_output_layers
-detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer M1 \
+# Routing starts on M2, as in the platform's own flow, and M1 serves the pins only. The
+# kit's deck holds V0 to the width of the M1 over it (rule V0.M1.AUX.3), which the router's
+# rules do not know: an M1 jog of the router over a cell's V0 broke it in the top of run r26.
+detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer [lindex [split $signal_layers -] end]
 
 check_antennas

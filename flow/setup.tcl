@@ -98,6 +98,36 @@ proc read_flow_constraints {} {
   source $::platform/setRC.tcl
 }
 
+# Setup repair
+# A level may keep setup slack in hand (setup_margin, ps) for what its sign-off adds later,
+# such as the coupling of the chip's wires over it.
+proc repair_setup {} {
+  set margin [expr {[info exists ::setup_margin] ? $::setup_margin : 0}]
+  repair_timing -setup -repair_tns 100 -setup_margin $margin
+}
+
+# Grounded minimum-width wires on every track of a layer at a pitch from an offset (um),
+# over the whole die, on a special net of their own, which the caller destroys
+proc coupling_fill_wires {layer pitch offset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  set half [expr {[$tech_layer getWidth] / 2}]
+  set die [$block getDieArea]
+  set fill [odb::dbNet_create $block coupling_fill]
+  $fill setSpecial
+  $fill setSigType GROUND
+  set wire [odb::dbSWire_create $fill ROUTED]
+  set step [expr {round($pitch * $dbu)}]
+  set count 0
+  for {set x [expr {[$die xMin] + round($offset * $dbu)}]} {$x + $half <= [$die xMax]} {incr x $step} {
+    odb::dbSBox_create $wire $tech_layer [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [$die yMax] STRIPE
+    incr count
+  }
+  puts [format "coupling fill: %d grounded %s wires at a %.3f um pitch" $count $layer $pitch]
+  return $fill
+}
+
 # Padding
 # One site each side of every scan flop and of every cell with five or more signal pins. It
 # is set by master, so that cells which repair adds or resizes later are padded too, and

@@ -41,7 +41,7 @@ load_ff = 42.0
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.0, 0.73]
 output_ns = [0.0, 0.78]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 42.0

@@ -63,6 +63,10 @@ set clock_ports core_clk
 # Repair
 # Hold inside a shard reads a few ps worse in flat timing than alone.
 set hold_margin 10
+# The chip's wires on the free M7 tracks over the shard (check-coupling, grounded) took
+# 6.6 ps of its setup slack at SS in run r26, where the repair had left 2.4 ps. It keeps
+# 15 ps in hand.
+set setup_margin 15
 
 # Routing
 # Global routing keeps a quarter of every layer in hand for the detailed route.

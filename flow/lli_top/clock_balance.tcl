@@ -138,6 +138,50 @@ proc delay_buffer {name iterms} {
   return $inst
 }
 
+# SRAM row balanced on the routed layout
+# The clock tree stage picks the row's tap from the nets of the tree, in steps of a tree
+# level (40 to 60 ps). Where the SRAMs' mean arrival still lies more than the tolerance
+# before the centre of the top's other registers, delay buffers go in front of the row's
+# driver one at a time. Returns the number of buffers.
+proc balance_routed_sram_row {} {
+  set block [ord::get_db_block]
+  set row [$block findInst clkbuf_sram_row]
+  if {$row eq "NULL"} { return 0 }
+  proc row_distance {} {
+    set srams {}
+    set others {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+      set master [get_property [get_property $pin instance] ref_name]
+      if {$master in $::blocks} continue
+      if {$master in $::srams} {
+        lappend srams [get_property $pin arrival_max_rise]
+      } else {
+        lappend others [get_property $pin arrival_max_rise]
+      }
+    }
+    set sum 0.0
+    foreach arrival $srams { set sum [expr {$sum + $arrival}] }
+    expr {([tcl::mathfunc::min {*}$others] + [tcl::mathfunc::max {*}$others]) / 2 - $sum / [llength $srams]}
+  }
+  set distance [row_distance]
+  puts [format "clock_balance: routed, SRAMs %.1f ps before the centre of the top's other registers" $distance]
+  set heads [list [$row findITerm A]]
+  set count 0
+  while {$distance > $::clock_branch_tolerance && $count < $::clock_branch_max_delays} {
+    set inst [delay_buffer clock_row_delay_$count $heads]
+    set heads [list [$inst findITerm A]]
+    set after [row_distance]
+    puts [format "clock_balance: clock_row_delay_%d ahead of the SRAM row, SRAMs %.1f ps before the centre" $count $after]
+    if {abs($after) >= abs($distance)} {
+      error "clock_balance: clock_row_delay_$count leaves the SRAM row no closer"
+    }
+    set distance $after
+    incr count
+  }
+  puts "clock_balance: $count delay buffers ahead of the SRAM row"
+  return $count
+}
+
 # Branches balanced on the routed layout
 # The distance between the centres is measured at the slow corner. Within the tolerance
 # nothing is added. Beyond it, delay buffers go in front of the earlier branch one at a

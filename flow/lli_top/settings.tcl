@@ -97,6 +97,11 @@ set clock_way_gap 0.288
 set clock_pin_reach 0.4
 
 # Repair
+# The chip may route on every reserved M7 track (0.256 um pitch from x 0.016 um), and
+# check-coupling bounds that with grounded wires there. The ECO round repairs setup with
+# those wires in place, and every setup repair keeps 10 ps in hand.
+set coupling_fill {M7 0.256 0.016}
+set setup_margin 10
 set hold_margin 10
 
 # Routing
