@@ -140,8 +140,8 @@ puts it at the depth of the registers.
 At the clock tree stage (shard clock tree log, placement parasitics, SS) the
 tree reached 2,619 registers at 188.1 to 205.6 ps, a skew of 17.6 ps.
 
-Port budgets
-~~~~~~~~~~~~
+Shard port budgets
+~~~~~~~~~~~~~~~~~~
 
 The shard is signed off alone, with a share of the period given to the top
 outside each port, counted from the mean clock arrival at the shard's
@@ -168,7 +168,8 @@ Trial shard, top's whole route        667.5          580.9          ``ins_addr[2
 750, 770; five branch delay buffers   674.2          799.1          ``lk_addr[39]``, ``res_valid``
 720, 800                              660.7          722.8          ``ins_addr[9]``, ``res_slot[10]``
 720, 780                              722.7          404.0          ``lk_addr[39]``, ``res_hit``
-750, 780 (release 3.0)                701.6          657.2          ``ins_addr[12]``, ``res_valid``
+750, 780                              701.6          657.2          ``ins_addr[12]``, ``res_valid``
+730, 780, margins (release 3.0)       701.5          654.3          ``ins_addr[25]``, ``st_init_done``
 ===================================== ============== ============== ===================================
 
 The top's side moves from layout to layout by up to 140 ps, because the top's
@@ -176,11 +177,14 @@ repair works to the shard's timing view and spends any slack that the shard
 leaves at its pins: the longest were a lookup or insert address on the spine
 to an east shard (about ten repeaters from the distributor's register) and a
 result of ``u_shard3`` to the response merge in the west column. The budgets
-are therefore set as large as the shard can take: 750 ps before an input
-(leaving 220 ps, where the shard's input paths kept 3 ps at 750 in the flow's
-estimate) and 780 ps after an output (leaving 190 ps; at 800 ps the shard's
-``st_drop`` missed by 15 ps). The scan ports keep 600 ps, since in functional
-mode their paths only join the chains, and the top took up to 561 ps there.
+are therefore set near what the shard can take: 730 ps before an input
+(leaving 240 ps; at 750 ps the shard's input paths kept only 3 ps, where the
+chip's M7 wires over the shard take up to 6.6 ps, see Metal over the blocks)
+and 780 ps after an output (leaving 190 ps; at 800 ps the shard's ``st_drop``
+missed by 15 ps). The scan ports keep 600 ps, since in functional mode their
+paths only join the chains, and the top took up to 564 ps there in release
+3.0. The top of release 3.0 leaves 28.5 ps of the input budget, the least
+margin of the three.
 The budgets stand in the shard's constraints as variables, which the flat
 check reads, and the shard's sign-off configuration gives the same figures.
 
@@ -345,9 +349,10 @@ top's stage now ends with a whole route of up to 150 rounds with no early end
 in the first layout it was tried on, though not in every layout of run r26. In
 the shard a whole route left 15 edges against 7, and taking the M6 straps off
 the regfiles left 36, so neither is used there. In release 3.0 the shard's
-global route also ends with none, with nothing changed at the regfiles: the
-netlist at 1.0 ns placed differently, and a later netlist may bring edges
-back there. The usage pictures (``doc/lli_top_usage.png``,
+global route ends with one edge over, on M6 in the halo west of the west
+regfile (x 37.62 um, y 31.92 um), one track over with free tracks, and the
+detailed route is clean; some layouts of run r26 had none there. This part of
+the review finding stays open. The usage pictures (``doc/lli_top_usage.png``,
 ``doc/lli_shard_usage.png``) are release 3.0's.
 
 Every register that drives an output port or takes its D from an input port,
@@ -612,8 +617,15 @@ layout of run r26 (top share 69.3 ps at SS, budget 45). The clock tree stage
 therefore tries each net on the way from the tree's root to the leaf nearest
 the row and keeps the one that brings the SRAMs' mean arrival nearest the
 centre of the top's other registers, on placement estimates, which err alike
-for both. In release 3.0 that is the net two buffers below the root, 10.5 ps
-from the centre (the clock tree log lists every try). In release 1.1 seven of the SRAM buffers hung on one 329 um branch
+for both. The tap moves the row in steps of a tree level, 30 to 60 ps, so
+after routing the ECO round puts BUFx6f delay buffers ahead of the row's
+driver while the SRAMs' mean lies more than 10 ps before the centre of the
+top's other registers on extracted parasitics (``flow/lli_top/clock_balance.tcl``).
+In one layout of run r26 the tap alone left them 22 ps early and the top's
+share at 45.1 ps. In release 3.0 the tap is the net two buffers below the
+root (8.8 ps from the centre by estimate, the clock tree log lists every try),
+and after routing one buffer moved the SRAMs from 12.1 ps before the centre to
+2.8 ps after it. In release 1.1 seven of the SRAM buffers hung on one 329 um branch
 and came up to 80 ps late at SS. A first try of the row driver on a register
 branch made that branch and the SRAMs 30 to 40 ps late (top share 46.3 ps at
 SS and 50.9 ps at FF).
@@ -629,18 +641,19 @@ insertion delay at that pin's slew times the late derate (1.05), and the
 centre of the top's registers and SRAMs from their own arrivals. Where the two
 lie more than 10 ps apart at SS, it puts BUFx6f delay buffers ahead of the
 earlier branch (the shards' splitter or the root of the top's tree, so that
-the four ways stay plain wire and alike), one at a time, until they lie
-within 10 ps, and fails if a buffer brings them no closer or eight do not
+the four ways stay plain wire and alike), one at a time, after the SRAM row
+is evened out, until they lie within 10 ps, and fails if a buffer brings them no closer or eight do not
 suffice. Before release 3.0 the number of buffers was a setting read off the
 flat check of an earlier build (Design review of release 2.0, RR-19).
 
 The estimate on placement parasitics at the clock tree stage put the top's
 branch 20 to 40 ps later than the routed layout did, and is only printed. On
-the routed layout the estimate lay within 6 ps of the flat check: 5.5 ps
-(top after the shards) against 0.5 ps before at SS in release 3.0, which
-needed no buffer. Other layouts of run r26 took one, two and five buffers of
-about 16 ps each, and the flat check put their centres 2.2, 1.0 and 4.6 ps
-apart at SS. Wire delay does not scale with the corner while cell delay does,
+the routed layout the estimate lay within about 6 ps of the flat check. In
+release 3.0 it put the top's registers 21.1 ps after the shards', and one
+buffer ahead of the splitter brought the centres to 1.6 ps apart at SS in the
+flat check (11.3 ps at FF). Other layouts of run r26 took none, two and five
+buffers of about 16 ps each, and the flat check put their centres 0.5, 1.0 and
+4.6 ps apart at SS. Wire delay does not scale with the corner while cell delay does,
 so the balance moves at FF by about 40% of the cell delay that one branch has
 more than the other (Design review, DR-11); the flat check holds both corners.
 
@@ -742,6 +755,26 @@ paths from them into the shards lose that time, which takes the top's setup
 from +71.6 ps to +48.0 ps. Inside a shard the M7 wires cost 5.6 ps of setup
 at most and nothing of hold. Since the bound keeps every margin, the top's M7
 signals are not kept off the shards' trunks.
+
+At 1.0 ns the repairs had left the levels less slack than the wires take. In
+run r26 the shard went from +2.4 to -4.2 ps at SS with the wires, and the top
+lost 26 to 52 ps, depending on how much of its critical wiring lay on M7 next
+to reserved tracks (from +46.8 to -5.2 ps in one layout). Two changes close
+it. Every setup repair keeps a margin (15 ps in the shard, 10 ps at the top,
+``setup_margin``), and the top's ECO round repairs setup with the check's
+grounded wires on every reserved track (``coupling_fill``) and takes them
+away before the hold repair and the route, so that the repair sees the
+capacitance the chip may add. Release 3.0's figures (run r27):
+
+============== ===================== ======================
+Level, corner  Setup (ps)            Hold (ps)
+============== ===================== ======================
+Top, SS        +38.9 to +14.6        +40.6 to +45.4
+Top, FF        +272.4 to +269.4      +13.9 to +14.0
+Shard, SS      +20.6 to +16.6        +33.9 to +31.2
+Shard, FF      +102.8 to +102.1      +13.6 to +13.6
+Flat, SS       +33.7 to +19.4        +33.9 to +33.9
+============== ===================== ======================
 
 Spare cells
 -----------
@@ -1034,6 +1067,17 @@ beside the outer via of a rail via stack, whose M2 the technology LEF ends
 2 nm past the cut. The floorplan stage therefore reads a run-time copy of the
 technology LEF with that end cap widened to 8 nm, so the router keeps the
 larger spacing. The deck and the design are unchanged.
+
+M1 under the router
+-------------------
+
+The deck also holds V0 to the width of the M1 above it, across that M1
+(V0.M1.AUX.3), and the router's rules do not carry that either. Up to run r26
+the detailed route could use M1, and in one layout of that run a router jog on
+M1 over the V0 of an OR2x2 input in the top's logic column (9.94, 284.98 um)
+broke the rule in a window that the sign-off's deck sampled. From release 3.0
+the detailed route starts on M2, as the platform's own flow does, and M1 serves
+the cells' pins only.
 
 Status
 ------

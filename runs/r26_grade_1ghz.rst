@@ -79,29 +79,50 @@ What followed
    9.6 ps, and at 800 ps its ``st_drop`` by 15.4 ps; at 720 ps the top took 722.7 ps
    before ``lk_addr[39]``. The budgets went to 750 ps before an input, 780 ps
    after an output and 600 ps for the scan ports (Line log index: floorplan,
-   Port budgets).
+   Shard port budgets).
+
+6. Sign-off of the build at 750 and 780 ps (commit 168dadf, ``make signoff``
+   in the development build, 50 min): SIGNOFF FAIL for both levels only on the
+   record of release 2.1 at the shard, and at the top on the record, the
+   shard's verdict (``levels``) and one DRC marker: V0.M1.AUX.3 at (9.94,
+   284.98 um), a router M1 jog over an OR2x2's V0. The own checks failed on
+   ``check-coupling``: with grounded wires on the free M7 tracks the shard
+   fell from +2.4 to -4.2 ps at SS and the top lost 26.1 ps. The shard's
+   setup slack in sign-off was +3.1 ps and its IR drop 0.55% (limit 0.6%).
+7. The detailed route starts on M2. Setup repairs keep a margin (shard 15 ps,
+   top first 35 ps); the top then held +46.8 ps as built but lost 52 ps with
+   the wires, on paths that the margin had not touched. The top's ECO round
+   now repairs setup with the wires in place, with a 10 ps margin, and the
+   shard's input budget went to 730 ps. The tree-level tap left the SRAM row
+   22 ps early (top share 45.1 ps); the ECO round now evens it out with delay
+   buffers after routing.
 
 Release 3.0's layout
 --------------------
 
-The last build (the content of commit 130b4b9):
+The last build (the content of commit 8590397):
 
 ================ =================== =================== ==================
 Stage            Shard setup (ps)    Top setup (ps)      Worst path
 ================ =================== =================== ==================
-Placed           +21.9               -78.7               shard: ``core_rst_n`` to a scanner pointer; top: ``u_distributor.lk_addr[34]`` to ``u_shard1``, before the clock tree
-Clock tree       +0.4                +67.3               shard: ``core_rst_n`` to a bloom clear row; top: ``u_distributor.ins_addr[17]`` to ``u_shard3``
-Final            +2.1                +30.9               shard: ``lk_addr[27]`` to ``lookup_address[27]``; top: ``u_distributor.ins_addr[12]`` to ``u_shard1``
+Placed           +48.2               -194.0              shard: ``core_rst_n`` to a bloom clear row; top: ``u_distributor.lk_addr[32]`` to ``u_shard1``, before the clock tree
+Clock tree       +5.5                +53.8               shard: ``core_rst_n`` to ``kick_limit[1]``; top: ``u_distributor.lk_addr[11]`` to ``u_shard3``
+Final            +23.2               +38.9               shard: ``ins_addr[3]`` to ``arrival_address[3]``; top: ``u_distributor.lk_addr[3]`` to ``u_shard1``
 ================ =================== =================== ==================
 
-The shard's worst paths are now its port paths, which the budgets leave
-220 and 190 ps. The clock tree stage fed the SRAM row two buffers below the
-root (10.5 ps from the registers' centre); the routed balance estimated the
-top 5.5 ps after the shards and added no buffer. Neither level's global route
-leaves an edge over the adjusted capacity, and both detailed routes are clean.
+The worst paths are the port paths of the shard, which its budgets leave 240
+and 190 ps, and the top's spine paths to them. The clock tree stage fed the
+SRAM row two buffers below the root; after routing one buffer moved the SRAMs
+from 12.1 ps before the top's registers' centre to 2.8 ps after it, and one
+buffer ahead of the splitter took the branches from 21.1 ps apart to 1.6 ps
+(flat, SS). The top's global route ends with no edge over the adjusted
+capacity; the shard's with one (M6, halo west of the west regfile). Both
+detailed routes are clean.
 
-Flat check: setup +2.4 ps and hold +33.0 ps at SS, setup +288.8 ps and hold
-+13.6 ps at FF. Skew shares at SS and FF: inside one shard 30.4 and 15.1 ps,
-all shards 35.4 and 18.1 ps, top 29.3 and 19.6 ps, centres 0.5 and 11.3 ps;
-through the hierarchy 35.4 and 30.2 ps. The top took up to 701.6 ps before
-an input, 657.2 ps after an output and 560.5 ps at the scan ports.
+Flat check: setup +33.7 ps at SS and +273.3 ps at FF, hold +33.9 ps at SS and
++12.8 ps at FF. Skew shares at SS and FF: inside one shard 31.9 and 21.7 ps,
+all shards 34.7 and 23.4 ps, top 36.9 and 32.1 ps, centres 1.6 and 11.3 ps;
+through the hierarchy 37.4 and 39.0 ps. The top took up to 701.5 ps before an
+input (budget 730), 654.3 ps after an output (780) and 563.5 ps at the scan
+ports (600). With the grounded M7 wires: shard +16.6 ps, top +14.6 ps, flat
++19.4 ps at SS. The sign-off of this commit is run r27.
