@@ -46,6 +46,8 @@ if {[info exists clock_branch_tolerance]} {
   source $flow_dir/$level/clock_balance.tcl
   balance_routed_sram_row
   balance_routed_branches
+  # The delay buffers' nets belong to the trunk, and keep to its layers like the rest.
+  keep_trunk_layers
 }
 remove_fillers
 global_route -start_incremental
