@@ -119,11 +119,18 @@ them, on the M5 track nearest the middle of the south edge.
 Power
 ~~~~~
 
-M1 rails follow the rows. M5 straps (0.12 um wide, 2.16 um pitch) carry the
+Rails on M1 and, from release 3.0, on M2 above them follow the rows, as in
+the platform's own grids. M5 straps (0.12 um wide, 2.16 um pitch) carry the
 supply up to M6 straps (0.288 um wide, 4.32 um pitch), and the M6 straps are
 the shard's VDD and VSS pins. The SRAMs have their supply pins on M4 along
 the whole macro and are reached by the M5 straps. The shard uses nothing above
 M6, so the top can run M7 over it.
+
+With M1 rails alone, a row that ends at a macro's halo can reach its first via
+of one net up to 1.9 um in, fed from one side only, where a strap pair
+straddles the row's end. At 1 GHz a clock buffer at such a row end, beside the
+west regfile, saw 0.70% of VSS drop (run r27), over the 0.6% allowed. The M2
+rails halve a rail's resistance, and the shard's drop is 0.31% (run r29).
 
 Clock
 ~~~~~
@@ -169,7 +176,8 @@ Trial shard, top's whole route        667.5          580.9          ``ins_addr[2
 720, 800                              660.7          722.8          ``ins_addr[9]``, ``res_slot[10]``
 720, 780                              722.7          404.0          ``lk_addr[39]``, ``res_hit``
 750, 780                              701.6          657.2          ``ins_addr[12]``, ``res_valid``
-730, 780, margins (release 3.0)       701.5          654.3          ``ins_addr[25]``, ``st_init_done``
+730, 780, margins                     701.5          654.3          ``ins_addr[25]``, ``st_init_done``
+730, 780, M2 rails (release 3.0)      693.5          715.4          ``ins_addr[29]``, ``st_clear_busy[0]``
 ===================================== ============== ============== ===================================
 
 The top's side moves from layout to layout by up to 140 ps, because the top's
@@ -182,9 +190,9 @@ are therefore set near what the shard can take: 730 ps before an input
 chip's M7 wires over the shard take up to 6.6 ps, see Metal over the blocks)
 and 780 ps after an output (leaving 190 ps; at 800 ps the shard's ``st_drop``
 missed by 15 ps). The scan ports keep 600 ps, since in functional mode their
-paths only join the chains, and the top took up to 564 ps there in release
-3.0. The top of release 3.0 leaves 28.5 ps of the input budget, the least
-margin of the three.
+paths only join the chains, and the top took up to 455 ps there in release
+3.0. The top of release 3.0 leaves 36.5 ps of the input budget and 64.6 ps of
+the output budget.
 The budgets stand in the shard's constraints as variables, which the flat
 check reads, and the shard's sign-off configuration gives the same figures.
 
@@ -349,10 +357,11 @@ top's stage now ends with a whole route of up to 150 rounds with no early end
 in the first layout it was tried on, though not in every layout of run r26. In
 the shard a whole route left 15 edges against 7, and taking the M6 straps off
 the regfiles left 36, so neither is used there. In release 3.0 the shard's
-global route ends with one edge over, on M6 in the halo west of the west
-regfile (x 37.62 um, y 31.92 um), one track over with free tracks, and the
-detailed route is clean; some layouts of run r26 had none there. This part of
-the review finding stays open. The usage pictures (``doc/lli_top_usage.png``,
+global route ends with five edges one track over, all on M6 at the edges of
+the west regfile (x 37.62 to 38.19 um and 45.60 to 46.17 um), each with free
+tracks, and the detailed route is clean; the M2 rails of release 3.0 (see
+Power) took M2 tracks there, and some layouts of run r26 had none. This part
+of the review finding stays open. The usage pictures (``doc/lli_top_usage.png``,
 ``doc/lli_shard_usage.png``) are release 3.0's.
 
 Every register that drives an output port or takes its D from an input port,
@@ -622,10 +631,10 @@ after routing the ECO round puts BUFx6f delay buffers ahead of the row's
 driver while the SRAMs' mean lies more than 10 ps before the centre of the
 top's other registers on extracted parasitics (``flow/lli_top/clock_balance.tcl``).
 In one layout of run r26 the tap alone left them 22 ps early and the top's
-share at 45.1 ps. In release 3.0 the tap is the net two buffers below the
-root (8.8 ps from the centre by estimate, the clock tree log lists every try),
-and after routing one buffer moved the SRAMs from 12.1 ps before the centre to
-2.8 ps after it. In release 1.1 seven of the SRAM buffers hung on one 329 um branch
+share at 45.1 ps. In release 3.0 the tap is the net three buffers below
+the root (7.7 ps from the centre by estimate; the clock tree log lists every
+try), and after routing the SRAMs lay 9.5 ps before the centre, so no buffer
+went in. In release 1.1 seven of the SRAM buffers hung on one 329 um branch
 and came up to 80 ps late at SS. A first try of the row driver on a register
 branch made that branch and the SRAMs 30 to 40 ps late (top share 46.3 ps at
 SS and 50.9 ps at FF).
@@ -649,11 +658,11 @@ flat check of an earlier build (Design review of release 2.0, RR-19).
 The estimate on placement parasitics at the clock tree stage put the top's
 branch 20 to 40 ps later than the routed layout did, and is only printed. On
 the routed layout the estimate lay within about 6 ps of the flat check. In
-release 3.0 it put the top's registers 21.1 ps after the shards', and one
-buffer ahead of the splitter brought the centres to 1.6 ps apart at SS in the
-flat check (11.3 ps at FF). Other layouts of run r26 took none, two and five
-buffers of about 16 ps each, and the flat check put their centres 0.5, 1.0 and
-4.6 ps apart at SS. Wire delay does not scale with the corner while cell delay does,
+release 3.0 it put the top's registers 33.2 ps after the shards', and two
+buffers ahead of the splitter brought them to 0.2 ps by the estimate and to
+4.5 ps before the shards' at SS in the flat check (7.0 ps after at FF). Other
+layouts of run r26 took none, one and five buffers of about 16 ps each, and
+the flat check put their centres 0.5, 1.6 and 4.6 ps apart at SS. Wire delay does not scale with the corner while cell delay does,
 so the balance moves at FF by about 40% of the cell delay that one branch has
 more than the other (Design review, DR-11); the flat check holds both corners.
 
@@ -764,16 +773,16 @@ it. Every setup repair keeps a margin (15 ps in the shard, 10 ps at the top,
 ``setup_margin``), and the top's ECO round repairs setup with the check's
 grounded wires on every reserved track (``coupling_fill``) and takes them
 away before the hold repair and the route, so that the repair sees the
-capacitance the chip may add. Release 3.0's figures (run r27):
+capacitance the chip may add. Release 3.0's figures (run r29):
 
 ============== ===================== ======================
 Level, corner  Setup (ps)            Hold (ps)
 ============== ===================== ======================
-Top, SS        +38.9 to +14.6        +40.6 to +45.4
-Top, FF        +272.4 to +269.4      +13.9 to +14.0
-Shard, SS      +20.6 to +16.6        +33.9 to +31.2
-Shard, FF      +102.8 to +102.1      +13.6 to +13.6
-Flat, SS       +33.7 to +19.4        +33.9 to +33.9
+Top, SS        +43.5 to +14.5        +41.6 to +41.8
+Top, FF        +292.1 to +287.3      +13.0 to +13.1
+Shard, SS      +18.1 to +16.8        +33.5 to +33.5
+Shard, FF      +104.1 to +103.4      +14.1 to +14.1
+Flat, SS       +22.6 to +16.9        +33.5 to +33.5
 ============== ===================== ======================
 
 Spare cells
@@ -970,18 +979,17 @@ or short of cells, and when the DEF, a LEF or that report cannot be read. It als
 ================================== ============ ============ ============ ============
 Figure                             Shard, 2.0   Top, 2.0     Shard, 3.0   Top, 3.0
 ================================== ============ ============ ============ ============
-Groups, all complete               25           27           25           24
-Spare cells                        375          405          375          360
-Spare area                         45.56 um2    47.63 um2    45.56 um2    42.34 um2
-Share of the cells' area           1.69%        2.06%        1.67%        1.80%
-Leakage at TT                      33.3 nW      35.0 nW      33.3 nW      29.4 nW
-Largest distance                   18.13 um     54.45 um     18.05 um     56.19 um
+Groups, all complete               25           27           25           25
+Spare cells                        375          405          375          375
+Spare area                         45.56 um2    47.63 um2    45.56 um2    44.10 um2
+Share of the cells' area           1.69%        2.06%        1.68%        1.90%
+Leakage at TT                      33.3 nW      35.0 nW      33.3 nW      32.4 nW
+Largest distance                   18.13 um     54.45 um     18.04 um     56.29 um
 Reach                              22 um        61 um        22 um        61 um
 ================================== ============ ============ ============ ============
 
-The figures are release 2.0's (run r22) and release 3.0's (run r27). The top
-of release 3.0 holds NAND2 where release 2.0's held AND2, since its netlist
-ranks NAND2 fifth (155 cells), and its group grid needed 24 groups. The cells' area counts every
+The figures are release 2.0's (run r22) and release 3.0's (run r29). The
+groups hold the same kinds as in release 2.0. The cells' area counts every
 standard cell but fillers and decaps, spares included. The
 kit's TT Liberty gives leakage by state only, so the check takes the state
 with every input low for a gate and the mean over states for a flop. With

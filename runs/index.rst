@@ -61,6 +61,10 @@ r26     lli_shard    sign-off, FAIL    +32.9   0     +12.4 7          0     6,05
                      (faults), trial
 r26     lli_top      sign-off, FAIL    +55.3   0     +12.4 15         0     61,593       ``r26_grade_1ghz``
                      (levels), trial
+r27     lli_shard    clean, FAIL (ir)  +21.2   0     +13.4 1          0     6,086        ``r27_record_ir``
+r28     lli_shard    clean, PASS       +21.4   0     +13.6 5          0     6,080        ``r28_record_compliance``
+r28     lli_top      clean, PASS,      +64.7   0     +13.0 0          0     61,585       ``r28_record_compliance``
+                     own check FAIL
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
