@@ -65,6 +65,8 @@ r27     lli_shard    clean, FAIL (ir)  +21.2   0     +13.4 1          0     6,08
 r28     lli_shard    clean, PASS       +21.4   0     +13.6 5          0     6,080        ``r28_record_compliance``
 r28     lli_top      clean, PASS,      +64.7   0     +13.0 0          0     61,585       ``r28_record_compliance``
                      own check FAIL
+r29     lli_shard    clean, PASS       +21.4   0     +13.6 5          0     6,080        ``r29_release_3_0``
+r29     lli_top      clean, PASS       +64.8   0     +13.0 0          0     61,585       ``r29_release_3_0``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
