@@ -67,6 +67,8 @@ r28     lli_top      clean, PASS,      +64.7   0     +13.0 0          0     61,5
                      own check FAIL
 r29     lli_shard    clean, PASS       +21.4   0     +13.6 5          0     6,080        ``r29_release_3_0``
 r29     lli_top      clean, PASS       +64.8   0     +13.0 0          0     61,585       ``r29_release_3_0``
+r30     lli_shard    release, PASS     +21.4   0     +13.6 5          0     6,080        ``r30_release``
+r30     lli_top      release, PASS     +64.8   0     +13.0 0          0     61,585       ``r30_release``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
