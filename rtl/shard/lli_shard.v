@@ -192,6 +192,7 @@ module lli_shard #(
   lli_shard_bloom u_bloom (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .read_enable     (bloom_read),
     .read_row0       (bloom_row0),
     .read_row1       (bloom_row1),
@@ -481,6 +482,7 @@ module lli_shard #(
       lli_shard_way u_way (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .indexed           (indexed),
         .generations       (generations),
         .init_write        (init_write),

@@ -6,6 +6,7 @@
 module lli_shard_bloom (
   input         clk,
   input         rst_n,
+  input         scan_en,
 
   input         read_enable,
   input  [6:0]  read_row0,
@@ -97,6 +98,7 @@ module lli_shard_bloom (
 
   lli_bloom_regfile u_regfile0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_row0),
     .read_data     (word0),
@@ -108,6 +110,7 @@ module lli_shard_bloom (
 
   lli_bloom_regfile u_regfile1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_row1),
     .read_data     (word1),

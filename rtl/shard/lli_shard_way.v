@@ -3,6 +3,7 @@
 module lli_shard_way (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input  [7:0]  indexed,
   input  [31:0] generations,
 
@@ -46,6 +47,7 @@ module lli_shard_way (
 
   lli_bank_ram u_bank (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable),
     .write      (write),
     .address    (address),
