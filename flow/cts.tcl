@@ -10,21 +10,41 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the
-# registers, so they come off here and go onto the register tree once it is built.
+# registers, so they come off here and go onto the register tree once it is built. Where a
+# clock gate of its own drives the pin, the gate comes off the tree instead and later
+# stands where the pin's buffer would, so that the gate is the buffer and the pin keeps
+# the registers' depth.
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $srams} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni $sram_clock_pins} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      set gate_clock [$gate findITerm CLK]
+      lappend sram_clocks $iterm [[$gate_clock getNet] getName]
+      dict set sram_gates [$iterm getName] $gate
+      $gate_clock disconnect
+      continue
+    }
     lappend sram_clocks $iterm [$net getName]
     $iterm disconnect
   }
 }
-puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins held off the tree"
+puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins held off the tree, [dict size $sram_gates] of them behind a clock gate"
 
 # Trunk of the level, where it has one of its own
 if {[file exists $flow_dir/$level/clock_trunk.tcl]} {
@@ -40,12 +60,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_i
 # of its own beside the pin, driven from the parent of the nearest leaf net, so that it sits
 # at the depth of the registers. Only leaves that reach the pin's old net through buffers
 # qualify, so that no clock gate lies between.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return "NULL"
-}
 proc buffered_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver [net_driver $net]
@@ -254,14 +268,28 @@ foreach {iterm old_net} $sram_clocks {
   } else {
     puts "cts: no strap pair within reach of [[$iterm getInst] getName]/[[$iterm getMTerm] getName], buffer at the halo"
   }
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  if {[dict exists $sram_gates [$iterm getName]]} {
+    # the pin's own clock gate, sized as the buffer, in the buffer's place
+    set buffer [dict get $sram_gates [$iterm getName]]
+    $buffer swapMaster [$db findMaster $sram_clock_gate]
+    if {$west} { set x [expr {$edge - [[$buffer getMaster] getWidth]}] }
+    if {$chosen ne ""} {
+      set x [site_x $block [expr {($x0 + $x1 - [[$buffer getMaster] getWidth]) / 2}] $pin_y]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm CLK] connect $parent
+    [$iterm getNet] setSigType CLOCK
+  } else {
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+  }
   puts [format "cts: %s/%s on %s, fed by %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$buffer getName] [$parent getName]]
   incr index

@@ -58,6 +58,9 @@ set clock_max_skew 30
 set clock_max_slew 50
 set sram_clock_pins {clk wclk rclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# An SRAM clock pin behind a clock gate of its own takes this gate in the buffer's place:
+# 30 ps into the pin's 25 fF at SS, as the buffer's 27.
+set sram_clock_gate ICGx8DC_ASAP7_75t_L
 set clock_ports core_clk
 
 # Repair
