@@ -73,3 +73,8 @@ needs = ["build/lli_shard/final.def", "build/lli_shard/reports/spares.rpt"]
 [[goal]]
 figure = "period_ns"
 max = 1.0
+
+# Release 3.1: the 1 GHz grade within release 2.1's power on the workload
+[[goal]]
+figure = "power_mw"
+max = 42.0

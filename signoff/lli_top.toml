@@ -299,3 +299,8 @@ fails = "bench"
 [[goal]]
 figure = "period_ns"
 max = 1.0
+
+# Release 3.1: the 1 GHz grade within release 2.1's power on the workload, shards included
+[[goal]]
+figure = "power_mw"
+max = 238.1
