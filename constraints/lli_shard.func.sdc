@@ -34,10 +34,12 @@ set_load 10 [get_ports core_clk]
 # Port budgets
 # Time outside the shard, counted from the mean clock arrival at the shard's registers. They
 # come from the flat paths of the layouts at 1.0 ns (Line log index: floorplan, Shard port
-# budgets): the top took up to 703 ps before an input pin, on the spine to an east shard,
-# and up to 799 ps after an output pin (the shard needs 190 ps of its own there at 42 fF, so 780 ps), from u_shard3's result to the response merge in the
-# west column. Inside, every port meets a register at its pin. The scan ports keep 60% of
-# the period, since in functional mode their paths only join the chains.
+# budgets), where the top's longest input runs along the spine to an east shard and its
+# longest output from u_shard3's result to the response merge in the west column. An output
+# keeps 190 ps inside the shard at 42 fF, so 780 ps. Inside, every port meets a register at
+# its pin. The scan ports keep 60% of the period, since in functional mode their paths only
+# join the chains. The top's layout repairs to these budgets through the shard's budget
+# view, and the flat check measures what it takes.
 set input_budget 730
 set output_budget 780
 set scan_budget 600

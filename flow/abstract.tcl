@@ -194,3 +194,40 @@ if {$corner eq "SS"} {
   puts "abstract: $reserved_tracks reserved M7 tracks opened in [join $rewritten {, }]"
 }
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
+
+# Mean core_clk arrival at the level's registers and SRAMs from its clock pin, late, for the
+# budget view that the level above repairs to (flow/budget_view.py). It depends on the
+# clock's slew at the pin, which the level above sets, so it is taken twice: with an ideal
+# edge, as the views are written, and with the slew of the driving cells in the level's
+# constraints, which is slower than the top delivers. The budget view uses whichever is
+# stricter for each port direction.
+proc mean_clock_arrival {clock_port} {
+  set port_arrival [get_property $clock_port arrival_max_rise]
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      error "abstract: no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [expr {$arrival - $port_arrival}]
+  }
+  if {![llength $arrivals]} { error "abstract: no register clock pin" }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set clock_port [get_ports core_clk]
+set ideal_mean [mean_clock_arrival $clock_port]
+
+set constraint_file [open constraints/$level.func.sdc]
+foreach line [split [read $constraint_file] \n] {
+  if {[string match "set_driving_cell *" $line]} { eval $line }
+}
+close $constraint_file
+set clock_slew [get_property $clock_port slew_max_rise]
+if {$clock_slew eq "" || $clock_slew eq "INF"} { error "abstract: no clock slew at core_clk" }
+set driven_mean [mean_clock_arrival $clock_port]
+
+set handle [open $build/${level}_$corner.clock_mean w]
+puts $handle [format "mean_clock_arrival_ps %.3f %.3f" $ideal_mean $driven_mean]
+close $handle
+puts [format "abstract: mean clock arrival %.1f ps from the pin with an ideal edge, %.1f ps at %.1f ps slew" \
+  $ideal_mean $driven_mean $clock_slew]

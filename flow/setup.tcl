@@ -33,8 +33,13 @@ foreach library_corner $stage_corners {
   foreach macro $srams {
     read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
   }
+  # The layout stages of a level above read a block's budget view at the corners it names.
   foreach block $blocks {
-    read_liberty {*}$corner_option $::env(FLOW_BLOCK_VIEWS)/${block}_$library_corner.lib
+    set view $::env(FLOW_BLOCK_VIEWS)/${block}_$library_corner
+    if {[info exists ::env(FLOW_BUDGET_CORNERS)] && $library_corner in $::env(FLOW_BUDGET_CORNERS)} {
+      append view .budget
+    }
+    read_liberty {*}$corner_option $view.lib
   }
 }
 

@@ -31,6 +31,11 @@ RTL_INCLUDE := rtl
 # The top's hold repair reads the fast view too.
 SHARD_VIEWS := $(BUILD)/lli_shard/lli_shard.lef $(BUILD)/lli_shard/lli_shard_SS.lib $(BUILD)/lli_shard/lli_shard_FF.lib
 lli_top_VIEWS := $(SHARD_VIEWS)
+# The top's layout stages repair to the shard's budget view at SS (flow/budget_view.py), so
+# that the top keeps to the shard's port budgets by construction; its abstract, constraints
+# and the checks read the shard's own views.
+lli_top_BUDGET_VIEWS := $(BUILD)/lli_shard/lli_shard_SS.budget.lib
+lli_top_STAGE_ENV := FLOW_BUDGET_CORNERS=SS
 SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
 
@@ -95,12 +100,13 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 
 # Layout stages
 define stage_rules
-$(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(previous_$(2)).hash $($(1)_VIEWS) FORCE
+$(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(previous_$(2)).hash $($(1)_VIEWS) $($(1)_BUDGET_VIEWS) FORCE
 	$$(call hash_inputs,$(BUILD)/$(1)/$(previous_$(2)).hash $(call script_$(2),$(1)) $(FLOW_COMMON) \
-	  flow/$(1)/settings.tcl constraints/$(1).func.sdc constraints/$(1).flow.sdc $($(1)_VIEWS),$(THREADS))
+	  flow/$(1)/settings.tcl constraints/$(1).func.sdc constraints/$(1).flow.sdc $($(1)_VIEWS) \
+	  $($(1)_BUDGET_VIEWS),$(THREADS) $($(1)_STAGE_ENV))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash | $(BUILD)/$(1)/$(call output_stage,$(previous_$(2)))
-	$$(call run_stage,$(1),$(firstword $(call script_$(2),$(1))),$(2))
+	$$(call run_stage,$(1),$(firstword $(call script_$(2),$(1))),$(2),$($(1)_STAGE_ENV))
 endef
 $(foreach level,lli_shard lli_top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
@@ -123,6 +129,12 @@ $(BUILD)/lli_shard/lli_shard_%.lib: $(BUILD)/lli_shard/abstract.hash $(BUILD)/ll
 	$(call run_stage,lli_shard,flow/abstract.tcl,abstract_$*,FLOW_CORNER=$*)
 
 $(BUILD)/lli_shard/lli_shard.lef: $(BUILD)/lli_shard/lli_shard_SS.lib
+
+# Budget view at SS for the top's repair, rewritten only when its text changes
+$(BUILD)/lli_shard/lli_shard_SS.budget.lib: $(BUILD)/lli_shard/lli_shard_SS.lib flow/budget_view.py \
+  constraints/lli_shard.func.sdc
+	python3 flow/budget_view.py $< $(BUILD)/lli_shard/lli_shard_SS.clock_mean constraints/lli_shard.func.sdc $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Pictures
 doc/%.png: $(BUILD)/%/final.hash flow/image.tcl | $(BUILD)/%/final.odb
