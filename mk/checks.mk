@@ -351,3 +351,28 @@ $(filter check-targets-%,$(LEVEL_CHECKS)): check-targets-%: $(CHECK_SCRIPTS)/tar
 	done; exit $$status
 
 endif
+
+# Power of a layout stage on the workload activity of each level's last sign-off run, by
+# group and unit. Not a check: it judges a change at the clock tree stage before a full
+# route. The top takes the shard's estimate for each shard.
+POWER_STAGE ?= cts
+POWER_ACTIVITY ?= $(BUILD)/signoff
+POWER_OUT = $(CHECK_OUT)/power_$(POWER_STAGE)
+power_libs = $(call check_libs,TT)
+.PHONY: power-estimate
+power-estimate: scripts/power_estimate.tcl scripts/power_breakdown.py
+	@mkdir -p $(POWER_OUT)
+	@set -e; for level in lli_shard lli_top; do \
+	  lefs="$(lli_shard_CHECK_LEFS)"; libs="$(power_libs)"; \
+	  if [ $$level = lli_top ]; then lefs="$(lli_top_CHECK_LEFS)"; libs="$$libs $(BUILD)/lli_shard/lli_shard_TT.lib"; fi; \
+	  POWER_DEF=$(BUILD)/$$level/$(POWER_STAGE).def POWER_LEFS="$$lefs" POWER_LIBS="$$libs" \
+	    POWER_SDC=constraints/$$level.func.sdc POWER_ACTIVITY=$(POWER_ACTIVITY)/$$level/activity/activity.tcl \
+	    POWER_TABLE=$(POWER_OUT)/$$level.tsv openroad -no_splash -threads $(THREADS) -exit scripts/power_estimate.tcl \
+	    > $(POWER_OUT)/$$level.log 2>&1 || { tail -5 $(POWER_OUT)/$$level.log; exit 1; }; \
+	  block=""; \
+	  if [ $$level = lli_top ]; then block="--block lli_shard=$$shard"; fi; \
+	  python3 scripts/power_breakdown.py $(POWER_OUT)/$$level.tsv $(BUILD)/$$level/$(POWER_STAGE).def \
+	    --limits signoff/$$level.limits.toml $$block > $(POWER_OUT)/$$level.rpt; \
+	  shard=$$(awk 'NR == 1 { print $$5 }' $(POWER_OUT)/lli_shard.rpt); \
+	  echo "power-estimate: $$level at $(POWER_STAGE): $$(head -1 $(POWER_OUT)/$$level.rpt)"; \
+	done

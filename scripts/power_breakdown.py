@@ -20,15 +20,16 @@ their names. Synthesis flattens the hierarchy, so a logic cell with a name of it
 and the level's own registers, stay '(root)'.
 
 Usage: power_breakdown.py INSTANCES.tsv DESIGN.def [--fixed CELL=MW ...]
-       [--block CELL=MW ...] [--top N]
---fixed adds a fixed figure to each instance of a cell (the sign-off configuration's
-macro_mw). The script fails on a line it cannot read, on an instance with no cell, and
+       [--limits LIMITS.toml] [--block CELL=MW ...] [--top N]
+--fixed adds a fixed figure to each instance of a cell; --limits takes these from the
+power.macro_mw table of a sign-off configuration. The script fails on a line it cannot read, on an instance with no cell, and
 on a total that does not equal the sum of its groups.
 """
 import argparse
 import collections
 import re
 import sys
+import tomllib
 
 REPAIR = re.compile(r"^(rebuffer|load_slew|input|output|max_cap|max_length|wire|split|repair|buffer|place)\d*")
 HOLD = re.compile(r"^hold\d*")
@@ -126,6 +127,7 @@ def main():
     parser.add_argument("instances")
     parser.add_argument("design_def")
     parser.add_argument("--fixed", action="append", default=[])
+    parser.add_argument("--limits")
     parser.add_argument("--block", action="append", default=[])
     parser.add_argument("--top", type=int, default=8)
     args = parser.parse_args()
@@ -134,6 +136,13 @@ def main():
     for item in args.fixed:
         cell, value = item.split("=")
         fixed[cell] = float(value) * 1e-3
+    if args.limits:
+        with open(args.limits, "rb") as handle:
+            table = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+        if not table:
+            raise SystemExit(f"power_breakdown: no power.macro_mw in {args.limits}")
+        for cell, value in table.items():
+            fixed[cell] = float(value) * 1e-3
     blocks = {}
     for item in args.block:
         cell, value = item.split("=")
