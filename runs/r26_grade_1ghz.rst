@@ -126,4 +126,5 @@ through the hierarchy 37.4 and 39.0 ps. The top took up to 701.5 ps before an
 input (budget 730), 654.3 ps after an output (780) and 563.5 ps at the scan
 ports (600). With the grounded M7 wires: shard +16.6 ps, top +14.6 ps, flat
 +19.4 ps at SS. The record run of this commit is r27; its shard failed the IR
-drop, and release 3.0 is commit c62e6b6 (run r28).
+drop. Run r28 (commit c62e6b6) then failed the trunk-layer compliance check,
+and release 3.0 is commit da02c97, from record run r29 (commit 6fb45a3).
