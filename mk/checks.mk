@@ -373,6 +373,6 @@ power-estimate: scripts/power_estimate.tcl scripts/power_breakdown.py
 	  if [ $$level = lli_top ]; then block="--block lli_shard=$$shard"; fi; \
 	  python3 scripts/power_breakdown.py $(POWER_OUT)/$$level.tsv $(BUILD)/$$level/$(POWER_STAGE).def \
 	    --limits signoff/$$level.limits.toml $$block > $(POWER_OUT)/$$level.rpt; \
-	  shard=$$(awk 'NR == 1 { print $$5 }' $(POWER_OUT)/lli_shard.rpt); \
+	  shard=$$(awk 'NR == 1 { print $$4 }' $(POWER_OUT)/lli_shard.rpt); \
 	  echo "power-estimate: $$level at $(POWER_STAGE): $$(head -1 $(POWER_OUT)/$$level.rpt)"; \
 	done
