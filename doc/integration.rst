@@ -104,9 +104,13 @@ each corner. Generated from ``lli_top_SS.lib`` and ``lli_top_FF.lib``:
 
 .. include:: generated/clocks.rst
 
-The flat check of the release build (run r16) measured a ``core_clk`` spread of
-69.8 ps at SS and 62.0 ps at FF, narrower than the Liberty's. The two figures
-count different things. The Liberty's minimum and maximum
+The flat check of release 3.1's record run (run r32) measured the spreads
+below, narrower than the Liberty's. Generated from that run's flat timing
+reports:
+
+.. include:: generated/spread.rst
+
+The two figures count different things. The Liberty's minimum and maximum
 clock tree paths run from the pin to every ``core_clk`` sink of the block, the
 shards' registers included through the shard's own view at the slew that
 reaches its clock pin, without OCV derates and over both the early and the late
@@ -237,18 +241,18 @@ bumps to the shards' M6 pins and 0.6% inside a shard (Line log index:
 floorplan, IR drop). M8 and M9 over the block belong to its power mesh, so the
 chip must route no signal over the block on them.
 
-The drop figures are from the IR analysis of run r16, static, with the
-supplies at the bump points above and each shard drawing the 42.0 mW of its
-own power analysis:
+The drop figures are from the IR analysis of release 3.1's record run (run
+r32), static, with the supplies at the bump points above and each shard drawing
+its own power on the workload. Generated from that run's sign-off reports:
 
-======== ====== =========== ================= ===================================
-Level    Rail   Limit       Static drop       Worst point
-======== ====== =========== ================= ===================================
-Top      VDD    1.9%        1.001% (7.01 mV)  over ``u_shard0`` (89.5, 346.5 um)
-Top      VSS    1.9%        1.614% (11.3 mV)  over ``u_shard0`` (89.5, 346.1 um)
-Shard    VDD    0.6%        0.294% (2.06 mV)  at a register file (67.2, 33.2 um)
-Shard    VSS    0.6%        0.293% (2.05 mV)  at a register file (67.2, 32.8 um)
-======== ====== =========== ================= ===================================
+.. include:: generated/ir.rst
+
+Since release 3.1 a shard's power follows its traffic, because each SRAM clock
+runs only in the cycles that access the macro. A shard that takes every lookup
+(one present line polled each cycle) runs six of its eight SRAM clocks in every
+cycle. The grid's drop with every SRAM clock running, and the current step of a
+burst of lookups after an idle period, are given in Line log index: floorplan,
+Power. Dynamic drop was not analysed.
 
 Reserved M7 tracks
 ------------------
@@ -276,10 +280,13 @@ further out, 0.072 um from a wire on the reserved track. Generated from
 What a wire on the reserved tracks does to the block's timing was bounded,
 not analysed in full. Each level was extracted with a grounded minimum-width
 M7 wire on every reserved track (the top) or on every M7 track over the die
-(a shard), and timed alone and flat at SS and FF. Every setup and hold margin
-held, the top's setup at SS falling from +71.6 ps to +48.0 ps as its clock
-tree slowed by up to 17 ps (run r16; Line log index: floorplan, Metal over
-the blocks). Not analysed: crosstalk from chip wires that switch, chip wires
+(a shard), and timed alone at SS and FF (Line log index: floorplan, Metal over
+the blocks). Every setup and hold margin held in release 3.1's record run (run
+r32). Generated from that run's reports:
+
+.. include:: generated/coupling.rst
+
+Not analysed: crosstalk from chip wires that switch, chip wires
 wider than the minimum, and any metal on M8 and M9, which the chip must leave
 to the block's power mesh.
 
@@ -319,6 +326,10 @@ exist at the typical corner only and they have no layout. As a result:
   drop), so the block's power and IR drop are estimates.
 - Their cells in the GDS are empty, and layout checks of the chip see nothing
   inside them.
+- The shard clocks each SRAM port through a clock gate of its own, so a macro's
+  clock stops in every cycle that does not access it. A real SRAM must keep its
+  contents and hold its read data while its clock is stopped, and must need no
+  free-running clock.
 
 The real SRAMs must be placed into the same footprints and pins, and the
 block's timing, power and IR drop must then be checked again.

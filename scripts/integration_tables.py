@@ -3,6 +3,7 @@
 import argparse
 import bisect
 import hashlib
+import json
 import importlib.util
 import os
 import re
@@ -744,6 +745,80 @@ def scan_table(handoff, rules):
     return text
 
 
+# Figures of the release's own run: flat clock spread, IR drop, M7 coupling bound
+
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += [" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return "\n".join(lines + [rule]) + "\n"
+
+
+def spread_table(checks):
+    rows = []
+    for corner in CORNERS:
+        path = os.path.join(checks, "timing", f"func_{corner}.log")
+        text = read(path)
+        need(rf"^flat_timing: PASS \(func {corner}\)$", text, path, re.M)
+        skew = float(need(r"core_clk skew ([0-9.]+) ps", text, path).group(1))
+        inside = max(float(value) for value in re.findall(r"inside u_shard\d ([0-9.]+) ps", text))
+        shards = need(r"all shards ([0-9.]+) ps, centre [0-9.]+ ps; top centre [0-9.]+ ps, (-?[0-9.]+) ps", text, path)
+        top = float(need(r"top registers and SRAMs ([0-9.]+) ps", text, path).group(1))
+        inputs = need(r"shard inputs use up to ([0-9.]+) ps .* \(budget ([0-9.]+) ps\)", text, path)
+        outputs = need(r"shard outputs use up to ([0-9.]+) ps .* \(budget ([0-9.]+) ps\)", text, path)
+        rows.append([corner, f"{skew:.1f}", f"{inside:.1f}", f"{float(shards.group(1)):.1f}", f"{top:.1f}",
+                     f"{abs(float(shards.group(2))):.1f}", f"{float(inputs.group(1)):.1f} of {float(inputs.group(2)):.0f}",
+                     f"{float(outputs.group(1)):.1f} of {float(outputs.group(2)):.0f}"])
+    return ("All in ps, late arrivals with the 5% derate; the shard port columns give the time the top\n"
+            "takes outside a shard pin against the shard's budget.\n\n"
+            + rst_table(["Corner", "Spread", "In a shard", "All shards", "Top", "Centres apart",
+                         "Shard inputs", "Shard outputs"], rows))
+
+
+def ir_table(reports):
+    rows = []
+    power = {}
+    for level, name in ((TOP, "Top"), (SHARD, "Shard")):
+        path = os.path.join(reports, level, "report.json")
+        report = json.loads(read(path))
+        if report.get("checks", {}).get("ir", {}).get("status") != "pass":
+            fail(f"{path}: the IR check did not pass")
+        power[level] = report["figures"].get("power_mw")
+        if power[level] is None:
+            fail(f"{path}: no power figure")
+        items = {item["name"]: item["text"] for item in report["checks"]["ir"]["items"]}
+        for rail in ("VDD", "VSS"):
+            text = items.get(f"drop/{rail}")
+            if text is None:
+                fail(f"{path}: no drop/{rail} item")
+            match = need(r"([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (\S+) \(([0-9.]+), ([0-9.]+)\)", text, path)
+            drop, limit, volts, where, x, y = match.groups()
+            rows.append([name, rail, f"{float(limit):g}%", f"{float(drop):.3f}% ({volts} mV)",
+                         f"``{where}`` ({float(x):.1f}, {float(y):.1f} um)"])
+    return (f"Static drop at the workload's power: {power[SHARD]:.1f} mW for each shard and "
+            f"{power[TOP]:.1f} mW for the block.\n\n"
+            + rst_table(["Level", "Rail", "Limit", "Static drop", "Worst point"], rows))
+
+
+def coupling_table(checks):
+    rows = []
+    for level, name in ((TOP, "Top"), (SHARD, "Shard")):
+        for corner in CORNERS:
+            path = os.path.join(checks, "coupling", f"{level}_{corner}.log")
+            text = read(path)
+            need(rf"^coupling: PASS \({level} {corner}\)$", text, path, re.M)
+            wires = need(r"coupling: \S+ at \S+, (\d+) grounded M7 wires", text, path).group(1)
+            cells = [name, corner, wires]
+            for figure in ("setup", "hold"):
+                match = need(rf"coupling: {figure}\s+(-?[0-9.]+) ps as built,\s+(-?[0-9.]+) ps with the wires", text, path)
+                cells.append(f"{float(match.group(1)):+.1f} to {float(match.group(2)):+.1f}")
+            rows.append(cells)
+    return ("Worst slack in ps as built and with a grounded minimum-width M7 wire on every reserved\n"
+            "track (top) or every M7 track over the die (shard), each level timed alone.\n\n"
+            + rst_table(["Level", "Corner", "Wires", "Setup", "Hold"], rows))
+
+
 def main():
     views = {
         "pins": [f"{TOP}.lef"],
@@ -753,13 +828,19 @@ def main():
         "bumps": [f"{TOP}.lef"],
         "reserved_tracks": [f"{TOP}.lef", f"{TOP}.compliance.rpt"],
         "scan_chains": [f"{TOP}.v"],
+        "spread": [],
+        "ir": [],
+        "coupling": [],
     }
+    run_tables = {"spread", "ir", "coupling"}
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", default="build/handoff", help="hand-off folder (default build/handoff)")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--integration", default="doc/integration.rst")
     parser.add_argument("--signoff", default="signoff/lli_top.toml")
     parser.add_argument("--bumps", default="scripts/bump_sources.py")
+    parser.add_argument("--checks", default="build/checks/final", help="own checks of the release's run")
+    parser.add_argument("--reports", default="build/signoff", help="sign-off reports of the release's run")
     parser.add_argument("--output", default="doc/generated", help="folder for the include files")
     parser.add_argument("--tables", nargs="+", choices=list(views), default=list(views),
                         help="write only these tables (default all)")
@@ -786,16 +867,24 @@ def main():
             "reserved_tracks": lambda: reserved_tracks(width, height, blocked,
                                                        read(os.path.join(top_views, f"{TOP}.compliance.rpt"))),
             "scan_chains": lambda: scan_table(handoff, scan_rules(options.integration, options.interface, ports)),
+            "spread": lambda: spread_table(options.checks),
+            "ir": lambda: ir_table(options.reports),
+            "coupling": lambda: coupling_table(options.checks),
         }
         tables = {name: builders[name]() for name in options.tables}
-    except (ReadError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+    except (ReadError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError, json.JSONDecodeError) as error:
         sys.exit(f"integration_tables: {error}")
 
     os.makedirs(options.output, exist_ok=True)
     for name, body in tables.items():
         with open(os.path.join(options.output, f"{name}.rst"), "w") as handle:
-            handle.write(f".. Generated by scripts/integration_tables.py from the hand-off views in {handoff}"
-                         f" (SHA256SUMS of {TOP} {digest[:16]}). Do not edit.\n\n{body}")
+            if name in run_tables:
+                source = options.reports if name == "ir" else options.checks
+                handle.write(f".. Generated by scripts/integration_tables.py from the run's reports in {source}"
+                             f" (hand-off SHA256SUMS of {TOP} {digest[:16]}). Do not edit.\n\n{body}")
+            else:
+                handle.write(f".. Generated by scripts/integration_tables.py from the hand-off views in {handoff}"
+                             f" (SHA256SUMS of {TOP} {digest[:16]}). Do not edit.\n\n{body}")
         print(f"integration_tables: wrote {os.path.join(options.output, name + '.rst')}")
 
 
