@@ -7,7 +7,9 @@ only faults they could show. A second round of cases came later from a reading
 of the plan and the requirements. Every case below was checked against the
 plan, the plan was fixed where it held, and no requirement was eased. The last
 column names the model, testbench run or flow run that covers the case; the
-testbench runs are listed in the verification document.
+testbench runs are listed in the verification document. Cases DR-19 to DR-21
+come from a review of release 3.1's SRAM clock gating, on the changed section
+and its hazards, by a reviewer who had no part in the change.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +110,18 @@ testbench runs are listed in the verification document.
      - A retirement needs 272 of 512 bank cycles per bank, only about two sigma below the idle cycles left by uniform lookups, so a few percent of segments retire late and the append rate falls below 0.5.
      - Entries carry a 4-bit generation per position, so old entries are dead at once and a late scan no longer stops appends. A scan only has to finish before the generation wraps.
      - Testbench run ``workload`` (24 segments, rate figures); rate script at ``WINDOW_DEPTH`` 8 and 24
+   * - DR-19
+     - medium
+     - Release 3.1 stops each shard SRAM clock in the cycles that do not access the macro. A gate that passed one edge too few or too many would drop or add a bank, regfile read or write, and a consumer that relied on read data changing or holding across an idle cycle would see other data.
+     - Each gate is enabled by exactly the macro's own enable (``ce_in``, ``ren_in``, ``wen_in``), which the macro already obeyed, so it sees the same edges in every enabled cycle. The models hold their outputs when not enabled, as with a stopped clock, every read is used one cycle after its enabled edge, and no enable depends on a macro's output. ``scan_en`` forces the gates on, so shift is unchanged.
+     - Testbench, every run, on the RTL and on the routed netlist (sign-off gate-level simulation, ``scan_en`` low); sign-off equivalence of the routed netlist
+   * - DR-20
+     - medium
+     - The shard's power now follows its traffic. A shard that takes every lookup runs six of its eight SRAM clocks in every cycle, by the Liberty's energy per edge about 9 mW over its workload figure, and the top's static IR analysis draws each shard at its workload power. A burst of lookups after an idle period starts up to 16 mW of SRAM clocks within three cycles.
+     - None in the design, since the workload is the specification's. The bound with every SRAM clock running is release 3.0's analysis of the same grid (1.718% against 1.9%), and the integration notes say that dynamic drop is not analysed.
+     - Sign-off IR at both levels (run r32) and of release 3.0 (run r29); floorplan document, Power
+   * - DR-21
+     - low
+     - The clock tree stage moves each SRAM clock gate beside its pin and resizes it after the netlist that the landing equivalence check reads, so a later repair that broke a gate's enable would pass the landing checks. A bank left always clocked shows only as power.
+     - The routed netlist is compared with the RTL and simulated on the bench by the sign-off. A gate's enable that stuck high is equivalent in function and shows in the power figure and its goal.
+     - Sign-off equivalence and gate-level simulation of the routed netlist; power goal of each level

@@ -132,6 +132,22 @@ straddles the row's end. At 1 GHz a clock buffer at such a row end, beside the
 west regfile, saw 0.70% of VSS drop (run r27), over the 0.6% allowed. The M2
 rails halve a rail's resistance, and the shard's drop is 0.31% (run r29).
 
+The SRAMs draw their energy on every clock edge, enabled or not (1.345 pJ an
+edge in their Liberty views, 2.69 mW a clock pin at 1 GHz), and up to release
+3.0 their clocks ran in every cycle, so they took 40.4 of the shard's 44.7 mW
+on the workload (run r29; 18.0 mW of it is the fixed figure per macro of the
+sign-off limits). From release 3.1 each of the eight SRAM clock pins has a
+clock gate of its own, enabled by the macro's own enable (``ce_in`` of a bank,
+``ren_in`` and ``wen_in`` of a regfile), with ``scan_en`` forcing it on. On the
+workload the banks are enabled in 56 to 62% of the cycles, the regfile reads in
+20% and the writes in 25%, and the shard draws 31.9 mW (run r31). The power
+now follows the traffic: a shard that takes every lookup runs six of its eight
+SRAM clocks in every cycle, and a burst of lookups after an idle period starts
+up to 16 mW of SRAM clocks (six pins at 2.69 mW) within three cycles. The top's
+static IR analysis draws each shard at its workload power. With every SRAM
+clock running, release 3.0's block had 1.718% on VSS against its 1.9% (run
+r29), on the same grid. Dynamic drop is not analysed.
+
 Clock
 ~~~~~
 
@@ -140,9 +156,15 @@ balanced tree. The clock nets that reach no register (the trunk) are routed
 on M5 and M6. The tree is asked for 30 ps of skew, inside the 35 ps share of
 a shard. The eight SRAM clock pins (``clk`` of each bank, ``wclk`` and
 ``rclk`` of each regfile) load about 25 fF each, as much as a whole leaf, so
-they are taken off the tree while it is built. Each then gets its own buffer
-beside the pin, driven from the parent of the nearest register leaf, which
-puts it at the depth of the registers.
+they are taken off the tree while it is built. Each is then driven from beside
+the pin, from the parent of the nearest register leaf, which puts it at the
+depth of the registers. Up to release 3.0 the driver was a buffer of its own
+(BUFx12f, 27 ps into the pin at SS). From release 3.1 it is the pin's clock
+gate, moved there and sized to ICGx8DC (30 ps), so that the gate's enable is
+timed at the parent net, one buffer before the registers, with a setup of
+about 80 ps at SS against the macro's 50 ps. The bank enables, which had 84 ps
+of slack at the macros in release 3.0 (run r29), keep 73 to 99 ps at the gates
+(run r32).
 
 At the clock tree stage (shard clock tree log, placement parasitics, SS) the
 tree reached 2,619 registers at 188.1 to 205.6 ps, a skew of 17.6 ps.
@@ -180,9 +202,9 @@ Trial shard, top's whole route        667.5          580.9          ``ins_addr[2
 730, 780, M2 rails (release 3.0)      693.5          715.4          ``ins_addr[29]``, ``st_clear_busy[0]``
 ===================================== ============== ============== ===================================
 
-The top's side moves from layout to layout by up to 140 ps, because the top's
-repair works to the shard's timing view and spends any slack that the shard
-leaves at its pins: the longest were a lookup or insert address on the spine
+Up to release 3.0 the top's side moved from layout to layout by up to 140 ps,
+because the top's repair worked to the shard's timing view and spent any slack
+that the shard left at its pins: the longest were a lookup or insert address on the spine
 to an east shard (about ten repeaters from the distributor's register) and a
 result of ``u_shard3`` to the response merge in the west column. The budgets
 are therefore set near what the shard can take: 730 ps before an input
@@ -195,6 +217,28 @@ paths only join the chains, and the top took up to 455 ps there in release
 the output budget.
 The budgets stand in the shard's constraints as variables, which the flat
 check reads, and the shard's sign-off configuration gives the same figures.
+
+From release 3.1 the top's layout repairs to the budgets themselves. Its
+stages read a budget view of the shard at SS (``flow/budget_view.py``), the
+shard's own view with one more group on each port: a setup check on each data
+input that makes its required time the shard's mean clock arrival plus the
+input budget, and a clock-to-output arc on each output that makes its arrival
+that mean plus the period, less the output budget and the setup uncertainty.
+The timer takes the later arc and the stricter check for setup and the earlier
+arc for hold, so hold stays the shard's own. The mean depends on the clock's
+slew at the shard's pin, which the top sets. The abstract stage takes it with
+an ideal edge (187.1 ps at SS) and with the slew of the port model (229.9 ps),
+which bracket the top's, and the view uses the lower for inputs and the higher
+for outputs, each the stricter. The top's abstract, hand-off views and checks
+read the shard's own view. The flat check stays the check:
+
+============================================= ============== ==============
+Top's side at SS, worst shard pin             Inputs (ps)    Outputs (ps)
+============================================= ============== ==============
+Release 3.0 (run r29), shard view             693.5          715.4
+Gated SRAM clocks, shard view                 659.0          617.6
+Gated SRAM clocks, budget view (run r32)      628.4          631.4
+============================================= ============== ==============
 
 Top
 ---

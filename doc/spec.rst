@@ -85,7 +85,9 @@ each regfile. Columns that retire while a clear runs are cleared by the next
 pass, which clears all waiting columns at once.
 
 The **cuckoo table** is four ways, each one ``fakeram_256x64`` bank indexed by
-its own 8-bit hash, 1,024 entries in all. An entry is:
+its own 8-bit hash, 1,024 entries in all. Each SRAM clock of a shard, the
+banks' and both clocks of each regfile, runs only in the cycles that access
+the macro, through a clock gate enabled by the macro's own enable. An entry is:
 
 ======= =====================================================================
 Bits    Field
@@ -356,3 +358,16 @@ with its patch applied, and it is held unchanged while the grade is closed.
 The planted fault of bit 4 patches ``rtl/`` and is a fault of the top. No RTL
 change was made for timing. The RTL is frozen again at the release 3.0 commit;
 release 2.1 builds from its own commit, 944bdad.
+
+Release 3.1 is the 1 GHz grade within release 2.1's power, built from the RTL
+as a new base, and release 3.0 builds from its own commit, da02c97. The freeze
+was lifted for one change, whose reason is the power breakdown of release 3.0
+(run r31): the shard's SRAMs took 40.4 of its 44.7 mW, mostly on clock edges
+that accessed nothing. Each shard SRAM clock pin now has a clock gate of its
+own (``lli_clock_gate``), enabled by the macro's own enable and forced on by
+``scan_en``: ``clk`` of each bank by its ``enable``, ``rclk`` and ``wclk`` of
+each bloom regfile by its read and write enables. A macro sees the same clock
+edges as before in every cycle that accesses it and none in the others, so
+every port keeps its cycle behaviour and the held bench passes unchanged
+(Line log index: design review, DR-19 to DR-21). The RTL is frozen again at
+the release 3.1 commit.
