@@ -429,6 +429,23 @@ items in the shard, 16 of 16 at the top). The planted faults of the top, the
 ``DRAIN_STALLS`` counter with bit 8 stuck and bit 4 of ``ERRORS`` not cleared
 by its write, both patch ``rtl/`` now and both fail the bench.
 
+Release 3.1: the SRAM clock gates
+---------------------------------
+
+Release 3.1 gates each shard SRAM clock by the macro's own enable and keeps
+release 3.0's bench, still held. The gates change which clock edges reach a
+macro only in cycles where the macro ignores them, so no bench item was
+expected to change, and none did: ``lock``, ``design`` and ``bench`` passed
+at both levels (15 of 15 items in the shard, 16 of 16 at the top), coverage
+and both mutant bars held, and no pending row was added. The sign-off's
+gate-level simulation runs the bench on the routed netlist with its gates.
+
+A gate's enable stuck at 1 is equivalent in function, because the macro
+still sees its own enable, so no port test can kill such a mutant. It shows
+only in power, which the power goals of both levels bound. The drawn survivor
+at the write enable of bloom regfile 1 is of this kind: stuck at 1 there, the
+regfile writes with the clear mask, which is all zeros while no clear runs.
+
 Still unchecked from the ports (Design review of release 2.1, RR-22): the
 set-over-clear rule of ``ERRORS`` bits 3:0. A clear-wins fault confined to
 those bits would not be seen, although the five bits share one expression and
