@@ -404,9 +404,13 @@ the regfiles left 36, so neither is used there. In release 3.0 the shard's
 global route ends with five edges one track over, all on M6 at the edges of
 the west regfile (x 37.62 to 38.19 um and 45.60 to 46.17 um), each with free
 tracks, and the detailed route is clean; the M2 rails of release 3.0 (see
-Power) took M2 tracks there, and some layouts of run r26 had none. This part
-of the review finding stays open. The usage pictures (``doc/lli_top_usage.png``,
-``doc/lli_shard_usage.png``) are release 3.0's.
+Power) took M2 tracks there, and some layouts of run r26 had none. In release
+3.1 (run r32) neither level's global route leaves an edge over the adjusted
+capacity, and no gcell of the usage pictures is over 100%. The gated SRAM
+clocks changed the shard's netlist and so its placement at the regfiles'
+edges; no change was made to the shard's routing for it, so another netlist
+may leave such edges again, each with free tracks on M6. The usage pictures
+(``doc/lli_top_usage.png``, ``doc/lli_shard_usage.png``) are release 3.1's.
 
 Every register that drives an output port or takes its D from an input port,
 through buffers and inverters only, is placed on the free sites nearest its
