@@ -38,6 +38,64 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Trunk wire below the trunk's layers
+# Where a trunk net's driver and its one load stand a few sites apart, the router can join
+# their pin accesses on a lower layer: 0.5 um of M4 between the drain's output gate and the
+# first buffer of its tree at the top (run r32), which the trunk rule counts as trunk wire
+# off its layers, since it lies more than 0.5 um from either cell. Such a load moves 2 um
+# further from its driver and is placed again with the ECO's new cells, so that the route
+# climbs to the trunk's layers, and its nets are routed again with the touched ones.
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+lassign [split $clock_layers -] low_layer high_layer
+set trunk_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set routing_level [$layer getRoutingLevel]
+  if {$routing_level >= [[$tech findLayer $low_layer] getRoutingLevel] &&
+      $routing_level <= [[$tech findLayer $high_layer] getRoutingLevel]} { lappend trunk_layers [$layer getName] }
+}
+set reach [expr {round(0.5 * $dbu)}]
+proc bridged {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set cells [lmap iterm [$net getITerms] { [$iterm getInst] getBBox }]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia] || [$shape getLength] == 0} continue
+    if {[[$shape getTechLayer] getName] in $::trunk_layers} continue
+    set near 0
+    foreach box $cells {
+      if {[$shape xMin] >= [$box xMin] - $::reach && [$shape xMax] <= [$box xMax] + $::reach &&
+          [$shape yMin] >= [$box yMin] - $::reach && [$shape yMax] <= [$box yMax] + $::reach} { set near 1; break }
+    }
+    if {!$near} { return 1 }
+  }
+  return 0
+}
+foreach net [clock_trunk_nets] {
+  if {![bridged $net]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads [$iterm getInst] }
+  }
+  if {$driver eq "" || [llength $loads] != 1 || [[lindex $loads 0] isBlock]} {
+    puts "eco: trunk net [$net getName] runs below the trunk's layers, and has no single load to move"
+    continue
+  }
+  set load [lindex $loads 0]
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$load getLocation] load_x load_y
+  set step [expr {round(2.0 * $dbu) * ($load_x >= $driver_x ? 1 : -1)}]
+  $load setLocation [expr {$load_x + $step}] $load_y
+  dict unset masters [$load getName]
+  puts [format "eco: trunk net %s ran below the trunk's layers; %s moved %.1f um from %s" [$net getName] \
+    [$load getName] [expr {double($step) / $dbu}] [$driver getName]]
+}
+
 # Repair on extracted parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
