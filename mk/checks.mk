@@ -350,7 +350,6 @@ $(filter check-targets-%,$(LEVEL_CHECKS)): check-targets-%: $(CHECK_SCRIPTS)/tar
 	  grep -q '^targets: PASS' $(CHECK_OUT)/targets/$*_$$part.log && [ $$result = 0 ] || status=1; \
 	done; exit $$status
 
-endif
 
 # Power of a layout stage on the workload activity of each level's last sign-off run, by
 # group and unit. Not a check: it judges a change at the clock tree stage before a full
@@ -376,3 +375,6 @@ power-estimate: scripts/power_estimate.tcl scripts/power_breakdown.py
 	  shard=$$(awk 'NR == 1 { print $$4 }' $(POWER_OUT)/lli_shard.rpt); \
 	  echo "power-estimate: $$level at $(POWER_STAGE): $$(head -1 $(POWER_OUT)/$$level.rpt)"; \
 	done
+
+endif
+
