@@ -119,7 +119,7 @@ and its hazards, by a reviewer who had no part in the change.
      - medium
      - The shard's power now follows its traffic. A shard that takes every lookup runs six of its eight SRAM clocks in every cycle, by the Liberty's energy per edge about 9 mW over its workload figure, and the top's static IR analysis draws each shard at its workload power. A burst of lookups after an idle period starts up to 16 mW of SRAM clocks within three cycles.
      - None in the design, since the workload is the specification's. The bound with every SRAM clock running is release 3.0's analysis of the same grid (1.718% against 1.9%), and the integration notes say that dynamic drop is not analysed.
-     - Sign-off IR at both levels (run r32) and of release 3.0 (run r29); floorplan document, Power
+     - Sign-off IR at both levels (run r33) and of release 3.0 (run r29); floorplan document, Power
    * - DR-21
      - low
      - The clock tree stage moves each SRAM clock gate beside its pin and resizes it after the netlist that the landing equivalence check reads, so a later repair that broke a gate's enable would pass the landing checks. A bank left always clocked shows only as power.

@@ -164,7 +164,7 @@ gate, moved there and sized to ICGx8DC (30 ps), so that the gate's enable is
 timed at the parent net, one buffer before the registers, with a setup of
 about 80 ps at SS against the macro's 50 ps. The bank enables, which had 84 ps
 of slack at the macros in release 3.0 (run r29), keep 73 to 99 ps at the gates
-(run r32).
+(run r33).
 
 At the clock tree stage (shard clock tree log, placement parasitics, SS) the
 tree reached 2,619 registers at 188.1 to 205.6 ps, a skew of 17.6 ps.
@@ -237,7 +237,7 @@ Top's side at SS, worst shard pin             Inputs (ps)    Outputs (ps)
 ============================================= ============== ==============
 Release 3.0 (run r29), shard view             693.5          715.4
 Gated SRAM clocks, shard view                 659.0          617.6
-Gated SRAM clocks, budget view (run r32)      628.4          631.4
+Gated SRAM clocks, budget view (run r33)      628.4          631.4
 ============================================= ============== ==============
 
 Top
@@ -405,7 +405,7 @@ global route ends with five edges one track over, all on M6 at the edges of
 the west regfile (x 37.62 to 38.19 um and 45.60 to 46.17 um), each with free
 tracks, and the detailed route is clean; the M2 rails of release 3.0 (see
 Power) took M2 tracks there, and some layouts of run r26 had none. In release
-3.1 (run r32) neither level's global route leaves an edge over the adjusted
+3.1 (run r33) neither level's global route leaves an edge over the adjusted
 capacity, and no gcell of the usage pictures is over 100%. The gated SRAM
 clocks changed the shard's netlist and so its placement at the regfiles'
 edges; no change was made to the shard's routing for it, so another netlist

@@ -104,7 +104,7 @@ each corner. Generated from ``lli_top_SS.lib`` and ``lli_top_FF.lib``:
 
 .. include:: generated/clocks.rst
 
-The flat check of release 3.1's record run (run r32) measured the spreads
+The flat check of release 3.1's record run (run r33) measured the spreads
 below, narrower than the Liberty's. Generated from that run's flat timing
 reports:
 
@@ -242,7 +242,7 @@ floorplan, IR drop). M8 and M9 over the block belong to its power mesh, so the
 chip must route no signal over the block on them.
 
 The drop figures are from the IR analysis of release 3.1's record run (run
-r32), static, with the supplies at the bump points above and each shard drawing
+r33), static, with the supplies at the bump points above and each shard drawing
 its own power on the workload. Generated from that run's sign-off reports:
 
 .. include:: generated/ir.rst
@@ -282,7 +282,7 @@ not analysed in full. Each level was extracted with a grounded minimum-width
 M7 wire on every reserved track (the top) or on every M7 track over the die
 (a shard), and timed alone at SS and FF (Line log index: floorplan, Metal over
 the blocks). Every setup and hold margin held in release 3.1's record run (run
-r32). Generated from that run's reports:
+r33). Generated from that run's reports:
 
 .. include:: generated/coupling.rst
 

@@ -69,6 +69,13 @@ r29     lli_shard    clean, PASS       +21.4   0     +13.6 5          0     6,08
 r29     lli_top      clean, PASS       +64.8   0     +13.0 0          0     61,585       ``r29_release_3_0``
 r30     lli_shard    release, PASS     +21.4   0     +13.6 5          0     6,080        ``r30_release``
 r30     lli_top      release, PASS     +64.8   0     +13.0 0          0     61,585       ``r30_release``
+r31     lli_shard    clock tree        -1.8    -1.8  +10.1 n/a        n/a   6,093        ``r31_power``
+                     (power), trial
+r32     lli_shard    clean, PASS       +14.8   0     +12.6 0          0     6,118        ``r32_record_compliance``
+r32     lli_top      clean, PASS,      +101.4  0     +10.3 0          0     61,494       ``r32_record_compliance``
+                     own check FAIL
+r33     lli_shard    clean, PASS       +14.8   0     +12.6 0          0     6,118        ``r33_release_3_1``
+r33     lli_top      clean, PASS       +107.9  0     +9.9  0          0     61,493       ``r33_release_3_1``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as

@@ -85,7 +85,7 @@ The shard fell from 44.50 to 31.82 mW (-12.68 mW against -12.6 expected) and
 the block from 249.96 to 199.38 mW. The eight gates draw 0.065 mW, against
 0.151 mW for the eight clock buffers they replace. The
 routed shard's sign-off power check gave 31.94 mW on its own new workload
-activity (trial build; run r32 repeats it from a clean checkout), whose gated
+activity (trial build; runs r32 and r33 repeat it from clean checkouts), whose gated
 SRAM clock pins toggle at their enables' duty (banks 0.28 to 0.31, regfile
 reads 0.098, writes 0.127).
 
