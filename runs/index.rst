@@ -76,6 +76,8 @@ r32     lli_top      clean, PASS,      +101.4  0     +10.3 0          0     61,4
                      own check FAIL
 r33     lli_shard    clean, PASS       +14.8   0     +12.6 0          0     6,118        ``r33_release_3_1``
 r33     lli_top      clean, PASS       +107.9  0     +9.9  0          0     61,493       ``r33_release_3_1``
+r34     lli_shard    release, PASS     +14.8   0     +12.6 0          0     6,118        ``r34_release``
+r34     lli_top      release, PASS     +107.9  0     +9.9  0          0     61,493       ``r34_release``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
