@@ -69,6 +69,9 @@ set clock_max_skew 20
 set clock_max_slew 50
 set sram_clock_pins {clk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# Each page-buffer SRAM clock pin is behind a clock gate of its own, which takes this cell
+# in the buffer's place on the row driver's net, as in the shard.
+set sram_clock_gate ICGx8DC_ASAP7_75t_L
 # The page-buffer row's driver (cell, x and y in um) stands in the gap west of u_ram3, near
 # the middle of the row.
 set sram_row_driver {BUFx16f_ASAP7_75t_L 124.0 4.86}

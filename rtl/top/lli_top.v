@@ -187,6 +187,7 @@ module lli_top (
   // page buffer
   lli_top_page_buffer u_page_buffer (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .fill_write   (fill_write),
     .fill_buffer  (fill_buffer),
     .fill_pair    (fill_pair),

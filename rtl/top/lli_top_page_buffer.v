@@ -8,6 +8,7 @@
 // append unit never lets happen.
 module lli_top_page_buffer (
   input          clk,
+  input          scan_en,
 
   input          fill_write,
   input          fill_buffer,
@@ -72,6 +73,7 @@ module lli_top_page_buffer (
   // SRAMs
   lli_page_ram u_ram0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (group_enable[0]),
     .write      (group_write[0]),
     .address    (group_address_0),
@@ -81,6 +83,7 @@ module lli_top_page_buffer (
 
   lli_page_ram u_ram1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (group_enable[0]),
     .write      (group_write[0]),
     .address    (group_address_0),
@@ -90,6 +93,7 @@ module lli_top_page_buffer (
 
   lli_page_ram u_ram2 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (group_enable[1]),
     .write      (group_write[1]),
     .address    (group_address_1),
@@ -99,6 +103,7 @@ module lli_top_page_buffer (
 
   lli_page_ram u_ram3 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (group_enable[1]),
     .write      (group_write[1]),
     .address    (group_address_1),
@@ -108,6 +113,7 @@ module lli_top_page_buffer (
 
   lli_page_ram u_ram4 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (group_enable[2]),
     .write      (group_write[2]),
     .address    (group_address_2),
@@ -117,6 +123,7 @@ module lli_top_page_buffer (
 
   lli_page_ram u_ram5 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (group_enable[2]),
     .write      (group_write[2]),
     .address    (group_address_2),
@@ -126,6 +133,7 @@ module lli_top_page_buffer (
 
   lli_page_ram u_ram6 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (group_enable[3]),
     .write      (group_write[3]),
     .address    (group_address_3),
@@ -135,6 +143,7 @@ module lli_top_page_buffer (
 
   lli_page_ram u_ram7 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (group_enable[3]),
     .write      (group_write[3]),
     .address    (group_address_3),
