@@ -9,6 +9,7 @@ include mk/flow.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/pictures.mk
+include mk/units.mk
 
 .PHONY: help ci ci-function ci-early ci-floorplan signoff
 

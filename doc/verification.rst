@@ -446,6 +446,37 @@ only in power, which the power goals of both levels bound. The drawn survivor
 at the write enable of bloom regfile 1 is of this kind: stuck at 1 there, the
 regfile writes with the clear mask, which is all zeros while no clear runs.
 
+Clock gate unit bench
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate's enable stuck at 1 is now caught outside the held bench by the unit
+bench ``tests/units/sram_clock_tb.sv`` (``mk/units.mk``). It drives
+``lli_bank_ram``, ``lli_bloom_regfile`` and ``lli_page_ram`` with the kit's
+ICG model and the macro models, with random enables, writes, addresses, data
+and write masks in every cycle, ``scan_en`` low but for a stretch of one
+eighth of the run where it is high. At each macro clock pin (``clk``,
+``rclk``, ``wclk``) it counts rising edges: exactly one in each cycle whose
+enable or ``scan_en`` is high, none in any other cycle and none while the
+core clock is low, and the totals must equal the number of enabled cycles.
+Reads are compared with a reference memory, so a gate that blocks the clock
+fails as well.
+
+- ``make check-units`` runs the bench on the three wrappers (seed 1, 6,000
+  cycles, output in ``build/units``, under a second).
+- ``make check-units-mutants`` runs it on copies of each wrapper made by sed
+  in ``build/units/mutants``, with one gate's enable tied to ``1'b1`` and,
+  in a second copy, to ``1'b0`` (four gates, eight copies). It passes only
+  if the bench reports that wrapper failing and exits non-zero on every copy.
+
+On the RTL of commit e98240a both targets passed: the three wrappers passed
+with as many edges as enabled cycles (bank 3,832, regfile read 3,834 and
+write 3,831, page RAM 3,833), and all eight copies failed, those tied to 1
+at the first idle cycle with an edge where none was due, and those tied to 0
+at the first enabled cycle. Seeds 2 to 5 passed too. The drawn survivor
+above is a different fault: the regfile's write enable stuck at 1 in the
+shard's logic, ahead of the wrapper's port. The unit bench drives the ports,
+so it cannot see that one.
+
 Still unchecked from the ports (Design review of release 2.1, RR-22): the
 set-over-clear rule of ``ERRORS`` bits 3:0. A clear-wins fault confined to
 those bits would not be seen, although the five bits share one expression and

@@ -1,0 +1,81 @@
+# Unit benches outside the held bench (tb/)
+#
+#   make check-units           the SRAM clock gate bench on the three wrappers: a macro's clock
+#                              pin rises exactly in the cycles whose enable or scan_en is high,
+#                              and reads return what was written
+#   make check-units-mutants   the same bench on copies of each wrapper with one gate's enable
+#                              tied to 1'b1 and to 1'b0; passes only if every copy fails it
+#
+# The ICG cell's model is read from the kit at run time; nothing of the kit is copied.
+
+ifndef units_loaded
+units_loaded := 1
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+UNITS := $(BUILD)/units
+UNIT_SEED ?= 1
+UNIT_CYCLES ?= 6000
+UNIT_BENCH := tests/units/sram_clock_tb.sv
+UNIT_WRAPPERS := rtl/common/lli_bank_ram.v rtl/common/lli_bloom_regfile.v rtl/common/lli_page_ram.v
+UNIT_SOURCES := rtl/common/lli_clock_gate.v $(UNIT_WRAPPERS) models/fakeram_256x64.v \
+  models/fakeregfile_128x64.v models/fakeram_256x128.v
+# WRAPPER:GATE instance of each mutant
+UNIT_GATES := lli_bank_ram:u_clock_gate lli_bloom_regfile:u_read_gate lli_bloom_regfile:u_write_gate \
+  lli_page_ram:u_clock_gate
+UNIT_TIES := 1 0
+
+define unit_need_simulate
+$(if $(value simulate),,$(error 'simulate' is not defined in tools/tools.mk))
+endef
+
+# The kit's cell file that holds the ICG, found at run time
+unit_icg_model = $$(grep -l 'module ICGx1_ASAP7_75t_R\b' $(PLATFORM_DIR)/verilog/stdcell/*.v | head -1)
+
+# One run of the bench: $(call unit_run,WORK,WRAPPER FILES) writes WORK/files.f and WORK/sim.log
+define unit_run
+mkdir -p $(1) && icg=$(unit_icg_model) && [ -n "$$icg" ] \
+  || { echo "sram_clock: FAIL: no ICGx1_ASAP7_75t_R in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }; \
+{ echo $$icg; echo rtl/common/lli_clock_gate.v; for file in $(2); do echo $$file; done; \
+  echo models/fakeram_256x64.v; echo models/fakeregfile_128x64.v; echo models/fakeram_256x128.v; \
+  echo $(UNIT_BENCH); } > $(1)/files.f; \
+$(call simulate,$(1)/files.f,sram_clock_tb) --seed $(UNIT_SEED) +cycles=$(UNIT_CYCLES) > $(1)/sim.log 2>&1
+endef
+
+.PHONY: check-units check-units-mutants
+check-units: $(UNIT_BENCH) $(UNIT_SOURCES)
+	$(unit_need_simulate)
+	@status=0; $(call unit_run,$(UNITS)/sram_clock,$(UNIT_WRAPPERS)) || status=1; \
+	grep -h -i '^sram_clock:\|error' $(UNITS)/sram_clock/sim.log | head -40; \
+	[ $$(grep -c '^sram_clock: PASS' $(UNITS)/sram_clock/sim.log) = 3 ] || status=1; \
+	if [ $$status = 0 ]; then echo "check-units: PASS (seed $(UNIT_SEED), log $(UNITS)/sram_clock/sim.log)"; \
+	else echo "check-units: FAIL (log $(UNITS)/sram_clock/sim.log)"; fi; exit $$status
+
+# Each mutant is a sed copy of one wrapper in the build folder, its gate's enable tied off.
+# A mutant counts as caught only when the bench itself reports that wrapper failing and the
+# simulator exits non-zero; a copy that sed left unchanged, or a run that stops before the
+# bench's verdict, fails this target.
+check-units-mutants: $(UNIT_BENCH) $(UNIT_SOURCES)
+	$(unit_need_simulate)
+	@status=0; for gate in $(UNIT_GATES); do for tie in $(UNIT_TIES); do \
+	  wrapper=$${gate%%:*}; instance=$${gate#*:}; work=$(UNITS)/mutants/$${wrapper}.$${instance}.en$$tie; \
+	  mkdir -p $$work; \
+	  sed "/lli_clock_gate  *$$instance\b/,/);/ s/\(\.enable  *\)([^)]*)/\1(1'b$$tie)/" \
+	    rtl/common/$$wrapper.v > $$work/$$wrapper.v; \
+	  if cmp -s rtl/common/$$wrapper.v $$work/$$wrapper.v; then \
+	    echo "check-units-mutants: FAIL: $$wrapper $$instance: sed made no mutant"; status=1; continue; fi; \
+	  wrappers=$$(for file in $(UNIT_WRAPPERS); do \
+	    if [ $$file = rtl/common/$$wrapper.v ]; then echo $$work/$$wrapper.v; else echo $$file; fi; done); \
+	  $(call unit_run,$$work,$$wrappers); result=$$?; \
+	  verdict=$$(grep -h "^sram_clock: [A-Z]* $$wrapper:" $$work/sim.log); \
+	  first=$$(grep -h -i -m1 "error.*sram_clock: $$wrapper:" $$work/sim.log | sed 's/^.*sram_clock: //'); \
+	  if [ $$result != 0 ] && echo "$$verdict" | grep -q '^sram_clock: FAIL'; then \
+	    echo "mutant $$wrapper $$instance .enable(1'b$$tie): caught (exit $$result): $$first"; \
+	  else \
+	    echo "mutant $$wrapper $$instance .enable(1'b$$tie): SURVIVED (exit $$result; $$verdict)"; status=1; fi; \
+	done; done; \
+	if [ $$status = 0 ]; then echo "check-units-mutants: PASS (every mutant failed the bench)"; \
+	else echo "check-units-mutants: FAIL"; fi; exit $$status
+
+endif
