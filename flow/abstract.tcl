@@ -197,10 +197,9 @@ write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 
 # Mean core_clk arrival at the level's registers and SRAMs from its clock pin, late, for the
 # budget view that the level above repairs to (flow/budget_view.py). It depends on the
-# clock's slew at the pin, which the level above sets, so it is taken twice: with an ideal
-# edge, as the views are written, and with the slew of the driving cells in the level's
-# constraints, which is slower than the top delivers. The budget view uses whichever is
-# stricter for each port direction.
+# clock's slew at the pin, which the level above sets, so it is given twice: with an ideal
+# edge, as the views are written, and at the slew of the port model in the level's
+# constraints. The budget view uses whichever is stricter for each port direction.
 proc mean_clock_arrival {clock_port} {
   set port_arrival [get_property $clock_port arrival_max_rise]
   set arrivals {}
@@ -217,6 +216,19 @@ proc mean_clock_arrival {clock_port} {
 set clock_port [get_ports core_clk]
 set ideal_mean [mean_clock_arrival $clock_port]
 
+# Mean against the slew at the pin
+# A driving cell on the clock port adds its own delay to every register's arrival (28 ps at
+# SS for the BUFx4 with 10 fF) while the port's arrival stays at the edge, and it cannot be
+# taken off again. So the mean is first taken at ideal slews, and then read at the slew of
+# the port model.
+set slews {}
+set means {}
+for {set slew 0} {$slew <= 160} {incr slew 5} {
+  set_input_transition $slew $clock_port
+  lappend slews $slew
+  lappend means [mean_clock_arrival $clock_port]
+}
+
 set constraint_file [open constraints/$level.func.sdc]
 foreach line [split [read $constraint_file] \n] {
   if {[string match "set_driving_cell *" $line]} { eval $line }
@@ -224,7 +236,12 @@ foreach line [split [read $constraint_file] \n] {
 close $constraint_file
 set clock_slew [get_property $clock_port slew_max_rise]
 if {$clock_slew eq "" || $clock_slew eq "INF"} { error "abstract: no clock slew at core_clk" }
-set driven_mean [mean_clock_arrival $clock_port]
+set index [lsearch -real -sorted -bisect $slews $clock_slew]
+if {$index < 0 || $index >= [llength $slews] - 1} {
+  error "abstract: port model slew $clock_slew ps outside the measured 0 to [lindex $slews end] ps"
+}
+set share [expr {($clock_slew - [lindex $slews $index]) / ([lindex $slews $index+1] - [lindex $slews $index])}]
+set driven_mean [expr {[lindex $means $index] * (1 - $share) + [lindex $means $index+1] * $share}]
 
 set handle [open $build/${level}_$corner.clock_mean w]
 puts $handle [format "mean_clock_arrival_ps %.3f %.3f" $ideal_mean $driven_mean]
