@@ -8,6 +8,7 @@ include tools/tools.mk
 include mk/flow.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/correlation.mk
 include mk/pictures.mk
 include mk/units.mk
 
