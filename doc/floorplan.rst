@@ -227,8 +227,8 @@ that mean plus the period, less the output budget and the setup uncertainty.
 The timer takes the later arc and the stricter check for setup and the earlier
 arc for hold, so hold stays the shard's own. The mean depends on the clock's
 slew at the shard's pin, which the top sets. The abstract stage takes it with
-an ideal edge (187.1 ps at SS) and with the slew of the port model (229.9 ps),
-which bracket the top's, and the view uses the lower for inputs and the higher
+an ideal edge (187.1 ps at SS) and at the 67.5 ps slew of the port model
+(201.5 ps, without the port model's own delay), which bracket the top's, and the view uses the lower for inputs and the higher
 for outputs, each the stricter. The top's abstract, hand-off views and checks
 read the shard's own view. The flat check stays the check:
 

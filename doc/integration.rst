@@ -129,6 +129,27 @@ around one ``lli_top`` instance, without a warning, and checks that the early
 arrival at a rising output comes before the late one and that the clock tree
 paths are read.
 
+Shard views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is laid out and timed with the shard's timing views, so we compare
+them with the flat timing of the routed top, which reads the shard's netlist
+and parasitics in every copy. ``make check-view-correlation`` does this at SS
+and FF for each port group of the shard, taking the worst pin of the group on
+each side. The clock tree paths and the mean clock arrival are taken from the
+shard's clock pin at the slew the top delivers there (62 to 69 ps at SS). Input
+setup and hold and each output's clock-to-output are taken at the slews and
+loads of the routed top, and both sides carry the top's derates. A view
+figure more than 10 ps from the flat one fails the check.
+
+The Liberty views agreed within 3 ps from the start. The mean clock arrival
+that the budget view reads was 28 ps too late at SS (229.9 against 201.5 ps)
+and 12 ps at FF, because the abstract stage counted the delay of the port's
+driving cell into it. It is now taken at the same slew without that delay.
+Generated from the check's reports of the run r33 layouts:
+
+.. include:: generated/correlation.rst
+
 Resets
 ------
 

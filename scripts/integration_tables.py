@@ -819,6 +819,39 @@ def coupling_table(checks):
             + rst_table(["Level", "Corner", "Wires", "Setup", "Hold"], rows))
 
 
+def correlation_table(checks):
+    figures = {}
+    order = []
+    row = re.compile(r"^view_correlation: (\S+)\s+(.+?)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+([-+][0-9.]+)\s+([-+][0-9.]+)$", re.M)
+    for corner in CORNERS:
+        path = os.path.join(checks, "correlation", f"{corner}.rpt")
+        text = read(path)
+        need(rf"^view_correlation: PASS \({corner}\)$", text, path, re.M)
+        rows = row.findall(text)
+        if not rows:
+            fail(f"{path}: no figures")
+        for group, quantity, view, flat, _, apart in rows:
+            key = (group, quantity)
+            if key not in figures:
+                figures[key] = {}
+                order.append(key)
+            figures[key][corner] = (float(view), float(flat), float(apart))
+    rows = []
+    for group, quantity in order:
+        found = figures[(group, quantity)]
+        if set(found) != set(CORNERS):
+            fail(f"{group} {quantity}: not in the reports of every corner")
+        cells = [f"``{group}``", quantity]
+        for corner in CORNERS:
+            cells += [f"{found[corner][0]:.1f}", f"{found[corner][1]:.1f}"]
+        cells.append(f"{max((found[corner][2] for corner in CORNERS), key=abs):+.1f}")
+        rows.append(cells)
+    header = ["Group", "Figure"] + [f"{corner} {side}" for corner in CORNERS for side in ("view", "flat")] + ["Apart"]
+    return ("All in ps, worst pin of each group on each side, under the top's derates; Apart is the\n"
+            "largest difference of one pin (one shard for the mean) at either corner, flat less view.\n\n"
+            + rst_table(header, rows))
+
+
 def main():
     views = {
         "pins": [f"{TOP}.lef"],
@@ -831,8 +864,9 @@ def main():
         "spread": [],
         "ir": [],
         "coupling": [],
+        "correlation": [],
     }
-    run_tables = {"spread", "ir", "coupling"}
+    run_tables = {"spread", "ir", "coupling", "correlation"}
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", default="build/handoff", help="hand-off folder (default build/handoff)")
     parser.add_argument("--interface", default="doc/interface.rst")
@@ -870,6 +904,7 @@ def main():
             "spread": lambda: spread_table(options.checks),
             "ir": lambda: ir_table(options.reports),
             "coupling": lambda: coupling_table(options.checks),
+            "correlation": lambda: correlation_table(options.checks),
         }
         tables = {name: builders[name]() for name in options.tables}
     except (ReadError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError, json.JSONDecodeError) as error:
