@@ -234,20 +234,37 @@ check-handoff: check-handoff-liberty $(CHECK_SCRIPTS)/handoff_timing.tcl $(CHECK
 	exit $$status
 
 # Coupling from metal above each level, bounded with grounded M7 wires: each level alone at
-# SS and FF, then the flat timing on the filled parasitics
+# SS and FF, then the flat timing on the filled parasitics. At SS the wires are also taken as
+# switching against the block's nets, their coupling counted twice, for setup of each level
+# and of the flat timing (in COUPLING/switching). The flat FF runs of that bound keep the
+# parasitics as built, the best case for hold.
 COUPLING := $(CHECK_OUT)/coupling
-check-coupling: $(CHECK_SCRIPTS)/coupling.tcl $(foreach level,$(CHECK_LEVELS),$($(level)_CHECK_DEF))
-	@mkdir -p $(COUPLING)
+# Another factor is only for trying the check, never for a record.
+COUPLING_SWITCHING_FACTOR ?= 2
+check-coupling: $(CHECK_SCRIPTS)/coupling.tcl $(CHECK_SCRIPTS)/coupling_switching.py \
+  $(foreach level,$(CHECK_LEVELS),$($(level)_CHECK_DEF))
+	@mkdir -p $(COUPLING)/switching
 	@status=0; for level in $(CHECK_LEVELS); do for corner in SS FF; do \
 	  build=$(BUILD)/lli_shard; [ $$level = lli_top ] && build=$(CHECK_TOP_BUILD); \
 	  FLOW_LEVEL=$$level FLOW_BUILD=$$build FLOW_BLOCK_VIEWS=$(BUILD)/lli_shard FLOW_CORNER=$$corner \
 	    CHECK_WORK=$(COUPLING) CHECK_REPORT=$(COUPLING)/$${level}_$$corner.rpt \
+	    CHECK_SWITCHING_REPORT=$(COUPLING)/switching/$${level}_$$corner.rpt \
+	    CHECK_SWITCHING_FACTOR=$(COUPLING_SWITCHING_FACTOR) CHECK_PYTHON=$(PYTHON_EXE) \
 	    $(PNR_RUN) $(CHECK_SCRIPTS)/coupling.tcl > $(COUPLING)/$${level}_$$corner.log 2>&1 || status=1; \
 	  grep -h '^coupling' $(COUPLING)/$${level}_$$corner.log; \
 	  grep -q '^coupling: PASS' $(COUPLING)/$${level}_$$corner.log || status=1; \
+	  if [ $$corner = SS ]; then \
+	    grep -h '^switching: [^ ]' $(COUPLING)/$${level}_$$corner.log; \
+	    grep -q '^switching: \(PASS\|FAIL\) (' $(COUPLING)/$${level}_$$corner.log \
+	      || echo "switching: FAIL ($$level $$corner): the session stopped"; \
+	    grep -q '^switching: PASS' $(COUPLING)/$${level}_$$corner.log || status=1; \
+	  fi; \
 	done; done; \
 	$(CHECK_MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-timing CHECK_OUT=$(COUPLING)/flat \
 	  $(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(level)_CHECK_SPEF_$(corner)=$(COUPLING)/$(level).filled.spef)) \
+	  || status=1; \
+	$(CHECK_MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-timing CHECK_OUT=$(COUPLING)/switching \
+	  $(foreach level,$(CHECK_LEVELS),$(level)_CHECK_SPEF_SS=$(COUPLING)/$(level).switching.spef) \
 	  || status=1; \
 	exit $$status
 
