@@ -782,7 +782,10 @@ every M7 track over its die (1,715), which covers any pattern of straps, top
 wires and chip wires above it. Each level is extracted and timed alone at SS
 and FF, as built and with the wires, and the flat check then runs on the
 filled parasitics of both. The check fails where setup or hold falls below
-zero with the wires.
+zero with the wires. At SS it also counts the coupling to the wires twice, as
+if they switched against the block's nets, and then setup of each level and of
+the flat timing must stay at zero or above (figures in Line log index:
+integration, Reserved M7 tracks).
 
 Every M7 track of the top that is neither reserved nor a strap lies next to a
 reserved track, so a top wire on M7 has a chip wire 0.032 um away. In run r15

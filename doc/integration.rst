@@ -302,14 +302,31 @@ What a wire on the reserved tracks does to the block's timing was bounded,
 not analysed in full. Each level was extracted with a grounded minimum-width
 M7 wire on every reserved track (the top) or on every M7 track over the die
 (a shard), and timed alone at SS and FF (Line log index: floorplan, Metal over
-the blocks). Every setup and hold margin held in release 3.1's record run (run
-r33). Generated from that run's reports:
+the blocks). Every setup and hold margin held with grounded wires in release
+3.1's record run (run r33).
+
+Sign-off makes no crosstalk analysis, so setup at SS is also timed with the
+coupling from the block's nets to those wires counted twice, as from wires
+that switch against them. This is done for each level alone and for the flat
+top with the shard in every copy, and setup must stay at zero or above in all
+three. Hold needs no such bound, because its best case is the layout without
+the wires. Note that the coupling to the wires is larger than the capacitance
+they add (1.4 times in a shard, 2.1 times at the top), because they take over
+capacitance that the nets had to the layers above. The bound therefore costs
+far more than twice the grounded one. On run r33's layout it fails at the top,
+in the shard and in the flat timing. The worst paths are the long wires from
+the top's registers into the shards and, in the shard, the path into an SRAM's
+address, with the clock trunks among the nets that couple most.
+
+The table is generated from the reports of ``make check-coupling`` (in
+``build/checks/final/coupling`` and its ``switching`` folder) on run r33's
+layout:
 
 .. include:: generated/coupling.rst
 
-Not analysed: crosstalk from chip wires that switch, chip wires
-wider than the minimum, and any metal on M8 and M9, which the chip must leave
-to the block's power mesh.
+Not analysed: crosstalk beyond this bound (timing windows, noise on quiet
+nets), chip wires wider than the minimum, and any metal on M8 and M9, which the
+chip must leave to the block's power mesh.
 
 Scan
 ----

@@ -813,10 +813,30 @@ def coupling_table(checks):
             for figure in ("setup", "hold"):
                 match = need(rf"coupling: {figure}\s+(-?[0-9.]+) ps as built,\s+(-?[0-9.]+) ps with the wires", text, path)
                 cells.append(f"{float(match.group(1)):+.1f} to {float(match.group(2)):+.1f}")
+            cells.append(switching_setup(checks, level) if corner == "SS" else "not timed")
             rows.append(cells)
+    flat = []
+    for mode in MODES:
+        path = os.path.join(checks, "coupling", "switching", "timing", f"{mode}_SS.log")
+        text = read(path)
+        result = need(rf"^flat_timing: (PASS|FAIL) \({mode} SS\)$", text, path, re.M).group(1)
+        slack = float(need(r"^flat_timing: setup WNS (-?[0-9.]+) ps", text, path, re.M).group(1))
+        flat.append(f"{slack:+.1f} ps in {mode} mode ({result})")
     return ("Worst slack in ps as built and with a grounded minimum-width M7 wire on every reserved\n"
-            "track (top) or every M7 track over the die (shard), each level timed alone.\n\n"
-            + rst_table(["Level", "Corner", "Wires", "Setup", "Hold"], rows))
+            "track (top) or every M7 track over the die (shard), each level timed alone. The last\n"
+            "column gives setup at SS with the coupling to those wires counted twice, as if they\n"
+            "switched against the block's nets.\n\n"
+            + rst_table(["Level", "Corner", "Wires", "Setup", "Hold", "Setup, switching"], rows)
+            + f"\nFlat timing at SS with switching wires over both levels: setup {flat[0]} and {flat[1]}.\n")
+
+
+def switching_setup(checks, level):
+    path = os.path.join(checks, "coupling", "switching", f"{level}_SS.rpt")
+    text = read(path)
+    result = need(rf"^switching: (PASS|FAIL) \({level} SS\)$", text, path, re.M).group(1)
+    slack = need(r"^switching: setup\s+-?[0-9.]+ ps as built,\s+-?[0-9.]+ ps grounded,\s+(-?[0-9.]+) ps switching",
+                 text, path, re.M).group(1)
+    return f"{float(slack):+.1f} ({result})"
 
 
 def correlation_table(checks):
