@@ -361,6 +361,11 @@ if {[info procs build_clock_trunk] ne ""} {
   balance_clock_branch
 }
 
+# Trunk pins apart
+# Only the tree's own buffers move here, before the repair legalizes them.
+space_trunk_pins [clock_trunk_nets] $trunk_pin_distance \
+  {apply {{inst} { string match BUF* [[$inst getMaster] getName] }}}
+
 # Branch rule
 # A level may give the trunk nets that the tree builder made a rule of their own.
 if {[info exists clock_branch_rule]} {

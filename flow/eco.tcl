@@ -38,64 +38,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Trunk wire below the trunk's layers
-# Where a trunk net's driver and its one load stand a few sites apart, the router can join
-# their pin accesses on a lower layer: 0.5 um of M4 between the drain's output gate and the
-# first buffer of its tree at the top (run r32), which the trunk rule counts as trunk wire
-# off its layers, since it lies more than 0.5 um from either cell. Such a load moves 2 um
-# further from its driver and is placed again with the ECO's new cells, so that the route
-# climbs to the trunk's layers, and its nets are routed again with the touched ones.
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
-lassign [split $clock_layers -] low_layer high_layer
-set trunk_layers {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  set routing_level [$layer getRoutingLevel]
-  if {$routing_level >= [[$tech findLayer $low_layer] getRoutingLevel] &&
-      $routing_level <= [[$tech findLayer $high_layer] getRoutingLevel]} { lappend trunk_layers [$layer getName] }
-}
-set reach [expr {round(0.5 * $dbu)}]
-proc bridged {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0 }
-  set cells [lmap iterm [$net getITerms] { [$iterm getInst] getBBox }]
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin $wire
-  set shape [odb::dbShape]
-  while {[$iterator next $shape]} {
-    if {[$shape isVia] || [$shape getLength] == 0} continue
-    if {[[$shape getTechLayer] getName] in $::trunk_layers} continue
-    set near 0
-    foreach box $cells {
-      if {[$shape xMin] >= [$box xMin] - $::reach && [$shape xMax] <= [$box xMax] + $::reach &&
-          [$shape yMin] >= [$box yMin] - $::reach && [$shape yMax] <= [$box yMax] + $::reach} { set near 1; break }
-    }
-    if {!$near} { return 1 }
-  }
-  return 0
-}
-foreach net [clock_trunk_nets] {
-  if {![bridged $net]} continue
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads [$iterm getInst] }
-  }
-  if {$driver eq "" || [llength $loads] != 1 || [[lindex $loads 0] isBlock]} {
-    puts "eco: trunk net [$net getName] runs below the trunk's layers, and has no single load to move"
-    continue
-  }
-  set load [lindex $loads 0]
-  lassign [$driver getLocation] driver_x driver_y
-  lassign [$load getLocation] load_x load_y
-  set step [expr {round(2.0 * $dbu) * ($load_x >= $driver_x ? 1 : -1)}]
-  $load setLocation [expr {$load_x + $step}] $load_y
-  dict unset masters [$load getName]
-  puts [format "eco: trunk net %s ran below the trunk's layers; %s moved %.1f um from %s" [$net getName] \
-    [$load getName] [expr {double($step) / $dbu}] [$driver getName]]
-}
-
 # Repair on extracted parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
@@ -105,64 +47,155 @@ if {[info exists clock_branch_tolerance]} {
   balance_routed_sram_row
   balance_routed_branches
   # The delay buffers' nets belong to the trunk, and keep to its layers like the rest.
+  space_trunk_pins [clock_trunk_nets] $trunk_pin_distance \
+    {apply {{inst} { expr {![dict exists $::masters [$inst getName]]} }}}
   keep_trunk_layers
 }
+
+# Changes routed
+# Only new and resized cells move: the others are locked while they are legalized. The
+# wires of the nets whose pins changed go, and the router draws them again.
+proc route_changes {fill} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::masters $name]} continue
+    if {[dict get $::masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  pad_listed_cells
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # The legalizer keeps no padding beside locked cells, so a new cell can land in it. A
+  # second pass with every cell free moves only those.
+  detailed_placement
+
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $::before $name] && [dict get $::before $name] eq [net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+  }
+  puts "eco: $touched nets touched"
+
+  # Long touched nets on the upper layers
+  # Routed around the old wires, the new nets of a buffer chain on a 228 um wire into
+  # u_shard3 ran 20 to 35 um each on M2, whose resistance is twice that of M4. A level may
+  # keep touched nets whose pins span more than a length on a layer range.
+  if {[info exists ::long_net_layers]} {
+    lassign $::long_net_layers long_length long_layers
+    set long_nets {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      set name [$net getName]
+      if {[dict exists $::before $name] && [dict get $::before $name] eq [net_pins $net]} continue
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[llength $xs] < 2} continue
+      set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
+      if {$span > $long_length} { lappend long_nets [get_nets [string map {[ \\[ ] \\]} $name]] }
+    }
+    puts "eco: [llength $long_nets] touched nets over $long_length um kept on $long_layers"
+    route_nets_on_layers $long_nets $long_layers
+  }
+  global_route -end_incremental -congestion_report_file $::build/reports/eco.congestion.rpt -allow_congestion
+
+  # Plain fillers only, since a decap cell dropped among routed wires breaks their spacing
+  if {$fill} {
+    filler_placement [lsearch -all -inline $::filler_cells FILLER*]
+    global_connect
+  }
+  check_placement -verbose
+  detailed_route -output_drc $::build/reports/eco.drc.rpt -bottom_routing_layer M2 \
+    -top_routing_layer [lindex [split $::signal_layers -] end]
+
+  set ::before {}
+  set ::masters {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set ::before [$net getName] [net_pins $net]
+  }
+  foreach inst [$block getInsts] {
+    dict set ::masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $touched
+}
+
 remove_fillers
 global_route -start_incremental
-repair_design
 
-# Setup is repaired with grounded wires on the M7 tracks that the chip may use over the
-# level, as check-coupling bounds them, where the level gives that pattern: the chip's
-# wires there cost the top 26 to 52 ps of setup at SS in run r26, more than a margin held
-# for them. They are taken away again before the hold repair and the route.
-if {[info exists coupling_fill]} {
-  set fill [coupling_fill_wires {*}$coupling_fill]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-  repair_setup
-  odb::dbNet_destroy $fill
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-} else {
-  repair_setup
+# Design repair only where the routed wires break a limit
+# The repair also rebuffers nets into the blocks that break no limit, and on a routed
+# layout that cost the top up to 236 ps: a BUFx12f on a long net into u_shard1 gave way to
+# a BUFx2 and a chain of five buffers. So it runs only where a slew, capacitance or fanout
+# limit is broken.
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+  [sta::max_fanout_violation_count]}]
+puts "eco: $violations slew, capacitance and fanout violations on the routed wires"
+if {$violations > 0} {
+  repair_design
 }
+
+# Design repair routed first
+# The parasitics of a net that the repair cuts are unknown until it is routed, and the
+# setup repair then takes its new buffers as free: a buffer chain that repair_design put on
+# a 228 um wire into u_shard3 looked 10 ps early to the setup repair and came out 132 ps
+# late. So the design repair's changes are routed ahead of the setup and hold repair.
+route_changes 0
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+global_route -start_incremental
+
+# Setup is repaired under the switching bound of the M7 tracks that the chip may use over
+# the level, as check-coupling makes it, where the level gives that pattern: wires there
+# that switch against the level's nets cost the top 86 ps of setup at SS beyond grounded
+# wires (run r33), more than a margin held for them. The hold repair and the route then
+# take the parasitics as built.
+proc read_setup_parasitics {} {
+  if {[info exists ::coupling_fill]} {
+    read_switching_parasitics {*}$::coupling_fill $::build/eco
+  } else {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+  }
+}
+read_setup_parasitics
+repair_setup
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 repair_timing -hold -hold_margin $hold_margin
 
-# Only new and resized cells move: the others are locked while they are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-pad_listed_cells
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# The legalizer keeps no padding beside locked cells, so a new cell can land in it. A
-# second pass with every cell free moves only those.
-detailed_placement
+route_changes 1
 
-# Wires of the touched nets go, and the router draws them again
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr touched
+# Sizing on the routed repair
+# The setup repair sees the nets of the cells that it resizes before they are routed again,
+# and in one shard the routed result lay 10 ps short of its margin under the bound. Where
+# it falls short, cells are sized once more on the routed wires, with no new cell, and the
+# changed nets are routed again.
+read_setup_parasitics
+set routed_slack [worst_slack -max]
+puts [format "eco: setup %.1f ps on the routed repair, %s ps aimed for" $routed_slack $setup_margin]
+if {$routed_slack < $setup_margin} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_remap
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  repair_timing -hold -hold_margin $hold_margin
+  route_changes 1
+  read_setup_parasitics
+  puts [format "eco: setup %.1f ps after sizing on the routed repair" [worst_slack -max]]
 }
-puts "eco: $touched nets touched"
-global_route -end_incremental -congestion_report_file $build/reports/eco.congestion.rpt -allow_congestion
-
-# Plain fillers only, since a decap cell dropped among routed wires breaks their spacing
-filler_placement [lsearch -all -inline $filler_cells FILLER*]
-global_connect
-check_placement -verbose
-detailed_route -output_drc $build/reports/eco.drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer [lindex [split $signal_layers -] end]
 
 # Where the patch does not route clean around the old wires, every signal net is routed
 # again on the repaired placement, which costs about as much as the first route.
@@ -183,5 +216,10 @@ if {$violations > 0} {
     -top_routing_layer [lindex [split $signal_layers -] end]
 }
 check_antennas
+
+# Trunk wire off the trunk's layers fails the stage, by the rule the compliance report uses.
+set faults [trunk_wire_faults [clock_trunk_nets] [layer_range $clock_layers]]
+foreach fault $faults { puts "eco: trunk wire off its layers: $fault" }
+if {[llength $faults]} { error "eco: [llength $faults] trunk wires off $clock_layers" }
 
 write_checkpoint_files eco

@@ -14,4 +14,7 @@ detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer M2
   -top_routing_layer [lindex [split $signal_layers -] end]
 
 check_antennas
+foreach fault [trunk_wire_faults [clock_trunk_nets] [layer_range $clock_layers]] {
+  puts "route: trunk wire off its layers: $fault"
+}
 write_checkpoint_files route

@@ -111,26 +111,63 @@ proc repair_setup {} {
   repair_timing -setup -repair_tns 100 -setup_margin $margin
 }
 
-# Grounded minimum-width wires on every track of a layer at a pitch from an offset (um),
-# over the whole die, on a special net of their own, which the caller destroys
-proc coupling_fill_wires {layer pitch offset} {
+# Wires on every track of a layer at a pitch from an offset (um), over the whole die, each a
+# net of its own with a pin at its south end. The extraction grounds the coupling to a
+# special net, and to a net whose metal reaches no pin, so the switching bound needs them as
+# such nets. Returns their names, for remove_coupling_wire_nets.
+proc coupling_wire_nets {layer pitch offset} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set tech_layer [[[ord::get_db] getTech] findLayer $layer]
   set half [expr {[$tech_layer getWidth] / 2}]
   set die [$block getDieArea]
-  set fill [odb::dbNet_create $block coupling_fill]
-  $fill setSpecial
-  $fill setSigType GROUND
-  set wire [odb::dbSWire_create $fill ROUTED]
   set step [expr {round($pitch * $dbu)}]
-  set count 0
+  set encoder [odb::dbWireEncoder]
+  set names {}
   for {set x [expr {[$die xMin] + round($offset * $dbu)}]} {$x + $half <= [$die xMax]} {incr x $step} {
-    odb::dbSBox_create $wire $tech_layer [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [$die yMax] STRIPE
-    incr count
+    set name coupling_fill_[llength $names]
+    set net [odb::dbNet_create $block $name]
+    set term [odb::dbBTerm_create $net $name]
+    $term setIoType INPUT
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin $tech_layer [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [expr {[$die yMin] + 2 * $half}]
+    $pin setPlacementStatus FIRM
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $tech_layer ROUTED
+    $encoder addPoint $x [$die yMin]
+    $encoder addBTerm $term
+    $encoder addPoint $x [$die yMax]
+    $encoder end
+    lappend names $name
   }
-  puts [format "coupling fill: %d grounded %s wires at a %.3f um pitch" $count $layer $pitch]
-  return $fill
+  return $names
+}
+
+proc remove_coupling_wire_nets {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    foreach term [$net getBTerms] { odb::dbBTerm_destroy $term }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Parasitics under the switching bound: the level extracted with wires on the given tracks,
+# every coupling of its nets to them counted twice, read back without the wires
+proc read_switching_parasitics {layer pitch offset work} {
+  set names [coupling_wire_nets $layer $pitch $offset]
+  # Couplings between layers are grounded unless they are listed by pairs of nets.
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -coupling_threshold 0 -pairs
+  write_spef $work.coupled.spef
+  remove_coupling_wire_nets $names
+  set status [catch {
+    exec python3 $::flow_dir/../scripts/checks/coupling_switching.py $work.coupled.spef \
+      $work.switching.spef --factor 2
+  } output]
+  puts $output
+  if {$status} { error "switching parasitics: $output" }
+  read_spef $work.switching.spef
+  puts [format "switching: %d %s wires at a %.3f um pitch, their coupling counted twice" [llength $names] $layer $pitch]
 }
 
 # Padding
@@ -155,37 +192,9 @@ proc pad_listed_cells {} {
 }
 
 # Clock trunk
-# Every clock net that reaches no register or SRAM clock pin: nets into buffers, inverters
-# and clock gates, and at the top the nets to the shards' clock pins.
+source $flow_dir/trunk_rule.tcl
 proc clock_trunk_nets {} {
-  set block [ord::get_db_block]
-  set pending {}
-  foreach port $::clock_ports {
-    set bterm [$block findBTerm $port]
-    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend pending [$bterm getNet] }
-  }
-  set seen {}
-  set trunk {}
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB|INV|CKINV|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-        }
-      } elseif {![$inst isBlock] || [string match fake* $master]} {
-        incr sinks
-      }
-    }
-    if {!$sinks} { lappend trunk $net }
-  }
-  return $trunk
+  lindex [clock_net_levels $::clock_ports] 0
 }
 
 # Nets that a hardened block drives

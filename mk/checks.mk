@@ -106,6 +106,8 @@ TIMING_SRAMS := $(lli_shard_SRAMS) $(lli_top_SRAMS)
 SKEW_SHARES_PS := shard 35 shards 40 top 45 centres 20
 # The delivered SDC files are named in the recipe, not as prerequisites, so that a check never
 # rebuilds a stage (make signoff writes them first).
+# CHECK_JUDGE=setup judges setup alone, for a bound on the chip's wires.
+CHECK_JUDGE ?= all
 check-timing: $(TIMING_INPUTS) $(CHECK_SCRIPTS)/flat_timing.tcl
 	@mkdir -p $(CHECK_OUT)/timing
 	@for mode in func shift; do [ -s $(TIMING_SDC_DIR)/lli_top.$$mode.sdc ] \
@@ -119,7 +121,7 @@ check-timing: $(TIMING_INPUTS) $(CHECK_SCRIPTS)/flat_timing.tcl
 	    CHECK_SRAMS="$(TIMING_SRAMS)" \
 	    CHECK_SHARD_NETLIST=$(lli_shard_CHECK_NETLIST) CHECK_TOP_NETLIST=$(lli_top_CHECK_NETLIST) \
 	    CHECK_SHARD_SPEF=$$shard_spef CHECK_TOP_SPEF=$$top_spef CHECK_CLOCKS=$(CHECK_CLOCK_MODE) \
-	    CHECK_NOTE="$(CHECK_NOTE)" CHECK_SKEW_LIMIT_PS=100 CHECK_SHARE_LIMITS_PS='$(SKEW_SHARES_PS)' CHECK_REPORT=$(CHECK_OUT)/timing/$${mode}_$$corner.rpt \
+	    CHECK_NOTE="$(CHECK_NOTE)" CHECK_JUDGE=$(CHECK_JUDGE) CHECK_SKEW_LIMIT_PS=100 CHECK_SHARE_LIMITS_PS='$(SKEW_SHARES_PS)' CHECK_REPORT=$(CHECK_OUT)/timing/$${mode}_$$corner.rpt \
 	    $(PNR_RUN) $(CHECK_SCRIPTS)/flat_timing.tcl > $(CHECK_OUT)/timing/$${mode}_$$corner.log 2>&1; \
 	  result=$$?; grep -h '^flat_timing' $(CHECK_OUT)/timing/$${mode}_$$corner.log; \
 	  if [ $$result != 0 ]; then \
@@ -263,7 +265,7 @@ check-coupling: $(CHECK_SCRIPTS)/coupling.tcl $(CHECK_SCRIPTS)/coupling_switchin
 	$(CHECK_MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-timing CHECK_OUT=$(COUPLING)/flat \
 	  $(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(level)_CHECK_SPEF_$(corner)=$(COUPLING)/$(level).filled.spef)) \
 	  || status=1; \
-	$(CHECK_MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-timing CHECK_OUT=$(COUPLING)/switching \
+	$(CHECK_MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-timing CHECK_OUT=$(COUPLING)/switching CHECK_JUDGE=setup \
 	  $(foreach level,$(CHECK_LEVELS),$(level)_CHECK_SPEF_SS=$(COUPLING)/$(level).switching.spef) \
 	  || status=1; \
 	exit $$status

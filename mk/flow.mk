@@ -39,7 +39,7 @@ lli_top_STAGE_ENV := FLOW_BUDGET_CORNERS=SS
 SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
 
-FLOW_COMMON := flow/setup.tcl tools/tools.mk $(FLOW_HOOKS)
+FLOW_COMMON := flow/setup.tcl flow/trunk_rule.tcl tools/tools.mk $(FLOW_HOOKS)
 STAGES := floorplan taps pdn scan_swap place scan_stitch placed cts groute route eco final
 previous_floorplan := synth
 previous_taps := floorplan

@@ -121,6 +121,48 @@ place_macro -macro_name [[lindex $regfiles 1] getName] -location [list $east_reg
 # Keep-outs
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Row ends
+# A rail that ends between two strap pairs is fed from one side only, and the cell at its
+# end sees the drop of the whole run to the next pair: 0.47% at a clock buffer beside the
+# west register file (run r33), where the pair over the halo straddled the rail's end and
+# had no via. Every row that ends at a macro's halo is shortened to end rail_feed_margin
+# past the nearest strap pair inside it, at the cost of under one strap pitch of row per
+# end. Rows keep their ends at the core's edges, which bound the core area.
+lassign $strap_m5 strap_width strap_spacing strap_pitch strap_offset
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set first_pair [expr {$core_margin + $strap_offset - $strap_width / 2}]
+proc pair_west {index} { expr {$::first_pair + $index * $::strap_pitch} }
+set site_dbu [$site getWidth]
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set west [expr {double([$box xMin]) / $dbu}]
+  set east [expr {double([$box xMax]) / $dbu}]
+  set new_west $west
+  if {$west > $core_margin + 1e-6} {
+    set index [expr {int(ceil(($west + $rail_feed_margin - $first_pair) / $strap_pitch - 1e-9))}]
+    set new_west [expr {[pair_west $index] - $rail_feed_margin}]
+  }
+  set new_east $east
+  if {$east < $core_right - 1e-6} {
+    set index [expr {int(floor(($east - $rail_feed_margin - $pair_width - $first_pair) / $strap_pitch + 1e-9))}]
+    set new_east [expr {[pair_west $index] + $pair_width + $rail_feed_margin}]
+  }
+  set origin [expr {[$box xMin] + int(floor(($new_west - $west) * $dbu / $site_dbu + 1e-9)) * $site_dbu}]
+  set sites [expr {int(ceil((round($new_east * $dbu) - $origin) / double($site_dbu) - 1e-9))}]
+  set sites [expr {min($sites, ([$box xMax] - $origin) / $site_dbu)}]
+  if {$origin == [$box xMin] && $sites == [$row getSiteCount]} continue
+  set name [$row getName]
+  set orientation [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $origin $y $orientation HORIZONTAL $sites $site_dbu
+  }
+  incr trimmed
+}
+puts "floorplan: $trimmed rows shortened to end beside a strap pair at a macro"
+
 # Pins
 # All ports on the south edge, with the clock at its middle.
 # The clock pin sits on the pin layer's track nearest the middle, since the router reaches

@@ -16,6 +16,14 @@ set bank_gap 1.08
 set regfile_lift 14.04
 set regfile_gap 16.2
 set pin_layer M5
+
+# Power grid
+# M5 strap pairs (width, spacing, pitch and the offset of the first strap's centre from the
+# core's west edge, um), which the floorplan also reads to end the rows beside them
+set strap_m5 {0.12 0.072 2.16 1.08}
+# Every row ends this far (um) beyond a strap pair, so that both rails reach past the pair
+# with the vias' enclosure and the row is fed at both of its ends.
+set rail_feed_margin 0.2
 # Pins stand at least this far apart (um). Packed at the pin layer's pitch, the 42 lk_addr
 # pins took 8 um of edge, and the top's wires to them filled four M7 columns over u_shard3.
 set pin_min_distance 0.5
@@ -50,25 +58,36 @@ set scan_chains {core_clk 2}
 
 # Clock tree
 # The trunk (every clock net that reaches no register) stays on M5 and M6, whose wire the
-# tree is estimated with. Skew inside the shard is budgeted at 35 ps.
+# tree is estimated with. Skew inside the shard is budgeted at 35 ps, and the tree is asked
+# for 20: at 30 the flat check gave 33.5 ps at FF (run r33), and an output register at the
+# tree's late end left the shard's outputs short under the chip's switching wires.
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_max_skew 30
+set clock_max_skew 20
 set clock_max_slew 50
+# A trunk net's driver and its loads stand at least this far apart (um), more than three
+# gcells, so that the route between them climbs to the trunk's layers.
+set trunk_pin_distance 2.0
 set sram_clock_pins {clk wclk rclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # An SRAM clock pin behind a clock gate of its own takes this gate in the buffer's place:
 # 30 ps into the pin's 25 fF at SS, as the buffer's 27.
 set sram_clock_gate ICGx8DC_ASAP7_75t_L
+# A tree buffer that takes SRAM clock gates on its net is sized up to this cell. Left at the
+# tree builder's size, a BUFx4 with three gates and two leaves drove 30 fF at a slew of
+# 102 ps, and the outputs it clocks missed their budget by 17.5 ps.
+set sram_parent_buffer BUFx12f_ASAP7_75t_L
 set clock_ports core_clk
 
 # Repair
 # Hold inside a shard reads a few ps worse in flat timing than alone.
 set hold_margin 10
-# The chip's wires on the free M7 tracks over the shard (check-coupling, grounded) took
-# 6.6 ps of its setup slack at SS in run r26, where the repair had left 2.4 ps. It keeps
-# 15 ps in hand.
+# The top and the chip may route on every M7 track over the shard (0.064 um pitch from x
+# 0.016 um), and check-coupling bounds that with wires there. Under the switching bound the
+# shard lost 9.5 ps of setup at SS (run r33), so the ECO round repairs setup under it, as
+# the top does, and keeps 15 ps in hand.
+set coupling_fill {M7 0.064 0.016}
 set setup_margin 15
 
 # Routing

@@ -67,6 +67,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 20
 set clock_max_slew 50
+# A trunk net's driver and its loads stand at least this far apart (um), more than three
+# gcells, so that the route between them climbs to the trunk's layers.
+set trunk_pin_distance 2.0
 set sram_clock_pins {clk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # Each page-buffer SRAM clock pin is behind a clock gate of its own, which takes this cell
@@ -101,8 +104,8 @@ set clock_pin_reach 0.4
 
 # Repair
 # The chip may route on every reserved M7 track (0.256 um pitch from x 0.016 um), and
-# check-coupling bounds that with grounded wires there. The ECO round repairs setup with
-# those wires in place, and every setup repair keeps 10 ps in hand.
+# check-coupling bounds that with wires there, grounded and switching. The ECO round repairs
+# setup under the switching bound, and every setup repair keeps 10 ps in hand.
 set coupling_fill {M7 0.256 0.016}
 set setup_margin 10
 set hold_margin 10
@@ -116,6 +119,8 @@ set final_route_iterations 150
 # M8 and M9 carry power only.
 # The shards' outputs stay off M2 and M3, whose resistance made a spine run too slow.
 set block_output_layers M4-M7
+# Nets that the ECO round touches and whose pins span more than 10 um go on M4 to M7 too.
+set long_net_layers {10.0 M4-M7}
 # M6 is the only east-west layer over the page-buffer SRAMs, and the drain's read data runs
 # west on it over and just above the row. At a quarter off, single M6 edges stayed a track
 # short where its power straps cross, and at 15% one edge at an SRAM's west side, where

@@ -65,75 +65,31 @@ proc wire_shapes {net} {
 }
 
 # Clock trunk
-# A clock net is trunk when none of its loads is a register or SRAM clock pin: it feeds only
-# buffers, inverters, clock gates or, at the top, a shard's clock pin. The nets that reach a
-# register are the leaf level. Wire of a trunk net on another layer counts as pin access
-# when it lies within 0.5 um of a cell on that net, else as a fault.
+# The rule is the layout stages' own (flow/trunk_rule.tcl).
+source [file dirname [info script]]/../../flow/trunk_rule.tcl
 set trunk_layers $::env(CHECK_TRUNK_LAYERS)
-set access [expr {round(0.5 * $dbu)}]
-set tree_cell {^(BUF|HB|INV|CKINV|ICG)}
-set trunk {}
-set leaf_count 0
-set pending {}
+lassign [clock_net_levels $::env(CHECK_CLOCKS)] trunk leaf_count
 foreach clock $::env(CHECK_CLOCKS) {
   set bterm [$block findBTerm $clock]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    lappend failures "no clock port $clock"
-    continue
-  }
-  lappend pending [$bterm getNet]
-}
-set seen {}
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  if {[dict exists $seen [$net getName]]} continue
-  dict set seen [$net getName] 1
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[regexp $tree_cell $master] && $pin in {A CLK}} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-      }
-    } elseif {![$inst isBlock] || [string match fake* $master]} {
-      incr sinks
-    }
-  }
-  if {$sinks} { incr leaf_count } else { lappend trunk $net }
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { lappend failures "no clock port $clock" }
 }
 say "compliance: clock nets from $::env(CHECK_CLOCKS): [llength $trunk] trunk, $leaf_count leaf level"
 
 set by_layer {}
 set unrouted {}
-set faults {}
 foreach net $trunk {
-  set shapes [wire_shapes $net]
-  if {![llength $shapes]} {
+  set classes [trunk_wire_classes $net $trunk_layers]
+  if {![llength $classes]} {
     lappend unrouted [$net getName]
     continue
   }
-  set cells {}
-  foreach iterm [$net getITerms] { lappend cells [[$iterm getInst] getBBox] }
-  foreach shape $shapes {
-    lassign $shape kind layer xlo ylo xhi yhi length
-    if {$kind ne "wire" || $length == 0} continue
-    if {$layer in $trunk_layers} {
-      dict set by_layer $layer [expr {[expr {[dict exists $by_layer $layer] ? [dict get $by_layer $layer] : 0}] + $length}]
-      continue
-    }
-    set near 0
-    foreach box $cells {
-      if {$xlo >= [$box xMin] - $access && $xhi <= [$box xMax] + $access &&
-          $ylo >= [$box yMin] - $access && $yhi <= [$box yMax] + $access} { set near 1; break }
-    }
-    set key [expr {$near ? "$layer access" : $layer}]
+  foreach item $classes {
+    lassign $item layer length class
+    set key [expr {$class eq "access" ? "$layer access" : $layer}]
     dict set by_layer $key [expr {[expr {[dict exists $by_layer $key] ? [dict get $by_layer $key] : 0}] + $length}]
-    if {!$near} { lappend faults [format "%s %.2f um on %s" [$net getName] [um $length] $layer] }
   }
 }
+set faults [trunk_wire_faults $trunk $trunk_layers]
 foreach key [lsort -dictionary [dict keys $by_layer]] {
   say [format "compliance:   trunk wire %-10s %10.1f um" $key [um [dict get $by_layer $key]]]
 }

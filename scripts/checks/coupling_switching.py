@@ -149,8 +149,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("coupled", help="SPEF of the level with its wires as nets and every coupling kept")
     parser.add_argument("output", help="SPEF to write")
-    parser.add_argument("--built", required=True, help="SPEF of the level as built")
-    parser.add_argument("--grounded", required=True, help="SPEF of the level with grounded wires")
+    parser.add_argument("--built", help="SPEF of the level as built, for the report")
+    parser.add_argument("--grounded", help="SPEF of the level with grounded wires, which must hold the same totals")
     parser.add_argument("--fill", default="coupling_fill", help="name of the wires' net, or of each with _N")
     parser.add_argument("--factor", type=float, default=2.0)
     parser.add_argument("--nets", help="file that gets each net's coupling to the wires and its total, in fF")
@@ -159,9 +159,16 @@ def main():
     try:
         if not math.isfinite(options.factor) or options.factor < 1:
             raise CheckError(f"factor {options.factor} below 1")
+        design, totals, scaled, to_fill, wires = scale(options.coupled, options.output, options.fill, options.factor)
+        coupling = sum(to_fill.values())
+        if coupling <= 0:
+            raise CheckError(f"{options.coupled}: no coupling to the wires")
+        if options.built is None or options.grounded is None:
+            print(f"switching: {design}, {sum(1 for value in to_fill.values() if value > 0)} of {len(totals)} nets "
+                f"couple {coupling:.3f} pF to {wires} M7 wires, counted {options.factor:g} times")
+            return 0
         built = net_totals(options.built)
         grounded = net_totals(options.grounded)
-        design, totals, scaled, to_fill, wires = scale(options.coupled, options.output, options.fill, options.factor)
 
         # Same layout as the grounded extraction
         # Each net must keep the capacitance that it had with grounded wires, and only its split
@@ -174,10 +181,7 @@ def main():
             name = changed[0]
             raise CheckError(f"{len(changed)} nets differ from the grounded SPEF, such as {name} "
                              f"({totals[name]:.6g} against {grounded[name]:.6g} pF)")
-        coupling = sum(to_fill.values())
         coupled_nets = sum(1 for value in to_fill.values() if value > 0)
-        if coupling <= 0:
-            raise CheckError(f"{options.coupled}: no coupling to the wires")
 
         built_total = sum(built.get(name, 0.0) for name in grounded)
         grounded_total = sum(grounded.values())

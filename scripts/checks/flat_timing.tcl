@@ -10,6 +10,16 @@ foreach share {shard shards top centres} {
 }
 set shards {u_shard0 u_shard1 u_shard2 u_shard3}
 set failures {}
+# Under a bound on the chip's wires only setup is judged: the skew shares, centres and port
+# budgets are targets of the layout as built, which the plain run judges.
+set judge [expr {[info exists ::env(CHECK_JUDGE)] ? $::env(CHECK_JUDGE) : "all"}]
+proc layout_failure {text} {
+  if {$::judge eq "setup"} {
+    say "flat_timing: note: not judged under this bound: $text"
+  } else {
+    lappend ::failures $text
+  }
+}
 
 proc say {line} {
   puts $line
@@ -262,7 +272,7 @@ if {$mode eq "func" && !$propagated} {
     say [format "flat_timing:   earliest %.1f ps at %s" {*}$low]
     say [format "flat_timing:   latest   %.1f ps at %s" {*}$high]
     if {$skew > $skew_limit} {
-      lappend failures [format "core_clk skew %.1f ps over %s ps" $skew $skew_limit]
+      layout_failure [format "core_clk skew %.1f ps over %s ps" $skew $skew_limit]
     }
   }
 
@@ -276,14 +286,14 @@ if {$mode eq "func" && !$propagated} {
     }
     say [format "flat_timing:   inside %s %.1f ps, mean %.1f ps" $shard [lindex $spread 0] [mean_arrival [get_pins $pins]]]
     if {[lindex $spread 0] > [dict get $share_limits shard]} {
-      lappend failures [format "skew inside %s %.1f ps over %s ps" $shard [lindex $spread 0] [dict get $share_limits shard]]
+      layout_failure [format "skew inside %s %.1f ps over %s ps" $shard [lindex $spread 0] [dict get $share_limits shard]]
     }
   }
   set spread [arrival_spread $top_pins]
   if {$spread ne ""} {
     say [format "flat_timing:   top registers and SRAMs %.1f ps, mean %.1f ps" [lindex $spread 0] [mean_arrival $top_pins]]
     if {[lindex $spread 0] > [dict get $share_limits top]} {
-      lappend failures [format "skew of the top's registers and SRAMs %.1f ps over %s ps" [lindex $spread 0] [dict get $share_limits top]]
+      layout_failure [format "skew of the top's registers and SRAMs %.1f ps over %s ps" [lindex $spread 0] [dict get $share_limits top]]
     }
   }
 
@@ -297,10 +307,10 @@ if {$mode eq "func" && !$propagated} {
     say [format "flat_timing:   all shards %.1f ps, centre %.1f ps; top centre %.1f ps, %.1f ps from the shards'" \
       [lindex $shard_spread 0] $shard_centre $top_centre $distance]
     if {[lindex $shard_spread 0] > [dict get $share_limits shards]} {
-      lappend failures [format "skew over all shards %.1f ps over %s ps" [lindex $shard_spread 0] [dict get $share_limits shards]]
+      layout_failure [format "skew over all shards %.1f ps over %s ps" [lindex $shard_spread 0] [dict get $share_limits shards]]
     }
     if {abs($distance) > [dict get $share_limits centres]} {
-      lappend failures [format "centres %.1f ps apart, over %s ps" [expr {abs($distance)}] [dict get $share_limits centres]]
+      layout_failure [format "centres %.1f ps apart, over %s ps" [expr {abs($distance)}] [dict get $share_limits centres]]
     }
   }
 
@@ -362,7 +372,7 @@ if {$mode eq "func" && !$propagated} {
       -format full_clock_expanded -digits 1 }
     puts $report $path
     if {[lindex $found 0] > $budget} {
-      lappend failures [format "shard %s take %.1f ps outside the shard, over the budget of %.1f ps" \
+      layout_failure [format "shard %s take %.1f ps outside the shard, over the budget of %.1f ps" \
         $direction [lindex $found 0] $budget]
     }
   }
