@@ -9,7 +9,9 @@ plan, the plan was fixed where it held, and no requirement was eased. The last
 column names the model, testbench run or flow run that covers the case; the
 testbench runs are listed in the verification document. Cases DR-19 to DR-21
 come from a review of release 3.1's SRAM clock gating, on the changed section
-and its hazards, by a reviewer who had no part in the change.
+and its hazards, by a reviewer who had no part in the change. Cases DR-22 to
+DR-24 come from a review of release 3.2's page-buffer clock gating, on the
+changed section and its hazards, by a reviewer who had no part in the change.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +127,18 @@ and its hazards, by a reviewer who had no part in the change.
      - The clock tree stage moves each SRAM clock gate beside its pin and resizes it after the netlist that the landing equivalence check reads, so a later repair that broke a gate's enable would pass the landing checks. A bank left always clocked shows only as power.
      - The routed netlist is compared with the RTL and simulated on the bench by the sign-off. A gate's enable that stuck high is equivalent in function and shows in the power figure and its goal.
      - Sign-off equivalence and gate-level simulation of the routed netlist; power goal of each level
+   * - DR-22
+     - medium
+     - Release 3.2 stops each page-buffer SRAM clock in the cycles that do not access its pair. The drain reads a pair in one cycle and takes ``read_data`` in the next through ``read_select``, and a fill that hits the pair the drain reads becomes a read with the write dropped. A gate that passed one edge too few or too many would lose a beat or return another row.
+     - Each gate is enabled by its macro's own enable (``ce_in``, which is ``fill_hit | drain_hit`` of the pair) on one net inside ``lli_page_ram``, so the macro sees the same edges in every enabled cycle. When a fill and the drain hit one pair, the macro reads at the drain's row with its clock running, with or without the gate. The model holds ``rd_out`` in cycles without a read, as with a stopped clock. The drain uses ``read_data`` only in the cycle after a read, when ``read_select`` names the pair just read, and no enable depends on read data. ``scan_en`` forces the gates on, so shift is unchanged. A gate's latch takes its enable again in every low phase, so it needs no reset.
+     - Testbench, every run, on the RTL and on the routed netlist (sign-off gate-level simulation, ``scan_en`` low), ``drain_stall`` and ``random_traffic`` among them; sign-off equivalence of the routed netlist (run r36); ``make check-units`` and ``make check-units-mutants`` (``lli_page_ram``)
+   * - DR-23
+     - low
+     - Each page-buffer gate stands in the place of its pin's BUFx12f on the row driver's net. Its enable is therefore timed at the row net, about one gate delay (30 ps at SS) before the SRAM pin, with a setup of about 80 ps against the macro's 50 ps. An enable path from the append or drain registers to the far end of the row that kept less than about 60 ps at ``ce_in`` would fail at the gate. The gates' clock pins also add 28 fF to the row driver's net (5.7 fF each against 2.3 fF).
+     - None in the design. The row tap and the ECO round's row balance measure the arrival at the SRAM clock pins behind the gates, so the gates' delay and the heavier row net are counted. The timer's list of registers, which gives their centre, leaves out clock gates. The timer checks each gate's enable at the gate's own clock pin, and repair treats it like any other endpoint at SS and FF.
+     - Sign-off setup and hold at SS and FF (run r36); flat timing check of the skew shares at SS and FF (``make check-timing``)
+   * - DR-24
+     - low
+     - The top's power now follows the page buffer's traffic. A cycle has at most one fill pair and one drain pair, so at most four of the eight SRAM clocks run. That is 10.8 mW at the Liberty's 2.69 mW a pin, against 8.6 mW at the workload's 40% duty, and appends and drain reads that start together after an idle period reach it within two cycles. A gate stuck on in the routed netlist costs about 1.6 mW on the workload and all eight 12.9 mW, which leaves the top well inside its 238.1 mW goal.
+     - None in the design. The worst case is half of the page buffer's clock power in release 3.1, where every page-buffer clock ran and the top's sign-off IR gave 1.23% against 1.9% (run r33). In scan shift all eight run, as in release 3.1. Dynamic drop is not analysed. The power goal cannot show a gate stuck on, so the unit bench and its mutants catch it in the wrapper.
+     - Sign-off IR at the top (run r33 and run r36); power goal of each level; ``make check-units-mutants``

@@ -132,6 +132,21 @@ straddles the row's end. At 1 GHz a clock buffer at such a row end, beside the
 west regfile, saw 0.70% of VSS drop (run r27), over the 0.6% allowed. The M2
 rails halve a rail's resistance, and the shard's drop is 0.31% (run r29).
 
+That figure still moved with placement, because the M5 strap pairs stand on a
+2.16 um pitch that takes no notice of the macros. Beside each macro's halo the
+nearest pair can straddle a rail's end, where its vias have no enclosure, and
+the rail is then fed from the next pair, up to 2.16 um in, from one side only.
+In release 3.1 this gave 0.47% at a clock buffer at such a row end beside the
+west regfile (run r33). From release 3.2 the floorplan ends every row that
+meets a macro's halo 0.2 um (``rail_feed_margin``) past the nearest strap pair
+inside it, from the same stripe settings (``strap_m5``) that the grid stage
+uses, and the grid stage stops if any such row end lacks a VDD and a VSS strap
+within 0.2 to 0.57 um of it. Each row is then fed from a strap pair at both of
+its ends. Rows keep their ends at the core's edges, where the first pair lies
+0.45 um (east) and 1.02 um (west) in. The shortened rows cost 4% of the row
+area, which the shard's 52% starting utilization, reckoned over the core,
+does not count.
+
 The SRAMs draw their energy on every clock edge, enabled or not (1.345 pJ an
 edge in their Liberty views, 2.69 mW a clock pin at 1 GHz), and up to release
 3.0 their clocks ran in every cycle, so they took 40.4 of the shard's 44.7 mW
@@ -168,6 +183,11 @@ of slack at the macros in release 3.0 (run r29), keep 73 to 99 ps at the gates
 
 At the clock tree stage (shard clock tree log, placement parasitics, SS) the
 tree reached 2,619 registers at 188.1 to 205.6 ps, a skew of 17.6 ps.
+
+A tree buffer that takes SRAM clock gates on its net is sized to BUFx12f
+(``sram_parent_buffer``). Left at the tree builder's size, a BUFx4 that took
+three gates and two leaves drove 30 fF at a slew of 102 ps in one build, and
+the outputs that it clocked missed their budget by 17.5 ps.
 
 Shard port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -663,7 +683,9 @@ M7 spacing, which leaves them only the M7 track halfway between two reserved
 tracks (see Metal over the blocks).
 
 The eight page-buffer SRAMs come off the tree builder's input and get a
-BUFx12f each beside their clock pin once the tree stands. The row has a
+BUFx12f each beside their clock pin once the tree stands. From release 3.2
+that driver is the pin's own clock gate, sized to ICGx8DC, as in the shard.
+The row has a
 driver of its own, a BUFx16f in the gap west of ``u_ram3`` (124.0, 4.86 um),
 which drives all eight. It takes a branch of its own from the tree, through
 a BUFx16f feed buffer placed halfway, so that its long drop from the logic
@@ -1100,8 +1122,8 @@ Manufacturability rules
      - How it is applied
      - How it is checked
    * - Clock trunks on M5 and M6 in a shard, on M6 and M7 at the top
-     - Clock routing layers of each level's settings. Every clock net that reaches no register is held to these layers in global, detailed and ECO routing.
-     - The compliance check walks each clock from its port through buffers and clock gates and sums trunk wire by layer in the routed DEF. Wire on another layer fails unless it lies within 0.5 um of a cell on the net (pin access).
+     - Clock routing layers of each level's settings. Every clock net that reaches no register is held to these layers in global, detailed and ECO routing. Where such a net joins a driver and one load, the clock tree stage (and the ECO round, for its new delay buffers) places the tree's buffer at least 2 um from the other cell (``trunk_pin_distance``), so that the route climbs. The route stage lists and the ECO stage fails on any trunk wire off its layers.
+     - The compliance check walks each clock from its port through buffers and clock gates and sums trunk wire by layer in the routed DEF. Wire on another layer fails unless it lies within 0.5 um of a cell on the net (pin access). The check and the layout stages read one definition of the rule (``flow/trunk_rule.tcl``).
    * - One site of padding on each side of every scan flop and every cell with five or more signal pins
      - Padding of one site left and right on every SDFH master and every master with five or more signal pins, set before every legalization, new and resized cells included.
      - The compliance check measures the gap to the next cell in the row on each side. The padded count must equal the listed count.

@@ -371,3 +371,13 @@ edges as before in every cycle that accesses it and none in the others, so
 every port keeps its cycle behaviour and the held bench passes unchanged
 (Line log index: design review, DR-19 to DR-21). The RTL is frozen again at
 the release 3.1 commit.
+
+Release 3.2 is built from the RTL as a new base, and release 3.1 builds from
+its own commit, 0b50683. The freeze was lifted for one change: each of the
+page buffer's eight SRAM clock pins has a clock gate of its own, enabled by
+the macro's own enable (``ce_in``, the pair's fill or drain hit) and forced on
+by ``scan_en``, as in the shard. The page buffer's clocks had run in every
+cycle, about 13 mW at the workload's 40% enable duty (run r31). Every port
+keeps its cycle behaviour and the held bench passes unchanged (Line log index:
+design review, DR-22 to DR-24). The RTL is frozen again at the release 3.2
+commit.
