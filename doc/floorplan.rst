@@ -143,7 +143,7 @@ inside it, from the same stripe settings (``strap_m5``) that the grid stage
 uses, and the grid stage stops if any such row end lacks a VDD and a VSS strap
 within 0.2 to 0.57 um of it. Each row is then fed from a strap pair at both of
 its ends. Rows keep their ends at the core's edges, where the first pair lies
-0.45 um (east) and 1.02 um (west) in. The shortened rows cost 4% of the row
+0.45 um (east) and 1.02 um (west) in. The shortened rows cost 5% of the row
 area, which the shard's 52% starting utilization, reckoned over the core,
 does not count.
 

@@ -72,7 +72,7 @@ endef
 .SECONDEXPANSION:
 LEVEL_CHECKS := $(foreach check,scan compliance targets,$(foreach level,$(CHECK_LEVELS),check-$(check)-$(level)))
 OWN_CHECKS := check-timing check-reset check-scan check-compliance check-targets check-pin-order \
-  check-trunk-width check-trunk-slew check-coupling check-spares
+  check-trunk-width check-trunk-slew check-coupling check-spares check-view-correlation
 .PHONY: own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) check-coupling
 own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) check-coupling $(CHECKS)/placed/%.v: THREADS = 4
 
