@@ -16,6 +16,15 @@ foreach {layers share} $routing_adjustments {
 }
 global_route -congestion_report_file $build/reports/groute.congestion.rpt -allow_congestion
 
+# Congestion of the last route only
+# A route that overflows nowhere stores no markers and writes those of the route before it
+# into its report, so the markers and the report go before each later route.
+proc clear_congestion {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+  file delete -force $::build/reports/groute.congestion.rpt
+}
+
 # Repair on the routes
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -24,11 +33,13 @@ repair_setup
 repair_timing -hold -hold_margin $hold_margin
 pad_listed_cells
 detailed_placement
+clear_congestion
 global_route -end_incremental -congestion_report_file $build/reports/groute.congestion.rpt -allow_congestion
 
 # A level may end with a whole route: the incremental session routes again only the nets
 # that the repairs touched, in a few passes, and leaves what overflow they cannot move.
 if {[info exists final_route_iterations]} {
+  clear_congestion
   global_route -congestion_iterations $final_route_iterations \
     -congestion_report_file $build/reports/groute.congestion.rpt -allow_congestion
 }
