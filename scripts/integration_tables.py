@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the integration tables of lli_top from the hand-off views of a build."""
 import argparse
+import csv
 import bisect
 import hashlib
 import json
@@ -796,9 +797,52 @@ def ir_table(reports):
             drop, limit, volts, where, x, y = match.groups()
             rows.append([name, rail, f"{float(limit):g}%", f"{float(drop):.3f}% ({volts} mV)",
                          f"``{where}`` ({float(x):.1f}, {float(y):.1f} um)"])
+    row_ends = row_end_drops(reports, SHARD)
     return (f"Static drop at the workload's power: {power[SHARD]:.1f} mW for each shard and "
             f"{power[TOP]:.1f} mW for the block.\n\n"
-            + rst_table(["Level", "Rail", "Limit", "Static drop", "Worst point"], rows))
+            + rst_table(["Level", "Rail", "Limit", "Static drop", "Worst point"], rows)
+            + "\nWorst drop in the shard within one strap pitch of a row end beside a macro:\n\n"
+            + rst_table(["Rail", "Static drop", "Cell"], row_ends))
+
+
+def row_end_drops(reports, level, pitch=2.16, volts=0.7):
+    """Worst drop per rail among the cells near the row ends that meet a macro's halo.
+
+    Rows end only at the core's edges and at the halos, so every other row end is beside a
+    macro."""
+    layout = os.path.join(reports, level, "layout", "final.def")
+    text = read(layout)
+    scale = float(need(r"^UNITS DISTANCE MICRONS (\d+) ;", text, layout, re.M).group(1))
+    ends = {}
+    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M):
+        x, y, count, step = (int(value) for value in match.groups())
+        ends.setdefault(y, []).append((x / scale, (x + count * step) / scale))
+    if not ends:
+        fail(f"{layout}: no rows")
+    west = min(start for spans in ends.values() for start, _ in spans)
+    east = max(end for spans in ends.values() for _, end in spans)
+    rows = []
+    for rail in ("VDD", "VSS"):
+        path = os.path.join(reports, level, "ir", f"{rail}.voltage.csv")
+        worst = None
+        with open(path) as source:
+            for record in csv.DictReader(source):
+                if "u_macro" in record["Instance"]:
+                    continue
+                x = float(record["X location"])
+                y = round(float(record["Y location"]) * scale)
+                voltage = float(record["Voltage"])
+                drop = volts - voltage if rail == "VDD" else voltage
+                for start, end in ends.get(y, ()):
+                    near = (start > west + 1e-6 and 0 <= x - start <= pitch) or \
+                           (end < east - 1e-6 and 0 <= end - x <= pitch)
+                    if near and (worst is None or drop > worst[0]):
+                        worst = (drop, record["Instance"], x, y / scale)
+        if worst is None:
+            fail(f"{path}: no cell at a row end beside a macro")
+        drop, name, x, y = worst
+        rows.append([rail, f"{100 * drop / volts:.3f}% ({1000 * drop:.2f} mV)", f"``{name}`` ({x:.1f}, {y:.1f} um)"])
+    return rows
 
 
 def coupling_table(checks):
