@@ -41,3 +41,13 @@ proc even_clock_tree {max_skew} {
 proc extract_drawn_wires {rules} {
   extract_parasitics -ext_model_file $rules -allow_connection_faults
 }
+
+# Extraction for the repairs of the ECO round
+proc extract_for_repair {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
+
+# Extraction that keeps every coupling, also between layers, as a coupling of its pair of nets
+proc extract_coupled_wires {rules} {
+  extract_parasitics -ext_model_file $rules -coupling_threshold 0 -pairs
+}
