@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_repair $platform/rcx_patterns.rules
 
 # A level with blocks brings its clock branches together on these parasitics first.
 if {[info exists clock_branch_tolerance]} {
@@ -155,7 +155,7 @@ if {$violations > 0} {
 # a 228 um wire into u_shard3 looked 10 ps early to the setup repair and came out 132 ps
 # late. So the design repair's changes are routed ahead of the setup and hold repair.
 route_changes 0
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_repair $platform/rcx_patterns.rules
 global_route -start_incremental
 
 # Setup is repaired under the switching bound of the M7 tracks that the chip may use over
@@ -167,12 +167,12 @@ proc read_setup_parasitics {} {
   if {[info exists ::coupling_fill]} {
     read_switching_parasitics {*}$::coupling_fill $::build/eco
   } else {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+    extract_for_repair $::platform/rcx_patterns.rules
   }
 }
 read_setup_parasitics
 repair_setup
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_repair $platform/rcx_patterns.rules
 repair_timing -hold -hold_margin $hold_margin
 
 route_changes 1
@@ -190,7 +190,7 @@ if {$routed_slack < $setup_margin} {
   global_route -start_incremental
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
     -skip_pin_swap -skip_remap
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_for_repair $platform/rcx_patterns.rules
   repair_timing -hold -hold_margin $hold_margin
   route_changes 1
   read_setup_parasitics

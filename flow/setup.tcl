@@ -157,7 +157,7 @@ proc remove_coupling_wire_nets {names} {
 proc read_switching_parasitics {layer pitch offset work} {
   set names [coupling_wire_nets $layer $pitch $offset]
   # Couplings between layers are grounded unless they are listed by pairs of nets.
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -coupling_threshold 0 -pairs
+  extract_coupled_wires $::platform/rcx_patterns.rules
   write_spef $work.coupled.spef
   remove_coupling_wire_nets $names
   set status [catch {

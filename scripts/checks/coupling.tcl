@@ -155,7 +155,7 @@ foreach x $tracks {
 
 # Couplings between layers are grounded unless they are listed by pairs of nets, and most
 # nets lie below the wires. The threshold is 0, so that no small coupling is grounded either.
-extract_parasitics -ext_model_file $rules -coupling_threshold 0 -pairs
+extract_coupled_wires $rules
 write_spef $::env(CHECK_WORK)/$level.coupled.spef
 
 # The design is timed without the wire nets, as in the flat check.
