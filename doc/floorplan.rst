@@ -858,6 +858,19 @@ Shard, FF      +104.1 to +103.4      +14.1 to +14.1
 Flat, SS       +22.6 to +16.9        +33.5 to +33.5
 ============== ===================== ======================
 
+Counted twice, as from wires that switch, the coupling took release 3.1's
+top from +68.7 ps with grounded wires to -17.3 ps at SS, its shard from +3.9
+to -2.9 ps and the flat timing from +10.2 to -11.4 ps (run r33). The coupling
+to the wires exceeds what grounded wires add, because they take over
+capacitance that the nets had to the layers above, and it also makes the
+clock trunks under M7 later. From release 3.2 the ECO round of both levels
+repairs setup under that bound instead of the grounded one: each wire
+becomes a net of its own, every coupling of the level's nets to them is
+counted twice in the extracted parasitics (``coupling_fill`` in both levels'
+settings now), and the repair keeps its margin on those. Where the routed
+repair falls short of the margin, cells are sized once more on the routed
+wires.
+
 Spare cells
 -----------
 

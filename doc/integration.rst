@@ -104,7 +104,7 @@ each corner. Generated from ``lli_top_SS.lib`` and ``lli_top_FF.lib``:
 
 .. include:: generated/clocks.rst
 
-The flat check of release 3.1's record run (run r33) measured the spreads
+The flat check of release 3.2's record run (run r36) measured the spreads
 below, narrower than the Liberty's. Generated from that run's flat timing
 reports:
 
@@ -144,9 +144,10 @@ figure more than 10 ps from the flat one fails the check.
 
 The Liberty views agreed within 3 ps from the start. The mean clock arrival
 that the budget view reads was 28 ps too late at SS (229.9 against 201.5 ps)
-and 12 ps at FF, because the abstract stage counted the delay of the port's
-driving cell into it. It is now taken at the same slew without that delay.
-Generated from the check's reports of the run r33 layouts:
+and 12 ps at FF in release 3.1, because the abstract stage counted the delay
+of the port's driving cell into it. It is now taken at the same slew without
+that delay (run r35). Generated from the check's reports of release 3.2's
+record run (run r36):
 
 .. include:: generated/correlation.rst
 
@@ -262,8 +263,8 @@ bumps to the shards' M6 pins and 0.6% inside a shard (Line log index:
 floorplan, IR drop). M8 and M9 over the block belong to its power mesh, so the
 chip must route no signal over the block on them.
 
-The drop figures are from the IR analysis of release 3.1's record run (run
-r33), static, with the supplies at the bump points above and each shard drawing
+The drop figures are from the IR analysis of release 3.2's record run (run
+r36), static, with the supplies at the bump points above and each shard drawing
 its own power on the workload. Generated from that run's sign-off reports:
 
 .. include:: generated/ir.rst
@@ -302,8 +303,8 @@ What a wire on the reserved tracks does to the block's timing was bounded,
 not analysed in full. Each level was extracted with a grounded minimum-width
 M7 wire on every reserved track (the top) or on every M7 track over the die
 (a shard), and timed alone at SS and FF (Line log index: floorplan, Metal over
-the blocks). Every setup and hold margin held with grounded wires in release
-3.1's record run (run r33).
+the blocks). Every setup and hold margin holds with grounded wires in release
+3.2's record run (run r36).
 
 Sign-off makes no crosstalk analysis, so setup at SS is also timed with the
 coupling from the block's nets to those wires counted twice, as from wires
@@ -313,14 +314,16 @@ three. Hold needs no such bound, because its best case is the layout without
 the wires. Note that the coupling to the wires is larger than the capacitance
 they add (1.4 times in a shard, 2.1 times at the top), because they take over
 capacitance that the nets had to the layers above. The bound therefore costs
-far more than twice the grounded one. On run r33's layout it fails at the top,
-in the shard and in the flat timing. The worst paths are the long wires from
-the top's registers into the shards and, in the shard, the path into an SRAM's
-address, with the clock trunks among the nets that couple most.
+far more than twice the grounded one. On release 3.1's layout it failed at
+the top (-17.3 ps), in the shard (-2.9 ps) and in the flat timing (-11.4 ps),
+on the long wires from the top's registers into the shards and, in the shard,
+on the path into an SRAM's address, with the clock trunks among the nets that
+couple most. From release 3.2 the ECO round of each level repairs setup under
+this bound (Line log index: floorplan, Metal over the blocks).
 
 The table is generated from the reports of ``make check-coupling`` (in
-``build/checks/final/coupling`` and its ``switching`` folder) on run r33's
-layout:
+``build/checks/final/coupling`` and its ``switching`` folder) of release 3.2's
+record run (run r36):
 
 .. include:: generated/coupling.rst
 

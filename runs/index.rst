@@ -78,6 +78,12 @@ r33     lli_shard    clean, PASS       +14.8   0     +12.6 0          0     6,11
 r33     lli_top      clean, PASS       +107.9  0     +9.9  0          0     61,493       ``r33_release_3_1``
 r34     lli_shard    release, PASS     +14.8   0     +12.6 0          0     6,118        ``r34_release``
 r34     lli_top      release, PASS     +107.9  0     +9.9  0          0     61,493       ``r34_release``
+r35     lli_shard    final, own        +8.4    0     n/a   0          0     6,165        ``r35_release_3_2_development``
+                     checks, trial
+r35     lli_top      final, own        +72.0   0     n/a   0          0     61,526       ``r35_release_3_2_development``
+                     checks, trial
+r36     lli_shard    clean, PASS       +11.7   0     +12.5 0          0     6,165        ``r36_release_3_2``
+r36     lli_top      clean, PASS       +81.8   0     +10.2 0          0     61,526       ``r36_release_3_2``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
