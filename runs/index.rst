@@ -84,6 +84,8 @@ r35     lli_top      final, own        +72.0   0     n/a   0          0     61,5
                      checks, trial
 r36     lli_shard    clean, PASS       +11.7   0     +12.5 0          0     6,165        ``r36_release_3_2``
 r36     lli_top      clean, PASS       +81.8   0     +10.2 0          0     61,526       ``r36_release_3_2``
+r37     lli_shard    release, PASS     +11.7   0     +12.5 0          0     6,165        ``r37_release``
+r37     lli_top      release, PASS     +81.8   0     +10.2 0          0     61,526       ``r37_release``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
