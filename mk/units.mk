@@ -5,6 +5,11 @@
 #                              and reads return what was written
 #   make check-units-mutants   the same bench on copies of each wrapper with one gate's enable
 #                              tied to 1'b1 and to 1'b0; passes only if every copy fails it
+#   make check-units-writes    the write enables of the shard's bloom regfiles and banks, compared
+#                              cycle by cycle with a reference model on lli_shard
+#   make check-units-writes-mutant
+#                              the same bench on a copy of the shard's bloom unit with the write
+#                              enable of regfile 1 tied to 1'b1; passes only if the bench fails it
 #
 # The ICG cell's model is read from the kit at run time; nothing of the kit is copied.
 
@@ -77,5 +82,55 @@ check-units-mutants: $(UNIT_BENCH) $(UNIT_SOURCES)
 	done; done; \
 	if [ $$status = 0 ]; then echo "check-units-mutants: PASS (every mutant failed the bench)"; \
 	else echo "check-units-mutants: FAIL"; fi; exit $$status
+
+# Write enables of the shard's SRAMs
+WRITES_BENCH := tests/units/write_enable_tb.sv
+WRITES_SEED ?= 1
+WRITES_COMMON := rtl/common/lli_h3.v rtl/common/lli_clock_gate.v rtl/common/lli_bank_ram.v \
+  rtl/common/lli_bloom_regfile.v
+WRITES_SHARD := $(sort $(wildcard rtl/shard/lli_shard*.v))
+WRITES_CASES := tests/cases/h3_rows.hex tests/cases/row_sets.hex
+# The mutant's file and the regfile instance whose write enable it ties to 1
+WRITES_MUTANT_FILE := rtl/shard/lli_shard_bloom.v
+WRITES_MUTANT_INSTANCE := u_regfile1
+
+# One run of the bench: $(call writes_run,WORK,SHARD FILES) writes WORK/files.f and WORK/sim.log
+define writes_run
+mkdir -p $(1) && icg=$(unit_icg_model) && [ -n "$$icg" ] \
+  || { echo "write_enable: FAIL: no ICGx1_ASAP7_75t_R in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }; \
+{ echo +incdir+rtl; echo $$icg; for file in $(WRITES_COMMON) $(2); do echo $$file; done; \
+  echo models/fakeram_256x64.v; echo models/fakeregfile_128x64.v; echo $(WRITES_BENCH); } > $(1)/files.f; \
+$(call simulate,$(1)/files.f,write_enable_tb) --seed $(WRITES_SEED) > $(1)/sim.log 2>&1
+endef
+
+.PHONY: check-units-writes check-units-writes-mutant
+check-units-writes: $(WRITES_BENCH) $(WRITES_COMMON) $(WRITES_SHARD) $(WRITES_CASES)
+	$(unit_need_simulate)
+	@status=0; $(call writes_run,$(UNITS)/write_enable,$(WRITES_SHARD)) || status=1; \
+	grep -h -i '^write_enable:\|error' $(UNITS)/write_enable/sim.log | head -40; \
+	[ $$(grep -c '^write_enable: PASS \(bloom\|bank\) ' $(UNITS)/write_enable/sim.log) = 2 ] || status=1; \
+	if [ $$status = 0 ]; then echo "check-units-writes: PASS (seed $(WRITES_SEED), log $(UNITS)/write_enable/sim.log)"; \
+	else echo "check-units-writes: FAIL (log $(UNITS)/write_enable/sim.log)"; fi; exit $$status
+
+# The copy must differ from the source in exactly one line, and the mutant counts as caught
+# only when the simulator exits non-zero and the bench itself reports the bloom group failing.
+check-units-writes-mutant: $(WRITES_BENCH) $(WRITES_COMMON) $(WRITES_SHARD) $(WRITES_CASES)
+	$(unit_need_simulate)
+	@work=$(UNITS)/write_enable_mutant; copy=$$work/$(notdir $(WRITES_MUTANT_FILE)); mkdir -p $$work; \
+	sed "/lli_bloom_regfile  *$(WRITES_MUTANT_INSTANCE)\b/,/);/ s/\(\.write_enable  *\)([^)]*)/\1(1'b1)/" \
+	  $(WRITES_MUTANT_FILE) > $$copy; \
+	changed=$$(diff $(WRITES_MUTANT_FILE) $$copy | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then \
+	  echo "check-units-writes-mutant: FAIL: sed changed $$changed lines of $(WRITES_MUTANT_FILE), not 1"; exit 1; fi; \
+	diff $(WRITES_MUTANT_FILE) $$copy | grep '^>'; \
+	shard=$$(for file in $(WRITES_SHARD); do \
+	  if [ $$file = $(WRITES_MUTANT_FILE) ]; then echo $$copy; else echo $$file; fi; done); \
+	$(call writes_run,$$work,$$shard); result=$$?; \
+	grep -h '^write_enable: \(PASS\|FAIL\)' $$work/sim.log; \
+	if [ $$result != 0 ] && grep -q '^write_enable: FAIL bloom: ' $$work/sim.log; then \
+	  echo "check-units-writes-mutant: PASS ($(WRITES_MUTANT_INSTANCE) .write_enable(1'b1) caught, exit $$result, log $$work/sim.log)"; \
+	else \
+	  echo "check-units-writes-mutant: FAIL ($(WRITES_MUTANT_INSTANCE) .write_enable(1'b1) survived, exit $$result, log $$work/sim.log)"; \
+	  exit 1; fi
 
 endif
