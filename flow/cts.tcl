@@ -181,19 +181,27 @@ proc sram_tree_net {old_net x y depth} {
   return $net
 }
 
-# Row driver
-# Where the SRAMs stand in one row, the row gets a driver of its own in its middle gap and
-# every SRAM buffer hangs on it. With each buffer on the parent of its nearest leaf, seven
+# Row drivers
+# Where the SRAMs stand in one row, the row gets drivers of its own in its gaps and every
+# SRAM buffer hangs on the nearest. With each buffer on the parent of its nearest leaf, seven
 # of the top's eight shared one 329 um branch and came up to 80 ps late at SS (release 1.1).
-# The row takes a branch of its own from higher up, through a feed buffer halfway: hung on
-# a branch net that also feeds registers, its long drop made that whole branch 30 to 40 ps
-# late.
-set row_net ""
-if {[info exists sram_row_driver]} {
+# The row takes a branch of its own from higher up, through a feed buffer: hung on a branch
+# net that also feeds registers, its long drop made that whole branch 30 to 40 ps late. The
+# feed stands halfway down from its parent, above the middle of the row's drivers, so that
+# its ways to the drivers are alike. Halfway towards that middle along x as well, it left
+# the far driver 13 ps after the near one.
+set row_nets {}
+if {[info exists sram_row_drivers]} {
   lassign $sram_row_feed feed_master row_depth
-  lassign $sram_row_driver row_master row_x row_y
-  set row_x [expr {round($row_x * $dbu)}]
-  set row_y [expr {round($row_y * $dbu)}]
+  set row_x 0
+  set row_y 0
+  foreach driver $sram_row_drivers {
+    lassign $driver row_master x y
+    incr row_x [expr {round($x * $dbu)}]
+    incr row_y [expr {round($y * $dbu)}]
+  }
+  set row_x [expr {$row_x / [llength $sram_row_drivers]}]
+  set row_y [expr {$row_y / [llength $sram_row_drivers]}]
   set nearest ""
   set nearest_distance inf
   foreach {iterm old_net} $sram_clocks {
@@ -206,7 +214,7 @@ if {[info exists sram_row_driver]} {
   }
   set row_parent [sram_tree_net [lindex $nearest 1] $row_x $row_y $row_depth]
   lassign [[[net_driver $row_parent] getInst] getLocation] parent_x parent_y
-  set feed_x [expr {($parent_x + $row_x) / 2}]
+  set feed_x $row_x
   set feed_y [expr {($parent_y + $row_y) / 2}]
   set feed_buffer [odb::dbInst_create $block [$db findMaster $feed_master] clkbuf_sram_feed]
   $feed_buffer setLocation [site_x $block $feed_x $feed_y] $feed_y
@@ -215,15 +223,34 @@ if {[info exists sram_row_driver]} {
   $feed_net setSigType CLOCK
   [$feed_buffer findITerm A] connect $row_parent
   [$feed_buffer findITerm Y] connect $feed_net
-  set row_buffer [odb::dbInst_create $block [$db findMaster $row_master] clkbuf_sram_row]
-  $row_buffer setLocation [site_x $block $row_x $row_y] $row_y
-  $row_buffer setPlacementStatus PLACED
-  set row_net [odb::dbNet_create $block clknet_sram_row]
-  $row_net setSigType CLOCK
-  [$row_buffer findITerm A] connect $feed_net
-  [$row_buffer findITerm Y] connect $row_net
-  puts [format "cts: %s on %s through %s at (%.1f, %.1f) um drives the SRAM row" [$row_buffer getName] \
-    [$row_parent getName] [$feed_buffer getName] [expr {double($feed_x) / $dbu}] [expr {double($feed_y) / $dbu}]]
+
+  set index 0
+  foreach driver $sram_row_drivers {
+    lassign $driver row_master x y
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set row_buffer [odb::dbInst_create $block [$db findMaster $row_master] clkbuf_sram_row_$index]
+    $row_buffer setLocation [site_x $block $x $y] $y
+    $row_buffer setPlacementStatus PLACED
+    set row_net [odb::dbNet_create $block clknet_sram_row_$index]
+    $row_net setSigType CLOCK
+    [$row_buffer findITerm A] connect $feed_net
+    [$row_buffer findITerm Y] connect $row_net
+    dict set row_nets $row_net $x
+    puts [format "cts: %s at x %.1f um on %s through %s at (%.1f, %.1f) um drives part of the SRAM row" \
+      [$row_buffer getName] [expr {double($x) / $dbu}] [$row_parent getName] [$feed_buffer getName] \
+      [expr {double($feed_x) / $dbu}] [expr {double($feed_y) / $dbu}]]
+    incr index
+  }
+}
+
+# Row driver nearest to a pin along the row
+proc nearest_row_net {row_nets pin_x} {
+  set best ""
+  dict for {net x} $row_nets {
+    if {$best eq "" || abs($x - $pin_x) < abs([dict get $row_nets $best] - $pin_x)} { set best $net }
+  }
+  return $best
 }
 
 # One buffer beside each SRAM clock pin
@@ -232,8 +259,8 @@ foreach {iterm old_net} $sram_clocks {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$row_net ne ""} {
-    set parent $row_net
+  if {[dict size $row_nets]} {
+    set parent [nearest_row_net $row_nets $pin_x]
   } else {
     set parent [sram_parent $old_net $pin_x $pin_y $sram_clock_lift]
     set driver [net_driver $parent]
@@ -307,7 +334,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Each SRAM buffer loads the parent of a leaf, which makes every register under that parent
 # late (the input registers by the regfiles by about 40 ps). The tree is evened out by
 # skew alone, before a level's own trunk joins it, and the top's branch is then brought to
-# the shards' insertion delay.
+# the shards' insertion delay. The skew counts the SRAMs too, so SRAMs spread wider than
+# the registers let the registers spread as wide: with the page-buffer SRAMs over 31 ps,
+# the top's registers went from 22 to 31 ps on placement estimates (release 3.2).
 estimate_parasitics -placement
 even_clock_tree $clock_max_skew
 
@@ -328,7 +357,7 @@ proc arrival_mean {arrivals} {
   foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
   expr {$sum / [llength $arrivals]}
 }
-if {$row_net ne ""} {
+if {[dict size $row_nets]} {
   set sram_pins {}
   set register_pins {}
   foreach pin [all_registers -clock core_clk -clock_pins] {

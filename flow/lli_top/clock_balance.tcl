@@ -142,11 +142,14 @@ proc delay_buffer {name iterms} {
 # The clock tree stage picks the row's tap from the nets of the tree, in steps of a tree
 # level (40 to 60 ps). Where the SRAMs' mean arrival still lies more than the tolerance
 # before the centre of the top's other registers, delay buffers go in front of the row's
-# driver one at a time. Returns the number of buffers.
+# drivers one at a time. Returns the number of buffers.
 proc balance_routed_sram_row {} {
   set block [ord::get_db_block]
-  set row [$block findInst clkbuf_sram_row]
-  if {$row eq "NULL"} { return 0 }
+  set heads {}
+  for {set index 0} {[set row [$block findInst clkbuf_sram_row_$index]] ne "NULL"} {incr index} {
+    lappend heads [$row findITerm A]
+  }
+  if {![llength $heads]} { return 0 }
   proc row_distance {} {
     set srams {}
     set others {}
@@ -165,7 +168,6 @@ proc balance_routed_sram_row {} {
   }
   set distance [row_distance]
   puts [format "clock_balance: routed, SRAMs %.1f ps before the centre of the top's other registers" $distance]
-  set heads [list [$row findITerm A]]
   set count 0
   while {$distance > $::clock_branch_tolerance && $count < $::clock_branch_max_delays} {
     set inst [delay_buffer clock_row_delay_$count $heads]

@@ -73,11 +73,13 @@ set trunk_pin_distance 2.0
 set sram_clock_pins {clk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # Each page-buffer SRAM clock pin is behind a clock gate of its own, which takes this cell
-# in the buffer's place on the row driver's net, as in the shard.
+# in the buffer's place on a row driver's net, as in the shard.
 set sram_clock_gate ICGx8DC_ASAP7_75t_L
-# The page-buffer row's driver (cell, x and y in um) stands in the gap west of u_ram3, near
-# the middle of the row.
-set sram_row_driver {BUFx16f_ASAP7_75t_L 124.0 4.86}
+# The page-buffer row's drivers (cell, x and y in um) stand in the gaps west of u_ram2 and
+# u_ram6, each near the middle of its half of the row, and each gate takes the nearer one.
+# The gates' clock pins load 6.8 fF each against a buffer's 2.7 fF, and with one driver
+# west of u_ram3 for all eight the far end of the row came 28 ps after its near end at FF.
+set sram_row_drivers {{BUFx16f_ASAP7_75t_L 95.0 4.86} {BUFx16f_ASAP7_75t_L 210.8 4.86}}
 # The row's feed buffer (cell, and how many buffers below the tree's root the net lies that
 # it first takes; the clock tree stage then moves it to the tree net that brings the row
 # nearest the registers' centre)
