@@ -152,23 +152,7 @@ proc remove_coupling_wire_nets {names} {
   }
 }
 
-# Parasitics under the switching bound: the level extracted with wires on the given tracks,
-# every coupling of its nets to them counted twice, read back without the wires
-proc read_switching_parasitics {layer pitch offset work} {
-  set names [coupling_wire_nets $layer $pitch $offset]
-  # Couplings between layers are grounded unless they are listed by pairs of nets.
-  extract_coupled_wires $::platform/rcx_patterns.rules
-  write_spef $work.coupled.spef
-  remove_coupling_wire_nets $names
-  set status [catch {
-    exec python3 $::flow_dir/../scripts/checks/coupling_switching.py $work.coupled.spef \
-      $work.switching.spef --factor 2
-  } output]
-  puts $output
-  if {$status} { error "switching parasitics: $output" }
-  read_spef $work.switching.spef
-  puts [format "switching: %d %s wires at a %.3f um pitch, their coupling counted twice" [llength $names] $layer $pitch]
-}
+source $flow_dir/bounds.tcl
 
 # Padding
 # One site each side of every scan flop and of every cell with five or more signal pins. It

@@ -72,7 +72,7 @@ endef
 .SECONDEXPANSION:
 LEVEL_CHECKS := $(foreach check,scan compliance targets,$(foreach level,$(CHECK_LEVELS),check-$(check)-$(level)))
 OWN_CHECKS := check-timing check-reset check-scan check-compliance check-targets check-pin-order \
-  check-trunk-width check-trunk-slew check-coupling check-spares check-view-correlation
+  check-trunk-width check-trunk-slew check-coupling check-glitch check-spares check-view-correlation
 .PHONY: own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) check-coupling
 own-checks $(OWN_CHECKS) $(LEVEL_CHECKS) check-coupling $(CHECKS)/placed/%.v: THREADS = 4
 
@@ -106,17 +106,29 @@ TIMING_SRAMS := $(lli_shard_SRAMS) $(lli_top_SRAMS)
 SKEW_SHARES_PS := shard 35 shards 40 top 45 centres 20
 # The delivered SDC files are named in the recipe, not as prerequisites, so that a check never
 # rebuilds a stage (make signoff writes them first).
-# CHECK_JUDGE=setup judges setup alone, for a bound on the chip's wires.
+# Under a bound, CHECK_JUDGE=setup or hold judges that side alone, CHECK_BOUND names the bound
+# for a miss that signoff/pending lists, the CHECK_SPEF_EARLY files give the early side and
+# CHECK_LATE_FACTOR and CHECK_EARLY_FACTOR count the couplings.
 CHECK_JUDGE ?= all
-check-timing: $(TIMING_INPUTS) $(CHECK_SCRIPTS)/flat_timing.tcl
+CHECK_MODES ?= func shift
+CHECK_CORNERS ?= SS FF
+check_bound_env = $(if $(CHECK_BOUND),CHECK_BOUND=$(CHECK_BOUND) \
+  CHECK_SHARD_SPEF_BUILT=$(lli_shard_CHECK_SPEF_BUILT) CHECK_TOP_SPEF_BUILT=$(lli_top_CHECK_SPEF_BUILT)) \
+  $(if $(CHECK_LATE_FACTOR),CHECK_LATE_FACTOR=$(CHECK_LATE_FACTOR)) \
+  $(if $(CHECK_EARLY_FACTOR),CHECK_EARLY_FACTOR=$(CHECK_EARLY_FACTOR))
+check-timing: $(TIMING_INPUTS) $(CHECK_SCRIPTS)/flat_timing.tcl $(CHECK_SCRIPTS)/worst_paths.tcl
 	@mkdir -p $(CHECK_OUT)/timing
-	@for mode in func shift; do [ -s $(TIMING_SDC_DIR)/lli_top.$$mode.sdc ] \
+	@for mode in $(CHECK_MODES); do [ -s $(TIMING_SDC_DIR)/lli_top.$$mode.sdc ] \
 	  || { echo "flat_timing: FAIL: no $(TIMING_SDC_DIR)/lli_top.$$mode.sdc"; exit 1; }; done
-	@status=0; for mode in func shift; do for corner in SS FF; do \
+	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 	  libs="$(call check_libs,SS)"; shard_spef=$(lli_shard_CHECK_SPEF_SS); top_spef=$(lli_top_CHECK_SPEF_SS); \
+	  shard_early=$(lli_shard_CHECK_SPEF_EARLY_SS); top_early=$(lli_top_CHECK_SPEF_EARLY_SS); \
 	  if [ $$corner = FF ]; then \
 	    libs="$(call check_libs,FF)"; shard_spef=$(lli_shard_CHECK_SPEF_FF); top_spef=$(lli_top_CHECK_SPEF_FF); \
+	    shard_early=$(lli_shard_CHECK_SPEF_EARLY_FF); top_early=$(lli_top_CHECK_SPEF_EARLY_FF); \
 	  fi; \
+	  early=""; [ -n "$$top_early" ] && early="CHECK_SHARD_SPEF_EARLY=$$shard_early CHECK_TOP_SPEF_EARLY=$$top_early"; \
+	  env $$early $(check_bound_env) \
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SDC=$(TIMING_SDC_DIR)/lli_top.$$mode.sdc \
 	    CHECK_SRAMS="$(TIMING_SRAMS)" \
 	    CHECK_SHARD_NETLIST=$(lli_shard_CHECK_NETLIST) CHECK_TOP_NETLIST=$(lli_top_CHECK_NETLIST) \
@@ -235,39 +247,44 @@ check-handoff: check-handoff-liberty $(CHECK_SCRIPTS)/handoff_timing.tcl $(CHECK
 	$(PYTHON_EXE) scripts/top_pins.py --check --listing $(TOP_PINS) $(HANDOFF_VIEWS)/lli_top/lli_top.lef || status=1; \
 	exit $$status
 
-# Coupling from metal above each level, bounded with grounded M7 wires: each level alone at
-# SS and FF, then the flat timing on the filled parasitics. At SS the wires are also taken as
-# switching against the block's nets, their coupling counted twice, for setup of each level
-# and of the flat timing (in COUPLING/switching). The flat FF runs of that bound keep the
-# parasitics as built, the best case for hold.
+# Coupling bounds (flow/bounds.tcl) on each level alone at SS and FF, then on the flat
+# timing: the chip's wires grounded (in COUPLING/flat, both modes judged in full), setup at SS
+# with their coupling counted twice (COUPLING/switching), hold at FF with it counted as zero
+# (COUPLING/quiet), and the crosstalk bound, setup at SS and hold at FF (COUPLING/crosstalk).
+# In shift mode the flat crosstalk bound counts every coupling, without switching windows.
 COUPLING := $(CHECK_OUT)/coupling
-# Another factor is only for trying the check, never for a record.
-COUPLING_SWITCHING_FACTOR ?= 2
-check-coupling: $(CHECK_SCRIPTS)/coupling.tcl $(CHECK_SCRIPTS)/coupling_switching.py \
-  $(foreach level,$(CHECK_LEVELS),$($(level)_CHECK_DEF))
-	@mkdir -p $(COUPLING)/switching
+coupling_spefs = $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(2),\
+  $(level)_CHECK_SPEF_$(corner)=$(COUPLING)/$(level)_$(corner).$(1).spef))
+coupling_early_spefs = $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(2),\
+  $(level)_CHECK_SPEF_EARLY_$(corner)=$(COUPLING)/$(level)_$(corner).$(1).spef))
+COUPLING_FLAT = $(CHECK_MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-timing \
+  $(foreach level,$(CHECK_LEVELS),$(level)_CHECK_SPEF_BUILT=$(COUPLING)/$(level)_SS.built.spef)
+check-coupling: $(CHECK_SCRIPTS)/coupling.tcl $(CHECK_SCRIPTS)/coupling_bounds.py $(CHECK_SCRIPTS)/worst_paths.tcl \
+  flow/bounds.tcl $(foreach level,$(CHECK_LEVELS),$($(level)_CHECK_DEF))
+	@mkdir -p $(COUPLING)
 	@status=0; for level in $(CHECK_LEVELS); do for corner in SS FF; do \
 	  build=$(BUILD)/lli_shard; [ $$level = lli_top ] && build=$(CHECK_TOP_BUILD); \
 	  FLOW_LEVEL=$$level FLOW_BUILD=$$build FLOW_BLOCK_VIEWS=$(BUILD)/lli_shard FLOW_CORNER=$$corner \
-	    CHECK_WORK=$(COUPLING) CHECK_REPORT=$(COUPLING)/$${level}_$$corner.rpt \
-	    CHECK_SWITCHING_REPORT=$(COUPLING)/switching/$${level}_$$corner.rpt \
-	    CHECK_SWITCHING_FACTOR=$(COUPLING_SWITCHING_FACTOR) CHECK_PYTHON=$(PYTHON_EXE) \
+	    CHECK_WORK=$(COUPLING) CHECK_REPORT=$(COUPLING)/$${level}_$$corner.rpt CHECK_PYTHON=$(PYTHON_EXE) \
 	    $(PNR_RUN) $(CHECK_SCRIPTS)/coupling.tcl > $(COUPLING)/$${level}_$$corner.log 2>&1 || status=1; \
-	  grep -h '^coupling' $(COUPLING)/$${level}_$$corner.log; \
+	  grep -h '^\(coupling\|switching\|quiet\|crosstalk\|bounds\): [^ ]' $(COUPLING)/$${level}_$$corner.log; \
+	  grep -q '^coupling: \(PASS\|FAIL\) (' $(COUPLING)/$${level}_$$corner.log \
+	    || { echo "coupling: FAIL ($$level $$corner): the session stopped"; tail -5 $(COUPLING)/$${level}_$$corner.log; }; \
 	  grep -q '^coupling: PASS' $(COUPLING)/$${level}_$$corner.log || status=1; \
-	  if [ $$corner = SS ]; then \
-	    grep -h '^switching: [^ ]' $(COUPLING)/$${level}_$$corner.log; \
-	    grep -q '^switching: \(PASS\|FAIL\) (' $(COUPLING)/$${level}_$$corner.log \
-	      || echo "switching: FAIL ($$level $$corner): the session stopped"; \
-	    grep -q '^switching: PASS' $(COUPLING)/$${level}_$$corner.log || status=1; \
-	  fi; \
 	done; done; \
-	$(CHECK_MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-timing CHECK_OUT=$(COUPLING)/flat \
-	  $(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(level)_CHECK_SPEF_$(corner)=$(COUPLING)/$(level).filled.spef)) \
-	  || status=1; \
-	$(CHECK_MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-timing CHECK_OUT=$(COUPLING)/switching CHECK_JUDGE=setup \
-	  $(foreach level,$(CHECK_LEVELS),$(level)_CHECK_SPEF_SS=$(COUPLING)/$(level).switching.spef) \
-	  || status=1; \
+	$(COUPLING_FLAT) CHECK_OUT=$(COUPLING)/flat $(call coupling_spefs,grounded,SS FF) || status=1; \
+	$(COUPLING_FLAT) CHECK_OUT=$(COUPLING)/switching CHECK_CORNERS=SS CHECK_JUDGE=setup CHECK_BOUND=m7_switching \
+	  $(call coupling_spefs,m7_late,SS) || status=1; \
+	$(COUPLING_FLAT) CHECK_OUT=$(COUPLING)/quiet CHECK_CORNERS=FF CHECK_JUDGE=hold CHECK_BOUND=m7_quiet \
+	  $(call coupling_spefs,m7_early,FF) || status=1; \
+	for corner in SS FF; do judge=setup; [ $$corner = FF ] && judge=hold; \
+	  $(COUPLING_FLAT) CHECK_OUT=$(COUPLING)/crosstalk CHECK_MODES=func CHECK_CORNERS=$$corner CHECK_JUDGE=$$judge \
+	    CHECK_BOUND=crosstalk $(call coupling_spefs,crosstalk_late,SS FF) \
+	    $(call coupling_early_spefs,crosstalk_early,SS FF) || status=1; \
+	  $(COUPLING_FLAT) CHECK_OUT=$(COUPLING)/crosstalk CHECK_MODES=shift CHECK_CORNERS=$$corner CHECK_JUDGE=$$judge \
+	    CHECK_BOUND=crosstalk CHECK_LATE_FACTOR=2 CHECK_EARLY_FACTOR=0 $(call coupling_spefs,grounded,SS FF) \
+	    || status=1; \
+	done; \
 	exit $$status
 
 # Output loads for the integration notes

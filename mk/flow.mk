@@ -39,7 +39,7 @@ lli_top_STAGE_ENV := FLOW_BUDGET_CORNERS=SS
 SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
 
-FLOW_COMMON := flow/setup.tcl flow/trunk_rule.tcl tools/tools.mk $(FLOW_HOOKS)
+FLOW_COMMON := flow/setup.tcl flow/trunk_rule.tcl flow/bounds.tcl scripts/checks/coupling_bounds.py tools/tools.mk $(FLOW_HOOKS)
 STAGES := floorplan taps pdn scan_swap place scan_stitch placed cts groute route eco final
 previous_floorplan := synth
 previous_taps := floorplan
@@ -63,7 +63,9 @@ script_placed = flow/repair.tcl
 script_cts = flow/cts.tcl $(wildcard flow/$(1)/clock_trunk.tcl flow/$(1)/clock_balance.tcl)
 script_groute = flow/global_route.tcl
 script_route = flow/route.tcl
-script_eco = flow/eco.tcl $(wildcard flow/$(1)/clock_balance.tcl)
+script_eco = flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl $(wildcard flow/$(1)/clock_balance.tcl) \
+  scripts/checks/coupling.tcl \
+  scripts/checks/worst_paths.tcl
 script_final = flow/final.tcl
 output_stage = $(if $(filter synth,$(1)),synth.v,$(1).odb)
 
@@ -107,6 +109,23 @@ $(BUILD)/$(1)/$(2).hash: $(BUILD)/$(1)/$(previous_$(2)).hash $($(1)_VIEWS) $($(1
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash | $(BUILD)/$(1)/$(call output_stage,$(previous_$(2)))
 	$$(call run_stage,$(1),$(firstword $(call script_$(2),$(1))),$(2),$($(1)_STAGE_ENV))
+	$(if $(filter eco,$(2)),$$(call run_stage,$(1),flow/eco_hold.tcl,eco_hold,$($(1)_STAGE_ENV)))
+	$(if $(filter eco,$(2)),$$(call eco_bounds,$(1)))
+endef
+
+# The ECO round's last figures under the coupling bounds, measured on its database by the
+# coupling check's own script, one corner a session as the check measures them. A figure
+# below zero fails only the check; a session that stops fails the stage.
+define eco_bounds
+@mkdir -p $(BUILD)/$(1)/eco_bounds; for corner in SS FF; do \
+  FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCK_VIEWS=$(BUILD)/lli_shard FLOW_CORNER=$$corner \
+    CHECK_DB=$(BUILD)/$(1)/eco.odb CHECK_WORK=$(BUILD)/$(1)/eco_bounds \
+    CHECK_REPORT=$(BUILD)/$(1)/reports/eco.bounds_$$corner.rpt \
+    $(PNR_RUN) scripts/checks/coupling.tcl > $(BUILD)/$(1)/logs/eco_bounds_$$corner.log 2>&1; \
+  grep -h '^\(switching\|quiet\|crosstalk\): [^ ]' $(BUILD)/$(1)/logs/eco_bounds_$$corner.log | sed 's/^/eco: /'; \
+  grep -q '^coupling: \(PASS\|FAIL\) (' $(BUILD)/$(1)/logs/eco_bounds_$$corner.log \
+    || { echo "eco: the bound measurement at $$corner stopped"; exit 1; }; \
+done
 endef
 $(foreach level,lli_shard lli_top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 

@@ -10,11 +10,21 @@ foreach share {shard shards top centres} {
 }
 set shards {u_shard0 u_shard1 u_shard2 u_shard3}
 set failures {}
-# Under a bound on the chip's wires only setup is judged: the skew shares, centres and port
-# budgets are targets of the layout as built, which the plain run judges.
+# Under a bound only setup or hold is judged: the skew shares, centres and port budgets are
+# targets of the layout as built, which the plain run judges. A bound's miss that
+# signoff/pending lists is reported as that listed miss.
 set judge [expr {[info exists ::env(CHECK_JUDGE)] ? $::env(CHECK_JUDGE) : "all"}]
+set bound [expr {[info exists ::env(CHECK_BOUND)] ? $::env(CHECK_BOUND) : ""}]
+set listed_misses {}
+if {$bound ne "" && [file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] \n] {
+    if {[regexp {^(\S+)\s} $line -> key]} { lappend listed_misses $key }
+  }
+  close $pending
+}
 proc layout_failure {text} {
-  if {$::judge eq "setup"} {
+  if {$::judge ne "all"} {
     say "flat_timing: note: not judged under this bound: $text"
   } else {
     lappend ::failures $text
@@ -29,6 +39,12 @@ set report [open $report_file w]
 say "flat_timing: lli_top, mode $mode, corner $corner"
 say "flat_timing: netlists $::env(CHECK_SHARD_NETLIST) $::env(CHECK_TOP_NETLIST)"
 say "flat_timing: parasitics $::env(CHECK_SHARD_SPEF) $::env(CHECK_TOP_SPEF)"
+if {[info exists ::env(CHECK_TOP_SPEF_EARLY)]} {
+  say "flat_timing: early parasitics $::env(CHECK_SHARD_SPEF_EARLY) $::env(CHECK_TOP_SPEF_EARLY)"
+}
+foreach {name side} {CHECK_LATE_FACTOR late CHECK_EARLY_FACTOR early} {
+  if {[info exists ::env($name)]} { say "flat_timing: couplings counted $::env($name) times on the $side side" }
+}
 if {$::env(CHECK_NOTE) ne ""} {
   say "flat_timing: note: $::env(CHECK_NOTE)"
 }
@@ -59,10 +75,24 @@ foreach shard $shards {
   }
 }
 
+# A bound may give the early side parasitics of its own, and factors on the couplings.
 proc read_parasitics {} {
-  read_spef $::env(CHECK_TOP_SPEF)
-  foreach shard $::shards {
-    read_spef -path $shard $::env(CHECK_SHARD_SPEF)
+  set late_factor [expr {[info exists ::env(CHECK_LATE_FACTOR)] ? $::env(CHECK_LATE_FACTOR) : 1}]
+  set early_factor [expr {[info exists ::env(CHECK_EARLY_FACTOR)] ? $::env(CHECK_EARLY_FACTOR) : 1}]
+  set sides [list [list {} $late_factor $::env(CHECK_TOP_SPEF) $::env(CHECK_SHARD_SPEF)]]
+  if {[info exists ::env(CHECK_TOP_SPEF_EARLY)]} {
+    set sides [list [list -max $late_factor $::env(CHECK_TOP_SPEF) $::env(CHECK_SHARD_SPEF)] \
+      [list -min $early_factor $::env(CHECK_TOP_SPEF_EARLY) $::env(CHECK_SHARD_SPEF_EARLY)]]
+  } elseif {$late_factor != 1 || $early_factor != 1} {
+    set sides [list [list -max $late_factor $::env(CHECK_TOP_SPEF) $::env(CHECK_SHARD_SPEF)] \
+      [list -min $early_factor $::env(CHECK_TOP_SPEF) $::env(CHECK_SHARD_SPEF)]]
+  }
+  foreach side $sides {
+    lassign $side option factor top shard
+    read_spef {*}$option -coupling_reduction_factor $factor $top
+    foreach instance $::shards {
+      read_spef -path $instance {*}$option -coupling_reduction_factor $factor $shard
+    }
   }
 }
 
@@ -98,6 +128,23 @@ foreach master $::env(CHECK_SRAMS) {
   set_timing_derate -cell_delay -early 0.90 $lib_cells
   set_timing_derate -cell_delay -late 1.10 $lib_cells
   say "flat_timing: $master derated by 10% on [llength $instances] instances"
+}
+# Under a bound the inputs count from their reference pins' arrivals as built (flow/bounds.tcl).
+if {[info exists ::env(CHECK_TOP_SPEF_BUILT)]} {
+  source [file dirname [info script]]/../../flow/bounds.tcl
+  proc read_built {{constraints ""}} {
+    if {$constraints ne ""} {
+      read_sdc $constraints
+      set_propagated_clock [all_clocks]
+    }
+    read_spef $::env(CHECK_TOP_SPEF_BUILT)
+    foreach shard $::shards {
+      read_spef -path $shard $::env(CHECK_SHARD_SPEF_BUILT)
+    }
+  }
+  read_built
+  set written [bound_constraints [file rootname $report_file] read_built]
+  say "flat_timing: constraints of the bound $written"
 }
 read_parasitics
 
@@ -148,10 +195,21 @@ set hold_wns [slack_figure {report_worst_slack -min} {worst slack min ([-0-9.e+]
 set hold_tns [slack_figure {report_tns -min} {tns min ([-0-9.e+]+)}]
 say [format "flat_timing: setup WNS %s ps, TNS %s ps" $setup_wns $setup_tns]
 say [format "flat_timing: hold  WNS %s ps, TNS %s ps" $hold_wns $hold_tns]
-foreach {name value} [list "setup WNS" $setup_wns "hold WNS" $hold_wns] {
-  if {$value ne "" && $value < 0} {
+foreach {name side value} [list "setup WNS" setup $setup_wns "hold WNS" hold $hold_wns] {
+  if {$judge ne "all" && $judge ne $side} {
+    say "flat_timing: note: $name not judged under this bound"
+    continue
+  }
+  set key ${bound}_$side
+  if {$value ne "" && $value < 0 && $key in $listed_misses} {
+    say "flat_timing: MISS $name $value ps under $bound, listed in signoff/pending as $key"
+  } elseif {$value ne "" && $value < 0} {
     lappend failures "$name $value ps"
   }
+}
+source [file dirname [info script]]/worst_paths.tcl
+foreach {kind side} {max setup min hold} {
+  foreach line [worst_path_lines $kind 5] { say "flat_timing:   worst $side $line" }
 }
 with_output_to_variable paths { report_checks -path_delay min_max -format full_clock_expanded -digits 1 }
 puts $report $paths
