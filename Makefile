@@ -11,6 +11,7 @@ include mk/checks.mk
 include mk/correlation.mk
 include mk/pictures.mk
 include mk/units.mk
+include mk/glitch.mk
 
 .PHONY: help ci ci-function ci-early ci-floorplan signoff
 
@@ -34,6 +35,6 @@ ci-early: ci-flow shard-abstract build/lli_top/synth.v
 
 ci: ci-function ci-units ci-flow ci-equiv ci-early ci-floorplan
 
-# Unit benches of the SRAM clock gates, and their mutants
+# Unit benches of the SRAM clock gates and of the shard's SRAM writes, and their mutants
 .PHONY: ci-units
-ci-units: check-units check-units-mutants
+ci-units: check-units check-units-mutants check-units-writes check-units-writes-mutant
