@@ -845,42 +845,113 @@ def row_end_drops(reports, level, pitch=2.16, volts=0.7):
     return rows
 
 
+def level_log(checks, level, corner):
+    path = os.path.join(checks, "coupling", f"{level}_{corner}.log")
+    text = read(path)
+    need(rf"^coupling: (PASS|FAIL) \({level} {corner}\)$", text, path, re.M)
+    return path, text
+
+
+def bound_slack(text, path, prefix, side):
+    """A level's figure under a bound, with MISS where signoff/pending lists it."""
+    value = float(need(rf"^{prefix}: {side} (-?[0-9.]+) ps", text, path, re.M).group(1))
+    return f"{value:+.1f}" + (" (listed miss)" if re.search(rf"^{prefix}: MISS {side} ", text, re.M) else "")
+
+
+def flat_slack(checks, folder, mode, corner, side):
+    path = os.path.join(checks, "coupling", folder, "timing", f"{mode}_{corner}.log")
+    text = read(path)
+    result = need(rf"^flat_timing: (PASS|FAIL) \({mode} {corner}\)$", text, path, re.M).group(1)
+    value = float(need(rf"^flat_timing: {side}\s+WNS (-?[0-9.]+) ps", text, path, re.M).group(1))
+    miss = re.search(rf"^flat_timing: MISS {side} WNS", text, re.M)
+    return f"{value:+.1f}" + (" (listed miss)" if miss else "" if result == "PASS" else " (FAIL)")
+
+
 def coupling_table(checks):
     rows = []
     for level, name in ((TOP, "Top"), (SHARD, "Shard")):
         for corner in CORNERS:
-            path = os.path.join(checks, "coupling", f"{level}_{corner}.log")
-            text = read(path)
-            need(rf"^coupling: PASS \({level} {corner}\)$", text, path, re.M)
-            wires = need(r"coupling: \S+ at \S+, (\d+) grounded M7 wires", text, path).group(1)
+            path, text = level_log(checks, level, corner)
+            wires = need(r"^bounds: (\d+) M7 wires", text, path, re.M).group(1)
             cells = [name, corner, wires]
             for figure in ("setup", "hold"):
                 match = need(rf"coupling: {figure}\s+(-?[0-9.]+) ps as built,\s+(-?[0-9.]+) ps with the wires", text, path)
                 cells.append(f"{float(match.group(1)):+.1f} to {float(match.group(2)):+.1f}")
-            cells.append(switching_setup(checks, level) if corner == "SS" else "not timed")
+            if corner == "SS":
+                cells.append("setup " + bound_slack(text, path, "switching", "setup"))
+            else:
+                cells.append("hold " + bound_slack(text, path, "quiet", "hold"))
             rows.append(cells)
     flat = []
     for mode in MODES:
-        path = os.path.join(checks, "coupling", "switching", "timing", f"{mode}_SS.log")
-        text = read(path)
-        result = need(rf"^flat_timing: (PASS|FAIL) \({mode} SS\)$", text, path, re.M).group(1)
-        slack = float(need(r"^flat_timing: setup WNS (-?[0-9.]+) ps", text, path, re.M).group(1))
-        flat.append(f"{slack:+.1f} ps in {mode} mode ({result})")
+        flat.append(f"setup {flat_slack(checks, 'switching', mode, 'SS', 'setup')} ps and hold "
+                    f"{flat_slack(checks, 'quiet', mode, 'FF', 'hold')} ps in {mode} mode")
     return ("Worst slack in ps as built and with a grounded minimum-width M7 wire on every reserved\n"
             "track (top) or every M7 track over the die (shard), each level timed alone. The last\n"
             "column gives setup at SS with the coupling to those wires counted twice, as if they\n"
-            "switched against the block's nets.\n\n"
-            + rst_table(["Level", "Corner", "Wires", "Setup", "Hold", "Setup, switching"], rows)
-            + f"\nFlat timing at SS with switching wires over both levels: setup {flat[0]} and {flat[1]}.\n")
+            "switched against the block's nets, and hold at FF with it counted as zero, as if they\n"
+            "switched with them.\n\n"
+            + rst_table(["Level", "Corner", "Wires", "Setup", "Hold", "Switching wires"], rows)
+            + f"\nFlat timing with switching wires over both levels: {flat[0]}, {flat[1]}.\n")
 
 
-def switching_setup(checks, level):
-    path = os.path.join(checks, "coupling", "switching", f"{level}_SS.rpt")
-    text = read(path)
-    result = need(rf"^switching: (PASS|FAIL) \({level} SS\)$", text, path, re.M).group(1)
-    slack = need(r"^switching: setup\s+-?[0-9.]+ ps as built,\s+-?[0-9.]+ ps grounded,\s+(-?[0-9.]+) ps switching",
-                 text, path, re.M).group(1)
-    return f"{float(slack):+.1f} ({result})"
+def crosstalk_table(checks):
+    rows = []
+    for level, name in ((TOP, "Top"), (SHARD, "Shard")):
+        for corner, side in (("SS", "setup"), ("FF", "hold")):
+            path, text = level_log(checks, level, corner)
+            match = need(rf"^crosstalk: {side} (-?[0-9.]+) ps with switching windows, (-?[0-9.]+) ps with every "
+                         rf"coupling switching, (-?[0-9.]+) ps as built", text, path, re.M)
+            kept = need(r"^bounds: windows keep ([0-9.]+) pF of coupling in the bound and take ([0-9.]+) pF out",
+                        text, path, re.M)
+            built, infinite, windowed = (float(match.group(3)), float(match.group(2)), float(match.group(1)))
+            miss = " (listed miss)" if re.search(rf"^crosstalk: MISS {side} ", text, re.M) else ""
+            rows.append([name, f"{side} at {corner}", f"{built:+.1f}", f"{infinite:+.1f}", f"{windowed:+.1f}{miss}",
+                         f"{float(kept.group(2)) * 1000:.0f} of {(float(kept.group(1)) + float(kept.group(2))) * 1000:.0f}"])
+    for corner, side in (("SS", "setup"), ("FF", "hold")):
+        rows.append(["Flat", f"{side} at {corner}", "", "", flat_slack(checks, "crosstalk", "func", corner, side), ""])
+        rows.append(["Flat, shift", f"{side} at {corner}", "", flat_slack(checks, "crosstalk", "shift", corner, side),
+                     "", ""])
+    nets = []
+    for level, name in ((TOP, "Top"), (SHARD, "Shard")):
+        path = os.path.join(checks, "coupling", f"{level}_SS.nets")
+        ranked = []
+        with open(path) as source:
+            for line in source:
+                words = line.split()
+                if len(words) != 5:
+                    fail(f"{path}: line not understood: {line.strip()}")
+                net, total, coupling, wires, kept = words[0], *map(float, words[1:])
+                if total >= 20.0:
+                    ranked.append((coupling / total, net, total, coupling, wires))
+        if not ranked:
+            fail(f"{path}: no net of 20 fF or more")
+        for share, net, total, coupling, wires in sorted(ranked, reverse=True)[:5]:
+            nets.append([name, f"``{net}``", f"{total:.1f}", f"{coupling:.1f}", f"{wires:.1f}", f"{100 * share:.0f}%"])
+    return ("Worst slack in ps of each level alone and of the flat timing: as built, under the bound with every\n"
+            "coupling switching (late paths count each coupling twice, early paths not at all), and with\n"
+            "the couplings that switching windows take out of the bound counted once. The last column\n"
+            "gives the coupling in fF that the windows take out, of the level's whole coupling. The flat\n"
+            "figures in shift mode count every coupling.\n\n"
+            + rst_table(["Level", "Check", "As built", "Every coupling", "With windows", "Taken out"], rows)
+            + "\nNets of 20 fF of wire or more with the largest share of coupling in their capacitance, in fF:\n\n"
+            + rst_table(["Level", "Net", "Wire", "Coupling", "To chip wires", "Share"], nets))
+
+
+def glitch_table(checks):
+    rows = []
+    for level, name in ((TOP, "Top"), (SHARD, "Shard")):
+        for corner in CORNERS:
+            path = os.path.join(checks, "glitch", f"{level}_{corner}.rpt")
+            text = read(path)
+            found = re.findall(rf"^glitch: {level} {corner} (\S+) worst ([0-9.]+) at (\S+) \(limit ([0-9.]+)\)", text, re.M)
+            if not found:
+                fail(f"{path}: no figures")
+            for group, worst, net, limit in found:
+                rows.append([name, corner, group, worst, f"``{net}``", limit])
+    return ("Peak noise as a fraction of VDD on the worst net of each group, every aggressor switching at\n"
+            "once (Line log index: floorplan, Glitch screen).\n\n"
+            + rst_table(["Level", "Corner", "Nets", "Peak", "Net", "Limit"], rows))
 
 
 def correlation_table(checks):
@@ -928,9 +999,11 @@ def main():
         "spread": [],
         "ir": [],
         "coupling": [],
+        "crosstalk": [],
+        "glitch": [],
         "correlation": [],
     }
-    run_tables = {"spread", "ir", "coupling", "correlation"}
+    run_tables = {"spread", "ir", "coupling", "crosstalk", "glitch", "correlation"}
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", default="build/handoff", help="hand-off folder (default build/handoff)")
     parser.add_argument("--interface", default="doc/interface.rst")
@@ -968,6 +1041,8 @@ def main():
             "spread": lambda: spread_table(options.checks),
             "ir": lambda: ir_table(options.reports),
             "coupling": lambda: coupling_table(options.checks),
+            "crosstalk": lambda: crosstalk_table(options.checks),
+            "glitch": lambda: glitch_table(options.checks),
             "correlation": lambda: correlation_table(options.checks),
         }
         tables = {name: builders[name]() for name in options.tables}
