@@ -685,11 +685,21 @@ tracks (see Metal over the blocks).
 The eight page-buffer SRAMs come off the tree builder's input and get a
 BUFx12f each beside their clock pin once the tree stands. From release 3.2
 that driver is the pin's own clock gate, sized to ICGx8DC, as in the shard.
-The row has a
-driver of its own, a BUFx16f in the gap west of ``u_ram3`` (124.0, 4.86 um),
-which drives all eight. It takes a branch of its own from the tree, through
-a BUFx16f feed buffer placed halfway, so that its long drop from the logic
-column loads no branch that also clocks registers. Which net of the tree
+The row has
+two drivers of its own, BUFx16f cells west of ``u_ram2`` and west of
+``u_ram6`` (95.0 and 210.8 um), one near the middle of each half of the row,
+and each gate hangs on the nearer one. They take a branch of their own from
+the tree, through a BUFx16f feed buffer placed halfway down from its parent
+above the middle of the two, so that the long drop from the logic column
+loads no branch that also clocks registers. Until release 3.2 one driver west
+of ``u_ram3`` drove all eight gates over 120 um of row. A gate's clock pin
+loads 6.8 fF at FF against the 2.7 fF of the buffer it replaced, so the row
+net grew from about 50 to 82 fF, and the far gate's clock came 28 ps after
+the near one's, which is wire delay and does not shrink at FF. With the SRAMs
+spread over 30 ps, the step that evens out the built tree by its skew alone
+also let the top's registers spread from 22 to 31 ps. The top's share of the
+spread was 36.4 ps at SS and 41.0 ps at FF (run r36), and with two drivers it
+is 23.6 and 28.6 ps on the layout of that change. Which net of the tree
 feeds it follows the tree's depth, which follows the netlist: a fixed tap two
 buffers below the root left the row 60 ps before the top's registers in one
 layout of run r26 (top share 69.3 ps at SS, budget 45). The clock tree stage
@@ -870,6 +880,101 @@ counted twice in the extracted parasitics (``coupling_fill`` in both levels'
 settings now), and the repair keeps its margin on those. Where the routed
 repair falls short of the margin, cells are sized once more on the routed
 wires.
+
+From release 3.3 every bound is defined once, in ``flow/bounds.tcl``, and the
+ECO round and the check read it the same way. The level is extracted with a
+wire net on every M7 track of the pattern and every coupling kept by pairs of
+nets, ``scripts/checks/coupling_bounds.py`` writes the parasitics of each
+bound from that one extraction, and the constraints are read again after the
+parasitics, because the port budgets count from the mean clock arrival, which
+moves with them. In release 3.2 the round read the switching bound without
+reading the constraints again and ended at -5.8 ps (shard) and -6.3 ps (top)
+by its own reading while the check passed at +2.8 and +15.4 ps. The round's
+last figures are now measured on its database by the check's own script, one
+corner a session, and equal the check's. The repair itself runs with both
+corners loaded, where the constraints pick one reference pin for both
+corners, so its own reading can differ from the round's last figure by a ps
+or two (1.4 ps on the shard of run r37).
+
+Hold with switching wires
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip wire that switches together with a block net takes its coupling away,
+and the coupling to the wires is larger than the capacitance they add, so the
+net is then lighter than in the layout without the wires. Hold at FF is
+therefore also timed with the coupling to every wire of the pattern counted
+as zero (``m7_quiet``), at each level and flat, and must stay at zero or
+above.
+
+Crosstalk bound
+~~~~~~~~~~~~~~~
+
+Sign-off makes no crosstalk analysis, and about 70% of a net's wire
+capacitance on these layers is coupling, most of it to the block's own nets
+(run r37: 23.0 of 29.4 pF in a shard, 46.0 of 64.7 pF at the top). The
+crosstalk bound stands in for that analysis with an infinite window: late
+paths count every coupling capacitance twice, to the block's nets and to the
+chip's wires, and early paths count it as zero. The timer reads the two sides
+as separate parasitics, so a setup check's capture clock takes the early side
+and a hold check's capture clock the late side, the other side from the data
+path they check. Setup is timed at SS and hold at FF, at each level and flat
+(``make check-coupling``). Common clock path pessimism is removed as in
+sign-off.
+
+Two refinements are made, each in the safe direction.
+
+- Switching windows. A coupling counts once, on both sides, when its two nets
+  cannot switch at the same time. A net can switch from its earliest arrival
+  less its slew to its latest arrival plus its slew, at any of its pins, after
+  each edge of the one clock that launches it, with arrivals and slews taken
+  under the infinite-window bound, whose early and late sides bracket every
+  case of the bound. A net that two clocks reach, or none, and a chip wire can
+  switch at any time. As a victim a net counts only the transitions that
+  follow a rising clock edge, because every register and clock gate acts on
+  that edge, so the falling edge of a clock net is in no check (the window
+  script fails if a register acts on a falling edge).
+- Inputs. A level's inputs are launched outside it, by registers whose clocks
+  run on wires that none of the level's bounds touch, so under a bound an
+  input delay counts from its reference pin's clock arrival as built. The
+  constraints read with the parasitics as built are written out with those
+  arrivals as numbers, and the check fails unless they time the layout as
+  built exactly as before. Outputs keep their reference pin, whose arrival
+  under the bound is the worse one for both checks.
+
+The windows take little out, because a clock net's aggressors are mostly
+data nets launched by the same edge a few tens of ps after the leaves rise,
+and the late leaves are still rising then. The run record of release 3.3
+works one path by hand.
+
+Glitch screen
+~~~~~~~~~~~~~
+
+Every clock net of each level (from the clock ports through buffers and clock
+gates to the register, SRAM and shard clock pins) and, at the top, every net
+of the crossings between ``reg_clk`` and ``core_clk`` (the nets of every path
+launched by one clock and captured by the other, and the nets between the
+stages of each synchronizer) is screened for noise at SS and FF (``make
+check-glitch``, ``scripts/checks/glitch.py``). A glitch on such a net is a
+false edge or a false transfer at any time, so no window takes an aggressor
+out.
+
+The victim is a single RC. Its capacitance C_v is its total in the coupled
+extraction of the coupling check plus the least pin capacitance of its loads,
+and its driver holds it through R_v, the resistance that gives the timer's
+output slew on that extraction (the slower of rise and fall, divided by ln 9
+times C_v for the cells' 10 to 90% slews, and by ln 4 for the SRAMs' 20 to
+80%). A port's driver is the driving cell of the constraints. Each aggressor
+i couples C_c,i and switches as a full-swing ramp of t_i, its fastest driver
+slew at the corner divided by 0.8. A chip wire, and an aggressor with no slew,
+switches as fast as the fastest net of the level. Nets driven by tie cells are
+quiet. Every aggressor switches at once in the same direction, and the peak is
+the sum of the ramp responses,
+V/VDD = sum over i of R_v C_c,i / t_i (1 - exp(-t_i / (R_v C_v))), which lies
+below both the charge-sharing bound (the sum of C_c,i / C_v) and the holding
+bound (the sum of R_v C_c,i / t_i). A net fails above 0.25 of VDD, half of the
+swing at which a receiver would see a false edge. A victim with no extraction
+entry or no slew, or whose wire capacitance in the timer differs from the
+extraction, fails the screen.
 
 Spare cells
 -----------

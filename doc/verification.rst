@@ -218,7 +218,8 @@ Survivors of the top's draw
   cycles). A probe found no occupied entry with an unindexed position and a
   current generation in the 12 runs.
 - The write enable of bloom regfile 1 stuck at 1. Outside inserts and clear
-  passes the write mask is 0, so the extra writes change no bit.
+  passes the write mask is 0, so the extra writes change no bit. The write
+  enable unit bench below catches it.
 - The engine's load condition inverted for its origin register. The register
   then follows the victim register's origin in every cycle without a load. It
   is read only for a victim job, whose source is that same victim register,
@@ -476,6 +477,40 @@ at the first enabled cycle. Seeds 2 to 5 passed too. The drawn survivor
 above is a different fault: the regfile's write enable stuck at 1 in the
 shard's logic, ahead of the wrapper's port. The unit bench drives the ports,
 so it cannot see that one.
+
+Write enable unit bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+That survivor is caught by a second bench outside the held one,
+``tests/units/write_enable_tb.sv``, which drives ``lli_shard`` with inserts,
+lookups and ring commands (``tests/cases/row_sets.hex`` and ``h3_rows.hex``)
+and compares the write enable of each bloom regfile and each bank, cycle by
+cycle, with a reference model of the writes that the specification makes.
+The model computes the hash rows and bits itself and predicts each bloom
+write to the cycle: a byte set two cycles after an insert reaches the pins,
+the clear pass over all waiting columns, each of the 128 rows once with the
+columns as the mask, and the reset pass. The latencies are the design's,
+since no document fixes them. For the banks it predicts each insert's bank,
+row and entry and checks the 256-row initialization to the cycle, but takes
+the cycle of a later bank write from the design, because the grant depends
+on lookups, engine reads and the scanner. A write enable with no write due,
+a predicted write that does not come, and an instance with no write at all
+fail the bench.
+
+- ``make check-units-writes`` runs it (seed 1, 19,074 cycles, 3,936 inserts,
+  under a second). Seeds 1 to 12 pass.
+- ``make check-units-writes-mutant`` runs it on a sed copy of
+  ``lli_shard_bloom.v`` with ``u_regfile1``'s write enable tied to ``1'b1``,
+  the survivor of the top's draw, and passes only if the bench reports the
+  bloom group failing and exits non-zero. It fails at cycle 168, the first
+  idle cycle after the reset pass.
+
+Both are in the landing checks. By hand, the same tie on regfile 0 and a
+bank's write tied to 1 were caught, and a bank's enable tied to 1 (a read)
+only in the quiet tail of the run. Not covered: cycles in reset, a bank
+write while its enable is low, victim and stash writes (the stimulus makes
+no evictions, kick chains or stash entries), and the scanner's invalidates,
+which are accepted when they clear a dead entry but not tied to a pass.
 
 Still unchecked from the ports (Design review of release 2.1, RR-22): the
 set-over-clear rule of ``ERRORS`` bits 3:0. A clear-wins fault confined to
