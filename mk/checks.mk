@@ -10,6 +10,10 @@
 #   make check-handoff              the hand-off views of build/handoff read as integration reads them
 #   make check-trunk-width          drawn width of the top's clock trunk against its rule and the kit
 #   make check-trunk-slew           slew and arrival at the shards' clock pins at SS, TT and FF
+#   make check-coupling             each level and the flat timing under the coupling bounds of
+#                                   flow/bounds.tcl: the chip's M7 wires grounded and switching,
+#                                   and the crosstalk bound
+#   make check-glitch               glitch screen of the clock and crossing nets (mk/glitch.mk)
 #   make check-spares               spare cell groups of both levels and their reach, with the
 #                                   spares that a metal-only change took (eco/spares_used.txt,
 #                                   written by such a change; on a base built from RTL there is none)
