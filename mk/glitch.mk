@@ -22,7 +22,7 @@ check-glitch: scripts/checks/glitch.tcl scripts/checks/glitch.py
 	@status=0; for level in $(CHECK_LEVELS); do \
 	  build=$(BUILD)/lli_shard; spef=$(lli_shard_GLITCH_SPEF); clocks="$(lli_shard_CHECK_CLOCKS)"; \
 	  if [ $$level = lli_top ]; then build=$(CHECK_TOP_BUILD); spef=$(lli_top_GLITCH_SPEF); clocks="$(lli_top_CHECK_CLOCKS)"; fi; \
-	  missing=""; for file in $$spef $$build/final.odb $$build/$$level.func.sdc $$build/$$level.spef; do \
+	  missing=""; for file in $$spef $$build/final.odb constraints/$$level.func.sdc $$build/$$level.spef; do \
 	    [ -s $$file ] || missing="$$missing $$file"; \
 	  done; \
 	  if [ -n "$$missing" ]; then \
@@ -32,7 +32,7 @@ check-glitch: scripts/checks/glitch.tcl scripts/checks/glitch.py
 	  tables=""; for corner in SS FF; do \
 	    table=$(GLITCH)/$${level}_$$corner.nets; rm -f $$table; \
 	    FLOW_LEVEL=$$level FLOW_BUILD=$$build FLOW_BLOCK_VIEWS=$(BUILD)/lli_shard FLOW_CORNER=$$corner \
-	      CHECK_SDC=$$build/$$level.func.sdc CHECK_SPEF=$$build/$$level.spef CHECK_COUPLED_SPEF=$$spef \
+	      CHECK_SDC=constraints/$$level.func.sdc CHECK_SPEF=$$build/$$level.spef CHECK_COUPLED_SPEF=$$spef \
 	      CHECK_CLOCKS="$$clocks" CHECK_TABLE=$$table \
 	      $(PNR_RUN) scripts/checks/glitch.tcl > $(GLITCH)/$${level}_$$corner.log 2>&1; \
 	    result=$$?; grep -h '^glitch' $(GLITCH)/$${level}_$$corner.log; \
