@@ -909,7 +909,7 @@ above.
 Crosstalk bound
 ~~~~~~~~~~~~~~~
 
-Sign-off makes no crosstalk analysis, and about 70% of a net's wire
+Sign-off makes no crosstalk analysis, and 70 to 80% of a net's wire
 capacitance on these layers is coupling, most of it to the block's own nets
 (run r37: 23.0 of 29.4 pF in a shard, 46.0 of 64.7 pF at the top). The
 crosstalk bound stands in for that analysis with an infinite window: late
@@ -918,8 +918,8 @@ chip's wires, and early paths count it as zero. The timer reads the two sides
 as separate parasitics, so a setup check's capture clock takes the early side
 and a hold check's capture clock the late side, the other side from the data
 path they check. Setup is timed at SS and hold at FF, at each level and flat
-(``make check-coupling``). Common clock path pessimism is removed as in
-sign-off.
+(``make check-coupling``). The timer removes the pessimism of the clock path
+that a launch and a capture share, as it does by default.
 
 Two refinements are made, each in the safe direction.
 

@@ -310,8 +310,7 @@ Sign-off makes no crosstalk analysis, so setup at SS is also timed with the
 coupling from the block's nets to those wires counted twice, as from wires
 that switch against them. This is done for each level alone and for the flat
 top with the shard in every copy, and setup must stay at zero or above in all
-three. Hold needs no such bound, because its best case is the layout without
-the wires. Note that the coupling to the wires is larger than the capacitance
+three. Note that the coupling to the wires is larger than the capacitance
 they add (1.4 times in a shard, 2.1 times at the top), because they take over
 capacitance that the nets had to the layers above. The bound therefore costs
 far more than twice the grounded one. On release 3.1's layout it failed at
@@ -321,15 +320,57 @@ on the path into an SRAM's address, with the clock trunks among the nets that
 couple most. From release 3.2 the ECO round of each level repairs setup under
 this bound (Line log index: floorplan, Metal over the blocks).
 
+Up to release 3.2 these notes said that hold needs no such bound, because its
+best case is the layout without the wires. That was wrong. For the same
+reason as above, a wire that switches with a block net takes away more
+capacitance than the wires add, so the net is lighter than in the layout
+without them. From release 3.3 hold at FF is also timed with the coupling to
+the wires counted as zero, at each level and flat, and must stay at zero or
+above.
+
 The table is generated from the reports of ``make check-coupling`` (in
-``build/checks/final/coupling`` and its ``switching`` folder) of release 3.2's
-record run (run r36):
+``build/checks/final/coupling`` and its ``flat``, ``switching`` and ``quiet``
+folders) of release 3.3's record run:
 
 .. include:: generated/coupling.rst
 
-Not analysed: crosstalk beyond this bound (timing windows, noise on quiet
-nets), chip wires wider than the minimum, and any metal on M8 and M9, which the
-chip must leave to the block's power mesh.
+Crosstalk
+~~~~~~~~~
+
+The block's own nets couple far more to each other than to the chip's wires:
+70 to 80% of a net's wire capacitance is coupling, and sign-off grounds all
+of it. The crosstalk bound (Line log index: floorplan, Crosstalk bound)
+counts every coupling twice on late paths and as zero on early paths, except
+where switching windows show that the two nets cannot switch together, and
+times setup at SS and hold at FF at each level and flat. Generated from the
+same reports:
+
+.. include:: generated/crosstalk.rst
+
+Setup and hold under the crosstalk bound are below zero at both levels and
+flat, and stand as listed misses (``signoff/pending``). The paths across the
+boundary that the bounds hit in release 3.3's record run are these. In setup
+at SS, ``u_shard3``'s ``st_clear_busy[1]`` into ``u_segment.clear_busy[1]``
+(-212.9 ps at the top alone, -252.9 ps flat, the flat worst path), limited by
+the spread of the clock between the shard's launch and the top's capture. In
+hold at FF, the shard's outputs ``res_slot`` of ``u_shard3`` into
+``u_response.merged_slot`` (-55.8 ps flat in functional mode, -70.2 ps in
+shift mode), the top's inputs ``core_rst_n`` and ``req_wr_data`` into their
+first registers (-36.5 and -32.9 ps), and the shard's inputs ``ins_slot`` and
+``ins_addr`` into their arrival registers (-27.4 ps), all limited by the
+clock: the capture clock's late side against the launch's early side. Under
+the switching chip wires alone, the worst flat setup path runs inside the
+shards from a window entry into a bank's address (+15.9 ps).
+
+The glitch screen bounds the noise on every clock net and on every net of the
+crossings between ``reg_clk`` and ``core_clk`` (Line log index: floorplan,
+Glitch screen). Generated from the reports of ``make check-glitch``:
+
+.. include:: generated/glitch.rst
+
+Not analysed: crosstalk of chip wires wider than the minimum, noise on data
+nets other than the crossings, and any metal on M8 and M9, which the chip must
+leave to the block's power mesh.
 
 Scan
 ----

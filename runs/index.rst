@@ -86,6 +86,16 @@ r36     lli_shard    clean, PASS       +11.7   0     +12.5 0          0     6,16
 r36     lli_top      clean, PASS       +81.8   0     +10.2 0          0     61,526       ``r36_release_3_2``
 r37     lli_shard    release, PASS     +11.7   0     +12.5 0          0     6,165        ``r37_release``
 r37     lli_top      release, PASS     +81.8   0     +10.2 0          0     61,526       ``r37_release``
+r38     lli_shard    final, own        +10.5   0     +11.2 0          n/a   6,159        ``r38_release_3_3_development``
+                     checks, trial
+r38     lli_top      final, own        +101.3  0     +12.7 0          n/a   61,561       ``r38_release_3_3_development``
+                     checks, trial
+r39     lli_shard    clean, PASS,      +10.5   0     +11.2 0          0     6,159        ``r39_record_glitch_constraints``
+                     own check FAIL
+r39     lli_top      clean, PASS,      +101.3  0     +12.7 0          0     61,561       ``r39_record_glitch_constraints``
+                     own check FAIL
+r40     lli_shard    clean, PASS       +10.5   0     +11.2 0          0     6,159        ``r40_release_3_3``
+r40     lli_top      clean, PASS       +101.3  0     +12.7 0          0     61,561       ``r40_release_3_3``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
