@@ -96,6 +96,8 @@ r39     lli_top      clean, PASS,      +101.3  0     +12.7 0          0     61,5
                      own check FAIL
 r40     lli_shard    clean, PASS       +10.5   0     +11.2 0          0     6,159        ``r40_release_3_3``
 r40     lli_top      clean, PASS       +101.3  0     +12.7 0          0     61,561       ``r40_release_3_3``
+r41     lli_shard    release, PASS     +10.5   0     +11.2 0          0     6,159        ``r41_release``
+r41     lli_top      release, PASS     +101.3  0     +12.7 0          0     61,561       ``r41_release``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
