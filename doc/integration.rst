@@ -174,7 +174,8 @@ covers the core pipelines, the handshake synchronizers and a register request
 that was pending before both resets (Line log index: specification, Resets).
 
 The resets are independent. Either may be asserted alone, at any time and in
-any order, and the other domain keeps working. After ``core_rst_n`` the ready
+any order, and the other domain keeps working. Outside its resets either clock
+may stop, and a register access in flight then waits for it. After ``core_rst_n`` the ready
 outputs stay low until initialization ends, at most 300 cycles later.
 
 Register port timing
@@ -203,9 +204,15 @@ Edge         Event
 *m* + 2      The block lowers ``cfg_ack``.
 ============ =========================================================
 
+At the rated clocks the round trip through the core takes a few ns of the
+20 ns period, so ``cfg_ack`` rises at *n* + 5 unless a core reset or a stopped
+``core_clk`` delays it, and falls at *m* + 2.
+
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` must stay stable from the rise
-of ``cfg_req`` until ``cfg_ack`` is seen. ``cfg_rdata`` holds its value until
-the next read completes, so it is valid for as long as ``cfg_ack`` is high.
+of ``cfg_req`` until ``cfg_ack`` is seen. ``cfg_rdata`` is loaded at every
+acknowledge, on a write with the register's value from before the write, and
+holds until the next acknowledge, so it is valid for as long as ``cfg_ack`` is
+high.
 
 Port budgets
 ------------

@@ -4,7 +4,9 @@ Line log index: interface
 This is what the host fabric, the flash back end and the register master see
 of ``lli_top``. Everything here can be checked at the ports. Cycle numbers count
 rising edges of ``core_clk``. A transfer on a valid/ready pair happens at an
-edge where both are high, and we say it is *accepted at* that edge.
+edge where both are high, and we say it is *accepted at* that edge. The block
+takes only what is offered at that edge, so on both request ports the host may
+lower valid, or change what it offers, before the transfer is accepted.
 
 Clocks and resets
 -----------------
@@ -24,11 +26,11 @@ and 40 ``core_clk`` periods at 1 GHz. The derivation is in the specification.
 
 The ready outputs are registers, so they fall at the first edge that samples
 ``core_rst_n`` low. A beat or lookup taken at that same edge is lost to the
-reset and gets no slot, no response and no count. ``rsp_valid`` and
-``drain_valid`` fall at that same edge, together with the other response and
-drain outputs, and a drain beat taken at it is the last one offered. From the next edge on, no
-port of the core domain accepts a transfer until initialization has
-finished.
+reset and gets no slot, no response and no count. The response outputs,
+``drain_valid``, ``drain_last`` and ``drain_seg`` fall at that same edge, and a
+drain beat taken at it is the last one offered. ``drain_data`` is not cleared:
+it has meaning only while ``drain_valid`` is 1. From the next edge on, no port
+of the core domain accepts a transfer until initialization has finished.
 
 Append port
 -----------
@@ -89,10 +91,11 @@ the response. ``rsp_hit``, ``rsp_slot`` and ``rsp_tag`` are 0 while
 ``rsp_valid`` is 0.
 
 ``req_rd_ready`` is low during a core reset and initialization. Afterwards it is
-high except for single cycles in which a shard has had a bank request (insert,
-victim, stash retry or scan) wait 32 cycles for an idle bank cycle. Each such
-cycle is counted in ``RD_STALLS``. With uniformly hashed addresses this does
-not happen.
+high except for one cycle for each bank request (insert, victim, stash retry or
+scan) of a shard that has waited 32 cycles for an idle bank cycle. A shard's
+engine and each bank's scanner wait on their own, so several such cycles can
+be adjacent. Each such cycle is counted in ``RD_STALLS``. With uniformly hashed
+addresses this does not happen.
 
 What a lookup returns
 ---------------------
@@ -110,7 +113,8 @@ Case                          Outcome
                               of A. It never returns an older slot and never
                               misses, unless P's position has retired.
 *k* <= *a*                    L returns what it would have without P, or P's
-                              slot. The order is free.
+                              slot if *a* comes before L's response. The
+                              order is free.
 Two appends of A              The later one wins for every lookup accepted after
                               it. Only one live copy of A is held.
 Lookup of a retiring position A lookup accepted after the retirement starts
@@ -138,7 +142,8 @@ Early retirement: when a shard cannot place an entry because its stash is
 full, it looks at the entries that block it (those in the entry's four
 candidate rows and in the stash). If one of them belongs to the oldest indexed
 position that is not the open one, that position retires at once and
-``EARLY_RETIRE`` counts it. Its lines then miss, although they may still drain.
+``EARLY_RETIRE`` counts it. Its lines then miss, and its segment still drains
+in full.
 Otherwise the entry that cannot be placed is dropped, and ``DROPPED`` and
 ``DROP_SHARD`` record it. This is the case where addresses chosen to collide
 fill their rows within the open segment.
@@ -204,7 +209,8 @@ Index Name             Type Contents
                             inverted parity. Other bits read 0.
 0x02  ``STATUS``       RO   [0] initialized. [3:1] open position. [11:4]
                             indexed positions, one bit each. [12] drain busy:
-                            a sealed segment is still draining.
+                            a sealed segment is still draining. Reads 0
+                            until initialization has finished.
 0x03  ``SEGMENTS``     RO   Segments opened after segment 0.
 0x04  ``LINES``        RO   Lines given a slot.
 0x05  ``LOOKUPS``      RO   Lookups accepted.
@@ -213,8 +219,10 @@ Index Name             Type Contents
 0x08  ``EARLY_RETIRE`` RO   Early retirements.
 0x09  ``DROPPED``      RO   Entries dropped because they could not be placed.
                             A victim dropped because a newer insert of its
-                            address waits is not counted.
-0x0A  ``DROP_SHARD``   RO   [1:0] shard of the last dropped entry.
+                            address waits, or because its position has
+                            retired, is not counted.
+0x0A  ``DROP_SHARD``   RO   [1:0] shard of the last dropped entry, 0 after a
+                            core reset.
 0x0B  ``PARITY_ERR``   RO   Lookups that read a valid bank entry with bad
                             parity, whatever the entry's address.
 0x0C  ``RD_STALLS``    RO   Cycles that ``req_rd_ready`` was held low to free

@@ -33,7 +33,7 @@ synchronized request is high and its acknowledge low, and drops the
 acknowledge when the request falls.
 
 Time is counted in ``core_clk`` edges. A ``reg_clk`` edge falls every 4 or 5
-core edges (18 in the design), which keeps the property that matters: the core
+core edges (20 in the design), which keeps the property that matters: the core
 reacts to any front end change within one ``reg_clk`` period. A synchronizer
 that samples a signal changed at the other clock's last edge may take the old
 value for one more cycle, which stands for metastability. Every run starts with

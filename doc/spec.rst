@@ -250,7 +250,7 @@ two ``reg_clk`` periods, because a request that the front end held before both
 resets can take a ``reg_clk`` period to fall and two ``core_clk`` cycles to
 pass the synchronizer, and the core must not leave reset while it still sees
 that request. 40 ns is 40 ``core_clk`` cycles at 1 GHz (36 at 900 MHz), which
-also covers every core pipeline (10 stages) and the three-stage handshake
+also covers every core pipeline (10 stages) and the two-flop handshake
 synchronizers.
 
 A core reset clears the core pipelines, the window, stash, credits, counters
