@@ -35,6 +35,7 @@ ci-early: ci-flow shard-abstract build/lli_top/synth.v
 
 ci: ci-function ci-units ci-flow ci-equiv ci-early ci-floorplan
 
-# Unit benches of the SRAM clock gates and of the shard's SRAM writes, and their mutants
+# Unit benches of the SRAM clock gates, of the shard's SRAM writes and of victims updated in
+# place, and their mutants
 .PHONY: ci-units
-ci-units: check-units check-units-mutants check-units-writes check-units-writes-mutant
+ci-units: check-units check-units-mutants check-units-writes check-units-writes-mutant check-units-victim check-units-victim-mutant

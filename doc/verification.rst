@@ -512,6 +512,49 @@ write while its enable is low, victim and stash writes (the stimulus makes
 no evictions, kick chains or stash entries), and the scanner's invalidates,
 which are accepted when they clear a dead entry but not tied to a pass.
 
+Victim update unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A mutant that inverts the reset condition of the window's ``victim_guard``
+survived every test above, although it shows at the ports. With it the guard
+stays at 0 outside reset, so a carried victim that an append updates in
+place can be written to its bank and released one or two cycles later, before
+the new append's bloom bits can be read. A lookup whose bloom read comes
+before that write and whose window match comes after the release then finds
+the bank entry masked by the bloom filter and misses, although it was
+accepted after the append (Line log index: interface, What a lookup returns).
+The held bench never has an append of the carried victim's address arrive
+while the victim's job is in flight, and in a later segment than the
+victim's own append, which the miss needs.
+
+``tests/units/victim_merge_tb.sv`` drives ``lli_top`` at its ports from
+``tests/cases/victim_merge.hex``, written by ``model/gen_cases.py``. Segment 0
+places, in each of 48 trials, four lines of one shard on rows of their own,
+so that a fifth line d evicts a known line x from its way. In segment 1 each
+trial appends d and then x again 2 to 17 cycles later, with lookups of x on
+every other cycle around the new append (the odd offsets from its second
+beat in half the trials, the even ones in the other half), because lookups
+in every cycle would hold the engine off the banks. Every response is checked
+against the newest slot of its address, with the freedom the interface gives
+a lookup accepted up to the append, and its latency and tag are checked too.
+A final sweep looks up every appended address and some that never were.
+
+- ``make check-units-victim`` runs it (6,159 cycles, 2,281 lookups, 824 of
+  them of x and 384 after its new append, under a second). Seeds 1 to 3
+  pass.
+- ``make check-units-victim-mutant`` runs it on a sed copy of
+  ``lli_shard_window.v`` with that one line inverted and passes only if the
+  bench prints its FAIL verdict and the simulator exits non-zero. The copy
+  misses x in 10 of the 48 trials, 8 of them at a lookup accepted one cycle
+  after the new append's second beat (gaps 7 to 10), and 2 at a lookup
+  accepted at that edge, where x would have hit with its old slot.
+
+Both are in the landing checks, and the top's sign-off configuration names
+the bench as an extra bench, so its mutant draws and coverage count it
+(not at a release, where the held bench alone binds). With it the top's draw
+is unchanged: 27 of 30 and 17 of 20 caught, the same survivors, and line and
+branch coverage of 98.8% and 98.6% by the held bench alone.
+
 Still unchecked from the ports (Design review of release 2.1, RR-22): the
 set-over-clear rule of ``ERRORS`` bits 3:0. A clear-wins fault confined to
 those bits would not be seen, although the five bits share one expression and

@@ -10,6 +10,12 @@
 #   make check-units-writes-mutant
 #                              the same bench on a copy of the shard's bloom unit with the write
 #                              enable of regfile 1 tied to 1'b1; passes only if the bench fails it
+#   make check-units-victim    lookups at the ports of lli_top while an append updates a shard's
+#                              carried victim in place; every lookup accepted after the append's
+#                              second beat must hit with its slot
+#   make check-units-victim-mutant
+#                              the same bench with the victim guard of the shard's window held at
+#                              0 outside reset; passes only if the bench fails it
 #
 # The ICG cell's model is read from the kit at run time; nothing of the kit is copied.
 
@@ -131,6 +137,57 @@ check-units-writes-mutant: $(WRITES_BENCH) $(WRITES_COMMON) $(WRITES_SHARD) $(WR
 	  echo "check-units-writes-mutant: PASS ($(WRITES_MUTANT_INSTANCE) .write_enable(1'b1) caught, exit $$result, log $$work/sim.log)"; \
 	else \
 	  echo "check-units-writes-mutant: FAIL ($(WRITES_MUTANT_INSTANCE) .write_enable(1'b1) survived, exit $$result, log $$work/sim.log)"; \
+	  exit 1; fi
+
+# Carried victims updated in place, at the ports of lli_top
+VICTIM_BENCH := tests/units/victim_merge_tb.sv
+VICTIM_SEED ?= 1
+VICTIM_SOURCES := $(sort $(wildcard rtl/common/lli_*.v)) $(sort $(wildcard rtl/shard/lli_shard*.v)) \
+  $(sort $(wildcard rtl/top/lli_top*.v))
+VICTIM_MODELS := models/fakeram_256x64.v models/fakeregfile_128x64.v models/fakeram_256x128.v
+VICTIM_CASES := tests/cases/victim_merge.hex
+VICTIM_INPUTS := $(VICTIM_BENCH) $(VICTIM_SOURCES) $(VICTIM_MODELS) $(VICTIM_CASES) rtl/lli_h3_matrix.vh
+VICTIM_MUTANT_FILE := rtl/shard/lli_shard_window.v
+
+# One run of the bench: $(call victim_run,WORK,RTL FILES) writes WORK/files.f and WORK/sim.log
+define victim_run
+mkdir -p $(1) && icg=$(unit_icg_model) && [ -n "$$icg" ] \
+  || { echo "victim_merge: FAIL: no ICGx1_ASAP7_75t_R in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }; \
+{ echo +incdir+rtl; echo $$icg; for file in $(2) $(VICTIM_MODELS); do echo $$file; done; \
+  echo $(VICTIM_BENCH); } > $(1)/files.f; \
+$(call simulate,$(1)/files.f,victim_merge_tb) --seed $(VICTIM_SEED) > $(1)/sim.log 2>&1
+endef
+
+.PHONY: check-units-victim check-units-victim-mutant
+check-units-victim: $(VICTIM_INPUTS)
+	$(unit_need_simulate)
+	@status=0; $(call victim_run,$(UNITS)/victim_merge,$(VICTIM_SOURCES)) || status=1; \
+	grep -h -i '^victim_merge:\|error' $(UNITS)/victim_merge/sim.log | head -40; \
+	grep -q '^victim_merge: PASS ' $(UNITS)/victim_merge/sim.log || status=1; \
+	if [ $$status = 0 ]; then echo "check-units-victim: PASS (seed $(VICTIM_SEED), log $(UNITS)/victim_merge/sim.log)"; \
+	else echo "check-units-victim: FAIL (log $(UNITS)/victim_merge/sim.log)"; fi; exit $$status
+
+# The mutant inverts the reset condition of victim_guard, the register that holds a merged
+# victim's bank write for two cycles. The copy must differ from the source in exactly that
+# line, and the mutant counts as caught only when the simulator exits non-zero and the bench
+# itself prints its FAIL verdict.
+check-units-victim-mutant: $(VICTIM_INPUTS)
+	$(unit_need_simulate)
+	@work=$(UNITS)/victim_merge_mutant; copy=$$work/$(notdir $(VICTIM_MUTANT_FILE)); mkdir -p $$work; \
+	sed '/An update in place delays the victim/,/victim_guard <= 2.d0;/ s/if (!rst_n) begin/if (!(!rst_n)) begin/' \
+	  $(VICTIM_MUTANT_FILE) > $$copy; \
+	changed=$$(diff $(VICTIM_MUTANT_FILE) $$copy | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then \
+	  echo "check-units-victim-mutant: FAIL: sed changed $$changed lines of $(VICTIM_MUTANT_FILE), not 1"; exit 1; fi; \
+	diff $(VICTIM_MUTANT_FILE) $$copy | grep '^>'; \
+	rtl=$$(for file in $(VICTIM_SOURCES); do \
+	  if [ $$file = $(VICTIM_MUTANT_FILE) ]; then echo $$copy; else echo $$file; fi; done); \
+	$(call victim_run,$$work,$$rtl); result=$$?; \
+	grep -h '^victim_merge: ' $$work/sim.log | grep -v ': error: '; \
+	if [ $$result != 0 ] && grep -q '^victim_merge: FAIL: ' $$work/sim.log; then \
+	  echo "check-units-victim-mutant: PASS (victim_guard reset inverted caught, exit $$result, log $$work/sim.log)"; \
+	else \
+	  echo "check-units-victim-mutant: FAIL (victim_guard reset inverted survived, exit $$result, log $$work/sim.log)"; \
 	  exit 1; fi
 
 endif

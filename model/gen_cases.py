@@ -20,6 +20,8 @@ ROW_SETS = 8
 ROW_SET_COUNT = 12
 CHAINS = 18
 TWIN_SEED = 0xB100
+VICTIM_SEED = 0x71C7
+VICTIM_TRIALS = 48
 
 
 def header(out, what):
@@ -219,6 +221,60 @@ def bloom_twins(rng, chains):
     return twins
 
 
+def victim_merge(rng):
+    """Segment 0 lines and, for each trial, the line to be evicted and the
+    line that evicts it.
+
+    Each trial is a kick chain c0, c1, c2, c3, d in the shard of trial mod 4,
+    on way rows of its own, where ck shares the way rows of d up to way k. The
+    chain lines settle in ways 0 to 3 in segment 0, so d evicts the line in
+    the way that the shard's round-robin pointer holds. That line is x. From
+    ways 0 to 2 it moves to a free row of its own in the next way, and the
+    pointer moves on by one. From way 3 it evicts c0, which finds a free way,
+    and the pointer ends at 1. The other segment 0 lines have fresh rows in
+    every way, so they evict nothing and the pointer moves only as above.
+    """
+    pivots = solver()
+    basis = lli_ref.kernel_basis(HASH_BITS)
+    used = set()
+
+    def fresh_row(shard, way):
+        while True:
+            row = rng.randrange(256)
+            if (shard, way, row) not in used:
+                used.add((shard, way, row))
+                return row
+
+    pointer = [0] * 4
+    queues = [[] for _ in range(4)]
+    trials = []
+    for trial in range(VICTIM_TRIALS):
+        shard = trial % 4
+        shared = [fresh_row(shard, way) for way in range(4)]
+        chain = []
+        for k in range(4):
+            ways = [shared[way] if way <= k else fresh_row(shard, way) for way in range(4)]
+            chain.append(address_for(pivots, basis, rng, shard, ways))
+        evicting = address_for(pivots, basis, rng, shard, shared)
+        evicted = chain[pointer[shard]]
+        pointer[shard] = pointer[shard] + 1 if pointer[shard] < 3 else 1
+        queues[shard].extend(chain)
+        trials.append((evicted, evicting))
+
+    per_shard = lli_ref.LINES_PER_SEGMENT // 4
+    for shard in range(4):
+        assert len(queues[shard]) <= per_shard
+        while len(queues[shard]) < per_shard:
+            ways = [fresh_row(shard, way) for way in range(4)]
+            queues[shard].append(address_for(pivots, basis, rng, shard, ways))
+
+    # consecutive lines go to different shards, so a shard's lines arrive well apart
+    first_segment = [queues[line % 4][line // 4] for line in range(lli_ref.LINES_PER_SEGMENT)]
+    everything = first_segment + [evicting for _, evicting in trials]
+    assert len(set(everything)) == len(everything)
+    return first_segment, trials
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
@@ -289,6 +345,18 @@ def main():
                     "{shard[1:0], address[41:0]}.")
         for address in bloom_twins(random.Random(TWIN_SEED), chains):
             out.write(address_word(address))
+
+    first_segment, trials = victim_merge(random.Random(VICTIM_SEED))
+    with open(os.path.join(args.out, "victim_merge.hex"), "w") as out:
+        header(out, f"The {lli_ref.LINES_PER_SEGMENT} lines of segment 0 in order, then for each of "
+                    f"{VICTIM_TRIALS} trials the line x that is evicted and the line d that evicts "
+                    "it, as {shard[1:0], address[41:0]}. Trial n is in shard n mod 4.")
+        for address in first_segment:
+            out.write(address_word(address))
+        for index, (evicted, evicting) in enumerate(trials):
+            out.write(f"// trial {index}: x, d\n")
+            out.write(address_word(evicted))
+            out.write(address_word(evicting))
 
 
 if __name__ == "__main__":

@@ -212,6 +212,12 @@ sources.VSS = [
   ["M9", 229.32, 390.6], ["M9", 229.32, 392.6], ["M9", 229.32, 394.6], ["M9", 229.32, 396.6], ["M9", 229.32, 398.6], ["M9", 229.32, 400.6],
 ]
 
+# Lookups of a carried victim that an append updates in place
+[[extra_bench]]
+top = "victim_merge_tb"
+files = ["tests/units/victim_merge_tb.sv"]
+plusargs = ["+victim_merge"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lli_top.func.sdc"]
