@@ -33,7 +33,7 @@ ci-early: ci-flow shard-abstract build/lli_top/synth.v
 	signoff run signoff/lli_shard.toml --early build/lli_shard/early.def --out build/ci/lli_shard.early
 	signoff run signoff/lli_top.toml --early build/lli_top/synth.v --out build/ci/lli_top.early
 
-ci: ci-function ci-units ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-function ci-units ci-flow ci-equiv ci-early ci-floorplan check-via-enclosure-cases
 
 # Unit benches of the SRAM clock gates, of the shard's SRAM writes and of victims updated in
 # place, and their mutants

@@ -540,9 +540,10 @@ track between two reserved tracks (x = 0.144 + 0.256k um), 0.096 um from a
 wire on either side. VDD takes one middle track and VSS the next, and the pair
 repeats every 1.28 um. In those 1.28 um there are 20 M7 tracks, of which 5 are
 reserved and 2 carry straps, so 13 (65%) are left for signals. Twice as many
-straps as the 0.16 um ones of release 1.0 keep the cuts to M6 and M8 within
-1% of what those had, because a 0.16 um strap took two columns of cuts and a
-0.032 um strap takes one.
+straps as the 0.16 um ones of release 1.0 keep the cuts to M6 within 1% of
+what those had, because a 0.16 um strap took two columns of cuts and a
+0.032 um strap takes one. The cuts to M8 are about 4% fewer, because each
+array keeps 11 nm of M7 past its end cuts (see Via end caps).
 
 The supply bumps are each rail's sources in the top's IR analysis, written
 into the top's sign-off configuration by ``scripts/bump_sources.py``:
@@ -1266,6 +1267,29 @@ beside the outer via of a rail via stack, whose M2 the technology LEF ends
 2 nm past the cut. The floorplan stage therefore reads a run-time copy of the
 technology LEF with that end cap widened to 8 nm, so the router keeps the
 larger spacing. The deck and the design are unchanged.
+
+The same copy gives the M7 to M8 arrays of the top's grid an M7 end cap of
+11 nm along the strap, as the kit's M6 to M7 rule has. The kit's rule for
+those arrays asks no M7 enclosure, and an array would then fill the crossing
+of a 0.032 um M7 strap and a 2.0 um M8 strap to 9 nm of the M8 edge. The grid
+generator trims a strap after its last connection, and 13 straps at the top's
+north edge end at an M8 strap (VSS at y = 392.32 to 394.32 um, VDD at 396.32
+to 398.32 um). Their last cut would have 9 nm of M7 beyond it and none across
+the strap, where the kit's rule V7.M7.EN.1 asks 11 nm on two opposite sides.
+With the end cap each array holds 25 cuts, with 48 nm of M8 and 11 nm of M7
+past its end cuts.
+
+The sign-off's deck judges this rule only in the windows it draws, and by
+pairs of facing edges, so it passes a cut that its metal meets on two
+adjacent sides only. Both levels' sign-off therefore also runs our own deck,
+``signoff/rules/via_enclosure.drc``, over the whole die. It flags every cut
+that does not lie inside its metal with the rule's enclosure at both ends of
+one axis, for the rules of this kind from V2 to V9 (V2.M2.EN.1, V3.M3.EN.1,
+V3.M4.EN.2, V4.M4.EN.1, V5.M5.EN.1, V6.M6.EN.1, V7.M7.EN.1, V8.M8.EN.1,
+V8.M9.EN.2 and V9.M9.EN.1). V1 is left to the kit's deck, whose rule for it allows a thinner
+end cap beside a 5 nm one. ``make check-via-enclosure-cases`` runs the deck on
+drawn cases, a strap end 9 nm past its cut among them, and is one of the
+landing checks.
 
 M1 under the router
 -------------------

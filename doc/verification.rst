@@ -515,17 +515,17 @@ which are accepted when they clear a dead entry but not tied to a pass.
 Victim update unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A mutant that inverts the reset condition of the window's ``victim_guard``
-survived every test above, although it shows at the ports. With it the guard
-stays at 0 outside reset, so a carried victim that an append updates in
-place can be written to its bank and released one or two cycles later, before
-the new append's bloom bits can be read. A lookup whose bloom read comes
-before that write and whose window match comes after the release then finds
-the bank entry masked by the bloom filter and misses, although it was
-accepted after the append (Line log index: interface, What a lookup returns).
-The held bench never has an append of the carried victim's address arrive
-while the victim's job is in flight, and in a later segment than the
-victim's own append, which the miss needs.
+A carried victim that an append updates in place must stay visible to
+lookups until the new append's bloom bits can be read, and the window's
+``victim_guard`` holds the victim's bank write for two cycles for that. If
+the victim were written to its bank and released at once, a lookup whose
+bloom read came before the bloom write and whose window match came after the
+release would find the bank entry masked by the bloom filter and miss,
+although it was accepted after the append (Line log index: interface, What a
+lookup returns). The held bench never has an append of the carried victim's
+address arrive while the victim's job is in flight and in a later segment
+than the victim's own append, which such a miss needs, so a fault in the
+guard passes it.
 
 ``tests/units/victim_merge_tb.sv`` drives ``lli_top`` at its ports from
 ``tests/cases/victim_merge.hex``, written by ``model/gen_cases.py``. Segment 0
@@ -543,7 +543,9 @@ A final sweep looks up every appended address and some that never were.
   them of x and 384 after its new append, under a second). Seeds 1 to 3
   pass.
 - ``make check-units-victim-mutant`` runs it on a sed copy of
-  ``lli_shard_window.v`` with that one line inverted and passes only if the
+  ``lli_shard_window.v`` with the reset condition of ``victim_guard``
+  inverted (``if (!(!rst_n))``, the guard then held at 0 outside reset) and
+  passes only if the
   bench prints its FAIL verdict and the simulator exits non-zero. The copy
   misses x in 10 of the 48 trials, 8 of them at a lookup accepted one cycle
   after the new append's second beat (gaps 7 to 10), and 2 at a lookup

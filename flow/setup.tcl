@@ -78,6 +78,10 @@ proc clock_root {iterm} {
 # A signal via on the next M2 track then breaks the corner spacing that the kit's deck asks
 # between cuts without a 5 nm M2 end cap (V1.S.3), a rule that the router does not know.
 # In the copy the arrays get an 8 nm end cap, so that the looser rules for capped cuts apply.
+# The M7 to M8 rule asks no M7 enclosure, so an array would fill its M8 strap to 9 nm of the
+# edge, and where the grid trims an M7 strap at that edge its last cut would have only 9 nm
+# of M7 beyond it. The copy asks 11 nm along the strap, which the kit's rule V7.M7.EN.1 asks
+# on two opposite sides of every V7, as the M6 to M7 rule already does.
 proc technology_lef {} {
   set source [open $::platform/lef/asap7_tech_1x_201209.lef]
   set text [read $source]
@@ -85,6 +89,10 @@ proc technology_lef {} {
   set pattern {(VIARULE M2_M1 GENERATE DEFAULT\s+LAYER M1 ;\s+ENCLOSURE 0\.0 0\.0 ;\s+LAYER M2 ;\s+ENCLOSURE )0\.002}
   if {[regsub $pattern $text {\10.008} text] != 1} {
     error "technology_lef: the M2_M1 via rule is not as expected"
+  }
+  set pattern {(VIARULE M8_M7 GENERATE DEFAULT\s+LAYER M7 ;\s+ENCLOSURE 0\.0 )0\.0( ;)}
+  if {[regsub $pattern $text {\10.011\2} text] != 1} {
+    error "technology_lef: the M8_M7 via rule is not as expected"
   }
   set copy $::build/asap7_tech.lef
   set target [open $copy w]

@@ -14,6 +14,9 @@
 #                                   flow/bounds.tcl: the chip's M7 wires grounded and switching,
 #                                   and the crosstalk bound
 #   make check-glitch               glitch screen of the clock and crossing nets (mk/glitch.mk)
+#   make check-via-enclosure-cases  the own via enclosure deck (signoff/rules/via_enclosure.drc)
+#                                   on drawn cases: every cut that breaks its rule is flagged,
+#                                   under that rule, and no other
 #   make check-spares               spare cell groups of both levels and their reach, with the
 #                                   spares that a metal-only change took (eco/spares_used.txt,
 #                                   written by such a change; on a base built from RTL there is none)
@@ -416,5 +419,14 @@ power-estimate: scripts/power_estimate.tcl scripts/power_breakdown.py
 	  echo "power-estimate: $$level at $(POWER_STAGE): $$(head -1 $(POWER_OUT)/$$level.rpt)"; \
 	done
 
-endif
+# Own via enclosure deck on drawn cases
+VIA_CASES = $(abspath $(CHECKS)/via_enclosure)
+.PHONY: check-via-enclosure-cases
+check-via-enclosure-cases: signoff/rules/via_enclosure.drc tests/faults/via_enclosure.py
+	@mkdir -p $(VIA_CASES)
+	klayout -b -r tests/faults/via_enclosure.py -rd mode=write -rd output=$(VIA_CASES)/cases.gds
+	klayout -b -r signoff/rules/via_enclosure.drc -rd input=$(VIA_CASES)/cases.gds -rd top_cell=cases \
+	  -rd report=$(VIA_CASES)/cases.lyrdb
+	klayout -b -r tests/faults/via_enclosure.py -rd mode=check -rd report=$(VIA_CASES)/cases.lyrdb
 
+endif

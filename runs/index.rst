@@ -98,6 +98,9 @@ r40     lli_shard    clean, PASS       +10.5   0     +11.2 0          0     6,15
 r40     lli_top      clean, PASS       +101.3  0     +12.7 0          0     61,561       ``r40_release_3_3``
 r41     lli_shard    release, PASS     +10.5   0     +11.2 0          0     6,159        ``r41_release``
 r41     lli_top      release, PASS     +101.3  0     +12.7 0          0     61,561       ``r41_release``
+r42     lli_top      drc, FAIL (own    n/a     n/a   n/a   n/a        0     n/a          ``r42_via_enclosure``
+                     deck: 13 cuts)
+r42     lli_top      drc, PASS         n/a     n/a   n/a   n/a        0     n/a          ``r42_via_enclosure``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as

@@ -7,6 +7,10 @@ synth = "build/lli_shard/synth.v"
 def = "build/lli_shard/final.def"
 gds = "build/lli_shard/final.gds"
 
+# Via enclosure on two opposite sides, read over the whole die
+[decks]
+own = ["signoff/rules/via_enclosure.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lli_shard.func.sdc"]

@@ -212,6 +212,11 @@ sources.VSS = [
   ["M9", 229.32, 390.6], ["M9", 229.32, 392.6], ["M9", 229.32, 394.6], ["M9", 229.32, 396.6], ["M9", 229.32, 398.6], ["M9", 229.32, 400.6],
 ]
 
+# Via enclosure on two opposite sides, read over the whole die: the kit's deck runs on a
+# sample of the windows and passes a cut met on two adjacent sides only
+[decks]
+own = ["signoff/rules/via_enclosure.drc"]
+
 # Lookups of a carried victim that an append updates in place
 [[extra_bench]]
 top = "victim_merge_tb"
