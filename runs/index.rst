@@ -101,6 +101,8 @@ r41     lli_top      release, PASS     +101.3  0     +12.7 0          0     61,5
 r42     lli_top      drc, FAIL (own    n/a     n/a   n/a   n/a        0     n/a          ``r42_via_enclosure``
                      deck: 13 cuts)
 r42     lli_top      drc, PASS         n/a     n/a   n/a   n/a        0     n/a          ``r42_via_enclosure``
+r43     lli_shard    clean, PASS       +10.5   0     +11.2 0          0     6,159        ``r43_record``
+r43     lli_top      clean, PASS       +101.3  0     +12.7 0          0     61,561       ``r43_record``
 ======= ============ ================= ======= ===== ===== ========== ===== ============ ====================
 
 Areas are standard cells and macros. The top's area counts the four shards as
