@@ -464,3 +464,19 @@ views it passed at SS, TT and FF with no warning in the session (SS: early
 insertion 292.6 to 359.7 ps). On a copy of the SS view with every timing group
 that carries an ``sdf_cond`` taken out, it failed: the early and late arrivals
 were equal (571.0 ps to ``drain_data[0]``, 222.2 ps to ``cfg_ack``).
+
+Via enclosure deck
+------------------
+
+``signoff/rules/via_enclosure.drc`` is run by both levels' sign-off on the
+whole GDS, and ``make check-via-enclosure-cases`` runs it on eight drawn
+cases (``tests/faults/via_enclosure.py``). On the drawn cases it flags
+exactly the four that break their rule: a strap end 9 nm past its V7 cut, a
+cut met on two adjacent sides only, a cut partly off its metal, and a V4 at a
+wire end 5 nm past it. It passes the strap end 11 nm past its cut, a strap
+that runs on, a 54 nm wire whose cut is enclosed across it, and the wire end
+11 nm past. A copy of the deck that asks only 9 nm for V7 fails the cases
+(``strap_end_9nm should be flagged under V7.M7.EN.1 alone, got []``, exit
+1). On release 3.3's top the deck flagged 13 cuts under V7.M7.EN.1, and the
+sign-off's ``drc`` failed on them (run r42). On the layouts of run r43 it
+flags none at either level.
