@@ -557,6 +557,12 @@ the bench as an extra bench, so its mutant draws and coverage count it
 is unchanged: 27 of 30 and 17 of 20 caught, the same survivors, and line and
 branch coverage of 98.8% and 98.6% by the held bench alone.
 
+Not covered: a stash entry updated in place has a guard of the same kind
+(``lli_shard_stash_entry.v``), and this bench makes no stash entries. In a
+copy of the RTL with that guard's load on a merge tied to 0, the held bench
+(``signoff run --only design,bench``) and this bench both passed, so such a
+fault is not caught yet.
+
 Still unchecked from the ports (Design review of release 2.1, RR-22): the
 set-over-clear rule of ``ERRORS`` bits 3:0. A clear-wins fault confined to
 those bits would not be seen, although the five bits share one expression and
