@@ -91,8 +91,23 @@ with the bench as an extra bench passed in 395 s: coverage 98.8% of lines and
 98.6% of branches by the held bench alone, and the top's draw 27 of 30 and 17
 of 20, with the same survivors as before.
 
-Not checked here
-----------------
+The kit's deck over the whole die
+---------------------------------
 
-The kit's deck still runs on the sign-off's sample of windows, so its other
-rules are unchecked outside them.
+By hand, and not as a check of the project, the kit's deck was run on the
+whole GDS of both levels after the fix, with its back-end rules alone (M1 to
+V9, 152 rules, 55 minutes for the shard and 104 minutes for the top on four
+threads). Every marker lies in a rule that the sign-off counts as broken by
+stock blocks too:
+
+.. code-block:: text
+
+   lli_shard  M4.S.5 1076, M5.S.5 262, M4.S.3 65, M4.S.4 35, M1.S.2 9, V5.M6.AUX.2 3,
+              V4.M5.AUX.2 2, V2.M3.AUX.2 1
+   lli_top    M4.S.5 3422, M5.S.5 1534, M4.S.3 170, V4.M5.AUX.2 113, M4.S.4 96,
+              V7.M8.AUX.2 25, M1.S.2 9, V5.M6.AUX.2 6, V2.M3.AUX.2 1
+
+The deck reports a marker once in each cell it lies in, so these counts are
+lower than those of the sign-off's flattened windows. A run of the whole deck
+on the top was stopped after an hour in the front-end latch-up rule, so the
+front-end rules were not read over the whole die.
